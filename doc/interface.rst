@@ -1,0 +1,574 @@
+Hagenia-RXE interface
+=====================
+
+Hagenia-RXE receives in-order TCP payload from the offload engine on two
+512-bit streams, frames NVMe/TCP PDUs, checks their digests and writes
+H2CData payload to host memory through four AXI4 write masters, with a T10
+protection field inserted after every logical block. This document gives
+what is seen at the ports and in the registers, fully enough to verify the
+block from. The plan and its derivations are in the Hagenia-RXE
+specification.
+
+All ports are synchronous to the rising edge of ``clk``. A transfer on a
+valid/ready port takes place on a rising edge at which both ``valid`` and
+``ready`` are high. A source never lowers ``valid`` or changes the payload
+before the transfer, and ``ready`` may depend on ``valid``. Byte 0 of every
+data bus is bits 7:0, and a stream's byte 0 is the first byte in stream
+order. Multi-byte fields of the NVMe/TCP headers are little-endian, as the
+NVMe/TCP transport defines them, and the fields of the protection
+information are big-endian, as T10 defines them.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 714 ps in mode func, 5 ns in mode shift
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous reset, active low; also ARESETn of the AXI ports and the
+       reset of the offload-engine interface
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in mode func
+   * - ``scan_in``
+     - in
+     - 48
+     - scan chain inputs (0 to 7 top, 8 to 15 parser, 16 to 47 slices 0 to 3,
+       eight each)
+   * - ``scan_out``
+     - out
+     - 48
+     - scan chain outputs, numbered as ``scan_in``
+   * - ``rx0_valid``, ``rx1_valid``
+     - in
+     - 1
+     - input beat valid
+   * - ``rx0_ready``, ``rx1_ready``
+     - out
+     - 1
+     - input beat accepted
+   * - ``rx0_data``, ``rx1_data``
+     - in
+     - 512
+     - payload bytes, left-aligned
+   * - ``rx0_bytes``, ``rx1_bytes``
+     - in
+     - 7
+     - number of valid bytes, 1 to 64
+   * - ``rx0_conn``, ``rx1_conn``
+     - in
+     - 10
+     - connection ID of the beat
+   * - ``rx0_cfg``, ``rx1_cfg``
+     - in
+     - 1
+     - the beat is a configuration request, not payload
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1
+     - command beat handshake
+   * - ``cmd_data``
+     - in
+     - 128
+     - command beat
+   * - ``sts_valid``, ``sts_ready``
+     - out, in
+     - 1
+     - status word handshake
+   * - ``sts_data``
+     - out
+     - 64
+     - status word
+   * - ``axiN_awvalid``, ``axiN_awready``
+     - out, in
+     - 1
+     - write address handshake, N = 0 to 3 (slice N)
+   * - ``axiN_awaddr``
+     - out
+     - 48
+     - burst start address
+   * - ``axiN_awlen``
+     - out
+     - 8
+     - beats in the burst, minus one
+   * - ``axiN_awsize``
+     - out
+     - 3
+     - always 5 (32 bytes)
+   * - ``axiN_awburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``axiN_wvalid``, ``axiN_wready``
+     - out, in
+     - 1
+     - write data handshake
+   * - ``axiN_wdata``
+     - out
+     - 256
+     - write data
+   * - ``axiN_wstrb``
+     - out
+     - 32
+     - byte strobes
+   * - ``axiN_wlast``
+     - out
+     - 1
+     - last beat of the burst
+   * - ``axiN_bvalid``, ``axiN_bready``
+     - in, out
+     - 1
+     - write response handshake
+   * - ``axiN_bresp``
+     - in
+     - 2
+     - write response
+
+The AXI ports use one ID, so no ID signals are present. Other AXI4 signals
+take their defaults at the fabric.
+
+Input streams
+-------------
+
+Each input port carries the in-order TCP payload of any number of
+connections. Beats of different connections may interleave at any beat. The
+bytes of one connection, taken in the order of its beats, are its TCP byte
+stream. A beat carries ``rx_bytes`` bytes in ``rx_data`` from byte 0 upward,
+and bytes above that are ignored. A beat with ``rx_bytes`` of 0 or above 64
+is a protocol error of the source and is dropped and counted in
+``BAD_BEATS``.
+
+A connection's payload may arrive on either port, but its bytes are never
+presented on both ports in one cycle, and a connection that moves to the other
+port does so only after its last beat on the first port has been accepted.
+The order of a connection's bytes across ports is the order of acceptance.
+
+A beat with ``rx_cfg`` high is a configuration request (see Configuration
+requests). It is ordered with the payload of its own port.
+
+PDU framing
+-----------
+
+Every open connection's byte stream is a sequence of NVMe/TCP PDUs. The
+engine reads the common header of each PDU and handles the types in the
+table. A PDU may start at any byte of a beat, and any number of PDUs may
+start or end in one beat. A header may be split between beats, and between
+bursts of its connection with other connections' beats in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PDU type
+     - handling
+   * - H2CData (0x06)
+     - header checked, payload steered to the slice and slot of its TTAG
+   * - any other
+     - consumed by its PLEN and counted in ``OTHER_PDUS``
+
+The H2CData header is the common header (bytes 0 to 7) and the PDU-specific
+header (bytes 8 to 23). The engine negotiates no padding (CPDA 0), so the
+data starts at PDO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - rule
+   * - 0
+     - PDU-type
+     - 0x06
+   * - 1
+     - FLAGS
+     - bit 0 HDGSTF must equal the connection's header digest enable, bit 1
+       DDGSTF its data digest enable; other bits are ignored
+   * - 2
+     - HLEN
+     - 24
+   * - 3
+     - PDO
+     - 24, or 28 with a header digest
+   * - 4 to 7
+     - PLEN
+     - PDO + DATAL + 4 with a data digest, at most 65,535
+   * - 8 to 9
+     - CCCID
+     - ignored
+   * - 10 to 11
+     - TTAG
+     - bits 9:8 slice, bits 7:0 slot, bits 15:10 zero
+   * - 12 to 15
+     - DATAO
+     - compared by the slice with the command's running offset
+   * - 16 to 19
+     - DATAL
+     - 1 to 65,507
+   * - 20 to 23
+     - reserved
+     - ignored
+
+A header that breaks a rule of the table other than the TTAG's is a
+connection error. A TTAG with bits 15:10 not zero makes the PDU consumed and
+counted in ``BAD_TTAGS``, and the connection stays open. Any other PDU type
+needs PLEN of at least 8.
+
+The header digest (HDGST, bytes 24 to 27 when enabled) is CRC32C over bytes 0
+to 23. The data digest (DDGST, the 4 bytes after the data when enabled) is
+CRC32C over the data. CRC32C is the Castagnoli CRC (reflected polynomial
+0x82F63B78, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF), and the digest
+is stored least significant byte first. A header digest mismatch is a
+connection error and counts in ``HDGST_ERRORS``. A data digest mismatch gives
+the PDU the digest-error verdict and counts in ``DDGST_ERRORS``, and the
+connection stays open.
+
+A connection error counts in ``CONN_ERRORS``, closes the connection, and
+gives the PDU in progress the abort verdict if its header had passed. A
+closed connection discards its bytes, which count in ``CLOSED_BEATS`` by
+beat, until a ``CONN_CTRL`` write opens it again at a PDU boundary.
+
+Commands
+--------
+
+A command covers the whole data of one NVMe write command. It is loaded with
+two beats on ``cmd_``, A and then B, for the same slice and slot. Bits 127:126
+of both beats select the slice, and the top clears them before the slice sees
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - beat A (bit 125 = 0)
+     - beat B (bit 125 = 1)
+   * - 7:0
+     - slot
+     - slot
+   * - 55:8
+     - buffer address (byte address, any alignment)
+     - bits 17:8 connection ID, others reserved
+   * - 87:56
+     - initial reference tag
+     - reserved
+   * - 103:88
+     - application tag
+     - reserved
+   * - 119:104
+     - block count, 1 to 65,535
+     - reserved
+   * - 120
+     - block size, 0 for 512 and 1 for 4,096 bytes
+     - reserved
+   * - 121
+     - guard enable
+     - reserved
+   * - 122
+     - reference tag enable
+     - reserved
+   * - 123
+     - application tag enable
+     - reserved
+   * - 124
+     - reserved
+     - reserved
+   * - 125
+     - 0
+     - 1
+   * - 127:126
+     - slice
+     - slice
+
+Beat B completes the load. The slot's state then holds the buffer address,
+the next reference tag, the application tag, the blocks left, the block size,
+the enables and the connection ID, with the running data offset, the offset
+in the block and the guard at 0, and no error. A load into a slot whose
+command has not completed replaces that command without a completion, and
+the slot's later payload is taken as the new command's. A beat B whose slot
+differs from the last beat A of its slice, or that follows another beat B,
+gives the completion code ``COMMAND_ERROR`` for its slot and loads nothing.
+A beat A that is followed by another beat A is replaced by it.
+
+Payload and protection information
+----------------------------------
+
+The slice of a PDU's TTAG takes its payload in order. For each PDU it
+checks, in this order:
+
+1. The slot has a loaded command, else the PDU is rejected with reason
+   ``SLOT_IDLE``.
+2. The PDU's connection equals the command's connection ID, else the PDU is
+   rejected with reason ``CONN_MISMATCH``.
+3. DATAO equals the command's running data offset, else the command ends
+   with ``OFFSET_ERROR``.
+
+A rejected PDU changes nothing in the slot's state, and one reject status
+word is posted at its verdict. Payload bytes beyond the command's last block
+are discarded, and the command ends with ``LENGTH_ERROR``.
+
+The slice writes the command's data to the host buffer as the sequence of
+its blocks, each followed by an 8-byte protection field, starting at the
+buffer address. The destination therefore receives block count times (block
+size + 8) bytes. The protection field is as in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - value when enabled
+     - value when disabled
+   * - 0 to 1
+     - guard tag
+     - CRC16 of the block's data
+     - 0xFFFF
+   * - 2 to 3
+     - application tag
+     - the command's application tag
+     - 0xFFFF
+   * - 4 to 7
+     - reference tag
+     - initial reference tag + block number (mod 2\ :sup:`32`)
+     - 0xFFFFFFFF
+
+The guard is the T10-DIF CRC16 (polynomial 0x8BB7, initial value 0, not
+reflected, no final XOR) over the block's bytes in order, and each field is
+written most significant byte first.
+
+AXI write master
+----------------
+
+Each slice writes through its own port with 32-byte beats (AWSIZE 5) and
+incrementing bursts of at most 16 beats. A burst never crosses a 4 KB
+boundary. The first and last beats of a command's data may be partial, and
+WSTRB marks the written bytes. No beat address is written twice within one
+command. The master issues AW no later than the first W beat of its burst,
+and B responses are taken in order. A BRESP other than OKAY ends the command
+with ``WRITE_ERROR`` once its outstanding responses are in. ``bready`` is
+high whenever the slice is out of reset and its clear sweep has ended.
+
+Verdicts and completion
+-----------------------
+
+Every H2CData PDU whose header passed gets one verdict: good, digest error
+(its data digest failed), or abort (a connection error after its header).
+The slot keeps the digest-error and abort verdicts of all its PDUs. A
+command completes when all its blocks have been written, the verdict of the
+PDU that carried its last byte has arrived, and the B responses of all its
+bursts are in. An ending code also completes a command, once the B responses
+of its issued bursts are in. Its status word carries the code in the
+priority order of the table, the highest first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - 5
+     - ``WRITE_ERROR``
+     - a B response was not OKAY
+   * - 4
+     - ``COMMAND_ERROR``
+     - a beat B out of order
+   * - 3
+     - ``OFFSET_ERROR``
+     - a DATAO mismatch
+   * - 6
+     - ``LENGTH_ERROR``
+     - payload beyond the last block
+   * - 2
+     - ``ABORTED``
+     - an abort verdict on one of its PDUs
+   * - 1
+     - ``DIGEST_ERROR``
+     - a digest-error verdict on one of its PDUs
+   * - 0
+     - ``GOOD``
+     - none
+
+A command that ended with a code other than ``GOOD`` leaves its slot idle.
+Data still in flight for it is discarded.
+
+Status port
+-----------
+
+The status port carries slice completions, reject words and configuration
+read responses. ``rxe_status_merge`` takes them round-robin from the four
+slices and the configuration unit, so no source waits for more than four
+words of others. The order of words from one source is kept, and the order
+between sources is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - completion (type 1)
+     - reject (type 3)
+     - read response (type 2)
+   * - 63:60
+     - 1
+     - 3
+     - 2
+   * - 57:56
+     - slice
+     - slice
+     - 0
+   * - 55:48
+     - slot
+     - slot
+     - request tag
+   * - 47:32
+     - bits 41:32 connection ID
+     - bits 41:32 connection of the PDU
+     - register address
+   * - 31:20
+     - 0
+     - 0
+     - read data 31:20
+   * - 19:16
+     - code
+     - reason: 1 ``SLOT_IDLE``, 2 ``CONN_MISMATCH``
+     - read data 19:16
+   * - 15:0
+     - blocks written
+     - 0
+     - read data 15:0
+
+Bits not named are 0.
+
+Configuration requests
+----------------------
+
+A beat with ``rx_cfg`` high holds one request. Its byte count is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - write data
+   * - 47:32
+     - register address
+   * - 48
+     - 1 for a write, 0 for a read
+   * - 63:56
+     - request tag, returned in the read response
+
+A read gets one read response on the status port. A write gets none. A write
+to ``CONN_CTRL`` acts on the connection in ``rx_conn``, in stream order with
+its port's payload: a payload beat accepted after it on the same port sees
+the new state. Writes to other registers take effect in the top's
+configuration unit within 16 cycles. A request on one port is ordered after
+the earlier requests of the same port. A read response shows that every
+earlier write of its port has taken effect, so software confirms a write
+with a read before it sends payload on the other port.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x52584531
+   * - 0x0004
+     - ``CONN_CTRL``
+     - WO
+     - bit 0 open, bit 1 header digest enable, bit 2 data digest enable;
+       reads return 0
+   * - 0x0008
+     - ``SENSOR_TRIM``
+     - RW
+     - bits 3:0 trim, reset 0
+   * - 0x000C
+     - ``SENSOR_TEMP``
+     - RO
+     - bits 9:0 temperature code
+   * - 0x0010
+     - ``ALARM``
+     - RO, W1C
+     - bit 0 alarm now, bit 1 alarm seen since cleared (write 1 to clear)
+   * - 0x0020
+     - ``HDGST_ERRORS``
+     - RO
+     - header digest mismatches
+   * - 0x0024
+     - ``DDGST_ERRORS``
+     - RO
+     - data digest mismatches
+   * - 0x0028
+     - ``CONN_ERRORS``
+     - RO
+     - connection errors
+   * - 0x002C
+     - ``OTHER_PDUS``
+     - RO
+     - PDUs of other types
+   * - 0x0030
+     - ``BAD_TTAGS``
+     - RO
+     - PDUs with TTAG bits 15:10 set
+   * - 0x0034
+     - ``CLOSED_BEATS``
+     - RO
+     - beats of closed connections
+   * - 0x0038
+     - ``BAD_BEATS``
+     - RO
+     - beats with a byte count of 0 or over 64
+
+The counters are 32 bits, count both ports, wrap at 2\ :sup:`32` and clear
+at reset. Writes to read-only registers and reads of other addresses are
+ignored and return 0, and a read of any address gets its response.
+
+A ``CONN_CTRL`` write with bit 0 set opens the connection at a PDU boundary,
+with the given digest enables, and discards any partial PDU. One with bit 0
+clear closes it. The PDU in progress, if its header has passed, gets the
+abort verdict.
+
+Alarm and stall
+---------------
+
+The sensor's alarm output changes after a clock edge N. From edge N+3 on,
+while the alarm stays high, ``rx0_ready`` and ``rx1_ready`` are low and no
+slice raises ``awvalid`` or ``wvalid`` for a new transfer. A valid raised
+before that stays high until its handshake, as AXI requires. The stall ends
+in the same number of cycles after the alarm falls. Commands, status words,
+B responses and configuration writes go on during the stall.
+
+Reset
+-----
+
+``rst_n`` low for at least 8 cycles of a running ``clk`` resets the whole
+design, and its rise is synchronized inside. While ``rst_n`` is low and for
+the clear sweep after it, no port accepts a transfer and no valid output is
+high: ``rx_ready``, ``cmd_ready``, ``sts_valid``, ``awvalid``, ``wvalid`` and
+``bready`` are low. The clear sweep takes 256 cycles and writes every SRAM
+row to zero, which closes every connection and leaves every slot idle. The
+first transfer on any port can take place in the cycle after the sweep ends.
+The offload engine and the AXI fabric are reset by the same pin, so a
+transfer that was in flight when the reset began is abandoned by both sides.
+
+Scan
+----
+
+Mode shift holds ``scan_en`` high and clocks 5 ns. Each level has eight
+chains. ``scan_out`` is 0 in the RTL and is driven by the chains after
+stitching.
