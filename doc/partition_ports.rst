@@ -19,8 +19,9 @@ rxe_parser
    * - ``rx0_*``, ``rx1_*``
      - in/out
      -
-     - the top's input streams after the top's pin stage, with the same
-       names and meaning (valid, ready, data, bytes, conn, cfg)
+     - the top's input streams, wired straight to the die's pins, with the
+       same names and meaning (valid, ready, data, bytes, conn, cfg); the
+       parser's input registers are the pin registers
    * - ``pd0_valid``, ``pd1_valid``
      - out
      - 1
