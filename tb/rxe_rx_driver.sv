@@ -1,0 +1,67 @@
+module rxe_rx_driver #(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         valid,
+  input  logic         ready,
+  output logic [511:0] data,
+  output logic [6:0]   bytes,
+  output logic [9:0]   conn,
+  output logic         cfg
+);
+
+  import rxe_model_pkg::*;
+
+  function automatic bit gate_open(rx_beat_t beat);
+    if (beat.gate_command >= 0) begin
+      if (!commands[beat.gate_command].accepted) begin
+        return 0;
+      end
+      if (longint'(cycle) < commands[beat.gate_command].accept_cycle + COMMAND_LEAD) begin
+        return 0;
+      end
+    end
+    if (beat.gate_port >= 0 && rx_accepted[beat.gate_port] < beat.gate_count) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  initial begin
+    valid = 1'b0;
+    data = '0;
+    bytes = '0;
+    conn = '0;
+    cfg = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bit busy;
+    rx_beat_t beat;
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else begin
+      busy = valid;
+      if (valid && ready) begin
+        model::parse_beat(rx_queue[PORT].pop_front());
+        rx_accepted[PORT]++;
+        busy = 0;
+      end
+      if (!busy) begin
+        valid <= 1'b0;
+        if (rx_queue[PORT].size() > 0 && !model::random_percent(STREAM_RX + PORT, rx_gap_percent[PORT])) begin
+          beat = rx_queue[PORT][0];
+          if (gate_open(beat)) begin
+            valid <= 1'b1;
+            data <= beat.data;
+            bytes <= beat.bytes;
+            conn <= beat.conn;
+            cfg <= beat.cfg;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1495 @@
+module rxe_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rxe_pkg::*;
+  import rxe_model_pkg::*;
+
+  logic         clk;
+  logic         rst_n;
+  logic         judge;
+  logic [47:0]  scan_out;
+
+  logic         rx0_valid;
+  logic         rx0_ready;
+  logic [511:0] rx0_data;
+  logic [6:0]   rx0_bytes;
+  logic [9:0]   rx0_conn;
+  logic         rx0_cfg;
+  logic         rx1_valid;
+  logic         rx1_ready;
+  logic [511:0] rx1_data;
+  logic [6:0]   rx1_bytes;
+  logic [9:0]   rx1_conn;
+  logic         rx1_cfg;
+
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [127:0] cmd_data;
+  logic         sts_valid;
+  logic         sts_ready;
+  logic [63:0]  sts_data;
+
+  logic         awvalid [4];
+  logic         awready [4];
+  logic [47:0]  awaddr [4];
+  logic [7:0]   awlen [4];
+  logic [2:0]   awsize [4];
+  logic [1:0]   awburst [4];
+  logic         wvalid [4];
+  logic         wready [4];
+  logic [255:0] wdata [4];
+  logic [31:0]  wstrb [4];
+  logic         wlast [4];
+  logic         bvalid [4];
+  logic         bready [4];
+  logic [1:0]   bresp [4];
+
+  // clock
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.714;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // design
+  rxe_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .scan_in      (48'd0),
+    .scan_out     (scan_out),
+    .rx0_valid    (rx0_valid),
+    .rx0_ready    (rx0_ready),
+    .rx0_data     (rx0_data),
+    .rx0_bytes    (rx0_bytes),
+    .rx0_conn     (rx0_conn),
+    .rx0_cfg      (rx0_cfg),
+    .rx1_valid    (rx1_valid),
+    .rx1_ready    (rx1_ready),
+    .rx1_data     (rx1_data),
+    .rx1_bytes    (rx1_bytes),
+    .rx1_conn     (rx1_conn),
+    .rx1_cfg      (rx1_cfg),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_data     (cmd_data),
+    .sts_valid    (sts_valid),
+    .sts_ready    (sts_ready),
+    .sts_data     (sts_data),
+    .axi0_awvalid (awvalid[0]),
+    .axi0_awready (awready[0]),
+    .axi0_awaddr  (awaddr[0]),
+    .axi0_awlen   (awlen[0]),
+    .axi0_awsize  (awsize[0]),
+    .axi0_awburst (awburst[0]),
+    .axi0_wvalid  (wvalid[0]),
+    .axi0_wready  (wready[0]),
+    .axi0_wdata   (wdata[0]),
+    .axi0_wstrb   (wstrb[0]),
+    .axi0_wlast   (wlast[0]),
+    .axi0_bvalid  (bvalid[0]),
+    .axi0_bready  (bready[0]),
+    .axi0_bresp   (bresp[0]),
+    .axi1_awvalid (awvalid[1]),
+    .axi1_awready (awready[1]),
+    .axi1_awaddr  (awaddr[1]),
+    .axi1_awlen   (awlen[1]),
+    .axi1_awsize  (awsize[1]),
+    .axi1_awburst (awburst[1]),
+    .axi1_wvalid  (wvalid[1]),
+    .axi1_wready  (wready[1]),
+    .axi1_wdata   (wdata[1]),
+    .axi1_wstrb   (wstrb[1]),
+    .axi1_wlast   (wlast[1]),
+    .axi1_bvalid  (bvalid[1]),
+    .axi1_bready  (bready[1]),
+    .axi1_bresp   (bresp[1]),
+    .axi2_awvalid (awvalid[2]),
+    .axi2_awready (awready[2]),
+    .axi2_awaddr  (awaddr[2]),
+    .axi2_awlen   (awlen[2]),
+    .axi2_awsize  (awsize[2]),
+    .axi2_awburst (awburst[2]),
+    .axi2_wvalid  (wvalid[2]),
+    .axi2_wready  (wready[2]),
+    .axi2_wdata   (wdata[2]),
+    .axi2_wstrb   (wstrb[2]),
+    .axi2_wlast   (wlast[2]),
+    .axi2_bvalid  (bvalid[2]),
+    .axi2_bready  (bready[2]),
+    .axi2_bresp   (bresp[2]),
+    .axi3_awvalid (awvalid[3]),
+    .axi3_awready (awready[3]),
+    .axi3_awaddr  (awaddr[3]),
+    .axi3_awlen   (awlen[3]),
+    .axi3_awsize  (awsize[3]),
+    .axi3_awburst (awburst[3]),
+    .axi3_wvalid  (wvalid[3]),
+    .axi3_wready  (wready[3]),
+    .axi3_wdata   (wdata[3]),
+    .axi3_wstrb   (wstrb[3]),
+    .axi3_wlast   (wlast[3]),
+    .axi3_bvalid  (bvalid[3]),
+    .axi3_bready  (bready[3]),
+    .axi3_bresp   (bresp[3])
+  );
+
+  // bench components
+  rxe_rx_driver #(.PORT(0)) u_rx0 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (rx0_valid),
+    .ready (rx0_ready),
+    .data  (rx0_data),
+    .bytes (rx0_bytes),
+    .conn  (rx0_conn),
+    .cfg   (rx0_cfg)
+  );
+
+  rxe_rx_driver #(.PORT(1)) u_rx1 (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (rx1_valid),
+    .ready (rx1_ready),
+    .data  (rx1_data),
+    .bytes (rx1_bytes),
+    .conn  (rx1_conn),
+    .cfg   (rx1_cfg)
+  );
+
+  rxe_command_driver u_command (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (cmd_valid),
+    .ready (cmd_ready),
+    .data  (cmd_data)
+  );
+
+  rxe_status_monitor u_status (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .judge (judge),
+    .valid (sts_valid),
+    .ready (sts_ready),
+    .data  (sts_data)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_axi
+    rxe_axi_slave #(.PORT(p)) u_slave (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .judge   (judge),
+      .awvalid (awvalid[p]),
+      .awready (awready[p]),
+      .awaddr  (awaddr[p]),
+      .awlen   (awlen[p]),
+      .awsize  (awsize[p]),
+      .awburst (awburst[p]),
+      .wvalid  (wvalid[p]),
+      .wready  (wready[p]),
+      .wdata   (wdata[p]),
+      .wstrb   (wstrb[p]),
+      .wlast   (wlast[p]),
+      .bvalid  (bvalid[p]),
+      .bready  (bready[p]),
+      .bresp   (bresp[p])
+    );
+  end
+
+  // cycle count and sensor inputs, changed away from the rising edge
+  bit     alarm_request;
+  longint alarm_rise;
+  longint alarm_fall;
+  int     alarm_events;
+
+  initial begin
+    alarm_request = 0;
+    alarm_rise = -1;
+    alarm_fall = -1;
+    alarm_events = 0;
+    rxe_sensor_stimulus_pkg::alarm_level = 1'b0;
+    rxe_sensor_stimulus_pkg::temp_code = 10'd0;
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+    if (alarm_request != rxe_sensor_stimulus_pkg::alarm_level) begin
+      rxe_sensor_stimulus_pkg::alarm_level = alarm_request;
+      if (alarm_request) begin
+        alarm_rise = longint'(cycle);
+        alarm_fall = -1;
+        alarm_events++;
+      end else begin
+        alarm_fall = longint'(cycle);
+      end
+    end
+    rxe_sensor_stimulus_pkg::temp_code = model_temperature;
+  end
+
+  // reset and clear sweep
+  int     low_edges;
+  bit     reset_acted;
+  longint rise_cycle;
+  bit     sweep_open;
+  bit     first_ready [3];
+  longint sweep_cycles;
+  longint sweep_worst;
+
+  initial begin
+    judge = 1'b0;
+    low_edges = 0;
+    reset_acted = 0;
+    rise_cycle = -1;
+    sweep_open = 0;
+    sweep_cycles = 0;
+    sweep_worst = 0;
+    for (int i = 0; i < 3; i++) begin
+      first_ready[i] = 0;
+    end
+  end
+
+  function automatic logic [14:0] handshake_outputs();
+    return {rx0_ready, rx1_ready, cmd_ready, sts_valid,
+            awvalid[0], awvalid[1], awvalid[2], awvalid[3],
+            wvalid[0], wvalid[1], wvalid[2], wvalid[3],
+            bready[0] & bready[1] & bready[2] & bready[3],
+            bready[0] | bready[1], bready[2] | bready[3]};
+  endfunction
+
+  always @(posedge clk) begin
+    longint since;
+    if (!rst_n) begin
+      low_edges++;
+      judge <= 1'b0;
+      sweep_open = 0;
+      if (low_edges > RESET_GRACE) begin
+        reset_acted = 1;
+        if (handshake_outputs() !== '0) begin
+          model::fail($sformatf("ready or valid output high %0d cycles into reset (%b)", low_edges,
+                         handshake_outputs()));
+        end
+      end
+    end else begin
+      if (low_edges > 0 && reset_acted) begin
+        rise_cycle = longint'(cycle);
+        sweep_open = 1;
+        sweep_cycles = 0;
+        for (int i = 0; i < 3; i++) begin
+          first_ready[i] = 0;
+        end
+      end
+      low_edges = 0;
+      if (sweep_open) begin
+        since = longint'(cycle) - rise_cycle;
+        if (since < CLEAR_CYCLES) begin
+          if (handshake_outputs() !== '0) begin
+            model::fail($sformatf("ready or valid output high %0d cycles after reset, inside the clear sweep (%b)",
+                           since, handshake_outputs()));
+          end
+        end else begin
+          if (rx0_ready === 1'b1) begin
+            first_ready[0] = 1;
+          end
+          if (rx1_ready === 1'b1) begin
+            first_ready[1] = 1;
+          end
+          if (cmd_ready === 1'b1) begin
+            first_ready[2] = 1;
+          end
+          if (since >= CLEAR_CYCLES + SWEEP_SLACK) begin
+            if (!(first_ready[0] && first_ready[1] && first_ready[2])) begin
+              model::fail($sformatf("rx0_ready %0d rx1_ready %0d cmd_ready %0d not yet high %0d cycles after reset",
+                             first_ready[0], first_ready[1], first_ready[2], since));
+            end
+            sweep_open = 0;
+            judge <= 1'b1;
+          end
+          if (first_ready[0] && first_ready[1] && first_ready[2] && sweep_cycles == 0) begin
+            sweep_cycles = since;
+            if (since > sweep_worst) begin
+              sweep_worst = since;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // control outputs known once the reset has acted
+  always @(posedge clk) begin
+    if (judge) begin
+      if ($isunknown(handshake_outputs()) || $isunknown({bready[0], bready[1], bready[2], bready[3]})) begin
+        model::fail($sformatf("control output unknown (%b)", handshake_outputs()));
+      end
+      if (sts_valid === 1'b1 && $isunknown(sts_data)) begin
+        model::fail("sts_data unknown while sts_valid");
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (awvalid[p] === 1'b1 && $isunknown({awaddr[p], awlen[p], awsize[p], awburst[p]})) begin
+          model::fail($sformatf("axi%0d AW payload unknown while awvalid", p));
+        end
+        if (wvalid[p] === 1'b1 && $isunknown({wstrb[p], wlast[p]})) begin
+          model::fail($sformatf("axi%0d wstrb or wlast unknown while wvalid", p));
+        end
+      end
+    end
+  end
+
+  // alarm stall
+  bit     aw_was_held [4];
+  bit     w_was_held [4];
+  longint alarm_cycles_worst;
+  longint command_in_stall;
+
+  initial begin
+    alarm_cycles_worst = 0;
+    command_in_stall = 0;
+    for (int p = 0; p < 4; p++) begin
+      aw_was_held[p] = 0;
+      w_was_held[p] = 0;
+    end
+  end
+
+  function automatic bit stalled(longint edge_cycle);
+    if (alarm_rise < 0 || edge_cycle < alarm_rise + 3) begin
+      return 0;
+    end
+    return alarm_fall < 0 || alarm_fall < alarm_rise || edge_cycle <= alarm_fall + 2;
+  endfunction
+
+  function automatic void note_stall_activity(string what);
+    longint now;
+    now = longint'(cycle);
+    if (stalled(now)) begin
+      model::fail($sformatf("%s %0d cycles after the alarm rose", what, now - alarm_rise));
+    end else if (alarm_rise >= 0 && (alarm_fall < alarm_rise) && now >= alarm_rise &&
+                 now - alarm_rise + 1 > alarm_cycles_worst) begin
+      alarm_cycles_worst = now - alarm_rise + 1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (judge) begin
+      if (rx0_valid && rx0_ready) begin
+        note_stall_activity("rx0 beat accepted");
+      end
+      if (rx1_valid && rx1_ready) begin
+        note_stall_activity("rx1 beat accepted");
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (awvalid[p] && !aw_was_held[p]) begin
+          note_stall_activity($sformatf("axi%0d new awvalid", p));
+        end
+        if (wvalid[p] && !w_was_held[p]) begin
+          note_stall_activity($sformatf("axi%0d new wvalid", p));
+        end
+      end
+      if (cmd_valid && cmd_ready && stalled(longint'(cycle))) begin
+        command_in_stall++;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      aw_was_held[p] = awvalid[p] && !awready[p];
+      w_was_held[p] = wvalid[p] && !wready[p];
+    end
+  end
+
+  // write throughput window
+  longint measure_low_bytes;
+  longint measure_high_bytes;
+  longint measure_low_cycle;
+  longint measure_high_cycle;
+  longint measure_low_seen;
+  longint measure_high_seen;
+
+  initial begin
+    measure_low_bytes = -1;
+    measure_high_bytes = -1;
+    measure_low_cycle = -1;
+    measure_high_cycle = -1;
+  end
+
+  longint rx_window_start;
+  longint rx_window_bytes;
+
+  always @(negedge clk) begin
+    if (measure_low_bytes >= 0 && measure_low_cycle < 0 && w_bytes_total >= measure_low_bytes) begin
+      measure_low_cycle = longint'(cycle);
+      measure_low_seen = w_bytes_total;
+      rx_window_start = rx_bytes_total;
+    end
+    if (measure_high_bytes >= 0 && measure_high_cycle < 0 && w_bytes_total >= measure_high_bytes) begin
+      measure_high_cycle = longint'(cycle);
+      measure_high_seen = w_bytes_total;
+      rx_window_bytes = rx_bytes_total - rx_window_start;
+    end
+  end
+
+  // status word sources, for the merge check
+  int  status_sources[$];
+  bit  record_sources;
+
+  initial begin
+    record_sources = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && sts_valid && sts_ready && record_sources) begin
+      status_sources.push_back(sts_data[63:60] == STATUS_READ ? 4 : int'(sts_data[57:56]));
+    end
+  end
+
+  // test support
+  bit     conn_used [CONN_COUNT];
+  bit     slot_used [SLOT_KEYS];
+  longint run_start;
+  longint window_cycles;
+  int     run_seed;
+  longint watchdog;
+
+  task automatic finish_run();
+    model::drop_optional();
+    model::report_missing();
+    $display("FIGURE sweep_cycles %0d", sweep_worst);
+    $display("FIGURE cycles %0d", cycle - run_start);
+    if (error_count > 0) begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  always @(negedge clk) begin
+    if (error_count >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+    if (longint'(cycle) - run_start > watchdog) begin
+      model::fail($sformatf("watchdog: run longer than %0d cycles", watchdog));
+      finish_run();
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    phase_name = what;
+    while (quiet < 48) begin
+      @(posedge clk);
+      waited++;
+      if (model::stimulus_empty() && !rx0_valid && !rx1_valid && !cmd_valid && required_pending == 0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (error_count > 0 && waited > 2000) begin
+        finish_run();
+      end
+      if (waited > limit) begin
+        model::fail($sformatf("timeout in %s: rx0 %0d rx1 %0d beats and %0d command beats left, %0d status words missing",
+                       what, rx_queue[0].size(), rx_queue[1].size(), command_queue.size(), required_pending));
+        finish_run();
+      end
+    end
+    model::drop_optional();
+  endtask
+
+  task automatic reset_pulse(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    model::reset_model();
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      conn_used[i] = 0;
+    end
+    for (int i = 0; i < SLOT_KEYS; i++) begin
+      slot_used[i] = 0;
+    end
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_sweep();
+    @(posedge clk);
+    while (!judge) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int pick_conn();
+    int conn;
+    conn = model::random_range(STREAM_TEST, 0, CONN_COUNT - 1);
+    while (conn_used[conn]) begin
+      conn = (conn + 1) % CONN_COUNT;
+    end
+    conn_used[conn] = 1;
+    return conn;
+  endfunction
+
+  function automatic int pick_slot(int slice);
+    int slot;
+    slot = model::random_range(STREAM_TEST, 0, 255);
+    while (slot_used[slice * 256 + slot]) begin
+      slot = (slot + 1) % 256;
+    end
+    slot_used[slice * 256 + slot] = 1;
+    return slot;
+  endfunction
+
+  // draws one at a time, because argument order differs between simulators
+  function automatic void open_random(int port, int conn, int percent);
+    bit hd;
+    bit dd;
+    hd = model::random_percent(STREAM_TEST, percent);
+    dd = model::random_percent(STREAM_TEST, percent);
+    model::open_connection(port, conn, hd, dd);
+  endfunction
+
+  function automatic int new_command(int slice, int conn, int blocks, int block_size, int offset);
+    int index;
+    int slot;
+    bit guard;
+    bit reference_on;
+    bit application;
+    slot = pick_slot(slice);
+    guard = model::random_percent(STREAM_TEST, 85);
+    reference_on = model::random_percent(STREAM_TEST, 85);
+    application = model::random_percent(STREAM_TEST, 85);
+    index = model::create_command(slice, slot, conn, blocks, block_size, offset, guard, reference_on, application);
+    model::issue_command(index);
+    return index;
+  endfunction
+
+  function automatic int command_key(int index);
+    return commands[index].slice * 256 + commands[index].slot;
+  endfunction
+
+  // reset from the random start state, with the first requests waiting on every input port
+  task automatic start_run(int length);
+    int conn;
+    int index;
+    reset_pulse(length);
+    conn = pick_conn();
+    model::open_connection(0, conn, 0, 1);
+    model::read_register(1, REG_ID);
+    index = new_command(model::random_range(STREAM_TEST, 0, 3), conn, 1, 512, -1);
+    model::append_h2c(conn, index, 0, 512, FAULT_NONE);
+    model::schedule_burst(0, conn, model::pending_bytes(conn), 64, 64);
+  endtask
+
+  function automatic void print_ratio(string name, longint bytes, longint cycles);
+    real ratio;
+    ratio = cycles > 0 ? real'(bytes) / real'(cycles) : 0.0;
+    $display("FIGURE %s %0.3f", name, ratio);
+  endfunction
+
+  function automatic void set_window(longint total);
+    measure_low_bytes = w_bytes_total + total / 10;
+    measure_high_bytes = w_bytes_total + total * 9 / 10;
+    measure_low_cycle = -1;
+    measure_high_cycle = -1;
+  endfunction
+
+  task automatic report_window(string name);
+    if (measure_low_cycle < 0 || measure_high_cycle <= measure_low_cycle) begin
+      model::fail($sformatf("%s window not reached", name));
+    end else begin
+      print_ratio(name, measure_high_seen - measure_low_seen, measure_high_cycle - measure_low_cycle);
+      window_cycles = measure_high_cycle - measure_low_cycle;
+    end
+  endtask
+
+  // sustained workload: each port alternates beat by beat between connections of two slices
+  task automatic test_workload(int commands_per_slice, int pdu_bytes, int burst);
+    int conns[4];
+    int port_conns[$];
+    int index;
+    longint total;
+    start_run(10);
+    for (int s = 0; s < 4; s++) begin
+      conns[s] = pick_conn();
+      model::open_connection(s / 2, conns[s], 1, 1);
+    end
+    total = 0;
+    for (int k = 0; k < commands_per_slice; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        index = model::create_command(s, pick_slot(s), conns[s], pdu_bytes / 512, 512, 0, 1, 1, 1);
+        model::issue_command(index);
+        model::append_h2c(conns[s], index, 0, pdu_bytes, FAULT_NONE);
+        total += longint'(commands[index].image.size());
+      end
+    end
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int port = 0; port < 2; port++) begin
+      port_conns = {conns[2 * port], conns[2 * port + 1]};
+      model::schedule_port(port, port_conns, ORDER_ROUND_ROBIN, burst, burst, 64, 64);
+    end
+    set_window(total);
+    wait_idle(200000, "workload");
+    model::read_counters(0);
+    wait_idle(2000, "workload counters");
+    window_cycles = measure_high_cycle - measure_low_cycle;
+    if (measure_low_cycle >= 0 && window_cycles > 0) begin
+      print_ratio("rx_bytes_per_cycle", rx_window_bytes, window_cycles);
+    end
+    if (burst == 64) begin
+      report_window("write_bytes_per_cycle");
+      $display("FIGURE slice_bytes %0d", SLICE_BYTES);
+      $display("FIGURE write_ratio %0.4f", real'(measure_high_seen - measure_low_seen) /
+               real'(window_cycles) / real'(4 * SLICE_BYTES));
+    end else begin
+      report_window("segment_write_bytes_per_cycle");
+    end
+  endtask
+
+  // traffic of a few commands on every slice, used around resets and backpressure
+  function automatic void mixed_traffic(int conns_per_port, int commands_per_conn, int max_blocks,
+                                        int pdu_low, int pdu_high, bit move_ports);
+    int conns[2][$];
+    int conn;
+    int index;
+    int blocks;
+    int block_size;
+    int port;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < conns_per_port; i++) begin
+        conn = pick_conn();
+        conns[p].push_back(conn);
+        open_random(p, conn, 70);
+      end
+    end
+    for (int k = 0; k < commands_per_conn; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < conns[p].size(); i++) begin
+          block_size = model::random_percent(STREAM_TEST, 20) ? 4096 : 512;
+          blocks = model::random_range(STREAM_TEST, 1, block_size == 4096 ? 1 : max_blocks);
+          index = new_command(model::random_range(STREAM_TEST, 0, 3), conns[p][i], blocks, block_size, -1);
+          model::append_command(conns[p][i], index, pdu_low, pdu_high);
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        port = p;
+        if (move_ports && k % 2 == 1) begin
+          port = 1 - p;
+        end
+        model::schedule_port(port, conns[p], ORDER_RANDOM, 1, 400, 1, 64);
+      end
+    end
+  endfunction
+
+  // reset in mid-traffic at several phases
+  task automatic test_resets();
+    int port;
+    start_run(8);
+    mixed_traffic(2, 2, 4, 100, 1500, 0);
+    for (int round = 0; round < 4; round++) begin
+      wait_sweep();
+      if (round == 3) begin
+        break;
+      end
+      port = model::random_range(STREAM_TEST, 0, 3);
+      case (round)
+        0: begin
+          wait_cycles(model::random_range(STREAM_TEST, 20, 400));
+        end
+        1: begin
+          for (int waited = 0; waited < 3000 && !(wvalid[port] && !wlast[port]); waited++) begin
+            @(posedge clk);
+          end
+          wait_cycles(model::random_range(STREAM_TEST, 0, 6));
+        end
+        default: begin
+          while (!(cmd_valid || rx0_valid) && !model::stimulus_empty()) begin
+            @(posedge clk);
+          end
+          wait_cycles(model::random_range(STREAM_TEST, 1, 3));
+        end
+      endcase
+      reset_pulse(8);
+      rx_gap_percent[0] = model::random_range(STREAM_TEST, 0, 30);
+      rx_gap_percent[1] = model::random_range(STREAM_TEST, 0, 30);
+      for (int p = 0; p < 4; p++) begin
+        b_delay_max[p] = model::random_range(STREAM_TEST, 0, 12);
+        w_ready_percent[p] = model::random_range(STREAM_TEST, 60, 100);
+      end
+      mixed_traffic(2, 2, 4, 100, 1500, 0);
+    end
+    wait_idle(60000, "resets");
+    model::read_counters(1);
+    wait_idle(2000, "resets counters");
+  endtask
+
+  // alarm raised at random phases of the AXI bursts
+  task automatic test_alarm();
+    int conns[4];
+    int port_conns[$];
+    int index;
+    int port;
+    int beats;
+    int slice;
+    start_run(10);
+    for (int s = 0; s < 4; s++) begin
+      conns[s] = pick_conn();
+      model::open_connection(s / 2, conns[s], 1, 1);
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        index = new_command(s, conns[s], 12, 512, -1);
+        model::append_command(conns[s], index, 1000, 4000);
+      end
+    end
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int p = 0; p < 2; p++) begin
+      port_conns = {conns[2 * p], conns[2 * p + 1]};
+      model::schedule_port(p, port_conns, ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+    end
+    for (int p = 0; p < 4; p++) begin
+      b_delay_max[p] = 6;
+    end
+    for (int event_index = 0; event_index < 8; event_index++) begin
+      wait_cycles(model::random_range(STREAM_TEST, 10, 120));
+      port = model::random_range(STREAM_TEST, 0, 3);
+      beats = model::random_range(STREAM_TEST, 0, 3);
+      for (int wait_count = 0; wait_count < 200 && !(wvalid[port] && wready[port]); wait_count++) begin
+        @(posedge clk);
+      end
+      wait_cycles(beats);
+      alarm_request = 1;
+      wait_cycles(5);
+      if (event_index % 2 == 0) begin
+        slice = model::random_range(STREAM_TEST, 0, 3);
+        index = new_command(slice, pick_conn(), 1, 512, -1);
+      end
+      wait_cycles(model::random_range(STREAM_TEST, 8, 40));
+      alarm_request = 0;
+      model_alarm_seen = 1;
+    end
+    wait_idle(60000, "alarm");
+    if (command_in_stall == 0) begin
+      model::fail("no command beat was accepted during an alarm stall");
+    end
+    model::read_register(0, REG_ALARM);
+    model::write_register(0, REG_ALARM, 32'h2, 0);
+    model::read_register(0, REG_ALARM);
+    model::read_counters(1);
+    wait_idle(2000, "alarm register");
+    $display("FIGURE alarm_cycles %0d", alarm_cycles_worst);
+    if (alarm_cycles_worst > 3) begin
+      model::fail($sformatf("alarm stall took %0d cycles", alarm_cycles_worst));
+    end
+  endtask
+
+  // digests and connection errors
+  task automatic test_digests();
+    int conn_a;
+    int conn_b;
+    int conn_c;
+    int conn_d;
+    int filler;
+    int index_a;
+    int index_b;
+    int index_c;
+    int index_d;
+    int index_f;
+    int faults[$];
+    int fault_conns[$];
+    int fault_commands[$];
+    int index;
+    int port_conns[$];
+    logic [7:0] kind;
+    start_run(10);
+    conn_a = pick_conn();
+    conn_b = pick_conn();
+    conn_c = pick_conn();
+    conn_d = pick_conn();
+    filler = pick_conn();
+    model::open_connection(0, conn_a, 1, 1);
+    model::open_connection(0, conn_b, 0, 1);
+    model::open_connection(1, conn_c, 1, 1);
+    model::open_connection(1, conn_d, 1, 0);
+    model::open_connection(1, filler, 0, 0);
+    wait_sweep();
+    run_start = longint'(cycle);
+
+    // bad header digest on a second PDU whose header is split after its DATAO
+    index_a = new_command(0, conn_a, 4, 512, -1);
+    model::append_h2c(conn_a, index_a, 0, 1024, FAULT_NONE);
+    model::append_h2c(conn_a, index_a, 1024, 1024, FAULT_HDGST);
+
+    // bad data digest on the first of two PDUs
+    index_b = new_command(1, conn_b, 4, 512, -1);
+    model::append_h2c(conn_b, index_b, 0, 1024, FAULT_DDGST);
+    model::append_h2c(conn_b, index_b, 1024, 1024, FAULT_NONE);
+    model::schedule_burst(0, conn_a, 28 + 1024 + 4 + model::random_range(STREAM_TEST, 16, 26), 1, 64);
+    model::schedule_burst(0, conn_b, model::random_range(STREAM_TEST, 1, 300), 1, 64);
+    port_conns = {conn_a, conn_b};
+    model::schedule_port(0, port_conns, ORDER_RANDOM, 1, 300, 1, 64);
+
+    // data digest after a switch to another connection, good and bad
+    index_f = new_command(3, filler, 8, 512, -1);
+    model::append_command(filler, index_f, 200, 900);
+    for (int pass = 0; pass < 2; pass++) begin
+      index_c = new_command(2, conn_c, 1, 512, -1);
+      model::append_h2c(conn_c, index_c, 0, 512, pass == 1 ? FAULT_DDGST : FAULT_NONE);
+      model::schedule_burst(1, conn_c, 28 + 512 - model::random_range(STREAM_TEST, 0, 40), 64, 64);
+      model::schedule_burst(1, filler, model::random_range(STREAM_TEST, 60, 300), 1, 64);
+      model::schedule_burst(1, conn_c, model::pending_bytes(conn_c) - model::random_range(STREAM_TEST, 1, 3), 64, 64);
+      model::schedule_burst(1, filler, model::random_range(STREAM_TEST, 60, 300), 1, 64);
+      model::schedule_burst(1, conn_c, model::pending_bytes(conn_c), 64, 64);
+    end
+
+    // connection closed in the middle of a PDU
+    index_d = new_command(3, conn_d, 6, 512, -1);
+    model::append_h2c(conn_d, index_d, 0, 2048, FAULT_NONE);
+    model::schedule_burst(1, conn_d, 28 + model::random_range(STREAM_TEST, 100, 1900), 1, 64);
+    model::schedule_burst(1, filler, model::random_range(STREAM_TEST, 60, 300), 1, 64);
+    model::close_connection(1, conn_d);
+    model::schedule_burst(1, conn_d, model::pending_bytes(conn_d), 64, 64);
+    model::schedule_burst(1, filler, model::pending_bytes(filler), 1, 64);
+    wait_idle(20000, "digests first pass");
+
+    // the aborted commands again after reopening
+    model::open_connection(0, conn_a, 1, 1);
+    index_a = new_command(0, conn_a, 4, 512, -1);
+    model::append_command(conn_a, index_a, 300, 1200);
+    model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 1, 64);
+    model::open_connection(1, conn_d, 1, 0);
+    index_d = new_command(3, conn_d, 6, 512, -1);
+    model::append_command(conn_d, index_d, 300, 1200);
+    model::schedule_burst(1, conn_d, model::pending_bytes(conn_d), 1, 64);
+    wait_idle(20000, "digests second pass");
+
+    // header rule faults, each on a command in progress
+    faults = {FAULT_FLAGS, FAULT_HLEN, FAULT_PDO, FAULT_PLEN, FAULT_DATAL, FAULT_HDGST};
+    foreach (faults[i]) begin
+      fault_conns.push_back(pick_conn());
+      model::open_connection(i % 2, fault_conns[i], i % 3 != 1, i % 2 == 0);
+      fault_commands.push_back(new_command(i % 4, fault_conns[i], 2, 512, -1));
+      model::append_h2c(fault_conns[i], fault_commands[i], 0, 512, FAULT_NONE);
+      model::append_bad_header(fault_conns[i], fault_commands[i], 512, 512, faults[i]);
+      model::append_other(fault_conns[i], 8'h04, 32'(model::random_range(STREAM_TEST, 8, 100)));
+    end
+    for (int p = 0; p < 2; p++) begin
+      port_conns.delete();
+      foreach (faults[i]) begin
+        if (i % 2 == p) begin
+          port_conns.push_back(fault_conns[i]);
+        end
+      end
+      model::schedule_port(p, port_conns, ORDER_RANDOM, 1, 200, 1, 64);
+    end
+    wait_idle(20000, "header faults");
+    foreach (faults[i]) begin
+      model::open_connection(i % 2, fault_conns[i], i % 3 != 1, i % 2 == 0);
+      index = commands[fault_commands[i]].slot;
+      fault_commands[i] = model::create_command(i % 4, index, fault_conns[i], 2, 512, -1, 1, 1, 1);
+      model::issue_command(fault_commands[i]);
+      kind = 8'(model::random_range(STREAM_TEST, 0, 5));
+      model::append_other(fault_conns[i], kind, 32'(model::random_range(STREAM_TEST, 8, 64)));
+      model::append_h2c(fault_conns[i], fault_commands[i], 0, 1024, FAULT_NONE);
+      model::append_other(fault_conns[i], 8'h07, 32'd5);
+      model::append_bad_header(fault_conns[i], fault_commands[i], 1024, 64, FAULT_NONE);
+    end
+    for (int p = 0; p < 2; p++) begin
+      port_conns.delete();
+      foreach (faults[i]) begin
+        if (i % 2 == p) begin
+          port_conns.push_back(fault_conns[i]);
+        end
+      end
+      model::schedule_port(p, port_conns, ORDER_RANDOM, 1, 200, 1, 64);
+    end
+
+    // bad byte counts, and a connection never opened
+    model::push_bad_beat(0, conn_b, 0);
+    model::push_bad_beat(1, filler, model::random_range(STREAM_TEST, 65, 127));
+    conn_a = pick_conn();
+    index_a = new_command(2, conn_a, 1, 512, -1);
+    model::append_h2c(conn_a, index_a, 0, 512, FAULT_NONE);
+    model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 1, 64);
+    wait_idle(20000, "closed beats");
+    model::read_counters(0);
+    wait_idle(2000, "digest counters");
+  endtask
+
+  // headers split everywhere, many partial headers at once, and short PDUs
+  task automatic test_headers();
+    int conn_a;
+    int conn_b;
+    int index_a;
+    int index_b;
+    int pdu_start;
+    int conns[2][$];
+    int wave[2][$];
+    int index;
+    int conn;
+    int slice;
+    int slot;
+    int short_conns[4];
+    int port_conns[$];
+    int hop_conns[$];
+    int pick;
+    logic [7:0] kind;
+    int port;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+
+    // a header split at every byte with another connection in between
+    for (int p = 0; p < 2; p++) begin
+      conn_a = pick_conn();
+      conn_b = pick_conn();
+      model::open_connection(p, conn_a, p == 0, 1);
+      model::open_connection(p, conn_b, 1, 0);
+      index_a = new_command(2 * p, conn_a, 4, 512, -1);
+      index_b = new_command(2 * p + 1, conn_b, 8, 512, -1);
+      model::append_command(conn_b, index_b, 30, 200);
+      for (int split = 0; split < 28; split++) begin
+        model::append_h2c(conn_a, index_a, split * 64, 64, FAULT_NONE);
+        pdu_start = model::pending_bytes(conn_a) - (64 + (p == 0 ? 28 : 24) + 4);
+        model::schedule_burst(p, conn_a, pdu_start + (split % (p == 0 ? 28 : 24)), 64, 64);
+        model::schedule_burst(p, conn_b, model::random_range(STREAM_TEST, 1, 100), 1, 64);
+      end
+      model::append_h2c(conn_a, index_a, 28 * 64, 4 * 512 - 28 * 64, FAULT_NONE);
+      port_conns = {conn_a, conn_b};
+      model::schedule_port(p, port_conns, ORDER_RANDOM, 1, 100, 1, 64);
+    end
+    wait_idle(20000, "split headers");
+
+    // 512 connections per port with partial headers held at once
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      conn_used[i] = 0;
+    end
+    for (int i = 0; i < SLOT_KEYS; i++) begin
+      slot_used[i] = 0;
+    end
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      conn = pick_conn();
+      conns[i % 2].push_back(conn);
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int p = 0; p < 2; p++) begin
+        wave[p].delete();
+        for (int i = 0; i < 128; i++) begin
+          conn = conns[p][w * 128 + i];
+          wave[p].push_back(conn);
+          open_random(p, conn, 50);
+          slice = (w * 256 + i * 2 + p) % 4;
+          slot = (w * 256 + i * 2 + p) / 4;
+          slot_used[slice * 256 + slot] = 1;
+          index = model::create_command(slice, slot, conn, 1, 512, -1, 1, 1, 1);
+          model::issue_command(index);
+          if (model::random_percent(STREAM_TEST, 30)) begin
+            kind = 8'(model::random_range(STREAM_TEST, 0, 5));
+            model::append_other(conn, kind, 32'(model::random_range(STREAM_TEST, 8, 120)));
+          end
+          if (model::random_percent(STREAM_TEST, 20)) begin
+            model::append_h2c(conn, index, 0, model::random_range(STREAM_TEST, 1, 200), FAULT_TTAG);
+          end
+          model::append_h2c(conn, index, 0, 512, FAULT_NONE);
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < wave[p].size(); i++) begin
+          model::schedule_burst(p, wave[p][i], model::random_range(STREAM_TEST, 1, 27), 64, 64);
+        end
+        model::schedule_port(p, wave[p], ORDER_RANDOM, 20, 300, 1, 64);
+      end
+    end
+    wait_idle(80000, "many connections");
+
+    // connections that change port at every burst
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      conn_used[i] = 0;
+    end
+    hop_conns.delete();
+    for (int i = 0; i < 12; i++) begin
+      conn = pick_conn();
+      hop_conns.push_back(conn);
+      open_random(i % 2, conn, 50);
+      index = model::create_command(i % 4, 200 + i, conn, 4, 512, -1, 1, 1, 1);
+      model::issue_command(index);
+      model::append_command(conn, index, 100, 600);
+    end
+    while (hop_conns.size() > 0) begin
+      pick = model::random_range(STREAM_TEST, 0, hop_conns.size() - 1);
+      port = model::random_range(STREAM_TEST, 0, 1);
+      model::schedule_burst(port, hop_conns[pick], model::random_range(STREAM_TEST, 1, 300), 1, 64);
+      if (model::pending_bytes(hop_conns[pick]) == 0) begin
+        hop_conns.delete(pick);
+      end
+    end
+    wait_idle(40000, "port changes");
+
+    // back-to-back 28-byte PDUs from every starting byte of a beat
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      conn_used[i] = 0;
+    end
+    for (int j = 0; j < 4; j++) begin
+      short_conns[j] = pick_conn();
+      model::open_connection(j % 2, short_conns[j], 0, 0);
+      if (j > 0) begin
+        model::append_other(short_conns[j], 8'h05, 32'(8 + j));
+      end
+      slot_used[j * 256 + 255] = 1;
+      index = model::create_command(j, 255, short_conns[j], 1, 512, -1, 1, 1, 1);
+      model::issue_command(index);
+      for (int k = 0; k < 128; k++) begin
+        model::append_h2c(short_conns[j], index, 4 * k, 4, FAULT_NONE);
+      end
+    end
+    for (int j = 0; j < 2; j++) begin
+      for (int k = 0; k < 48; k++) begin
+        model::append_other(short_conns[j], 8'(model::random_range(STREAM_TEST, 0, 5)), 32'd8);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      port_conns = {short_conns[p], short_conns[p + 2]};
+      model::schedule_port(p, port_conns, ORDER_ROUND_ROBIN, 64 * 8, 64 * 8, 64, 64);
+    end
+    wait_idle(20000, "short PDUs");
+    model::read_counters(1);
+    wait_idle(2000, "header counters");
+  endtask
+
+  // transfer tags, offsets and ending codes
+  task automatic test_tags();
+    int conns[8];
+    int index[8];
+    int big;
+    int port_conns[2][$];
+    int reused;
+    int key;
+    int conn_late;
+    int index_late;
+    start_run(10);
+    for (int i = 0; i < 8; i++) begin
+      conns[i] = pick_conn();
+      open_random(i % 2, conns[i], 50);
+      port_conns[i % 2].push_back(conns[i]);
+    end
+    wait_sweep();
+    run_start = longint'(cycle);
+
+    // 256 KB on slice 3 while the other cases run on slices 0 to 2
+    big = new_command(3, conns[7], 512, 512, -1);
+    model::append_command(conns[7], big, 8000, 65024);
+
+    // bad transfer tag, then the command's PDUs
+    index[0] = new_command(0, conns[0], 3, 512, -1);
+    model::append_h2c(conns[0], index[0], 0, 700, FAULT_TTAG);
+    model::append_command(conns[0], index[0], 300, 900);
+
+    // repeated and skipped data offsets
+    index[1] = new_command(1, conns[1], 4, 512, -1);
+    model::append_h2c(conns[1], index[1], 0, 1024, FAULT_NONE);
+    model::append_h2c(conns[1], index[1], 0, 1024, FAULT_NONE);
+    index[2] = new_command(2, conns[2], 4, 512, -1);
+    model::append_h2c(conns[2], index[2], 0, 1024, FAULT_NONE);
+    model::append_h2c(conns[2], index[2], 1536, 512, FAULT_NONE);
+
+    // 8 KB in two PDUs
+    index[3] = new_command(0, conns[3], 2, 4096, -1);
+    model::append_h2c(conns[3], index[3], 0, 4096, FAULT_NONE);
+    model::append_h2c(conns[3], index[3], 4096, 4096, FAULT_NONE);
+
+    // payload beyond the last block
+    index[4] = new_command(1, conns[4], 2, 512, -1);
+    model::append_h2c(conns[4], index[4], 0, 1024 + model::random_range(STREAM_TEST, 1, 300), FAULT_NONE);
+
+    // a write answered with an error response
+    index[5] = model::create_command(2, pick_slot(2), conns[5], 6, 512, -1, 1, 0, 1);
+    commands[index[5]].write_error = 1;
+    model::issue_command(index[5]);
+    model::append_command(conns[5], index[5], 512, 1024);
+
+    // a PDU for a slot with no command
+    index[6] = model::create_command(0, pick_slot(0), conns[6], 1, 512, -1, 0, 0, 0);
+    model::append_h2c(conns[6], index[6], 0, 512, FAULT_NONE);
+    reused = new_command(1, conns[6], 2, 4096, -1);
+    model::append_command(conns[6], reused, 100, 3000);
+
+    for (int p = 0; p < 2; p++) begin
+      model::schedule_port(p, port_conns[p], ORDER_RANDOM, 1, 1500, 1, 64);
+    end
+    wait_idle(60000, "tags");
+
+    // a late PDU of the first connection after its slot is reloaded for another
+    key = command_key(reused);
+    conn_late = pick_conn();
+    model::open_connection(0, conn_late, 1, 1);
+    index_late = model::create_command(1, commands[reused].slot, conn_late, 3, 512, -1, 1, 1, 1);
+    model::issue_command(index_late);
+    model::append_h2c(conn_late, index_late, 0, 512, FAULT_NONE);
+    model::schedule_burst(0, conn_late, model::pending_bytes(conn_late), 1, 64);
+    model::append_h2c(conns[6], reused, 0, 2048, FAULT_NONE);
+    model::schedule_burst(0, conns[6], model::pending_bytes(conns[6]), 1, 64);
+    model::append_h2c(conn_late, index_late, 512, 1024, FAULT_NONE);
+    model::schedule_burst(0, conn_late, model::pending_bytes(conn_late), 1, 64);
+    if (key != command_key(index_late)) begin
+      model::fail("bench slot reuse");
+    end
+    wait_idle(20000, "reloaded slot");
+    model::read_counters(0);
+    wait_idle(2000, "tag counters");
+  endtask
+
+  // slot switches, loads into active slots, and command beat order
+  task automatic test_slots();
+    int conns[8];
+    int index;
+    int first;
+    int second;
+    int slot;
+    int other[2];
+    int port_conns[2][$];
+    int key;
+    int conn_x;
+    int conn_y;
+    start_run(10);
+    for (int i = 0; i < 8; i++) begin
+      conns[i] = pick_conn();
+      open_random(i % 2, conns[i], 50);
+      port_conns[i % 2].push_back(conns[i]);
+    end
+    wait_sweep();
+    run_start = longint'(cycle);
+
+    // every slice switches slot at random offsets inside its blocks
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        index = new_command((i + k) % 4, conns[i], model::random_range(STREAM_TEST, 2, 4), 512, -1);
+        model::append_command(conns[i], index, 40, 700);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      model::schedule_port(p, port_conns[p], ORDER_RANDOM, 1, 160, 1, 64);
+    end
+    wait_idle(40000, "slot switches");
+
+    // a load into the slot that was active last, followed at once by its PDU
+    for (int round = 0; round < 6; round++) begin
+      conn_x = conns[round % 8];
+      first = new_command(round % 4, conn_x, 1, 512, -1);
+      model::append_h2c(conn_x, first, 0, 512, FAULT_NONE);
+      model::schedule_burst(round % 2, conn_x, model::pending_bytes(conn_x), 64, 64);
+      wait_idle(4000, "active slot first");
+      second = model::create_command(round % 4, commands[first].slot, conn_x, 2, 512, -1, 1, 1, 1);
+      model::issue_command(second);
+      model::append_command(conn_x, second, 300, 1024);
+      model::schedule_burst(round % 2, conn_x, model::pending_bytes(conn_x), 1, 64);
+      wait_idle(4000, "active slot second");
+    end
+
+    // a load racing the eviction of its slot by two other slots
+    for (int round = 0; round < 6; round++) begin
+      conn_x = conns[2 * (round % 4)];
+      conn_y = conns[2 * (round % 4) + 1];
+      first = new_command(round % 4, conn_x, 1, 512, -1);
+      model::append_h2c(conn_x, first, 0, 512, FAULT_NONE);
+      model::schedule_burst(0, conn_x, model::pending_bytes(conn_x), 64, 64);
+      wait_idle(4000, "race first");
+      other[0] = new_command(round % 4, conn_y, 2, 512, -1);
+      other[1] = new_command(round % 4, conn_y, 2, 512, -1);
+      model::append_h2c(conn_y, other[0], 0, 1024, FAULT_NONE);
+      model::append_h2c(conn_y, other[1], 0, 1024, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 4);
+      model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 1, 64);
+      wait_cycles(model::random_range(STREAM_TEST, 0, 40));
+      second = model::create_command(round % 4, commands[first].slot, conn_x, 1, 512, -1, 1, 1, 1);
+      model::issue_command(second);
+      model::append_h2c(conn_x, second, 0, 512, FAULT_NONE);
+      model::schedule_burst(0, conn_x, model::pending_bytes(conn_x), 1, 64);
+      wait_idle(6000, "race second");
+    end
+
+    // a command replaced before it completed, then replaced while its PDU streams
+    conn_x = conns[0];
+    conn_y = conns[3];
+    first = new_command(2, conn_x, 4, 512, -1);
+    model::append_h2c(conn_x, first, 0, 1024, FAULT_NONE);
+    model::schedule_burst(0, conn_x, model::pending_bytes(conn_x), 1, 64);
+    wait_idle(4000, "replace first");
+    second = model::create_command(2, commands[first].slot, conn_y, 2, 512, -1, 1, 1, 1);
+    model::issue_command(second);
+    model::append_command(conn_y, second, 200, 600);
+    model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 1, 64);
+    wait_idle(4000, "replace second");
+    first = new_command(3, conn_x, 8, 512, -1);
+    model::append_h2c(conn_x, first, 0, 4096, FAULT_NONE);
+    commands[first].completion_optional = 1;
+    model::schedule_burst(0, conn_x, model::pending_bytes(conn_x), 64, 64);
+    key = command_key(first);
+    model::expect_reject(key, conn_x, REJECT_CONN_MISMATCH, 1);
+    wait_cycles(model::random_range(STREAM_TEST, 20, 60));
+    second = model::create_command(3, commands[first].slot, conn_y, 2, 512, -1, 1, 1, 1);
+    model::issue_command(second);
+    wait_cycles(COMMAND_LEAD + 90);
+    model::append_command(conn_y, second, 200, 600);
+    model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 1, 64);
+    wait_idle(8000, "replace race");
+
+    // command beats out of order
+    slot = pick_slot(1);
+    model::push_command_beat(model::command_beat_b(1, slot, 0), -1, 1);
+    model::expect_completion(256 + slot, -1, 0, 1 << CODE_COMMAND_ERROR, 0, 0, 0);
+    index = model::create_command(1, pick_slot(1), conns[1], 1, 512, -1, 1, 1, 1);
+    slot = pick_slot(1);
+    model::push_command_beat(model::command_beat_a(commands[index]), -1, 0);
+    model::push_command_beat(model::command_beat_b(1, slot, 0), -1, 1);
+    model::expect_completion(256 + slot, -1, 0, 1 << CODE_COMMAND_ERROR, 0, 0, 0);
+    index = new_command(0, conns[2], 1, 512, -1);
+    slot = pick_slot(0);
+    model::push_command_beat(model::command_beat_b(0, slot, 0), -1, 1);
+    model::expect_completion(slot, -1, 0, 1 << CODE_COMMAND_ERROR, 0, 0, 0);
+    model::append_h2c(conns[2], index, 0, 512, FAULT_NONE);
+    model::schedule_burst(0, conns[2], model::pending_bytes(conns[2]), 1, 64);
+    wait_idle(4000, "command errors");
+
+    // a beat A replaced by a later beat A
+    first = model::create_command(2, pick_slot(2), conns[4], 1, 512, -1, 1, 1, 1);
+    model::push_command_beat(model::command_beat_a(commands[first]), -1, 0);
+    second = new_command(2, conns[4], 2, 512, -1);
+    model::append_h2c(conns[4], first, 0, 512, FAULT_NONE);
+    model::append_command(conns[4], second, 100, 1024);
+    model::schedule_burst(0, conns[4], model::pending_bytes(conns[4]), 1, 64);
+    wait_idle(4000, "beat A replaced");
+    model::read_counters(1);
+    wait_idle(2000, "slot counters");
+  endtask
+
+  // random ready and valid on every port
+  task automatic test_backpressure();
+    start_run(10);
+    rx_gap_percent[0] = 30;
+    rx_gap_percent[1] = 25;
+    command_gap_percent = 30;
+    status_ready_percent = 50;
+    for (int p = 0; p < 4; p++) begin
+      aw_ready_percent[p] = model::random_range(STREAM_TEST, 30, 70);
+      w_ready_percent[p] = model::random_range(STREAM_TEST, 40, 80);
+      b_delay_max[p] = model::random_range(STREAM_TEST, 4, 30);
+    end
+    mixed_traffic(3, 4, 6, 60, 2500, 1);
+    wait_sweep();
+    run_start = longint'(cycle);
+    wait_idle(80000, "backpressure");
+    model::read_counters(0);
+    wait_idle(4000, "backpressure counters");
+  endtask
+
+  // registers, connection control in stream order, counters, sensor and status merge
+  task automatic test_config();
+    int conn_a;
+    int conn_b;
+    int index;
+    int conns[4];
+    logic [3:0] trim;
+    int waited;
+    int sources_seen;
+    int port_conns[$];
+    logic [31:0] value;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+
+    // every register, and addresses with none
+    for (int a = 0; a <= 16'h40; a += 4) begin
+      model::read_register(a % 8 == 0 ? 0 : 1, 16'(a));
+    end
+    model::read_register(0, 16'hFFFC);
+    model::read_register(1, 16'h8010);
+    wait_idle(4000, "register reads");
+    for (int a = 0; a <= 16'h3C; a += 4) begin
+      if (a != REG_CONN_CTRL && a != REG_ALARM) begin
+        value = model::random_u32(STREAM_TEST) | 32'h1;
+        model::write_register(0, 16'(a), value, model::random_range(STREAM_TEST, 0, 1023));
+      end
+    end
+    wait_idle(4000, "register writes");
+    for (int a = 0; a <= 16'h3C; a += 4) begin
+      model::read_register(1, 16'(a));
+    end
+    wait_idle(4000, "register writes");
+
+    // trim reaches the sensor, and the temperature comes back
+    for (int round = 0; round < 3; round++) begin
+      trim = 4'(model::random_range(STREAM_TEST, 1, 15));
+      model::write_register(round % 2, REG_SENSOR_TRIM, {28'(model::random_u32(STREAM_TEST)), trim}, 0);
+      model::read_register(round % 2, REG_SENSOR_TRIM);
+      wait_idle(4000, "trim");
+      if (rxe_sensor_stimulus_pkg::trim_seen !== trim) begin
+        model::fail($sformatf("sensor trim %0d after writing %0d", rxe_sensor_stimulus_pkg::trim_seen, trim));
+      end
+      model_temperature = 10'(model::random_u32(STREAM_TEST));
+      wait_cycles(40);
+      model::read_register(1 - round % 2, REG_SENSOR_TEMP);
+      wait_idle(4000, "temperature");
+    end
+
+    // alarm state: sticky and write one to clear, and a read that enters just before the stall
+    alarm_request = 1;
+    model_alarm_now = 1;
+    model_alarm_seen = 1;
+    model::read_register(0, REG_ALARM);
+    wait_cycles(40);
+    alarm_request = 0;
+    model_alarm_now = 0;
+    wait_cycles(30);
+    model::read_register(0, REG_ALARM);
+    model::write_register(0, REG_ALARM, 32'h1, 0);
+    model::read_register(0, REG_ALARM);
+    wait_idle(4000, "alarm register");
+    model::write_register(1, REG_ALARM, 32'h2, 0);
+    model::read_register(1, REG_ALARM);
+    wait_idle(4000, "alarm clear");
+
+    // connection control followed at once by payload of that connection
+    conn_a = pick_conn();
+    conn_b = pick_conn();
+    for (int round = 0; round < 4; round++) begin
+      model::open_connection(round % 2, conn_a, round[0], round[1]);
+      index = new_command(round, conn_a, 1, 512, -1);
+      model::append_h2c(conn_a, index, 0, 512, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(round % 2, conn_a, model::pending_bytes(conn_a), 64, 64);
+      model::open_connection(round % 2, conn_b, round[1], round[0]);
+      index = new_command(3 - round, conn_b, 1, 512, -1);
+      model::append_h2c(conn_b, index, 0, 512, FAULT_NONE);
+      model::close_connection(round % 2, conn_a);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(round % 2, conn_b, model::pending_bytes(conn_b), 64, 64);
+      model::close_connection(round % 2, conn_b);
+      model::push_bad_beat(round % 2, conn_b, 64);
+      wait_idle(4000, "connection control");
+    end
+
+    // opened on one port, confirmed by a read, then payload on the other
+    for (int round = 0; round < 2; round++) begin
+      conn_a = pick_conn();
+      model::open_connection(round, conn_a, 1, round == 0);
+      model::read_register(round, REG_ID);
+      wait_idle(4000, "open then read");
+      index = new_command(2 * round, conn_a, 2, 512, -1);
+      model::append_command(conn_a, index, 200, 700);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(1 - round, conn_a, model::pending_bytes(conn_a), 64, 64);
+      wait_idle(4000, "payload on the other port");
+    end
+
+    // every counter from both ports in the same cycles
+    for (int p = 0; p < 2; p++) begin
+      conns[p] = pick_conn();
+      model::open_connection(p, conns[p], 1, 1);
+      index = new_command(p, conns[p], 2, 512, -1);
+      model::append_h2c(conns[p], index, 0, 512, FAULT_DDGST);
+      model::append_h2c(conns[p], index, 512, 512, FAULT_TTAG);
+      model::append_other(conns[p], 8'h02, 32'd40);
+      model::append_h2c(conns[p], index, 512, 512, FAULT_NONE);
+      model::append_bad_header(conns[p], index, 1024, 100, FAULT_HDGST);
+    end
+    wait_cycles(COMMAND_LEAD + 8);
+    for (int p = 0; p < 2; p++) begin
+      model::schedule_burst(p, conns[p], model::pending_bytes(conns[p]), 64, 64);
+      model::push_bad_beat(p, conns[p], 0);
+      model::push_bad_beat(p, conns[p], 100);
+    end
+    wait_idle(6000, "counter events");
+    model::read_counters(0);
+    wait_idle(2000, "counters");
+
+    // all four slices and the configuration unit with words waiting at once
+    status_ready_percent = 0;
+    for (int s = 0; s < 4; s++) begin
+      conns[s] = pick_conn();
+      model::open_connection(s / 2, conns[s], 0, 1);
+      for (int k = 0; k < 2; k++) begin
+        index = new_command(s, conns[s], 1, 512, -1);
+        model::append_h2c(conns[s], index, 0, 512, FAULT_NONE);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      port_conns = {conns[2 * p], conns[2 * p + 1]};
+      model::schedule_port(p, port_conns, ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      model::read_register(p, REG_ID);
+      model::read_register(p, REG_SENSOR_TRIM);
+    end
+    waited = 0;
+    while (!model::stimulus_empty() && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(400);
+    record_sources = 1;
+    status_sources.delete();
+    status_ready_percent = 100;
+    wait_idle(4000, "status merge");
+    record_sources = 0;
+    sources_seen = 0;
+    for (int i = 0; i < 5 && i < status_sources.size(); i++) begin
+      sources_seen = sources_seen | (1 << status_sources[i]);
+    end
+    if (sources_seen != 5'h1F) begin
+      model::fail($sformatf("first five status words after the hold came from sources %05b", sources_seen));
+    end
+    model::read_counters(1);
+    wait_idle(2000, "config counters");
+  endtask
+
+  // run selection
+  initial begin
+    string name;
+    int commands_per_slice;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", run_seed)) begin
+      run_seed = 1;
+    end
+    test_name = name;
+    trace = $test$plusargs("trace");
+    watchdog = 400000;
+    run_start = 0;
+    window_cycles = 0;
+    model::init_model(run_seed);
+    case (name)
+      "workload": begin
+        if (!$value$plusargs("commands=%d", commands_per_slice)) begin
+          commands_per_slice = 1;
+        end
+        test_workload(commands_per_slice, 65024, 64);
+      end
+      "segment_runs": test_workload(1, 16384, 1448);
+      "resets": test_resets();
+      "alarm": test_alarm();
+      "digests": test_digests();
+      "headers": test_headers();
+      "tags", "tags_offsets": test_tags();
+      "slots": test_slots();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      default: model::fail($sformatf("no test named %s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule
