@@ -293,10 +293,17 @@ the next reference tag, the application tag, the blocks left, the block size,
 the enables and the connection ID, with the running data offset, the offset
 in the block and the guard at 0, and no error. A load into a slot whose
 command has not completed replaces that command without a completion, and
-the slot's later payload is taken as the new command's. A beat B whose slot
-differs from the last beat A of its slice, or that follows another beat B,
-gives the completion code ``COMMAND_ERROR`` for its slot and loads nothing.
-A beat A that is followed by another beat A is replaced by it.
+the slot's later payload is taken as the new command's. The slice may hold
+``cmd_ready`` low for such a load until the B responses of the old
+command's issued bursts are in. A beat B whose slot differs from the last
+beat A of its slice, or that follows another beat B, loads nothing and gives
+the completion code ``COMMAND_ERROR`` for its slot. It ends a command
+running in that slot, and for an idle slot it posts the completion word
+alone. A beat A that is followed by another beat A is replaced by it.
+
+Payload for a slot may arrive at an input port from 16 cycles after the
+acceptance of the command's beat B. Payload that arrives earlier can find the
+slot idle.
 
 Payload and protection information
 ----------------------------------
@@ -361,12 +368,15 @@ Verdicts and completion
 
 Every H2CData PDU whose header passed gets one verdict: good, digest error
 (its data digest failed), or abort (a connection error after its header).
-The slot keeps the digest-error and abort verdicts of all its PDUs. A
-command completes when all its blocks have been written, the verdict of the
-PDU that carried its last byte has arrived, and the B responses of all its
-bursts are in. An ending code also completes a command, once the B responses
-of its issued bursts are in. Its status word carries the code in the
-priority order of the table, the highest first.
+The slot keeps the digest-error verdicts of all its PDUs. A command
+completes when all its blocks have been written, the verdict of the PDU that
+carried its last byte has arrived, and the B responses of all its bursts are
+in. An abort verdict, and every code above it in the table, ends the command
+at once. The slice then writes every byte that it has accepted for the
+command, a parked partial beat included, and completes the command once the
+B responses of its bursts are in. The status word carries the code in the
+priority order of the table, the highest first, and the number of blocks
+whose data and protection field have all been written.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +407,11 @@ priority order of the table, the highest first.
      - none
 
 A command that ended with a code other than ``GOOD`` leaves its slot idle.
-Data still in flight for it is discarded.
+Data still in flight for it is discarded. Two outcomes depend on timing, and
+either is correct: a PDU of a command that ended early gets a ``SLOT_IDLE``
+reject only if its verdict reaches the slice after the completion, and
+payload beyond the last block gives ``LENGTH_ERROR`` only if it reaches the
+slice before the completion.
 
 Status port
 -----------
