@@ -1,0 +1,170 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+LEVELS := rxe_parser rxe_slice rxe_top
+PARTITIONS := rxe_parser rxe_slice
+THREADS ?= 4
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_HOME ?= /opt/orfs/flow
+EQUIV_WALL_S ?= 1800
+BUILD ?= build
+
+.PHONY: all synth floorplan place final equiv early partition-views views model bench signoff ci clean FORCE
+all: place
+
+# sources of each level, as its design file lists them
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(" ".join(sorted(glob.glob(f))) for f in json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+files_rxe_parser := $(call design_files,rxe_parser)
+files_rxe_slice := $(call design_files,rxe_slice)
+files_rxe_top := $(call design_files,rxe_top)
+
+# libraries at the slow corner, cells first and macros last
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT := LVT RVT SLVT
+CELL_LIBS := $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+libs_rxe_parser := $(CELL_LIBS) $(LIB_DIR)/fakeram_256x64.lib
+libs_rxe_slice := $(CELL_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+libs_rxe_top := $(CELL_LIBS) $(LIB_DIR)/fakeram7_64x256.lib views/sensor/rxe_sensor_SS.lib \
+  $(wildcard $(BUILD)/views/rxe_parser_slow.lib $(BUILD)/views/rxe_slice_slow.lib)
+
+# The kit's scan flops have no reset and DFFHQx4 has no scan twin, so synthesis maps to DFFHQN of the first
+# threshold alone and the floorplan swaps those for scan flops.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := $(filter-out ICG*,$(DONT_USE_CELLS)) DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+
+# black boxes at each level
+boxes_rxe_parser :=
+boxes_rxe_slice :=
+boxes_rxe_top := rxe_parser rxe_slice rxe_sensor
+
+# synthesis
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+synth-%: $(BUILD)/%/synth.v ;
+
+$(BUILD)/%/synth.hash: FORCE
+	@scripts/stamp $@ $(files_$*) constraints/$*.sdc constraints/budgets.tcl tools/synth.tcl tools/tools.mk \
+	  $(filter-out $(LIB_DIR)/%,$(libs_$*)) -- $(SYNTHESIS_VERSION) $(libs_$*) $(boxes_$*) $(SYNTH_DONT_USE)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	rm -rf $(BUILD)/$*/stages
+	mkdir -p $(BUILD)/$*
+	$(call synthesize,$*,$(files_$*),$(boxes_$*),$(libs_$*),constraints/$*.sdc,$(BUILD)/$*)
+	echo 'source $(abspath constraints/$*.sdc)' > $(BUILD)/$*/synth.sdc
+	grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$*/synth_results.txt
+
+# The flow starts from the synthesized netlist. Make is kept from redoing synthesis with -o, and a new
+# netlist or flow setting empties the flow's folder.
+orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$*/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)/$*/orfs) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' PARTITION_VIEWS=$(abspath $(BUILD)/views) SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$*/synth.v) \
+  -o $(abspath $(call orfs_results,$*))/1_2_yosys.v -o $(abspath $(call orfs_results,$*))/1_2_yosys.sdc
+
+$(BUILD)/%/flow.hash: $(BUILD)/%/synth.v FORCE
+	@scripts/stamp $@ $(BUILD)/$*/synth.v $(wildcard flow/$*/* flow/common/*) constraints/$*.sdc \
+	  constraints/budgets.tcl $(if $(filter rxe_top,$*),$(wildcard $(BUILD)/views/*.lef $(BUILD)/views/*.lib)) -- $(PNR_VERSION) $(DONT_USE_CELLS)
+
+$(BUILD)/%/orfs/start: $(BUILD)/%/flow.hash
+	rm -rf $(BUILD)/$*/orfs
+	mkdir -p $(call orfs_results,$*)
+	cp $(BUILD)/$*/synth.v $(call orfs_results,$*)/1_2_yosys.v
+	cp $(BUILD)/$*/synth.sdc $(call orfs_results,$*)/1_2_yosys.sdc
+	touch $@
+
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+floorplan-%: $(BUILD)/%/orfs/start
+	$(ORFS) floorplan
+
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+place-%: $(BUILD)/%/placed.def ;
+
+$(BUILD)/%/placed.def: $(BUILD)/%/orfs/start
+	$(ORFS) place
+	$(call export_layout,$(call orfs_results,$*)/3_place.odb,$@,$(BUILD)/$*/placed.v)
+
+# layout through routing
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+final-%: $(BUILD)/%/final.def ;
+
+$(BUILD)/%/final.def: $(BUILD)/%/orfs/start
+	$(ORFS) finish
+	$(call export_layout,$(call orfs_results,$*)/6_final.odb,$@,$(BUILD)/$*/final.v)
+	cp $(call orfs_results,$*)/6_final.gds $(BUILD)/$*/final.gds
+
+# partition views for the top, one corner a session, from the placed or the final layout
+VIEW_LAYOUT ?= placed
+view_db = $(call orfs_results,$(1))/$(if $(filter final,$(VIEW_LAYOUT)),6_final,3_place).odb
+partition-views: $(foreach level,$(PARTITIONS),views-$(level))
+views-%: $(BUILD)/views/%.$(VIEW_LAYOUT).done ;
+
+$(BUILD)/views/%.$(VIEW_LAYOUT).done: $(BUILD)/%/$(VIEW_LAYOUT).def
+	mkdir -p $(BUILD)/views
+	rm -f $(BUILD)/views/$*.*.done
+	for corner in slow:SS typical:TT fast:FF; do \
+	  name=$${corner%:*}; \
+	  env VIEW_DB=$(call view_db,$*) VIEW_LEF=$(BUILD)/views/$*.lef VIEW_SDC=constraints/$*.sdc \
+	    FLOW_COMMON=flow/common PLATFORM_DIR=$(PLATFORM_DIR) VIEW_NAME=$*_$$name \
+	    VIEW_LIBS="$$(echo '$(libs_$*)' | sed "s/_SS_/_$${corner#*:}_/g")" VIEW_LIB=$(BUILD)/views/$*_$$name.lib \
+	    $(if $(filter final,$(VIEW_LAYOUT)),VIEW_PROPAGATED=1) \
+	    $(PNR_EXE) -exit flow/common/views.tcl > $(BUILD)/views/$*_$$name.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+# equivalence of the last netlist against the RTL
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
+equiv-%: $(BUILD)/%/placed.def
+	$(call prove_equivalence,$*,$(files_$*),$(boxes_$*),$(libs_$*),$(BUILD)/$*/placed.v,$(BUILD)/$*/stages,$(BUILD)/$*/equiv)
+
+# sign-off before routing, on the placed layout
+early: $(foreach level,$(LEVELS),early-$(level))
+early-%: $(BUILD)/%/placed.def
+	signoff run signoff/$*.toml -j $(THREADS) -D build=$(BUILD) --early $(BUILD)/$*/placed.def --out $(BUILD)/signoff/$*.early
+
+# sensor views
+views:
+	$(PYTHON) scripts/sensor_views.py --out views/sensor
+
+model:
+	$(MAKE) -C model
+
+# testbench on the RTL, with the macros' models and the kit's clock gate, one run for each of its tests
+bench_files := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rxe_top.json"))["bench"]["files"]))')
+bench_runs := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("designs/rxe_top.json"))["bench"]["plusargs"]))')
+bench_models := views/sram/fakeram_256x64.sv views/sram/fakeram_256x128.sv views/sram/fakeram7_64x256.sv \
+  views/sensor/rxe_sensor_model.sv $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+bench: $(BUILD)/bench/rxe_tb
+	failed=0; \
+	for run in $(bench_runs); do \
+	  log=$(BUILD)/bench/$${run//[+=,]/_}.log; \
+	  $(BUILD)/bench/rxe_tb $${run//,/ } +period_ns=0.714 > $$log 2>&1; \
+	  grep -q '^BENCH PASS' $$log && echo "PASS $$run" || { echo "FAIL $$run: $$(grep -m1 ERROR $$log)"; failed=1; }; \
+	done; \
+	exit $$failed
+
+$(BUILD)/bench/rxe_tb: $(files_rxe_top) $(bench_files) $(bench_models)
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module rxe_tb \
+	  -Mdir $(BUILD)/bench/obj -o ../rxe_tb rtl/common/rxe_pkg.sv $(filter %_pkg.sv,$(bench_files)) \
+	  $(filter-out rtl/common/rxe_pkg.sv rtl/top/rxe_sensor.sv,$(files_rxe_top)) $(bench_models) \
+	  $(filter-out %_pkg.sv,$(bench_files)) > $(BUILD)/bench/build.log 2>&1 || (tail -n 20 $(BUILD)/bench/build.log; exit 1)
+
+# whole sign-off from routed layouts, partitions first
+signoff:
+	$(MAKE) final-rxe_parser final-rxe_slice
+	$(MAKE) VIEW_LAYOUT=final partition-views
+	$(MAKE) final-rxe_top
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -D build=$(BUILD) || exit 1; done
+
+ci:
+	bash scripts/ci
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/bench
+
+FORCE:
+
+.SECONDARY:

@@ -1,0 +1,46 @@
+# clock by mode
+set clock_period [dict create func 714 shift 5000]
+set setup_uncertainty 20
+set hold_uncertainty 8
+
+# port drive and load
+set port_driver BUFx4_ASAP7_75t_L
+set port_load 4
+
+# partition port budgets
+# Every partition port is registered beside its pin. Of the 694 ps left after
+# the setup uncertainty, a first budget gives 278 ps (40%) to the register path
+# inside the partition, as much to the other side and 138 ps to the top wire
+# and the skew between levels. A port's delay outside is the rest of the
+# period, 416 ps for the first budget.
+set partition_inside 278
+
+# level, group, time inside in ps, inputs, outputs
+set partition_ports {
+  rxe_parser rx     278 {rx?_valid rx?_data* rx?_bytes* rx?_conn* rx?_cfg} {rx?_ready}
+  rxe_parser pd     278 {} {pd?_*}
+  rxe_parser credit 278 {crd_return*} {}
+  rxe_parser cfg    278 {cfg_ready} {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_tag* cfg_event?*}
+  rxe_parser stall  278 {stall} {}
+  rxe_parser reset  278 {rst_n} {}
+  rxe_slice  in     278 {in_valid in_kind* in_data* in_bytes* in_slot* in_conn* in_verdict*} {in_ready}
+  rxe_slice  cmd    278 {cmd_valid cmd_data*} {cmd_ready}
+  rxe_slice  sts    278 {sts_ready} {sts_valid sts_data*}
+  rxe_slice  axi    278 {axi_awready axi_wready axi_bvalid axi_bresp*} {axi_awvalid axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}
+  rxe_slice  stall  278 {stall} {}
+  rxe_slice  reset  278 {rst_n} {}
+}
+
+# scan ports
+# In shift the chains run at 5 ns and the scan ports get a fifth of it. In
+# func they carry nothing, and they get the partition figure.
+set scan_delay [dict create func [expr {[dict get $clock_period func] - $setup_uncertainty - $partition_inside}] shift 1000]
+
+# top ports from the specification
+set top_ports {
+  rx  285 {rx?_valid rx?_data* rx?_bytes* rx?_conn* rx?_cfg} {rx?_ready}
+  axi 355 {axi?_awready axi?_wready axi?_bvalid axi?_bresp*} {axi?_awvalid axi?_awaddr* axi?_awlen* axi?_awsize* axi?_awburst* axi?_wvalid axi?_wdata* axi?_wstrb* axi?_wlast axi?_bready}
+  cmd 320 {cmd_valid cmd_data*}                            {cmd_ready}
+  sts 320 {sts_ready}                                      {sts_valid sts_data*}
+}
+set top_scan_delay [dict create func 320 shift 1000]

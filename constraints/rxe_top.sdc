@@ -1,0 +1,59 @@
+if {![info exists sdc_mode]} {
+  set sdc_mode func
+}
+source [file join [file dirname [info script]] budgets.tcl]
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period [dict get $clock_period $sdc_mode] [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# The sensor's figures are one set for every corner, so it is derated as a typical view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */rxe_sensor]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */rxe_sensor]
+
+# scan enable
+if {$sdc_mode eq "shift"} {
+  # shift holds the scan enable high
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::env(SDC_SCAN_FREE)]} {
+  # func holds the scan enable low, and the flow leaves it free so that shift paths get hold repair
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drive and load
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
+set_load $port_load [all_outputs]
+
+# reset
+# rst_n is asynchronous and feeds only the reset synchronizer, so it is bounded to one period and has no hold check.
+set_max_delay -ignore_clock_latency [dict get $clock_period func] -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# offload engine, AXI, command and status ports
+set outside [at_mean_arrival clk]
+foreach {group budget inputs outputs} $top_ports {
+  set_input_delay {*}$outside -max $budget [get_ports $inputs]
+  set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  set_output_delay {*}$outside -max $budget [get_ports $outputs]
+  set_output_delay {*}$outside -min 0 [get_ports $outputs]
+}
+
+# scan ports
+set_input_delay {*}$outside -max [dict get $top_scan_delay $sdc_mode] [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max [dict get $top_scan_delay $sdc_mode] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,83 @@
+include = "signoff/rxe_top.limits.toml"
+design = "designs/rxe_top.json"
+
+[vars]
+build = "build"
+layout = "final"
+
+[files]
+synth = "$build/rxe_top/synth.v"
+def = "$build/rxe_top/$layout.def"
+gds = "$build/rxe_top/final.gds"
+
+# ports that the specification leaves open, and every port in shift
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["views/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "rxe_sensor"
+lef = "views/sensor/rxe_sensor.lef"
+gds = "views/sensor/rxe_sensor.gds"
+lib = { slow = "views/sensor/rxe_sensor_SS.lib", typical = "views/sensor/rxe_sensor_TT.lib", fast = "views/sensor/rxe_sensor_FF.lib" }
+model = ["tb/rxe_sensor_stimulus_pkg.sv", "views/sensor/rxe_sensor_model.sv"]
+
+[[macro]]
+name = "rxe_parser"
+lef = "$build/views/rxe_parser.lef"
+gds = "$build/rxe_parser/final.gds"
+lib = { slow = "$build/views/rxe_parser_slow.lib", typical = "$build/views/rxe_parser_typical.lib", fast = "$build/views/rxe_parser_fast.lib" }
+
+[[macro]]
+name = "rxe_slice"
+lef = "$build/views/rxe_slice.lef"
+gds = "$build/rxe_slice/final.gds"
+lib = { slow = "$build/views/rxe_slice_slow.lib", typical = "$build/views/rxe_slice_typical.lib", fast = "$build/views/rxe_slice_fast.lib" }
+
+# the partitions' SRAMs
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and reaches only the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages are scan flops, so the reset pin reaches them through the scan multiplexer"
+
+# the quiet pair is fed from its two bumps, on the M9 straps above the sensor
+[power]
+mode = "func"
+sources.VDDQ = [["M9", 204.744, 218.72]]
+sources.VSSQ = [["M9", 207.944, 221.92]]
