@@ -571,9 +571,11 @@ Reset
 -----
 
 ``rst_n`` low for at least 8 cycles of a running ``clk`` resets the whole
-design, and its rise is synchronized inside. While ``rst_n`` is low and for
-the clear sweep after it, no port accepts a transfer and no valid output is
-high: ``rx_ready``, ``cmd_ready``, ``sts_valid``, ``awvalid``, ``wvalid`` and
+design. Both its fall and its rise are synchronized inside, and the reset
+reaches every register at most four edges after the pin falls. From the fifth
+rising edge after ``rst_n`` falls, until the clear sweep after its rise has
+ended, no port accepts a transfer and no valid output is high:
+``rx_ready``, ``cmd_ready``, ``sts_valid``, ``awvalid``, ``wvalid`` and
 ``bready`` are low. The clear sweep takes 256 cycles and writes every SRAM
 row to zero, which closes every connection and leaves every slot idle. The
 first transfer on any port can take place in the cycle after the sweep ends.

@@ -534,18 +534,16 @@ the same pin and the same minimum.
 Outputs in reset
 ----------------
 
-No port accepts a transfer and no valid output is high while ``rst_n`` is
-low and until the clear sweep has ended. The die's ready and valid outputs
-are gated with ``rst_n`` at the pin, so they go low as soon as it falls,
-without waiting for the synchronizer. Where the pin register is a
-partition's, the gate stands in the top next to the pin, in a margin of
-2 um between the partition and the die edge (the AXI valids and ``bready``
-east of the slices, ``rx0_ready`` and ``rx1_ready`` west of the parser). The synchronized reset holds them low from then until
-the sweep ends. The gates see the pin's fall asynchronously, and its rise
-cannot change an output because the registers behind them are still in
-reset. The paths from the ``rst_n`` pin to these outputs and into the
-synchronizer are false paths for that reason, and no other path from it is
-excepted.
+Every handshake output of the die is a register, or a partition's register
+wired to the pin, and is cleared by the synchronized reset. No port accepts
+a transfer and no valid output is high from the fifth edge after ``rst_n``
+falls until the clear sweep has ended. The outputs are not gated with the
+raw pin, because such a gate would put an asynchronous path from the north
+``rst_n`` pin to every east and west handshake pin, and would let the raw
+reset reach logic other than the synchronizer. The neighbors take the same
+pin, so they ignore the block's handshakes during those four edges. The only
+timed path from the ``rst_n`` pin is the one into the synchronizer, which is
+bounded by a maximum delay for that reason.
 
 Clear sweep
 -----------

@@ -102,7 +102,7 @@ module rxe_top
     .sweep_done (sweep_done)
   );
 
-  // handshake outputs, gated with the pin
+  // handshake outputs
   logic                   rx0_ready_held;
   logic                   rx1_ready_held;
   logic                   cmd_ready_held;
@@ -111,24 +111,22 @@ module rxe_top
   logic [SLICE_COUNT-1:0] wvalid_held;
   logic [SLICE_COUNT-1:0] bready_held;
 
-  // the pin gates every handshake at once, because the synchronized reset
-  // reaches the registers only some edges after the fall
-  assign rx0_ready = rx0_ready_held & rst_n;
-  assign rx1_ready = rx1_ready_held & rst_n;
-  assign cmd_ready = cmd_ready_held & rst_n;
-  assign sts_valid = sts_valid_held & rst_n;
-  assign axi0_awvalid = awvalid_held[0] & rst_n;
-  assign axi1_awvalid = awvalid_held[1] & rst_n;
-  assign axi2_awvalid = awvalid_held[2] & rst_n;
-  assign axi3_awvalid = awvalid_held[3] & rst_n;
-  assign axi0_wvalid = wvalid_held[0] & rst_n;
-  assign axi1_wvalid = wvalid_held[1] & rst_n;
-  assign axi2_wvalid = wvalid_held[2] & rst_n;
-  assign axi3_wvalid = wvalid_held[3] & rst_n;
-  assign axi0_bready = bready_held[0] & rst_n;
-  assign axi1_bready = bready_held[1] & rst_n;
-  assign axi2_bready = bready_held[2] & rst_n;
-  assign axi3_bready = bready_held[3] & rst_n;
+  assign rx0_ready = rx0_ready_held;
+  assign rx1_ready = rx1_ready_held;
+  assign cmd_ready = cmd_ready_held;
+  assign sts_valid = sts_valid_held;
+  assign axi0_awvalid = awvalid_held[0];
+  assign axi1_awvalid = awvalid_held[1];
+  assign axi2_awvalid = awvalid_held[2];
+  assign axi3_awvalid = awvalid_held[3];
+  assign axi0_wvalid = wvalid_held[0];
+  assign axi1_wvalid = wvalid_held[1];
+  assign axi2_wvalid = wvalid_held[2];
+  assign axi3_wvalid = wvalid_held[3];
+  assign axi0_bready = bready_held[0];
+  assign axi1_bready = bready_held[1];
+  assign axi2_bready = bready_held[2];
+  assign axi3_bready = bready_held[3];
 
   // input streams
   // the parser abuts the west edge, so its own input registers serve as the
