@@ -128,6 +128,33 @@ module rxe_top
   assign axi2_bready = bready_held[2];
   assign axi3_bready = bready_held[3];
 
+  // fixed AXI fields
+  // Bursts are 32-byte aligned INCR bursts of 32-byte beats and at most 16
+  // beats, so these fields are driven here as constants. The slices drive
+  // the same values, but a partition's constant output has no timing arc at
+  // this level.
+  logic [47:0] slice_awaddr [SLICE_COUNT];
+  logic [7:0]  slice_awlen [SLICE_COUNT];
+  logic [2:0]  slice_awsize [SLICE_COUNT];
+  logic [1:0]  slice_awburst [SLICE_COUNT];
+
+  assign axi0_awaddr = {slice_awaddr[0][47:5], 5'd0};
+  assign axi0_awlen = {4'd0, slice_awlen[0][3:0]};
+  assign axi0_awsize = 3'd5;
+  assign axi0_awburst = 2'd1;
+  assign axi1_awaddr = {slice_awaddr[1][47:5], 5'd0};
+  assign axi1_awlen = {4'd0, slice_awlen[1][3:0]};
+  assign axi1_awsize = 3'd5;
+  assign axi1_awburst = 2'd1;
+  assign axi2_awaddr = {slice_awaddr[2][47:5], 5'd0};
+  assign axi2_awlen = {4'd0, slice_awlen[2][3:0]};
+  assign axi2_awsize = 3'd5;
+  assign axi2_awburst = 2'd1;
+  assign axi3_awaddr = {slice_awaddr[3][47:5], 5'd0};
+  assign axi3_awlen = {4'd0, slice_awlen[3][3:0]};
+  assign axi3_awsize = 3'd5;
+  assign axi3_awburst = 2'd1;
+
   // input streams
   // the parser abuts the west edge, so its own input registers serve as the
   // pin registers and it drops rx ready on the stall itself
@@ -437,10 +464,10 @@ module rxe_top
     .sts_data    (status_data[0]),
     .axi_awvalid (awvalid_held[0]),
     .axi_awready (axi0_awready),
-    .axi_awaddr  (axi0_awaddr),
-    .axi_awlen   (axi0_awlen),
-    .axi_awsize  (axi0_awsize),
-    .axi_awburst (axi0_awburst),
+    .axi_awaddr  (slice_awaddr[0]),
+    .axi_awlen   (slice_awlen[0]),
+    .axi_awsize  (slice_awsize[0]),
+    .axi_awburst (slice_awburst[0]),
     .axi_wvalid  (wvalid_held[0]),
     .axi_wready  (axi0_wready),
     .axi_wdata   (axi0_wdata),
@@ -474,10 +501,10 @@ module rxe_top
     .sts_data    (status_data[1]),
     .axi_awvalid (awvalid_held[1]),
     .axi_awready (axi1_awready),
-    .axi_awaddr  (axi1_awaddr),
-    .axi_awlen   (axi1_awlen),
-    .axi_awsize  (axi1_awsize),
-    .axi_awburst (axi1_awburst),
+    .axi_awaddr  (slice_awaddr[1]),
+    .axi_awlen   (slice_awlen[1]),
+    .axi_awsize  (slice_awsize[1]),
+    .axi_awburst (slice_awburst[1]),
     .axi_wvalid  (wvalid_held[1]),
     .axi_wready  (axi1_wready),
     .axi_wdata   (axi1_wdata),
@@ -511,10 +538,10 @@ module rxe_top
     .sts_data    (status_data[2]),
     .axi_awvalid (awvalid_held[2]),
     .axi_awready (axi2_awready),
-    .axi_awaddr  (axi2_awaddr),
-    .axi_awlen   (axi2_awlen),
-    .axi_awsize  (axi2_awsize),
-    .axi_awburst (axi2_awburst),
+    .axi_awaddr  (slice_awaddr[2]),
+    .axi_awlen   (slice_awlen[2]),
+    .axi_awsize  (slice_awsize[2]),
+    .axi_awburst (slice_awburst[2]),
     .axi_wvalid  (wvalid_held[2]),
     .axi_wready  (axi2_wready),
     .axi_wdata   (axi2_wdata),
@@ -548,10 +575,10 @@ module rxe_top
     .sts_data    (status_data[3]),
     .axi_awvalid (awvalid_held[3]),
     .axi_awready (axi3_awready),
-    .axi_awaddr  (axi3_awaddr),
-    .axi_awlen   (axi3_awlen),
-    .axi_awsize  (axi3_awsize),
-    .axi_awburst (axi3_awburst),
+    .axi_awaddr  (slice_awaddr[3]),
+    .axi_awlen   (slice_awlen[3]),
+    .axi_awsize  (slice_awsize[3]),
+    .axi_awburst (slice_awburst[3]),
     .axi_wvalid  (wvalid_held[3]),
     .axi_wready  (axi3_wready),
     .axi_wdata   (axi3_wdata),
