@@ -1,0 +1,107 @@
+module rxe_slice_input (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            open,
+  input  logic                            in_valid,
+  output logic                            in_ready,
+  input  logic [1:0]                      in_kind,
+  input  logic [8*rxe_pkg::SLICE_BYTES-1:0] in_data,
+  input  logic [5:0]                      in_bytes,
+  input  logic [7:0]                      in_slot,
+  input  logic [9:0]                      in_conn,
+  input  logic [1:0]                      in_verdict,
+  input  logic                            load_created,
+  output logic                            beat_valid,
+  output logic                            beat_ahead,
+  output logic [1:0]                      beat_kind,
+  output logic [8*rxe_pkg::SLICE_BYTES-1:0] beat_data,
+  output logic [5:0]                      beat_bytes,
+  output logic [7:0]                      beat_slot,
+  output logic [9:0]                      beat_conn,
+  output logic [1:0]                      beat_verdict,
+  input  logic                            beat_take
+);
+
+  localparam int BITS = 8 * rxe_pkg::SLICE_BYTES;
+  localparam int WIDTH = BITS + 28;
+
+  logic             accept;
+  logic [WIDTH-1:0] incoming;
+  logic [WIDTH-1:0] main_word;
+  logic [WIDTH-1:0] spare_word;
+  logic             main_valid;
+  logic             spare_valid;
+  logic             main_ahead;
+  logic             spare_ahead;
+  logic             main_load;
+  logic             spare_load;
+  logic             main_from_spare;
+  logic             spare_valid_next;
+  logic             main_clock;
+  logic             spare_clock;
+
+  assign accept = in_valid & in_ready;
+  assign incoming = {in_kind, in_bytes, in_slot, in_conn, in_verdict, in_data};
+
+  // main register refills from the spare first
+  assign main_load = (~main_valid | beat_take) & (spare_valid | accept);
+  assign main_from_spare = spare_valid;
+  assign spare_load = accept & main_valid & ~beat_take;
+  assign spare_valid_next = spare_load | (spare_valid & main_valid & ~beat_take);
+
+  rxe_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clk   (main_clock)
+  );
+
+  rxe_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge main_clock) begin
+    main_word <= main_from_spare ? spare_word : incoming;
+  end
+
+  always_ff @(posedge spare_clock) begin
+    spare_word <= incoming;
+  end
+
+  // beats already held when a command load is created go ahead of it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      main_ahead <= 1'b0;
+      spare_ahead <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (main_load) begin
+        main_valid <= 1'b1;
+        main_ahead <= main_from_spare & (spare_ahead | load_created);
+      end else if (beat_take) begin
+        main_valid <= 1'b0;
+        main_ahead <= 1'b0;
+      end else if (load_created) begin
+        main_ahead <= main_valid;
+      end
+      spare_valid <= spare_valid_next;
+      if (spare_load) begin
+        spare_ahead <= 1'b0;
+      end else if (load_created) begin
+        spare_ahead <= spare_valid;
+      end
+      in_ready <= open & ~spare_valid_next;
+    end
+  end
+
+  assign beat_valid = main_valid;
+  assign beat_ahead = main_ahead;
+  assign {beat_kind, beat_bytes, beat_slot, beat_conn, beat_verdict, beat_data} = main_word;
+
+endmodule
