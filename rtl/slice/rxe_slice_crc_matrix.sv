@@ -21,19 +21,19 @@ module rxe_slice_crc_matrix #(
     return row;
   endfunction
 
-  logic [BYTES:0] select;
-
-  always_comb begin
-    for (int shift = 0; shift <= BYTES; shift++) begin
-      select[shift] = (count == 6'(shift));
-    end
-  end
-
+  // constant rows, so that simulators evaluate the function once
   for (genvar out_bit = 0; out_bit < 16; out_bit++) begin : g_row
+    logic [16*(BYTES+1)-1:0] rows;
+
+    for (genvar shift = 0; shift <= BYTES; shift++) begin : g_shift
+      localparam logic [15:0] ROW = advance_row(shift, 4'(out_bit));
+      assign rows[16*shift+:16] = ROW & {16{count == 6'(shift)}};
+    end
+
     always_comb begin
       matrix[16*out_bit+:16] = 16'd0;
       for (int shift = 0; shift <= BYTES; shift++) begin
-        matrix[16*out_bit+:16] = matrix[16*out_bit+:16] | (advance_row(shift, 4'(out_bit)) & {16{select[shift]}});
+        matrix[16*out_bit+:16] = matrix[16*out_bit+:16] | rows[16*shift+:16];
       end
     end
   end
