@@ -185,12 +185,12 @@ as the Hagenia-RXE interface states under Configuration requests.
 
 .. include:: spec_slice.rst
 
-Floorplan
-=========
+Floorplan estimate
+==================
 
-The figures of this section are the first estimate. They are redone after
-the first synthesis of each level, with the cell counts and areas that it
-reports.
+The figures of this section are the first estimate, made before any
+synthesis. The floorplan in use is given in the next section, which redoes
+the sizes from the synthesized netlists.
 
 Areas
 -----
@@ -396,6 +396,8 @@ on M5 and M7. The partitions route on M1 to M6 and have their supply pins on
 M6. The top routes on M1 to M7, with only M7 (vertical) over the
 partitions, and M8 and M9 carry power. The parser's vertical wiring past its
 SRAM column is checked by a trial global route at the first placement.
+
+.. include:: spec_floorplan.rst
 
 Clocking
 ========

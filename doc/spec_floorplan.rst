@@ -1,0 +1,485 @@
+Floorplan
+=========
+
+The die is a rectangle 1.3 times as tall as it is wide. From west to east it
+holds the parser partition over the full height, the top strip with the
+steering pipelines and the gearboxes, and the four slice partitions stacked
+north to south. The sensor band lies between ``u_slice_1`` and
+``u_slice_2``, with the sensor at 60% of the die width and half its height. The clock enters on the east edge at mid-height.
+
+The floorplan is written as scripts that find every macro, partition and
+port by query: ``flow/<level>/pins.tcl`` and ``macros.tcl`` for the
+partitions, and ``flow/rxe_top/floorplan.tcl`` for the top, which places the
+partitions, the SRAMs, the sensor and its keep-out, and then the top's pins
+beside the partition pins that they feed.
+
+Sizes
+-----
+
+The partitions are sized from their synthesized netlists for 58% utilization
+at placement, counting cells, tap cells and macros over the partition's area.
+The placed area is the synthesized cell area, plus the larger scan flops
+(SDFHx1 is 0.3645 um² against 0.2916 um² for DFFHQNx1), plus the taps, port
+buffers and repairs of placement. Macros count at their LEF sizes: 702.24 um²
+for a 256x64, 1,404.48 um² for a 256x128 and 1,556.10 um² for a 64x256.
+
+.. list-table:: Sizing round (synthesis, then placement at a trial size)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - registers
+     - synthesized cell area (um²)
+     - macros (um²)
+     - placed area (um²)
+     - area at 58% (um²)
+     - size (um)
+   * - ``rxe_slice``
+     - 41,292
+     - 13,681
+     - 6,965
+     - 4,915.7
+     - 13,429
+     - 23,153
+     - 213.786 x 108.27
+   * - ``rxe_parser``
+     - 86,033
+     - 16,779
+     - 12,916
+     - 2,809.0
+     - 18,056
+     - 31,131
+     - 65.07 x 478.44
+   * - ``rxe_top``
+     - 88,444
+     - 21,602
+     - 12,901
+     - 12,880.8
+     - about 16,000 in the strip
+     -
+     - 369.684 x 480.6
+
+Widths are a whole number of 0.054 um sites and heights a whole number of
+0.27 um rows, each with 1.08 um between the die edge and the core. The sizes
+follow from the outline and the strip:
+
+- The die height is four slices, the band, two channels between slices and
+  a margin at the north and south edges: 4 x 108.27 + 30.24 + 2 x 4.32 +
+  2 x 4.32 = 480.6 um.
+- The parser spans the die height less 1.08 um at each end, 478.44 um, so its
+  width is 31,131 / 478.44 = 65.07 um.
+- The strip holds the eight 64x256 (12,449 um²) and about 16,000 um² of top
+  cells at 62% density, over the die height less the margins: (12,449 +
+  16,000 / 0.62) / 471.96 = 81 um.
+- The die width is 1.296 (west edge) + 65.07 (parser) + 2 x 2.16 (channels
+  beside the strip) + 80.89 (strip) + 213.786 (slice) + 4.32 (east margin) =
+  369.68 um, and 480.6 / 369.684 is 1.300.
+- The slice width and height are the pair that closes these sums at the
+  slice's area.
+
+The top has about three times the 30,000 cells of the first estimate, nearly
+all in the gearboxes (4,758 registers each), so the strip is 81 um wide
+rather than 55 um. The parser has grown from 62,000 to 86,000 cells while
+its pipeline was deepened for timing. The sizes are redone in this way
+whenever a level's placed utilization leaves 58% by more than 2 points. The
+floorplan script adds a 6.48 um column of top cells west of the parser if the
+top ever registers the offload-engine ports itself.
+
+Regions
+-------
+
+.. list-table:: Regions of the top (origin at the die's south-west corner)
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - die
+     - 0 to 369.684
+     - 0 to 480.6
+     -
+   * - ``u_parser``
+     - 1.296 to 66.366
+     - 1.152 to 479.592
+     -
+   * - top strip
+     - 68.526 to 149.04
+     - full height
+     - steering stages and gearbox logic in its west 47.3 um, each gearbox's
+       two 64x256 stacked against its east side beside their slice, command
+       distribution at the north end
+   * - ``u_slice_0``
+     - 151.2 to 364.986
+     - 368.064 to 476.334
+     -
+   * - ``u_slice_1``
+     - 151.2 to 364.986
+     - 255.552 to 363.822
+     -
+   * - sensor band
+     - 151.2 to 364.986
+     - 225.198 to 255.552
+     - sensor and its ring, and west of the ring the alarm and trim
+       registers, status merge and configuration unit; a soft placement
+       blockage east of the ring
+   * - ``u_slice_2``
+     - 151.2 to 364.986
+     - 116.928 to 225.198
+     -
+   * - ``u_slice_3``
+     - 151.2 to 364.986
+     - 4.224 to 112.494
+     -
+   * - east margin
+     - 364.986 to 369.684
+     - full height
+     - clock entry, east clock branch to the slices' clock pins, AXI reset
+       gates
+
+The channels are the gaps between facing partitions with no macro between
+them, the 4.24 um gap between ``u_slice_0`` and ``u_slice_1`` and the
+4.43 um gap between ``u_slice_2`` and ``u_slice_3``, within the 10 um
+limit. The 2.16 um gaps beside the strip carry the top's wires to the partitions' pins. The parser's
+input registers are the pin registers of the offload-engine ports, because
+no top wire crosses the parser but on M7 (vertical), so no top stage could
+stand east of it.
+
+Slice
+-----
+
+The slice's four SRAMs are 84 um walls in its west 41%, with the data path
+crossing them on M5 and M6. They are centered in height, leaving about
+12 um of rows above and below for the wiring that runs east from the west
+pins on M2 to M4.
+
+.. list-table:: Slice macros (x from the slice's west edge)
+   :header-rows: 1
+
+   * - SRAM
+     - x (um)
+     - y (um)
+     - orientation
+     - reason
+   * - command state (``u_command_ram``, 256x128)
+     - 6.48
+     - 12.96
+     - R0, pins west
+     - written from the command port, whose registers stand at the west pins
+   * - slot words (``u_word_ram``, 256x64)
+     - 24.28
+     - 32.4
+     - MY, pins east
+     - back to back with the command state; the half-height wall leaves
+       rows above and below it for the context stage
+   * - park, high half (``u_park_high_ram``, 256x128)
+     - 47.48
+     - 12.96
+     - MY, pins east
+     - faces a 6.48 um channel of its own
+   * - park, low half (``u_park_low_ram``, 256x128)
+     - 70.68
+     - 12.96
+     - MY, pins east
+     - faces the main logic
+
+The walls' pin channels are 6.48 um wide, so that the hold buffers of the
+SRAM inputs (about five for each of 138 inputs) stand next to the pins. The
+west strip of 6.48 um holds the input port registers.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, north to south
+   * - west
+     - M4
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data`` (north 29%), ``in_valid``,
+       ``in_ready``, ``in_kind``, ``in_bytes``, ``in_slot``, ``in_conn``,
+       ``in_verdict``, ``in_data`` (next 52%), ``sts_valid``, ``sts_ready``,
+       ``sts_data`` (south 15%)
+   * - west
+     - M6
+     - ``stall``, ``rst_n``, ``scan_en`` at mid-height, ``scan_in[i]`` and
+       ``scan_out[i]`` beside chain *i*'s band (chain 0 south)
+   * - east
+     - M4
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``, ``axi_awlen``,
+       ``axi_awsize``, ``axi_awburst``, ``axi_wvalid``, ``axi_wready``,
+       ``axi_wlast``, ``axi_wstrb``, ``axi_wdata``, ``axi_bvalid``,
+       ``axi_bready``, ``axi_bresp``, over the full height
+   * - east
+     - M6
+     - ``clk`` at mid-height
+
+Buses run from bit 0 at the north end of their span. All four slices are
+placed R0, so a pin has the same height in every slice.
+
+Parser
+------
+
+The four connection banks form one block at mid-height, two columns of two
+with their pins facing a shared 29.5 um channel that holds the bank
+interface logic. Banks 0 and 1 are the west column (MY, flush with the
+core's west edge), banks 2 and 3 the east column (R0, flush with the east
+edge), at y 196.56 to 238.56 and 239.76 to 281.76. Port 0's pipeline fills
+the north half and port 1's the south half.
+
+A single column of the four banks at the west edge was tried against this
+block at the first placement, on the same netlist (64,927 cells, 55 um
+wide). It gave 1.3% of the die over capacity in the trial global route
+against 1.9%, but 22 ps worse slack, and it covers 175 um of the west edge
+where the input pins of both ports must stand. The block keeps the edges
+beside it (88 um) free of pins instead.
+
+.. list-table:: Parser pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, north to south
+   * - west
+     - M4
+     - ``rx0_valid``, ``rx0_ready``, ``rx0_cfg``, ``rx0_bytes``,
+       ``rx0_conn``, ``rx0_data`` from the north end down to 44 um above
+       mid-height; ``rx1_`` alike from 44 um below mid-height to the south
+       end
+   * - east
+     - M4
+     - ``pd0_valid``, ``pd0_kind``, ``pd0_slice``, ``pd0_slot``,
+       ``pd0_conn``, ``pd0_verdict``, ``pd0_bytes``, ``pd0_data`` in the
+       north half; ``pd1_`` alike in the south half; ``cfg_valid``,
+       ``cfg_ready``, ``cfg_write``, ``cfg_tag``, ``cfg_addr``,
+       ``cfg_wdata`` just north of the bank block; ``crd_return``,
+       ``cfg_event0``, ``cfg_event1`` just south of it
+   * - east
+     - M6
+     - ``stall``, ``rst_n``, ``clk``, ``scan_en`` just north of the bank
+       block; ``scan_in[i]`` and ``scan_out[i]`` beside chain *i*'s band
+
+Top
+---
+
+The parser is placed R0 at the west edge. The slices are placed
+R0 against the east margin, and each gearbox's two 64x256 are stacked R0
+(pins west, towards the gearbox logic) with 1.08 um between them, centered
+on their slice's height and 2.16 um from its west edge. Gearbox *N* is
+found by the index in its instance name. No macro at any level is rotated
+by 90 degrees, because the SRAM pins are on horizontal M4.
+
+The sensor is placed R0 with its lower-left corner at (209.808, 231.3), so
+its center is at (221.808, 240.3), 60.0% of the width and 50.0% of the
+height. The x position is a multiple of 48 nm, which puts its M5 pins on
+the M5 tracks. Its ring reaches 5 um beyond it on every side (x 204.808 to
+238.808, y 226.3 to 254.3). The ring has a hard placement blockage, routing
+blockages on M1 to M4, and a 5 um instance halo, so no row, tap, rail or
+cell lies in it. The sensor's signal pins are on its west edge and are
+reached on M5 and M6 across the ring.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``rx0_`` and ``rx1_``, each at the height of the parser pin of the
+       same name
+   * - east
+     - M4
+     - ``axiN_``, each at the height of slice *N*'s pin of the same name
+   * - east
+     - M6
+     - ``clk`` at mid-height
+   * - north
+     - M5
+     - over the strip, west to east: ``scan_in``, ``rst_n``, ``cmd_valid``,
+       ``cmd_ready``, ``cmd_data``, ``sts_valid``, ``sts_ready``,
+       ``sts_data``, ``scan_en``, ``scan_out``
+
+Ports that meet a partition pin within 20 um (the AXI and offload-engine
+ports) get no top buffer, because the partition's own port buffer stands at
+its pin. A first top placement with buffers on them put 1,281 port buffers
+and 3,500 repair buffers into the 4.5 um east margin and overflowed it
+(2,530 of 4,246 overflowed tracks there).
+
+The band east of the ring has a soft placement blockage, and the top's cells
+are placed at 70% density, against 62% in the partitions, so that the strip
+and the band west of the sensor hold the top logic. Without the blockage the
+placer put about 7,000 gearbox, status and configuration cells into the
+band east of the sensor, at either density. Their wires back west had only
+the 1 um beside the ring, on M2 to M6, and overflowed there (about 16,000 of
+24,000 to 27,000 overflowed tracks). The blockage is soft, so that the clock
+entry's buffers and legalization can still use it.
+
+Routing layers
+--------------
+
+The partitions route signals on M2 to M6 and have their supply pins on M6.
+The top routes on M2 to M7. Over the partitions only M7 (vertical) is
+available to it, because the partitions' abstracts obstruct M1 to M6. M8 and
+M9 carry power only. The clock routes on M5 and above at every level, and
+its wires are estimated with the M5 resistance and capacitance.
+
+Power grid
+----------
+
+.. list-table:: Power grid (each strap is a ``VDD``/``VSS`` pair)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - 0.54
+     - cell rails, every level
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - partitions, and the top's own regions
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - partitions (their supply pins), and the top's own regions
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.8
+     - top, over the whole die
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 21.6
+     - top
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 21.6
+     - top, fed from the bumps
+
+The M5 straps cross the SRAMs and pick up their M4 rails. At the top, the
+M7 straps pick up the partitions' M6 pins. The cut pitch is 78 nm between M6
+and M7 and 114 nm between M8 and M9, wider than the technology LEF's own,
+because the rule deck wants more spacing between those vias.
+
+The bumps for ``VDD`` and ``VSS`` are on the M9 straps of their net, every
+second strap (43.2 um) across the die and every 43.2 um along each strap.
+
+The sensor's quiet pair ``VDDQ``/``VSSQ`` is a net pair of its own. It has
+its own straps over the sensor and its halo: M7 at 0.544 um on a 2.176 um
+pitch over the sensor's M6 pins, and M8 and M9 at 1.6 um on a 6.4 um pitch.
+The core straps stop at the quiet grid's edge. The two dedicated bump points
+are on the quiet M9 straps above the sensor at its mid-height (y 240.3):
+``VDDQ`` on the westmost ``VDDQ`` strap (x 210.81) and ``VSSQ`` on the
+westmost ``VSSQ`` strap (x 214.01). The path from a bump to the
+sensor's pins is one short M9 strap and a via stack, far below the 6.5 ohm
+that the 2% limit allows at 2.1 mA.
+
+Scan
+----
+
+Synthesis maps every register to DFFHQNx1 or x2, and after the floorplan
+each is replaced by the SDFH flop of the same drive and threshold, with its
+SE pin on ``scan_en``. After the first global placement the flops of each
+level are stitched into eight chains by location:
+
+- The level is cut into eight bands of equal flop count, parallel to the
+  edge that holds the scan pins, and chain *i* takes the band beside
+  ``scan_in[i]`` and ``scan_out[i]``.
+- Within a band the chain runs out from the pin edge and back in an even
+  number of lanes, chosen so that the lane width is about
+  sqrt(2 x band width x band depth / flops), about 2 um.
+- A chain never ends on a synchronizer's first stage: if the last flop is
+  one, it changes places with the one before.
+- SI takes the previous flop's QN, so each stage inverts. ``scan_out[i]``
+  takes the last flop's QN in place of its constant.
+
+``scan_en`` reaches about 13,000 to 22,000 SE pins at each level and gets
+its buffer tree from the placement's repair.
+
+Clock entry and trunk
+---------------------
+
+``clk`` enters on the east edge at mid-height, in the sensor band. The top
+tree runs west along the band to the strip and then north and south in the
+strip to the gearboxes, the command and status registers and the parser's
+clock pin, which is on the parser's east edge just
+north of its bank block. A second branch runs north and south in the east
+margin to the slices' clock pins, on their east edges at mid-height. Each
+partition pin is reached early by that partition's insertion delay.
+
+The slices' AXI port registers stand next to the slice's clock pin, at its
+east edge, so they take a short early branch of the slice's tree, and their
+clock is not balanced with the rest of the slice. The AXI port pins of the
+top are those registers' pins, with only the reset gates of the valids and
+``bready`` between them in the east margin.
+
+Checks
+------
+
+``scripts/check_floorplan.sh LEVEL DEF`` holds a placed or routed DEF and
+the flow's own settings to these rules, and fails if any is broken. With
+``--selftest`` it spoils the input once for each check and fails unless each
+spoiled input fails its check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - levels
+     - rule
+     - spoiled input
+   * - utilization
+     - partitions
+     - cells and macros over the die, 58% within 2 points
+     - die 30% wider
+   * - channels
+     - top
+     - gaps between facing partitions with no macro between them at most
+       10 um
+     - ``u_slice_1`` moved 8 um south
+   * - sensor
+     - top
+     - center within 0.05 um of (0.6 W, 0.5 H), R0
+     - sensor moved 10 um east
+   * - ring
+     - top
+     - hard placement blockage and M1 to M4 routing blockages exactly over
+       the 5 um ring, no cell and no M1 to M4 shape in it
+     - a cell moved into the ring
+   * - pins
+     - all
+     - every port on its edge and half, as in the pin tables, and a top port
+       that meets a partition pin within 1 um of its height
+     - a pin moved to the north edge
+   * - orientation
+     - all
+     - no macro in R90, R270, MXR90 or MYR90
+     - a macro turned R90
+   * - chains
+     - all
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]`` through SI and QN
+       (buffers and inverters allowed), every scan flop on exactly one, none
+       ending on a synchronizer's first stage
+     - one SI pin disconnected
+   * - layers
+     - all
+     - ``MAX_ROUTING_LAYER`` M6 in the partitions and M7 at the top, no
+       signal wire above it, partition supply pins on M6 alone, top supply
+       nets (quiet pair included) with M8 and M9 straps
+     - ``MAX_ROUTING_LAYER`` set to M9

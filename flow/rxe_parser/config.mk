@@ -1,0 +1,45 @@
+export DESIGN_NAME = rxe_parser
+export PLATFORM = asap7
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+export FLOW_COMMON = $(FLOW_ROOT)/common
+export FLOW_LEVEL = $(FLOW_ROOT)/rxe_parser
+
+# netlist and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/parser/*.sv)) \
+  $(PROJECT_ROOT)/rtl/common/rxe_pkg.sv $(PROJECT_ROOT)/rtl/common/rxe_sram_256x64.sv \
+  $(PROJECT_ROOT)/rtl/common/rxe_clock_gate.sv \
+  $(PROJECT_ROOT)/rtl/common/rxe_sync.sv
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/rxe_parser.sdc
+export SDC_SCAN_FREE = 1
+
+# libraries and macros
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
+
+# floorplan
+export DIE_AREA ?= 0 0 65.07 478.44
+export CORE_AREA ?= 1.08 1.08 63.99 477.36
+export FOOTPRINT_TCL = $(FLOW_LEVEL)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export PDN_TCL = $(FLOW_COMMON)/pdn_partition.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M6

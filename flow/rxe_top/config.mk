@@ -1,0 +1,53 @@
+export DESIGN_NAME = rxe_top
+export PLATFORM = asap7
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+export FLOW_COMMON = $(FLOW_ROOT)/common
+export FLOW_LEVEL = $(FLOW_ROOT)/rxe_top
+
+# netlist and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+  $(PROJECT_ROOT)/rtl/common/rxe_pkg.sv $(PROJECT_ROOT)/rtl/common/rxe_sram_64x256.sv \
+  $(PROJECT_ROOT)/rtl/common/rxe_clock_gate.sv $(PROJECT_ROOT)/rtl/common/rxe_sync.sv
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/rxe_top.sdc
+export SDC_SCAN_FREE = 1
+
+# partition views, written from each partition's own run
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/views
+export PARTITION_LEFS = $(PARTITION_VIEWS)/rxe_parser.lef $(PARTITION_VIEWS)/rxe_slice.lef
+
+# libraries and macros
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SENSOR_VIEWS = $(PROJECT_ROOT)/views/sensor
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SENSOR_VIEWS)/rxe_sensor.lef \
+  $(PARTITION_LEFS)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SENSOR_VIEWS)/rxe_sensor_SS.lib \
+  $(PARTITION_VIEWS)/rxe_parser_slow.lib $(PARTITION_VIEWS)/rxe_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(SENSOR_VIEWS)/rxe_sensor_FF.lib $(PARTITION_VIEWS)/rxe_parser_fast.lib \
+  $(PARTITION_VIEWS)/rxe_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
+
+# floorplan
+export DIE_AREA ?= 0 0 369.684 480.6
+export CORE_AREA ?= 1.08 1.08 368.604 479.52
+export FOOTPRINT_TCL = $(FLOW_LEVEL)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.70
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# routing: the top's own signals up to M7, with only M7 over the partitions
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,52 @@
+set block [ord::get_db_block]
+set sensor [lindex [lmap inst [$block getInsts] { \
+  if { [[$inst getMaster] getName] != "rxe_sensor" } continue; set inst }] 0]
+set sensor_name [$sensor getName]
+
+# core rails for cells, SRAMs and partitions, and the sensor's own quiet pair
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDQ -inst_pattern "^[string map {. \\. [ \\[ ] \\]} $sensor_name]\$" \
+  -pin_pattern {^VDDQ$} -power
+add_global_connection -net VSSQ -inst_pattern "^[string map {. \\. [ \\[ ] \\]} $sensor_name]\$" \
+  -pin_pattern {^VSSQ$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDQ VSSQ}
+
+# top grid: cell rails and M5, M6 straps in the strip and band, M7 over everything, M8 and M9 to the bumps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the deck wants more V6 and V8 spacing than the technology LEF
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions take the M7 straps on their M6 supply pins
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {rxe_parser rxe_slice} \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# gearbox SRAMs take the M5 straps on their M4 rails
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# sensor: quiet straps on M7 to M9 over its own M6 pins, fed from two bumps above it
+define_pdn_grid -name quiet -voltage_domains CORE -macro -instances $sensor_name \
+  -halo {5.0 5.0 5.0 5.0} -grid_over_boundary
+add_pdn_stripe -grid quiet -layer M7 -nets {VDDQ VSSQ} -width 0.544 -spacing 0.544 -pitch 2.176 -offset 1.0
+add_pdn_stripe -grid quiet -layer M8 -nets {VDDQ VSSQ} -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid quiet -layer M9 -nets {VDDQ VSSQ} -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_connect -grid quiet -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid quiet -layers {M7 M8}
+add_pdn_connect -grid quiet -layers {M8 M9} -cut_pitch {0.114 0.114}
