@@ -12,12 +12,15 @@ set port_load 4
 # the setup uncertainty, a first budget gives 278 ps (40%) to the register path
 # inside the partition, as much to the other side and 138 ps to the top wire
 # and the skew between levels. A port's delay outside is the rest of the
-# period, 416 ps for the first budget.
+# period, 416 ps for the first budget. The parser's rx ports and the slices'
+# AXI ports are the die's own pins, so they take what the top's I/O delays
+# leave: 409 ps after the 285 ps west delay and 339 ps after the 355 ps east
+# delay.
 set partition_inside 278
 
 # level, group, time inside in ps, inputs, outputs
 set partition_ports {
-  rxe_parser rx     278 {rx?_valid rx?_data* rx?_bytes* rx?_conn* rx?_cfg} {rx?_ready}
+  rxe_parser rx     409 {rx?_valid rx?_data* rx?_bytes* rx?_conn* rx?_cfg} {rx?_ready}
   rxe_parser pd     278 {} {pd?_*}
   rxe_parser credit 278 {crd_return*} {}
   rxe_parser cfg    278 {cfg_ready} {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_tag* cfg_event?*}
@@ -26,7 +29,7 @@ set partition_ports {
   rxe_slice  in     278 {in_valid in_kind* in_data* in_bytes* in_slot* in_conn* in_verdict*} {in_ready}
   rxe_slice  cmd    278 {cmd_valid cmd_data*} {cmd_ready}
   rxe_slice  sts    278 {sts_ready} {sts_valid sts_data*}
-  rxe_slice  axi    278 {axi_awready axi_wready axi_bvalid axi_bresp*} {axi_awvalid axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}
+  rxe_slice  axi    339 {axi_awready axi_wready axi_bvalid axi_bresp*} {axi_awvalid axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}
   rxe_slice  stall  278 {stall} {}
   rxe_slice  reset  278 {rst_n} {}
 }
@@ -44,3 +47,7 @@ set top_ports {
   sts 320 {sts_ready}                                      {sts_valid sts_data*}
 }
 set top_scan_delay [dict create func 320 shift 1000]
+
+# The scan enable is static in func. The flow leaves it free there, so it is
+# timed from the edge to give its buffer tree the whole cycle.
+set scan_enable_delay [dict create func 0 shift 1000]

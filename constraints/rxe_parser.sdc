@@ -53,7 +53,9 @@ foreach {level group inside inputs outputs} $partition_ports {
 }
 
 # scan ports
-set_input_delay {*}$outside -max [dict get $scan_delay $sdc_mode] [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max [dict get $scan_delay $sdc_mode] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max [dict get $scan_enable_delay $sdc_mode] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max [dict get $scan_delay $sdc_mode] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

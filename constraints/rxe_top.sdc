@@ -53,7 +53,9 @@ foreach {group budget inputs outputs} $top_ports {
 }
 
 # scan ports
-set_input_delay {*}$outside -max [dict get $top_scan_delay $sdc_mode] [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max [dict get $top_scan_delay $sdc_mode] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max [dict get $scan_enable_delay $sdc_mode] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max [dict get $top_scan_delay $sdc_mode] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
