@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. The records beside this file give
+the reports' lines, the diagnosis and the fix. Timing is at the SS corner
+with 5% OCV and 20 ps setup uncertainty, in ps. Hold is not judged before
+the clock tree, and DRC not before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um²)
+   * - `first synthesis <first_synthesis.rst>`_
+     - rxe_parser
+     - synthesis
+     - -574
+     - -1,027,902
+     - not run
+     - not run
+     - not run
+     - 11,600 cells
+   * - `first synthesis <first_synthesis.rst>`_
+     - rxe_slice
+     - synthesis
+     - -223
+     - -48,562
+     - not run
+     - not run
+     - not run
+     - 11,441 cells
+   * - `first synthesis <first_synthesis.rst>`_
+     - rxe_top
+     - synthesis
+     - -256
+     - -652,679
+     - not run
+     - not run
+     - not run
+     - 91,483 with macros
+   * - `first placement <first_placement.rst>`_
+     - rxe_slice
+     - placement, trial global route
+     - -163
+     - -984,198
+     - not run
+     - 10
+     - not run
+     - die 213.8 x 108.3
+   * - `first placement <first_placement.rst>`_
+     - rxe_parser
+     - placement, trial global route
+     - -116
+     - -499,314
+     - not run
+     - 10
+     - not run
+     - die 65.1 x 478.4
+   * - `first placement <first_placement.rst>`_
+     - rxe_top
+     - placement, trial global route
+     - -988
+     - -3,675,079
+     - not run
+     - 639
+     - not run
+     - die 369.7 x 480.6
+   * - `workload throughput <workload_throughput.rst>`_
+     - rxe_top
+     - RTL testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ratio 0.5075 against 0.98
