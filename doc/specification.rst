@@ -786,27 +786,23 @@ registers, which the tree makes the same at all levels.
    * - period less setup uncertainty
      - 694
      -
-   * - skew between levels
-     - 40
-     - 20 ps of matching error at each end
-   * - OCV at 5%
-     - 50
-     - 20 ps on 2 x 200 ps of unshared clock, 30 ps on 600 ps of data path
    * - launching level, register to pin
-     - 200
+     - 278
      - 120 (SDFHx1 clock-to-output and pin driver)
-   * - top wire with its buffers
-     - 204
-     - up to 170 ps on about 400 um (command and status to ``u_slice_3``)
+   * - top wire with its buffers, skew between levels and OCV
+     - 138
+     - 20 ps of matching error at each end, about 50 ps of OCV, and the
+       rest for wire and one buffer stage
    * - capturing level, pin to register, with setup
-     - 200
+     - 278
      - 60 (input buffer and 40 ps setup)
 
-Each partition thus gets 200 ps inside for each port, and sees the rest,
-694 - 200 = 494 ps, as its input or output delay. In a partition's
-constraints the clock pin is the reference, so its insertion delay (first
-estimate 120 ps, then the figure its clock tree gives) is added to the input
-delays and subtracted from the output delays.
+Each partition thus gets 278 ps inside for each port (40% of 694 ps), and
+sees the rest, 694 - 278 = 416 ps, as its input or output delay, measured
+from the mean clock arrival at its registers. The top wire's share is small
+because every crossing runs between registers that sit beside the pins on
+both sides. A crossing that cannot keep to it (the command and status paths
+to the far slices) gets a register stage of the top beside the slice.
 
 .. list-table:: Port budgets by group, mode func
    :header-rows: 1
@@ -827,31 +823,31 @@ delays and subtracted from the output delays.
      - ``pd0_*``, ``pd1_*``
      - steering registers in the strip
      -
-     - 494
+     - 416
      -
    * - ``rxe_parser``
      - ``crd_return``
      - gearboxes
-     - 494
+     - 416
      -
      - 0
    * - ``rxe_parser``
      - ``cfg_*``, ``cfg_event0``, ``cfg_event1``
      - ``rxe_config``
-     - 494
-     - 494
+     - 416
+     - 416
      - 0
    * - ``rxe_slice``
      - ``in_*``
      - gearbox
-     - 494
-     - 494
+     - 416
+     - 416
      - 0
    * - ``rxe_slice``
      - ``cmd_*``, ``sts_*``
      - command distribution, status merge
-     - 494
-     - 494
+     - 416
+     - 416
      - 0
    * - ``rxe_slice``
      - ``axi_*``
@@ -862,23 +858,24 @@ delays and subtracted from the output delays.
    * - both
      - ``stall``
      - sensor alarm (95 ps clock-to-output)
-     - 494
+     - 416
      -
      - 0
    * - both
      - ``rst_n``
      - reset synchronizer
-     - 494
+     - 416
      -
      - 0
 
 The ``rx`` and ``axi`` ports carry the top's I/O budgets, because the
-parser's and the slices' pins are the die's pins, with 2 um of top wire on
-the east side. The partition's constraints take the top's clock delay to
-its clock pin (first estimate 125 ps for the parser and 120 ps for a slice)
-as the clock's source latency, so the 285 ps and 355 ps apply unchanged. In
-mode shift the scan ports take 1 ns outside on each side, and ``scan_en`` is
-constant in both modes.
+parser's and the slices' pins are the die's pins. Inside they get what the
+I/O delays leave: 714 - 20 - 285 = 409 ps for ``rx`` and 714 - 20 - 355 =
+339 ps for ``axi``. In mode shift the scan ports take 1 ns outside on each
+side. ``scan_en`` is held by case analysis at sign-off in both modes, and
+the flow leaves it free in func with its delay counted from the edge, so
+that the shift paths get hold repair while its buffer tree has the whole
+cycle.
 
 The budgets are checked in each partition's sign-off and again by timing the
 assembled design flat, with extracted parasitics across both levels. Where
