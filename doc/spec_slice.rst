@@ -18,8 +18,8 @@ Units
    * - module
      - function
    * - ``rxe_slice_input``
-     - input register and one skid entry, so ``in_ready`` comes from a
-       register
+     - pin register, input register and one skid entry, so ``in_ready``
+       comes from a register
    * - ``rxe_slice_command``
      - command port register, pairing of beats A and B, load operations and
        lone beats B
@@ -40,10 +40,11 @@ Units
      - destination rotator, park registers and the tail of a beat that
        fills more than one AXI beat
    * - ``rxe_slice_axi``
-     - W buffer, burst forming, burst queue, AW and W registers, burst
-       lengths, B tracking and completion markers
+     - W buffer, burst forming, burst queue, AW and W pin registers with
+       their skid entries, burst lengths, B tracking and completion markers
    * - ``rxe_slice_status``
-     - status queue of four words and the ``sts_`` register
+     - status queue of four words, the ``sts_`` pin register and its skid
+       entry
 
 Pipeline
 --------
@@ -64,7 +65,8 @@ a miss, and the block stage then receives empty cycles.
      - state kept per cache entry
    * - input
      - ``rxe_slice_input``
-     - registers ``in_`` with one skid entry
+     - registers ``in_`` at the pin, then in the input register with one
+       skid entry
      -
    * - lookup
      - ``rxe_slice_context``
@@ -99,7 +101,7 @@ a miss, and the block stage then receives empty cycles.
        register, pushes every completed AXI beat
      - park word
 
-An operation reaches the destination stage seven cycles after ``in_``
+An operation reaches the destination stage eight cycles after ``in_``
 accepts it. Each piece of state is read and written in one stage, so
 back-to-back beats of one slot need no bypass. The guard update is the one-cycle loop of
 the slice. It is built as an AND and a 16-input XOR per bit, because the
@@ -172,11 +174,13 @@ The slot word SRAM (256x64) holds the running values of the slot's command.
    * - 62
      - a PDU that passed the checks is open
    * - 63
-     - 0
+     - a PDU of the replaced command is still open
 
 Blocks written, in the completion word, is the running data offset divided
-by the block size. The destination lane of the next byte is bits 4:0 of the
-next destination address. The unfinished beat is the command's first beat
+by the block size. Every such block has its data and protection field
+written before the completion, because a command that ends early writes its
+unfinished beat (see below). The destination lane of the next byte is bits
+4:0 of the next destination address. The unfinished beat is the command's first beat
 while the data offset is at most that lane, and its first written lane is
 then the lane minus the data offset.
 
@@ -237,7 +241,8 @@ markers wait in order in a burst queue of four entries.
    * - beats per burst
      - 1 to 16, never across a 4 KB boundary
    * - AW and W
-     - the first W beat of a burst is raised after its AW handshake
+     - the first W beat of a burst is raised at the earliest in the cycle
+       after its AW is raised
    * - outstanding bursts
      - at most 16 awaiting B, and 8 with W beats still to send
    * - B
@@ -246,10 +251,21 @@ markers wait in order in a burst queue of four entries.
      - 20 beats of 256 data and 32 strobe bits
 
 The buffer depth follows from the AW latency. A burst of 16 beats is closed
-in the cycle of its last push, its AW handshake comes two cycles later at
-the earliest, and its first W beat two cycles after that. While it drains, the
+in the cycle of its last push, its AW is raised two cycles later at the
+earliest, and its first W beat two cycles after that. While it drains, the
 next burst fills, so the buffer holds the open burst and about four beats
 more.
+
+Every slice output is a register or a constant, and ``axi_awready``,
+``axi_wready`` and ``sts_ready`` reach only the clock gate enables of their
+pin register and of a one-beat skid entry beside it. The issue logic sees
+registers alone. It issues a beat only while the skid entry is empty, and
+the beat goes to the pins if they are free in that cycle, else to the skid
+entry, which moves to the pins at the next handshake. The skid entries of
+AW and W do not move while ``stall`` is high. A burst is released to the W
+channel in the cycle after its AW enters the pin register, and its AW
+handshake is counted from registered copies of ``axi_awvalid`` and
+``axi_awready`` one cycle later.
 
 A completion marker enters the queue behind the command's last burst and
 takes the number of bursts issued before it. It posts its completion word
@@ -318,6 +334,9 @@ command of its slot. An offset beat opens a PDU, and its verdict closes it.
    * - loaded, connection differs
      - verdict
      - reject word with ``CONN_MISMATCH``
+   * - PDU of the replaced command open, connection differs
+     - verdict
+     - closes that PDU without a word, before the two rows above
    * - loaded
      - lone beat B
      - the command ends with ``COMMAND_ERROR``
@@ -328,10 +347,19 @@ command of its slot. An offset beat opens a PDU, and its verdict closes it.
 
 Payload and offset beats of a rejected PDU are dropped and change nothing.
 A load closes any open PDU, so the rest of a PDU that was open under the
-replaced command is dropped. A command that ends is no longer loaded, and
-its completion marker follows its last burst. The code of a normal
+replaced command is dropped. When the new command has another connection,
+the load also sets bit 63 of the slot word, and the verdict of that PDU
+then clears the bit without a word, because the PDU passed its checks under
+the old command. A command that ends is no longer loaded, and its
+completion marker follows its last burst. The code of a normal
 completion is ``DIGEST_ERROR`` if a digest-error verdict was seen, else
 ``GOOD``.
+
+A command that ends with ``ABORTED`` or a code above it still writes every
+byte that it has accepted. The operation that ends it pushes the slot's
+unfinished AXI beat, with strobes up to the lane of the next destination
+byte, if the command has written data and that lane is not 0. The beat
+closes its burst, and the completion marker follows it.
 
 Collisions
 ----------

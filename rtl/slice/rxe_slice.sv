@@ -266,7 +266,7 @@ module rxe_slice (
     .fill_valid        (fill_valid),
     .fill_entry        (fill_entry),
     .fill_command      (fill_command[126:0]),
-    .fill_word         (fill_word[62:16]),
+    .fill_word         (fill_word[63:16]),
     .row_command       (row_command),
     .row_word          (row_state),
     .stage_valid       (stage_valid[0]),
@@ -442,6 +442,7 @@ module rxe_slice (
   logic         push_room;
   logic         push_valid;
   logic [255:0] push_data;
+  logic [255:0] push_data_copy;
   logic [31:0]  push_strobe;
   logic [42:0]  push_beat;
   logic [7:0]   push_slot;
@@ -489,6 +490,7 @@ module rxe_slice (
     .push_room       (push_room),
     .push_valid      (push_valid),
     .push_data       (push_data),
+    .push_data_copy  (push_data_copy),
     .push_strobe     (push_strobe),
     .push_beat       (push_beat),
     .push_slot       (push_slot),
@@ -520,6 +522,7 @@ module rxe_slice (
     .push_room        (push_room),
     .push_valid       (push_valid),
     .push_data        (push_data),
+    .push_data_copy   (push_data_copy),
     .push_strobe      (push_strobe),
     .push_beat        (push_beat),
     .push_slot        (push_slot),
@@ -559,6 +562,7 @@ module rxe_slice (
   rxe_slice_status u_status (
     .clk              (clk),
     .rst_n            (reset_held),
+    .scan_en          (scan_en),
     .completion_valid (completion_valid),
     .completion_word  (completion_word),
     .completion_take  (completion_take),

@@ -14,6 +14,7 @@ module rxe_slice_axi #(
   output logic         push_room,
   input  logic         push_valid,
   input  logic [255:0] push_data,
+  input  logic [255:0] push_data_copy,
   input  logic [31:0]  push_strobe,
   input  logic [42:0]  push_beat,
   input  logic [7:0]   push_slot,
@@ -84,7 +85,7 @@ module rxe_slice_axi #(
     logic [31:0]  strobe_q;
 
     always_ff @(posedge buffer_clock[index]) begin
-      data_q <= push_data;
+      data_q <= (index < BUFFER_BEATS / 2) ? push_data : push_data_copy;
       strobe_q <= push_strobe;
     end
 
@@ -115,6 +116,7 @@ module rxe_slice_axi #(
   logic        open_complete;
   logic [42:0] open_start;
   logic [42:0] open_next;
+  logic [42:0] open_last;
   logic [4:0]  open_count;
   logic [7:0]  open_slot;
   logic        open_generation;
@@ -126,6 +128,8 @@ module rxe_slice_axi #(
 
   assign queue_room = (queue_count < (QUEUE_BITS+1)'(QUEUE_DEPTH));
   assign marker_room = ~open_valid & queue_room;
+  // the next beat address is summed from a register, beside the push select
+  assign open_next = open_last + 43'd1;
   assign extend = push_valid & open_valid & ~open_complete & (push_slot == open_slot)
                   & (push_generation == open_generation) & (push_beat == open_next);
   assign close = open_valid & (push_valid ? ~extend : (queue_room & (open_complete | (open_idle == 2'd3))));
@@ -151,7 +155,7 @@ module rxe_slice_axi #(
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      open_next <= push_beat + 43'd1;
+      open_last <= push_beat;
       if (extend) begin
         open_count <= open_count + 5'd1;
         open_complete <= push_last | (push_beat[6:0] == 7'h7F) | (open_count == 5'd15);
@@ -211,13 +215,33 @@ module rxe_slice_axi #(
     end
   end
 
-  // the pipeline enable reads room from a register
+  // The pipeline enable reads room from a register. Each count is compared for every
+  // step ahead, and the late push and pop only select.
+  logic buffer_room;
+  logic queue_room_next;
+
+  always_comb begin
+    if (push_valid & ~buffer_pop) begin
+      buffer_room = (buffer_count < (BUFFER_BITS+1)'(BUFFER_BEATS - 1));
+    end else if (~push_valid & buffer_pop) begin
+      buffer_room = 1'b1;
+    end else begin
+      buffer_room = (buffer_count < (BUFFER_BITS+1)'(BUFFER_BEATS));
+    end
+    if (queue_push & ~queue_pop) begin
+      queue_room_next = (queue_count < (QUEUE_BITS+1)'(QUEUE_DEPTH - 1));
+    end else if (~queue_push & queue_pop) begin
+      queue_room_next = 1'b1;
+    end else begin
+      queue_room_next = (queue_count < (QUEUE_BITS+1)'(QUEUE_DEPTH));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_room <= 1'b0;
     end else begin
-      push_room <= (buffer_count_next < (BUFFER_BITS+1)'(BUFFER_BEATS))
-                   & (queue_count_next < (QUEUE_BITS+1)'(QUEUE_DEPTH));
+      push_room <= buffer_room & queue_room_next;
     end
   end
 
@@ -227,44 +251,112 @@ module rxe_slice_axi #(
   logic [MARKER_BITS:0] marker_count;
   logic                 queue_ready;
   logic                 address_issue;
+  logic                 address_free;
   logic                 marker_move;
   logic                 address_done;
+  logic                 address_entered;
   logic [7:0]           address_slot;
   logic                 address_generation;
   logic [5:0]           issue_sequence;
+  logic                 address_skid_valid;
+  logic [3:0]           address_skid_select;
+  logic [42:0]          address_skid_start;
+  logic [3:0]           address_skid_length;
+  logic [7:0]           address_skid_slot;
+  logic                 address_skid_generation;
+  logic                 sent_valid;
+  logic                 sent_ready;
+  logic [7:0]           sent_slot;
+  logic                 sent_generation;
 
+  // Issue decisions see only registers. awready steers the pin register and its skid
+  // alone. A burst is released to the data channel a cycle after it enters the pin
+  // register, and its handshake is counted a cycle later from registered copies.
   assign queue_ready = (queue_count != '0);
-  assign address_done = axi_awvalid & axi_awready;
-  assign address_issue = queue_ready & ~head_marker & (~axi_awvalid | axi_awready) & ~stall
+  assign address_free = ~axi_awvalid | axi_awready;
+  assign address_done = sent_valid & sent_ready;
+  assign address_issue = queue_ready & ~head_marker & ~address_skid_valid & ~stall
                          & (length_count < (LENGTH_BITS+1)'(LENGTH_DEPTH - 1))
                          & (track_count < (TRACK_BITS+1)'(TRACK_DEPTH - 2));
-  assign marker_move = queue_ready & head_marker & ~axi_awvalid
+  assign marker_move = queue_ready & head_marker & ~axi_awvalid & ~address_skid_valid & ~sent_valid
                        & (marker_count < (MARKER_BITS+1)'(MARKER_DEPTH));
   assign queue_pop = address_issue | marker_move;
 
   assign axi_awaddr[4:0] = 5'd0;
   assign axi_awlen[7:4] = 4'd0;
 
-  // port registers take the core clock directly, so no gate delays their launch
-  always_ff @(posedge clk) begin
-    if (address_issue) begin
-      axi_awaddr[47:5] <= head_start;
+  logic address_pin_clock;
+  logic address_skid_clock;
+
+  rxe_clock_gate u_address_pin_gate (
+    .clk         (clk),
+    .enable      (address_free & (address_skid_valid | address_issue)),
+    .test_enable (scan_en),
+    .gated_clk   (address_pin_clock)
+  );
+
+  rxe_clock_gate u_address_skid_gate (
+    .clk         (clk),
+    .enable      (address_issue & ~address_free),
+    .test_enable (scan_en),
+    .gated_clk   (address_skid_clock)
+  );
+
+  // copies of the skid valid steer the pin register, to keep its load off the control
+  always_ff @(posedge address_pin_clock) begin
+    for (int bit_index = 0; bit_index < 43; bit_index++) begin
+      if (address_skid_select[bit_index / 15]) begin
+        axi_awaddr[5+bit_index] <= address_skid_start[bit_index];
+      end else begin
+        axi_awaddr[5+bit_index] <= head_start[bit_index];
+      end
+    end
+    if (address_skid_select[3]) begin
+      axi_awlen[3:0] <= address_skid_length;
+      address_slot <= address_skid_slot;
+      address_generation <= address_skid_generation;
+    end else begin
       axi_awlen[3:0] <= head_length;
       address_slot <= head_slot;
       address_generation <= head_generation;
     end
   end
 
+  always_ff @(posedge address_skid_clock) begin
+    address_skid_start <= head_start;
+    address_skid_length <= head_length;
+    address_skid_slot <= head_slot;
+    address_skid_generation <= head_generation;
+  end
+
+  always_ff @(posedge clk) begin
+    sent_slot <= address_slot;
+    sent_generation <= address_generation;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_awvalid <= 1'b0;
+      address_skid_valid <= 1'b0;
+      address_skid_select <= 4'd0;
+      address_entered <= 1'b0;
+      sent_valid <= 1'b0;
+      sent_ready <= 1'b0;
       issue_sequence <= 6'd0;
     end else begin
-      if (address_issue) begin
-        axi_awvalid <= 1'b1;
-      end else if (axi_awready) begin
-        axi_awvalid <= 1'b0;
+      address_entered <= address_free & ((address_skid_valid & ~stall) | address_issue);
+      if (address_free) begin
+        axi_awvalid <= (address_skid_valid & ~stall) | address_issue;
       end
+      if (address_issue & ~address_free) begin
+        address_skid_valid <= 1'b1;
+        address_skid_select <= 4'hF;
+      end else if (address_free & ~stall) begin
+        address_skid_valid <= 1'b0;
+        address_skid_select <= 4'd0;
+      end
+      sent_valid <= axi_awvalid;
+      sent_ready <= axi_awready;
       if (address_done) begin
         issue_sequence <= issue_sequence + 6'd1;
       end
@@ -277,14 +369,16 @@ module rxe_slice_axi #(
   logic [LENGTH_BITS-1:0] length_read;
   logic [3:0]             beat_index;
   logic                   data_issue;
+  logic                   data_skid_valid;
+  logic [7:0]             data_skid_select;
   logic                   data_last;
 
   assign data_last = (beat_index == length_fifo[length_read]);
-  assign data_issue = (buffer_count != '0) & (length_count != '0) & (~axi_wvalid | axi_wready) & ~stall;
+  assign data_issue = (buffer_count != '0) & (length_count != '0) & ~data_skid_valid & ~stall;
   assign buffer_pop = data_issue;
 
   always_ff @(posedge clk) begin
-    if (address_done) begin
+    if (address_entered) begin
       length_fifo[length_write] <= axi_awlen[3:0];
     end
   end
@@ -296,14 +390,18 @@ module rxe_slice_axi #(
       length_count <= '0;
       beat_index <= 4'd0;
     end else begin
-      if (address_done) begin
+      if (address_entered) begin
         length_write <= length_write + 1'b1;
       end
       if (data_issue & data_last) begin
         length_read <= length_read + 1'b1;
       end
-      length_count <= length_count + {{LENGTH_BITS{1'b0}}, address_done}
-                      - {{LENGTH_BITS{1'b0}}, data_issue & data_last};
+      // both steps are summed ahead, and the late burst end only selects
+      if (address_entered & ~(data_issue & data_last)) begin
+        length_count <= length_count + 1'b1;
+      end else if (~address_entered & data_issue & data_last) begin
+        length_count <= length_count - 1'b1;
+      end
       if (data_issue) begin
         beat_index <= data_last ? 4'd0 : beat_index + 4'd1;
       end
@@ -323,21 +421,65 @@ module rxe_slice_axi #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_issue) begin
-      axi_wdata <= head_data;
-      axi_wstrb <= head_strobe;
-      axi_wlast <= data_last;
+  // wready reaches only the gate enables of the pin register and its skid, like awready
+  logic         data_free;
+  logic [255:0] data_skid;
+  logic [31:0]  data_skid_strobe;
+  logic         data_skid_last;
+  logic         data_pin_clock;
+  logic         data_skid_clock;
+
+  assign data_free = ~axi_wvalid | axi_wready;
+
+  rxe_clock_gate u_data_pin_gate (
+    .clk         (clk),
+    .enable      (data_free & (data_skid_valid | data_issue)),
+    .test_enable (scan_en),
+    .gated_clk   (data_pin_clock)
+  );
+
+  rxe_clock_gate u_data_skid_gate (
+    .clk         (clk),
+    .enable      (data_issue & ~data_free),
+    .test_enable (scan_en),
+    .gated_clk   (data_skid_clock)
+  );
+
+  always_ff @(posedge data_pin_clock) begin
+    for (int lane = 0; lane < 32; lane++) begin
+      if (data_skid_select[lane / 4]) begin
+        axi_wdata[8*lane+:8] <= data_skid[8*lane+:8];
+        axi_wstrb[lane] <= data_skid_strobe[lane];
+      end else begin
+        axi_wdata[8*lane+:8] <= head_data[8*lane+:8];
+        axi_wstrb[lane] <= head_strobe[lane];
+      end
     end
+    axi_wlast <= data_skid_select[0] ? data_skid_last : data_last;
+  end
+
+  always_ff @(posedge data_skid_clock) begin
+    data_skid <= head_data;
+    data_skid_strobe <= head_strobe;
+    data_skid_last <= data_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wvalid <= 1'b0;
-    end else if (data_issue) begin
-      axi_wvalid <= 1'b1;
-    end else if (axi_wready) begin
-      axi_wvalid <= 1'b0;
+      data_skid_valid <= 1'b0;
+      data_skid_select <= '0;
+    end else begin
+      if (data_free) begin
+        axi_wvalid <= (data_skid_valid & ~stall) | data_issue;
+      end
+      if (data_issue & ~data_free) begin
+        data_skid_valid <= 1'b1;
+        data_skid_select <= '1;
+      end else if (data_free & ~stall) begin
+        data_skid_valid <= 1'b0;
+        data_skid_select <= '0;
+      end
     end
   end
 
@@ -350,32 +492,29 @@ module rxe_slice_axi #(
   logic [7:0]            track_push_slot;
   logic                  track_push_generation;
 
-  // the response tracker takes an issued burst a cycle after its handshake, which keeps
-  // awready off the tracker's write path; no response can come that early
-  always_ff @(posedge clk) begin
-    if (address_done) begin
-      track_push_slot <= address_slot;
-      track_push_generation <= address_generation;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      track_push <= 1'b0;
-    end else begin
-      track_push <= address_done;
-    end
-  end
+  assign track_push = address_done;
+  assign track_push_slot = sent_slot;
+  assign track_push_generation = sent_generation;
   logic [TRACK_BITS-1:0] track_read;
   logic                  response_seen;
   logic                  response_error;
   logic [5:0]            response_sequence;
   logic                  response_done;
+  logic                  response_charge;
+  logic                  response_failed;
   logic                  error_valid;
   logic [7:0]            error_slot;
+  logic                  error_generation;
+  logic [7:0]            failed_slot;
 
   always_ff @(posedge clk) begin
-    error_slot <= track_slot[track_read];
+    if (response_seen) begin
+      error_slot <= track_slot[track_read];
+      error_generation <= track_generation[track_read];
+    end
+    if (response_failed) begin
+      failed_slot <= error_slot;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -395,6 +534,8 @@ module rxe_slice_axi #(
       track_count <= '0;
       response_sequence <= 6'd0;
       response_done <= 1'b0;
+      response_charge <= 1'b0;
+      response_failed <= 1'b0;
       error_valid <= 1'b0;
     end else begin
       axi_bready <= open;
@@ -407,11 +548,12 @@ module rxe_slice_axi #(
         track_read <= track_read + 1'b1;
       end
 
-      // the response is charged to its slot a cycle later, and it is counted only then,
+      // the response is charged to its slot two cycles later, and it is counted only then,
       // so no completion can pass its write error
-      response_done <= response_seen;
-      error_valid <= response_seen & response_error & response_current
-                     & ~(clear_valid & (clear_slot == track_slot[track_read]));
+      response_charge <= response_seen;
+      response_failed <= response_seen & response_error;
+      response_done <= response_charge;
+      error_valid <= response_failed & response_current & ~(clear_valid & (clear_slot == error_slot));
       if (response_done) begin
         response_sequence <= response_sequence + 6'd1;
       end
@@ -422,12 +564,10 @@ module rxe_slice_axi #(
 
   // completions wait for the responses of every burst issued before them
   logic [38:0]            marker_fifo [MARKER_DEPTH];
-  logic                   done_generation;
   logic                   done_current;
   logic [5:0]             marker_sequence [MARKER_DEPTH];
   logic [MARKER_BITS-1:0] marker_write;
   logic [MARKER_BITS-1:0] marker_read;
-  logic [5:0]             marker_distance;
   logic [7:0]             done_slot;
   logic [9:0]             done_conn;
   logic [3:0]             done_code;
@@ -435,33 +575,79 @@ module rxe_slice_axi #(
   logic                   pick_valid;
   logic                   pick_load;
   logic                   completion_load;
+  logic                   done_generation;
+  logic                   done_failed;
+  logic                   pick_settled;
+  logic [7:0]             pick_slot;
+  logic [15:0]            done_high;
+  logic [15:0]            done_low;
+  logic [15:0]            group_failed;
+  logic [15:0]            group_generation;
 
+  // The free entry takes the queue head every cycle, so its write enable does not wait
+  // for the head decode. The copy taken in the cycle of the move is the one kept.
   always_ff @(posedge clk) begin
-    if (marker_move) begin
+    if (marker_count != (MARKER_BITS+1)'(MARKER_DEPTH)) begin
       marker_fifo[marker_write] <= {head_generation, queue_head[37:0]};
       marker_sequence[marker_write] <= issue_sequence;
     end
   end
 
-  assign marker_distance = response_sequence - marker_sequence[marker_read];
-  // a released marker is picked into a register first, so the slot lookups start from a register
-  assign completion_load = pick_valid & (~completion_valid | completion_take);
-  assign pick_load = (marker_count != '0) & (marker_distance < 6'd32) & (~pick_valid | completion_load);
+  // each entry's release is found beside the others, and the head only selects
+  logic [MARKER_DEPTH-1:0] marker_released;
 
+  always_comb begin
+    for (int index = 0; index < MARKER_DEPTH; index++) begin
+      marker_released[index] = (6'(response_sequence - marker_sequence[index]) < 6'd32);
+    end
+  end
+
+  // A released marker is picked into a register, and its slot's write error and
+  // generation are looked up from there into registers a cycle later, so the marker
+  // waits one cycle before its completion word is written.
+  assign completion_load = pick_valid & pick_settled & (~completion_valid | completion_take);
+  assign pick_load = (marker_count != '0) & marker_released[marker_read] & (~pick_valid | completion_load);
+
+  assign pick_slot = marker_fifo[marker_read][37:30];
+
+  // the slot is also held as two one-hot halves, which select its bits in a shallow tree
   always_ff @(posedge clk) begin
     if (pick_load) begin
       {done_generation, done_slot, done_conn, done_code, done_blocks} <= marker_fifo[marker_read];
+      for (int index = 0; index < 16; index++) begin
+        done_high[index] <= (pick_slot[7:4] == 4'(index));
+        done_low[index] <= (pick_slot[3:0] == 4'(index));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_failed[group] = |(write_error[16*group+:16] & done_low);
+      group_generation[group] = |(generation[16*group+:16] & done_low);
     end
   end
 
   // a load changes the slot's generation, which drops the completion and the write errors of the command it replaced
-  assign done_current = (done_generation == generation[done_slot]);
-  assign response_current = (track_generation[track_read] == generation[track_slot[track_read]]);
+  always_ff @(posedge clk) begin
+    done_failed <= |(group_failed & done_high);
+    done_current <= (done_generation == |(group_generation & done_high)) & ~(clear_valid & (clear_slot == done_slot));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_settled <= 1'b0;
+    end else begin
+      pick_settled <= pick_valid & ~completion_load;
+    end
+  end
+
+  assign response_current = (error_generation == generation[error_slot]);
 
   always_ff @(posedge clk) begin
     if (completion_load) begin
       completion_word <= {rxe_pkg::STATUS_COMPLETION, 4'd0, done_slot, 6'd0, done_conn, 12'd0,
-                          write_error[done_slot] ? rxe_pkg::CODE_WRITE_ERROR : done_code,
+                          done_failed ? rxe_pkg::CODE_WRITE_ERROR : done_code,
                           done_blocks};
     end
   end
@@ -490,14 +676,17 @@ module rxe_slice_axi #(
       end else if (completion_take) begin
         completion_valid <= 1'b0;
       end
-      marker_count <= marker_count + {{MARKER_BITS{1'b0}}, marker_move}
-                      - {{MARKER_BITS{1'b0}}, pick_load};
+      if (marker_move & ~pick_load) begin
+        marker_count <= marker_count + 1'b1;
+      end else if (~marker_move & pick_load) begin
+        marker_count <= marker_count - 1'b1;
+      end
       for (int slot = 0; slot < 256; slot++) begin
         if (clear_valid && clear_slot == 8'(slot)) begin
           write_error[slot] <= 1'b0;
-        end else if (error_valid && error_slot == 8'(slot)) begin
+        end else if (error_valid && failed_slot == 8'(slot)) begin
           write_error[slot] <= 1'b1;
-        end else if (completion_load && done_current && done_slot == 8'(slot)) begin
+        end else if (completion_load && done_current && done_high[slot / 16] && done_low[slot % 16]) begin
           write_error[slot] <= 1'b0;
         end
         if (clear_valid && clear_slot == 8'(slot)) begin

@@ -19,7 +19,7 @@ module rxe_slice_block (
   input  logic                              fill_valid,
   input  logic                              fill_entry,
   input  logic [126:0]                      fill_command,
-  input  logic [62:16]                      fill_word,
+  input  logic [63:16]                      fill_word,
   output logic [127:0]                      row_command [2],
   output logic [63:16]                      row_word [2],
 
@@ -72,6 +72,7 @@ module rxe_slice_block (
   logic        digest_seen [2];
   logic        abort_seen [2];
   logic        pdu_open [2];
+  logic        stale_open [2];
 
   // stage register
   logic            s2_valid;
@@ -79,6 +80,7 @@ module rxe_slice_block (
   logic [1:0]      s2_kind;
   logic [BITS-1:0] s2_data;
   logic [5:0]      s2_bytes;
+  logic [5:0]      s2_sum_bytes [2];
   logic [7:0]      s2_slot;
   logic [9:0]      s2_conn;
   logic [1:0]      s2_verdict;
@@ -99,6 +101,8 @@ module rxe_slice_block (
     s2_kind <= op_kind;
     s2_data <= op_data;
     s2_bytes <= op_bytes;
+    s2_sum_bytes[0] <= op_bytes;
+    s2_sum_bytes[1] <= op_bytes;
     s2_slot <= op_slot;
     s2_conn <= op_conn;
     s2_verdict <= op_verdict;
@@ -122,7 +126,6 @@ module rxe_slice_block (
   logic [47:0] current_address;
   logic [31:0] current_reference;
   logic [15:0] current_application;
-  logic [15:0] current_blocks_left;
   logic        current_block_size;
   logic        current_guard_enable;
   logic        current_reference_enable;
@@ -134,11 +137,11 @@ module rxe_slice_block (
   logic        current_digest;
   logic        current_abort;
   logic        current_pdu_open;
+  logic        current_stale;
 
   assign current_address = address[s2_entry];
   assign current_reference = reference[s2_entry];
   assign current_application = application[s2_entry];
-  assign current_blocks_left = blocks_left[s2_entry];
   assign current_block_size = block_size[s2_entry];
   assign current_guard_enable = guard_enable[s2_entry];
   assign current_reference_enable = reference_enable[s2_entry];
@@ -150,6 +153,7 @@ module rxe_slice_block (
   assign current_digest = digest_seen[s2_entry];
   assign current_abort = abort_seen[s2_entry];
   assign current_pdu_open = pdu_open[s2_entry];
+  assign current_stale = stale_open[s2_entry];
 
   // The decisions are made for both entries and selected late, because the entry
   // select has a large fanout.
@@ -158,11 +162,6 @@ module rxe_slice_block (
   logic [5:0]  entry_split [2];
   logic        entry_data_done [2];
   logic        entry_last_block [2];
-  logic [47:0] entry_address_plain [2];
-  logic [47:0] entry_address_block [2];
-  logic [47:0] entry_address_last [2];
-  logic [31:0] entry_data_plain [2];
-  logic [31:0] entry_data_last [2];
 
   // beat checks
   logic is_load;
@@ -174,6 +173,7 @@ module rxe_slice_block (
   logic accept;
   logic write_stop;
   logic ended_pdu;
+  logic stale_end;
   logic reject;
 
   // a command operation with a nonzero kind is a beat B that came without its beat A
@@ -186,7 +186,10 @@ module rxe_slice_block (
   assign accept = (is_payload | is_offset | is_verdict) & current_loaded & conn_match;
   assign write_stop = accept & s2_write_error;
   assign ended_pdu = ~current_loaded & current_pdu_open & conn_match;
-  assign reject = is_verdict & ~accept & ~ended_pdu;
+  // The rest of a PDU that was open when its command was replaced still arrives under
+  // the old connection. Its verdict closes it quietly, because the PDU passed its checks.
+  assign stale_end = is_verdict & current_stale & ~conn_match;
+  assign reject = is_verdict & ~accept & ~ended_pdu & ~stale_end;
 
   // block split
 
@@ -201,11 +204,6 @@ module rxe_slice_block (
     assign entry_block_end[entry] = near_end & (entry_split[entry] <= s2_bytes);
     assign entry_data_done[entry] = (blocks_left[entry] == 16'd0);
     assign entry_last_block[entry] = (blocks_left[entry] == 16'd1);
-    assign entry_address_plain[entry] = address[entry] + {42'd0, s2_bytes};
-    assign entry_address_block[entry] = address[entry] + {42'd0, s2_bytes} + 48'd8;
-    assign entry_address_last[entry] = address[entry] + {42'd0, entry_split[entry]} + 48'd8;
-    assign entry_data_plain[entry] = data_offset[entry] + {26'd0, s2_bytes};
-    assign entry_data_last[entry] = data_offset[entry] + {26'd0, entry_split[entry]};
   end
 
   logic [11:0] block_sum;
@@ -215,24 +213,16 @@ module rxe_slice_block (
   logic        last_block;
   logic        take;
   logic        flush;
+  logic        drain;
   logic        excess;
   logic [11:0] offset_after;
   logic [6:0]  total;
   logic [6:0]  total_plain;
   logic [6:0]  total_block;
   logic [6:0]  total_last;
-  logic [47:0] address_plain;
-  logic [47:0] address_block;
-  logic [47:0] address_last;
-  logic [47:0] address_next;
   logic [15:0] blocks_done;
   logic [31:0] reference_next [2];
   logic [15:0] blocks_next [2];
-  logic [31:0] reference_step;
-  logic [15:0] blocks_step;
-  logic [31:0] data_plain;
-  logic [31:0] data_last;
-  logic [31:0] data_offset_next;
   logic        first_beat;
 
   // a block can only end in this beat from its last 32 bytes on, so a short sum decides
@@ -248,20 +238,10 @@ module rxe_slice_block (
   assign total_plain = {2'b00, current_address[4:0]} + {1'b0, s2_bytes};
   assign total_block = total_plain + 7'd8;
   assign total_last = {2'b00, current_address[4:0]} + {1'b0, split} + 7'd8;
-  assign total = ~block_end ? total_plain : (last_block ? total_last : total_block);
+  assign total = ~take ? {2'b00, current_address[4:0]} : (~block_end ? total_plain : (last_block ? total_last : total_block));
 
-  // running sums, computed for both entries and every case and selected late
-  assign address_plain = entry_address_plain[s2_entry];
-  assign address_block = entry_address_block[s2_entry];
-  assign address_last = entry_address_last[s2_entry];
-  assign address_next = ~block_end ? address_plain : (last_block ? address_last : address_block);
   // only the beat that completes the last block moves the count of whole blocks
   assign blocks_done = current_block_size ? current_data_offset[27:12] : current_data_offset[24:9];
-  assign reference_step = reference_next[s2_entry];
-  assign blocks_step = blocks_next[s2_entry];
-  assign data_plain = entry_data_plain[s2_entry];
-  assign data_last = entry_data_last[s2_entry];
-  assign data_offset_next = ~take ? current_data_offset : (flush ? data_last : data_plain);
 
   // the first destination beat of a command starts at the buffer's own lane
   assign first_beat = (current_data_offset[31:5] == 27'd0) & (current_data_offset[4:0] <= current_address[4:0]);
@@ -303,6 +283,9 @@ module rxe_slice_block (
   assign lone_idle = is_lone & ~current_loaded;
   assign finish = write_stop | lone_end | offset_error | excess | abort_end | complete;
 
+  // a command that ends early still writes the bytes parked for its unfinished beat
+  assign drain = finish & ~data_done & (current_address[4:0] != 5'd0) & (current_data_offset != 32'd0);
+
   // a write error found by an earlier burst ends the command at its next beat
   always_comb begin
     if (write_stop) begin
@@ -327,13 +310,13 @@ module rxe_slice_block (
   assign next_entry = s2_entry;
   assign next_slot = s2_slot;
   assign next_generation = s2_generation;
-  assign next_take = take;
+  assign next_take = take | drain;
   assign next_reset = is_load;
   assign next_data = s2_data;
   assign next_bytes = s2_bytes;
   assign next_split = block_end ? split : s2_bytes;
   assign next_block_end = block_end & take;
-  assign next_flush = flush;
+  assign next_flush = flush | drain;
   assign next_total = total;
   assign next_lane = current_address[4:0];
   assign next_first_lane = first_beat ? current_address[4:0] - current_data_offset[4:0] : 5'd0;
@@ -370,8 +353,55 @@ module rxe_slice_block (
     logic        digest_seen_q;
     logic        abort_seen_q;
     logic        pdu_open_q;
+    logic        stale_open_q;
+    logic [7:0]  address_plain;
+    logic [7:0]  address_block;
+    logic [7:0]  address_last;
+    logic [7:0]  address_low;
+    logic [47:7] address_high;
+    logic [6:0]  data_plain;
+    logic [6:0]  data_last;
+    logic [6:0]  data_low;
+    logic [31:6] data_high;
+    logic [6:0]  block_low;
+    logic [11:6] block_high;
+    logic [11:0] own_block_sum;
+    logic [47:0] own_address_next;
+    logic [31:0] own_data_next;
 
     assign mine = update & (s2_entry == 1'(entry));
+
+    // A written entry is the selected one, so its update reads its own registers and
+    // its own copy of the byte count. Each sum adds a step of at most 40 to its low
+    // bits, and the carry selects the upper bits or their increment. The low parts are
+    // wide enough that two carries are at least two beats apart, and no beat follows a
+    // fill in the next cycle, so each increment is taken from a register that follows
+    // the upper bits a cycle behind. A load sets the address increment from the command
+    // word, because a waiting beat can follow it at once.
+    always_ff @(posedge clk) begin
+      if (mine & is_load) begin
+        address_high <= s2_data[47:7] + 41'd1;
+      end else begin
+        address_high <= address_q[47:7] + 41'd1;
+      end
+      data_high <= data_offset_q[31:6] + 26'd1;
+    end
+
+    // the low sums of every case come ahead of the late block end, which only selects
+    assign address_plain = {1'b0, address_q[6:0]} + {2'b00, s2_sum_bytes[entry]};
+    assign address_block = {1'b0, address_q[6:0]} + {2'b00, s2_sum_bytes[entry]} + 8'd8;
+    assign address_last = {1'b0, address_q[6:0]} + {2'b00, entry_split[entry]} + 8'd8;
+    assign address_low = ~block_end ? address_plain : (last_block ? address_last : address_block);
+    assign own_address_next = {address_low[7] ? address_high : address_q[47:7], address_low[6:0]};
+
+    assign data_plain = {1'b0, data_offset_q[5:0]} + {1'b0, s2_sum_bytes[entry]};
+    assign data_last = {1'b0, data_offset_q[5:0]} + {1'b0, entry_split[entry]};
+    assign data_low = flush ? data_last : data_plain;
+    assign own_data_next = {data_low[6] ? data_high : data_offset_q[31:6], data_low[5:0]};
+
+    assign block_low = {1'b0, block_offset_q[5:0]} + {1'b0, s2_sum_bytes[entry]};
+    assign block_high = block_offset_q[11:6] + 6'd1;
+    assign own_block_sum = {block_low[6] ? block_high : block_offset_q[11:6], block_low[5:0]};
     assign write = mine | (fill_valid & (fill_entry == 1'(entry)));
 
     rxe_clock_gate u_entry_gate (
@@ -398,6 +428,7 @@ module rxe_slice_block (
         digest_seen_q <= fill_word[60];
         abort_seen_q <= fill_word[61];
         pdu_open_q <= fill_word[62];
+        stale_open_q <= fill_word[63];
       end else if (is_load) begin
         address_q <= s2_data[47:0];
         reference_q <= s2_data[79:48];
@@ -414,13 +445,16 @@ module rxe_slice_block (
         digest_seen_q <= 1'b0;
         abort_seen_q <= 1'b0;
         pdu_open_q <= 1'b0;
+        stale_open_q <= current_pdu_open & ~conn_match;
       end else begin
         if (take) begin
-          address_q <= address_next;
-          reference_q <= block_end ? reference_step : current_reference;
-          blocks_left_q <= block_end ? blocks_step : current_blocks_left;
-          block_offset_q <= offset_after;
-          data_offset_q <= data_offset_next;
+          address_q <= own_address_next;
+          if (block_end) begin
+            reference_q <= reference_next[entry];
+            blocks_left_q <= blocks_next[entry];
+          end
+          block_offset_q <= block_size_q ? own_block_sum : {3'd0, own_block_sum[8:0]};
+          data_offset_q <= own_data_next;
         end
         if (finish) begin
           loaded_q <= 1'b0;
@@ -429,6 +463,9 @@ module rxe_slice_block (
           pdu_open_q <= 1'b1;
         end else if ((accept | ended_pdu) & is_verdict) begin
           pdu_open_q <= 1'b0;
+        end
+        if (stale_end) begin
+          stale_open_q <= 1'b0;
         end
         digest_seen_q <= digest_next;
         abort_seen_q <= abort_next;
@@ -450,16 +487,23 @@ module rxe_slice_block (
     assign digest_seen[entry] = digest_seen_q;
     assign abort_seen[entry] = abort_seen_q;
     assign pdu_open[entry] = pdu_open_q;
+    assign stale_open[entry] = stale_open_q;
 
     // counts step ahead of the entry select
-    assign reference_next[entry] = reference_q + 32'd1;
-    assign blocks_next[entry] = blocks_left_q - 16'd1;
+    // The tag and the count step at most once a block, and never in the cycle after a
+    // fill or a load, so their steps are taken from registers that follow them a cycle
+    // behind.
+    always_ff @(posedge clk) begin
+      reference_next[entry] <= reference_q + 32'd1;
+      blocks_next[entry] <= blocks_left_q - 16'd1;
+    end
+
 
     assign row_command[entry] = {1'b0, loaded_q, conn_q, application_enable_q,
                                  reference_enable_q, guard_enable_q, block_size_q,
                                  blocks_left_q, application_q, reference_q,
                                  address_q};
-    assign row_word[entry] = {1'b0, pdu_open_q, abort_seen_q, digest_seen_q,
+    assign row_word[entry] = {stale_open_q, pdu_open_q, abort_seen_q, digest_seen_q,
                               data_offset_q, block_offset_q};
   end
 

@@ -86,6 +86,7 @@ module rxe_slice_context (
   logic        ram_enable;
   logic        ram_write;
   logic [7:0]  ram_address;
+  logic [7:0]  sweep_address;
   logic [127:0] command_write;
   logic [63:0]  word_write;
   logic [255:0] park_write;
@@ -199,10 +200,10 @@ module rxe_slice_context (
       sweeping <= 1'b1;
       open <= 1'b0;
     end else if (sweeping) begin
-      if (ram_address == 8'hFE) begin
+      if (sweep_address == 8'hFE) begin
         open <= 1'b1;
       end
-      if (ram_address == 8'hFF) begin
+      if (sweep_address == 8'hFF) begin
         sweeping <= 1'b0;
       end
     end
@@ -211,6 +212,7 @@ module rxe_slice_context (
   // state memories
   // Their enable, write and address come straight from registers, set a cycle ahead
   // from the sweep and the miss sequence, because the macro pins are far and heavy.
+  // The sweep counts in its own copy of the address, which the macros do not load.
   logic to_write;
   logic to_read;
 
@@ -222,10 +224,12 @@ module rxe_slice_context (
       ram_enable <= 1'b1;
       ram_write <= 1'b1;
       ram_address <= 8'd0;
+      sweep_address <= 8'd0;
     end else if (sweeping) begin
-      ram_enable <= (ram_address != 8'hFF);
-      ram_write <= (ram_address != 8'hFF);
-      ram_address <= ram_address + 8'd1;
+      ram_enable <= (sweep_address != 8'hFF);
+      ram_write <= (sweep_address != 8'hFF);
+      ram_address <= sweep_address + 8'd1;
+      sweep_address <= sweep_address + 8'd1;
     end else begin
       ram_enable <= to_write | to_read;
       ram_write <= to_write;

@@ -36,6 +36,7 @@ module rxe_slice_dest (
   input  logic                                  push_room,
   output logic                                  push_valid,
   output logic [255:0]                          push_data,
+  output logic [255:0]                          push_data_copy,
   output logic [31:0]                           push_strobe,
   output logic [42:0]                           push_beat,
   output logic [7:0]                            push_slot,
@@ -55,6 +56,7 @@ module rxe_slice_dest (
   localparam int LANES = BYTES + 8;
   localparam int CARRY = (LANES > 32) ? LANES : 32;
   localparam int WINDOW = 32 + CARRY;
+  localparam int GROUPS = (WINDOW + 3) / 4;
 
   // stage register
   logic              s6_valid;
@@ -69,9 +71,11 @@ module rxe_slice_dest (
   logic              s6_carry;
   logic              s6_full;
   logic [31:0]       s6_parked;
-  logic [4:0]        s6_lane;
-  logic [4:0]        s6_first_lane;
+  logic [4:0]        s6_lane [GROUPS];
+  logic [GROUPS-1:0] s6_entry_copy;
+  logic [31:0]       s6_strobe;
   logic [42:0]       s6_beat;
+  logic [42:0]       s6_beat_next;
   logic              s6_marker;
   logic [3:0]        s6_code;
   logic [9:0]        s6_conn;
@@ -105,9 +109,15 @@ module rxe_slice_dest (
     s6_carry <= in_carry;
     s6_full <= in_full;
     s6_parked <= in_parked;
-    s6_lane <= in_lane;
-    s6_first_lane <= in_first_lane;
+    for (int copy = 0; copy < GROUPS; copy++) begin
+      s6_lane[copy] <= in_lane;
+      s6_entry_copy[copy] <= in_entry;
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      s6_strobe[lane] <= (5'(lane) >= in_first_lane) & (in_full | (7'(lane) < in_total));
+    end
     s6_beat <= in_beat;
+    s6_beat_next <= in_beat + 43'd1;
     s6_marker <= in_marker;
     s6_code <= in_code;
     s6_conn <= in_conn;
@@ -124,6 +134,7 @@ module rxe_slice_dest (
   tail_state_t        tail_state;
   logic [8*CARRY-1:0] carry;
   logic [5:0]         carry_count;
+  logic [31:0]        carry_strobe;
   logic [42:0]        carry_beat;
   logic               carry_flush;
   logic               tail_entry;
@@ -135,6 +146,8 @@ module rxe_slice_dest (
   logic [15:0]        tail_blocks;
 
   logic act;
+  logic [15:0] draining;
+  logic drain_next;
   logic drain_push;
   logic drain_more;
   logic drain_end;
@@ -142,7 +155,7 @@ module rxe_slice_dest (
 
   assign advance_ready = (tail_state == TAIL_IDLE) & (~s6_valid | ~s6_push | push_room);
   assign act = advance & s6_valid;
-  assign drain_push = (tail_state == TAIL_DRAIN) & push_room;
+  assign drain_push = draining[0] & push_room;
   assign drain_more = carry_flush & (carry_count > 6'd32);
   assign drain_end = drain_push & ~drain_more;
   assign mark_done = (tail_state == TAIL_MARK) & marker_room;
@@ -151,39 +164,55 @@ module rxe_slice_dest (
   logic [255:0]        park [2];
   logic [8*WINDOW-1:0] rotated;
   logic [8*WINDOW-1:0] window;
-  logic [31:0]         first_strobe;
 
-  assign rotated = {{(8*(WINDOW-LANES)){1'b0}}, s6_chunk} << (8 * s6_lane);
+  // Every four lanes of the window have their own copy of the lane and of the entry,
+  // because each shift bit and the park select steer the whole window.
+  logic [8*WINDOW-1:0] shift_level [6];
+
+  always_comb begin
+    shift_level[0] = {{(8*(WINDOW-LANES)){1'b0}}, s6_chunk};
+    for (int level = 0; level < 5; level++) begin
+      for (int lane = 0; lane < WINDOW; lane++) begin
+        if (!s6_lane[lane / 4][level]) begin
+          shift_level[level+1][8*lane+:8] = shift_level[level][8*lane+:8];
+        end else if (lane >= (1 << level)) begin
+          shift_level[level+1][8*lane+:8] = shift_level[level][8*(lane-(1 << level))+:8];
+        end else begin
+          shift_level[level+1][8*lane+:8] = 8'd0;
+        end
+      end
+    end
+  end
+
+  assign rotated = shift_level[5];
 
   always_comb begin
     for (int lane = 0; lane < WINDOW; lane++) begin
       if (lane < 32 && s6_parked[lane % 32]) begin
-        window[8*lane+:8] = park[s6_entry][8*lane+:8];
+        window[8*lane+:8] = park[s6_entry_copy[lane / 4]][8*lane+:8];
       end else begin
         window[8*lane+:8] = rotated[8*lane+:8];
       end
     end
-    for (int lane = 0; lane < 32; lane++) begin
-      first_strobe[lane] = (5'(lane) >= s6_first_lane) & (s6_full | (7'(lane) < s6_total));
-    end
   end
 
   // write master input
+  // The drain select is held in several equal registers, because it steers every byte
+  // of the write buffer input. The data leaves in two copies with their own selects,
+  // each loading half of the buffer.
   always_comb begin
-    if (tail_state == TAIL_DRAIN) begin
-      push_valid = drain_push;
-      push_data = carry[255:0];
-      for (int lane = 0; lane < 32; lane++) begin
-        push_strobe[lane] = (6'(lane) < carry_count);
-      end
+    for (int lane = 0; lane < 32; lane++) begin
+      push_data[8*lane+:8] = draining[2 + lane / 8] ? carry[8*lane+:8] : window[8*lane+:8];
+      push_data_copy[8*lane+:8] = draining[7 + lane / 8] ? carry[8*lane+:8] : window[8*lane+:8];
+      push_strobe[lane] = draining[1] ? carry_strobe[lane] : s6_strobe[lane];
+    end
+    push_valid = draining[0] ? drain_push : act & s6_push;
+    if (draining[6]) begin
       push_beat = carry_beat;
       push_slot = tail_slot;
       push_generation = tail_generation;
       push_last = carry_flush & ~drain_more;
     end else begin
-      push_valid = act & s6_push;
-      push_data = window[255:0];
-      push_strobe = first_strobe;
       push_beat = s6_beat;
       push_slot = s6_slot;
       push_generation = s6_generation;
@@ -197,6 +226,17 @@ module rxe_slice_dest (
   assign marker_conn = tail_conn;
   assign marker_code = tail_code;
   assign marker_blocks = tail_blocks;
+
+  assign drain_next = ((tail_state == TAIL_IDLE) & act & s6_take & s6_carry)
+                      | ((tail_state == TAIL_DRAIN) & ~drain_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= '0;
+    end else begin
+      draining <= {16{drain_next}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,15 +290,30 @@ module rxe_slice_dest (
     .gated_clk   (carry_clock)
   );
 
+  // The gate opens only to load while idle or to shift while draining, so copies of
+  // the drain select choose between the two.
   always_ff @(posedge carry_clock) begin
-    if (carry_load) begin
-      carry <= window[8*WINDOW-1:256];
+    for (int lane = 0; lane < CARRY; lane++) begin
+      if (!draining[11 + 4 * lane / CARRY]) begin
+        carry[8*lane+:8] <= window[8*(32+lane)+:8];
+      end else if (lane + 32 < CARRY) begin
+        carry[8*lane+:8] <= carry[8*(lane+32)+:8];
+      end else begin
+        carry[8*lane+:8] <= 8'd0;
+      end
+    end
+    if (!draining[15]) begin
       carry_count <= 6'(s6_total - 7'd32);
-      carry_beat <= s6_beat + 43'd1;
+      for (int lane = 0; lane < 32; lane++) begin
+        carry_strobe[lane] <= (7'(lane + 32) < s6_total);
+      end
+      carry_beat <= s6_beat_next;
       carry_flush <= s6_flush;
     end else begin
-      carry <= carry >> 256;
       carry_count <= carry_count - 6'd32;
+      for (int lane = 0; lane < 32; lane++) begin
+        carry_strobe[lane] <= (6'(lane + 32) < carry_count);
+      end
       carry_beat <= carry_beat + 43'd1;
     end
   end

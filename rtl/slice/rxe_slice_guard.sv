@@ -65,7 +65,7 @@ module rxe_slice_guard (
   logic [PASS-1:0] s4_pass;
   logic            s3_valid;
   logic            s3_reset;
-  logic [5:0]      s3_bytes;
+  logic [5:0]      s3_new_shift [16];
   logic            crc_valid;
   logic            crc_reset;
   logic            s4_valid;
@@ -102,7 +102,9 @@ module rxe_slice_guard (
   always_ff @(posedge s3_clock) begin
     s3_pass <= pass_in;
     s3_reset <= in_reset;
-    s3_bytes <= in_bytes;
+    for (int copy = 0; copy < 16; copy++) begin
+      s3_new_shift[copy] <= 6'(BYTES) - in_bytes;
+    end
   end
 
   logic            s3_entry;
@@ -134,7 +136,26 @@ module rxe_slice_guard (
   end
 
   assign old_aligned = s3_data << (8 * (6'(BYTES) - s3_split));
-  assign new_aligned = new_masked << (8 * (6'(BYTES) - s3_bytes));
+  // The new part's shift is taken a stage early, and every few lanes have their own
+  // copy of it, because each shift bit steers the whole beat.
+  logic [BITS-1:0] new_level [7];
+
+  always_comb begin
+    new_level[0] = new_masked;
+    for (int level = 0; level < 6; level++) begin
+      for (int lane = 0; lane < BYTES; lane++) begin
+        if (!s3_new_shift[16 * lane / BYTES][level]) begin
+          new_level[level+1][8*lane+:8] = new_level[level][8*lane+:8];
+        end else if (lane >= (1 << level)) begin
+          new_level[level+1][8*lane+:8] = new_level[level][8*(lane-(1 << level))+:8];
+        end else begin
+          new_level[level+1][8*lane+:8] = 8'd0;
+        end
+      end
+    end
+  end
+
+  assign new_aligned = new_level[6];
 
   rxe_clock_gate u_crc_gate (
     .clk         (clk),

@@ -28,6 +28,9 @@ module rxe_slice_input (
 
   logic             accept;
   logic [WIDTH-1:0] incoming;
+  logic             pin_valid;
+  logic             pin_ahead;
+  logic             pin_clock;
   logic [WIDTH-1:0] main_word;
   logic [WIDTH-1:0] spare_word;
   logic             main_valid;
@@ -41,8 +44,20 @@ module rxe_slice_input (
   logic             main_clock;
   logic             spare_clock;
 
-  assign accept = in_valid & in_ready;
-  assign incoming = {in_kind, in_bytes, in_slot, in_conn, in_verdict, in_data};
+  // The pin register takes the port whenever in_ready is high, and in_ready is high only
+  // while the spare is empty, so the beat that it held moves on in that same cycle.
+  rxe_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clock)
+  );
+
+  always_ff @(posedge pin_clock) begin
+    incoming <= {in_kind, in_bytes, in_slot, in_conn, in_verdict, in_data};
+  end
+
+  assign accept = pin_valid & ~spare_valid;
 
   // main register refills from the spare first
   assign main_load = (~main_valid | beat_take) & (spare_valid | accept);
@@ -79,11 +94,22 @@ module rxe_slice_input (
       spare_valid <= 1'b0;
       main_ahead <= 1'b0;
       spare_ahead <= 1'b0;
+      pin_valid <= 1'b0;
+      pin_ahead <= 1'b0;
       in_ready <= 1'b0;
     end else begin
+      if (in_ready) begin
+        pin_valid <= in_valid;
+        pin_ahead <= 1'b0;
+      end else if (accept) begin
+        pin_valid <= 1'b0;
+        pin_ahead <= 1'b0;
+      end else if (load_created) begin
+        pin_ahead <= pin_valid;
+      end
       if (main_load) begin
         main_valid <= 1'b1;
-        main_ahead <= main_from_spare & (spare_ahead | load_created);
+        main_ahead <= main_from_spare ? (spare_ahead | load_created) : (pin_ahead | load_created);
       end else if (beat_take) begin
         main_valid <= 1'b0;
         main_ahead <= 1'b0;
@@ -92,7 +118,7 @@ module rxe_slice_input (
       end
       spare_valid <= spare_valid_next;
       if (spare_load) begin
-        spare_ahead <= 1'b0;
+        spare_ahead <= pin_ahead | load_created;
       end else if (load_created) begin
         spare_ahead <= spare_valid;
       end

@@ -50,6 +50,7 @@ module rxe_slice_insert (
   localparam int BYTES = rxe_pkg::SLICE_BYTES;
   localparam int BITS = 8 * BYTES;
   localparam int LANES = BYTES + 8;
+  localparam int GROUPS = (LANES + 3) / 4;
 
   logic            s5_valid;
   logic            s5_entry;
@@ -57,8 +58,8 @@ module rxe_slice_insert (
   logic            s5_generation;
   logic            s5_take;
   logic [BITS-1:0] s5_data;
-  logic [5:0]      s5_split;
-  logic            s5_block_end;
+  logic [5:0]      s5_split [GROUPS];
+  logic            s5_block_end [GROUPS];
   logic            s5_flush;
   logic [6:0]      s5_total;
   logic [4:0]      s5_lane;
@@ -92,8 +93,10 @@ module rxe_slice_insert (
     s5_generation <= in_generation;
     s5_take <= in_take;
     s5_data <= in_data;
-    s5_split <= in_split;
-    s5_block_end <= in_block_end;
+    for (int copy = 0; copy < GROUPS; copy++) begin
+      s5_split[copy] <= in_split;
+      s5_block_end[copy] <= in_block_end;
+    end
     s5_flush <= in_flush;
     s5_total <= in_total;
     s5_lane <= in_lane;
@@ -113,17 +116,18 @@ module rxe_slice_insert (
     end
   end
 
-  // protection field goes in after the block's last byte
+  // The protection field goes in after the block's last byte. Every four lanes have
+  // their own copy of the split and the block end, which steer the whole chunk.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       next_chunk[8*lane+:8] = 8'd0;
-      if (lane < BYTES && (!s5_block_end || 6'(lane) < s5_split)) begin
+      if (lane < BYTES && (!s5_block_end[lane / 4] || 6'(lane) < s5_split[lane / 4])) begin
         next_chunk[8*lane+:8] = s5_data[8*lane+:8];
-      end else if (s5_block_end && lane >= 8 && 6'(lane - 8) >= s5_split && lane - 8 < BYTES) begin
+      end else if (s5_block_end[lane / 4] && lane >= 8 && 6'(lane - 8) >= s5_split[lane / 4] && lane - 8 < BYTES) begin
         next_chunk[8*lane+:8] = s5_data[8*(lane-8)+:8];
       end
       for (int index = 0; index < 8; index++) begin
-        if (s5_block_end && lane >= index && 6'(lane - index) == s5_split) begin
+        if (s5_block_end[lane / 4] && lane >= index && 6'(lane - index) == s5_split[lane / 4]) begin
           next_chunk[8*lane+:8] = s5_protection[8*index+:8];
         end
       end
