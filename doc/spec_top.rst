@@ -80,12 +80,10 @@ same row, and its other fields in registers.
    * - verdict
      - 2
      - data bits 1:0 of a verdict entry, which has no data
-   * - kind
-     - 2
-     - register
-   * - byte count
+   * - kind and byte count
      - 7
-     - register
+     - register, as one code: the byte count of a payload entry, or bit 6
+       and the kind in bits 1:0 for any other entry
    * - slot
      - 8
      - register
@@ -93,17 +91,21 @@ same row, and its other fields in registers.
      - 10
      - register
 
-An entry that arrives while the buffer is empty and the head queue has room
-bypasses the SRAMs. Otherwise it is written to the SRAMs. Reads take the
-oldest entry into a head queue of two entries, from which the packing stage
-takes one entry at a time.
+The second steering register, each row of the field registers and the
+output register have clock gates of their own, so they hold their contents
+without a multiplexer.
+
+An entry that arrives while the buffer is empty, no read is in flight and the
+head queue holds at most one entry bypasses the SRAMs. Otherwise it is written
+to the SRAMs. Reads take the oldest entry into a head queue of two entries,
+from which the packing stage takes one entry at a time.
 
 Packing rules
 ~~~~~~~~~~~~~
 
 Consecutive payload entries of the same slot and the same connection form a
 run. The packing stage shifts each entry of a run behind the bytes that the
-run still carries and sends full beats of ``SLICE_BYTES`` bytes on ``in_``.
+run still holds and sends full beats of ``SLICE_BYTES`` bytes on ``in_``.
 The rules are:
 
 1. Payload bytes leave in stream order, left-aligned, with ``in_bytes`` equal
@@ -119,6 +121,14 @@ The rules are:
 Two interleaved PDUs of one slot from different connections are therefore
 never mixed in one beat.
 
+The packing stage holds up to 64 + ``SLICE_BYTES`` - 1 bytes, and its oldest
+bytes are always the next beat. It sends one beat a cycle while the slice is
+ready. The next entry of a run joins the bytes that remain in the cycle in
+which the stage sends its last full beat, or at once when the stage holds only
+a waiting partial beat. An entry therefore costs no cycle beyond its beats,
+whatever its byte count. A partial beat that ends a run leaves in the cycle in
+which the next entry is taken.
+
 SRAM access and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -126,8 +136,9 @@ Both SRAMs are accessed together, once a cycle at most, so the buffer moves
 one 64-byte entry a cycle in all, shared by writes and reads. A write always
 has priority, because the steering register cannot wait. A read is issued only
 when the head queue will have room for its data in the cycle after the access,
-even if the packing stage takes nothing then. Read data is used only in that
-cycle.
+counting the entry that the packing stage takes in the cycle of the read.
+Read data is used only in that cycle. Each of the 64 rows can be full at once,
+so the gearbox keeps an empty flag beside its pointers.
 
 Bit N of ``crd_return`` is a registered pulse for every entry of gearbox N
 that is read from the SRAMs or bypassed. There is at most one pulse a cycle.
@@ -142,8 +153,8 @@ every 64-byte entry, so it accepts at most 32 bytes a cycle, which is
 ``SLICE_BYTES`` at the planned size. A port reaches 64 bytes a cycle only
 while its beats alternate between slices, so that each gearbox takes a beat
 at most every other cycle and bypasses its SRAMs. The figures of the table
-were measured on one gearbox at ``SLICE_BYTES`` = 32 with 4,096-byte PDUs
-and the slice always ready.
+were measured on one gearbox at ``SLICE_BYTES`` = 32 with 4,096-byte PDUs and
+the slice always ready.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +163,17 @@ and the slice always ready.
      - output (bytes a cycle)
      - SRAM writes
    * - a run of one connection, beats back to back
-     - 30.2
+     - 30.5
      - every entry
    * - one beat every other cycle
      - 30.9
      - none
 
-The packing stage emits one beat a cycle. An entry whose byte count leaves
-a partial beat behind costs one extra cycle, in which the remaining bytes
-move to the carry register, before the next entry of the run joins them. At
-``SLICE_BYTES`` = 32 or 16 full 64-byte beats leave no such remainder.
+The figures include the offset and verdict entries of every PDU, which carry
+no payload. Payload that does not start on a beat boundary, as after a 28-byte
+header, costs nothing more, because an entry takes no cycle beyond its beats.
+In the top-level workload, in which each port alternates beat by beat between
+two slices, the four write ports carry 128 bytes a cycle.
 
 Latency
 ~~~~~~~
@@ -175,25 +187,78 @@ Command distribution
 --------------------
 
 ``cmd_`` is registered at the pins, with a skid register and a registered
-``cmd_ready``, so a beat can be accepted every cycle. The oldest beat is
-copied to the command register of the slice named in bits 127:126, with those
-bits cleared, as soon as that register is free. Beats for every slice pass
-through the same queue, and a beat for a slice that is not ready holds all
-later beats. Beats therefore reach the slices in the order of ``cmd_``. A beat
-accepted at edge C is offered to its slice from edge C+1 at the earliest.
+``cmd_ready``. The word registers of the pin stage load the pin word whether
+or not it is valid, so ``cmd_valid`` steers only the handshake registers.
+Each slice has a command register and a spare register of its own, both
+placed beside the slice's ``cmd_`` pins. The oldest beat is copied, with bits
+127:126 cleared, to the slice named in those bits. It goes to the command
+register if that is free and to the spare otherwise, and the command
+register refills from the spare.
+
+The slice's ``cmd_ready`` reaches only the registers beside the slice, so the
+pin stage works from two credits for each slice. A copy takes a credit, and the credit
+returns through a register beside the slice one cycle after the slice has
+taken a beat. Every path between the pin stage and the registers beside a
+slice therefore runs from register to register, with no more than a credit
+or valid update or a data multiplexer at the far end.
+
+Beats for every slice pass through the same queue, and a beat for a slice
+without a credit holds all later beats. Beats therefore reach the slices in
+the order of ``cmd_``. A beat accepted at edge C is offered to its slice from
+edge C+1 at the earliest. A credit is back three cycles after its copy, so
+one slice alone takes two beats every three cycles. A stream in which every
+command goes to another slice than the one before passes at one beat a
+cycle, provided that the slices take their beats as soon as they are
+offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - placed
+   * - ``u_command_dist.u_skid``, ``u_command_dist.credit``
+     - at the ``cmd_`` pins
+   * - ``u_command_dist.g_stage[N]`` (``full``, ``spare_full``, ``taken``,
+       ``word``, ``spare``)
+     - beside the ``cmd_`` pins of slice N
 
 Status merge
 ------------
 
-The status merge keeps one word for each of its five sources, slices 0 to 3
-and the configuration unit. The ready of a source is registered and is high
-while its word register is empty, so one source can deliver a word every
-second cycle. When the ``sts_`` output register is empty or being emptied,
-the first source with a word, counting on from the source that won last in
-the order 0, 1, 2, 3, configuration unit, moves its word to the output. A
-slice's word gets its slice number in bits 57:56, and a read response keeps 0
-there. With all five sources busy the port carries one word a cycle, and each
-source waits for at most four words of others.
+The status merge keeps one held word for each of its five sources, slices 0
+to 3 and the configuration unit. A slice's word first enters a stage
+register, placed beside the slice's ``sts_`` pins, whose registered
+``sts_ready`` is high while the stage is empty. The stage passes the word on
+while the merge's registered ready for that slice shows the held word empty.
+An empty held word loads the stage's word in every cycle, so the stage's
+valid steers only the handshake registers of the merge. Paths in both
+directions across the die thus run from register to register. The
+configuration unit has no stage and sees the merge's ready directly. One
+source can deliver a word every second cycle.
+
+When the ``sts_`` output register is empty or being emptied, the first
+source with a held word, counting on from the source that won last in the
+order 0, 1, 2, 3, configuration unit, moves its word to the output. With all
+five sources busy the port carries one word a cycle, and each source waits
+for at most four words of others. The output register loads the next
+winner's word in every cycle in which it is free, so ``sts_ready`` drives
+only its load enable and the handshake registers. A slice word that its
+stage takes at edge T is on ``sts_`` from edge T+2 at the earliest.
+
+A slice's word gets its slice number in bits 57:56, and a read response keeps
+0 there. A slice word is stored as the 42 bits that completions and rejects
+use (type, slot, connection, code and blocks written), and its other bits
+leave as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - placed
+   * - ``u_status_merge.g_stage[N]`` (``full``, ``ready``, ``word``)
+     - beside the ``sts_`` pins of slice N
+   * - all other registers of ``u_status_merge``
+     - at the ``sts_`` pins
 
 Configuration unit
 ------------------

@@ -339,6 +339,7 @@ module rxe_top
     ) u_gearbox (
       .clk         (clk),
       .rst_n       (reset_n),
+      .scan_en     (scan_en),
       .pd0_valid   (steer0_valid),
       .pd0_kind    (steer0_kind),
       .pd0_data    (steer0_data),
