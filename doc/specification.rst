@@ -909,9 +909,12 @@ No change inside the fixed set of 28 single-port SRAMs removes this limit.
      - workload
      - at least 98% of 4 x ``SLICE_BYTES``, 125.4 bytes per cycle
        (1.40 Tb/s)
-   * - both ports sending whole-segment runs of one connection
+   * - both ports sending whole-segment runs (1,448 bytes) of one
+       connection, each port alternating between two slices from segment to
+       segment
      - segment_runs
-     - at most 32 bytes per cycle per port, 64 in all (known limit)
+     - at most 32 bytes per cycle into each slice while it receives a run
+       (known limit), reported
 
 Each PDU also costs its slice a few cycles that carry no data (its offset
 and verdict beats and its partial first and last beats). The margin to the

@@ -32,7 +32,37 @@ of its two single-port SRAMs once it buffers. The gearbox falls into
 buffered mode and then serves about half of that, so it never leaves it.
 
 The slices alone kept their W channels busy 99.95% of the cycles in their
-own tests, so the slices are not the limit. The gearbox's SRAM schedule is
-being reworked so that a buffering gearbox keeps both SRAMs busy and
-returns to the bypass when it empties. The run after that fix is not yet on
-record.
+own tests, so the slices were not the limit. A probe inside the gearbox
+then showed that the SRAMs were not the limit either. Each H2CData run
+starts 28 bytes into a beat, so it leaves a 4-byte tail in every 64-byte
+entry, and the packing stage spent two extra cycles per entry moving that
+tail into a carry register and waiting. The gearbox sent 16 bytes a cycle.
+
+The fix keeps the tail in the packing register and shifts the run's next
+entry in behind it in the cycle in which the last full beat leaves. The
+gearbox's output was then valid in every cycle of the probe window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - write_bytes_per_cycle
+     - 64.964
+     - 128.000
+   * - write_ratio
+     - 0.5075
+     - 1.0000 (0.9963 with four commands per slice)
+   * - segment_write_bytes_per_cycle
+     - 60.785
+     - 90.7
+   * - gearbox cells, synthesized alone
+     - 19,758
+     - 14,221
+
+In the workload the gearboxes run buffered at exactly their full SRAM
+bandwidth, so a disturbance is recovered only when the input pauses. The
+segment-run figure is over all four slices: each port alternates between two
+slices from segment to segment, and each gearbox takes about 30 bytes a
+cycle while it receives a run.
