@@ -20,16 +20,18 @@ Units
    * - ``rxe_parser_input``
      - 2
      - pin registers of ``rxN_``, a two-slot queue behind a registered
-       ``rxN_ready``, and the order marks between the ports
+       ``rxN_ready``, the kind of each queued beat, and the order marks
+       between the ports
    * - ``rxe_parser_port``
      - 2
      - lookup and fill, the beat register, the context cache of four
        entries with LRU, the write-back buffer of two slots, the pass stages
        and the digest checks
    * - ``rxe_parser_frame``
-     - 1 per port
-     - the framing of one pass: section lengths, header field checks,
-       the next state and the output beat of the pass
+     - 4 per port
+     - the framing of one pass from the state of one cache entry: section
+       lengths, header field checks, the next state and the output beat of
+       the pass
    * - ``rxe_parser_header_plan``
      - 1 per port
      - the extent of a header pass and the bytes it covers
@@ -37,16 +39,14 @@ Units
      - 8 per port
      - the CRC32C remainder of eight bytes of a pass
    * - ``rxe_parser_crc_advance``
-     - 10 per port
-     - the power of x for a pass length: for a header pass and for the rest
-       of the beat in the frame, and for the count of each cache entry with
-       and without its data digest
-   * - ``rxe_parser_crc_columns``
      - 1 per port
-     - the 32x32 matrix of that power
+     - the power of x for the CRC byte count of a pass
+   * - ``rxe_parser_crc_columns``
+     - 8 per port
+     - four columns each of the 32x32 matrix of that power
    * - ``rxe_parser_row_pack``, ``rxe_parser_row_unpack``
-     - 2 and 1 per port
-     - the row layout given under Connection state
+     - 4 and 1 per port
+     - the row layout given under Connection state, packed for every entry
    * - ``rxe_parser_banks``
      - 1
      - four ``rxe_sram_256x64``, the clear sweep and the bank arbitration
@@ -63,6 +63,12 @@ Clock gates (``rxe_clock_gate``, test enable on ``scan_en``) enable the input
 slots, the header alignment register, the pass stage data registers, the
 cache entries, the output queue slots and the ``pdN_`` data registers.
 
+The pin reset is registered once for each unit, and every register but the
+port registers (``rxN_ready``, ``pdN_valid``, ``cfg_valid``, ``cfg_event0``
+and ``cfg_event1``) takes the registered reset, so that the reset trees start
+at a register. The port registers take ``rst_n`` itself, so no port acts while
+the logic behind it is in reset.
+
 Pipeline
 --------
 
@@ -71,7 +77,12 @@ hits the cache. The beat register holds the beat until its last pass, and
 each pass goes down the pass stages on its own. A payload beat of one
 section takes one pass. A beat takes one more pass for every section
 boundary in it, so any number of PDU boundaries in one beat is handled, at
-the cost of one cycle for each extra pass and three for a header pass.
+the cost of one cycle for each extra pass and four for a header pass.
+Registers that feed wide selects or many loads are held in several copies
+that load together: the start of the pass for the byte shifters, the beat
+buffer pointer, the entry select of the pass results, the read pointer of
+the input queue, the entry select in D2, and the stage K flags from which
+each later stage forms its own copy of the advance.
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +92,27 @@ the cost of one cycle for each extra pass and three for a header pass.
      - work
    * - I
      - input slots
-     - pin registers, order marks
+     - pin registers, byte count check and kind of the beat
    * - L
      - queue head
-     - byte count check, tag compare, fill from the other port, a
+     - order marks, tag compare of both slots, fill from the other port, a
        write-back slot or a bank
    * - F
      - beat register
-     - framing of one pass, entry state written at the end of the cycle,
-       bytes of the pass shifted to byte 0, power of x for the pass
+     - framing of one pass in every cache entry at once, the results of
+       the beat's entry selected, entry state written at the end of the
+       cycle, bytes of the pass shifted to byte 0, CRC byte count and byte
+       mask of the pass, and the header field checks one cycle ahead of a
+       header pass
    * - D1
-     - pass record, pass bytes
-     - CRC byte mask, eight group remainders and their sum, matrix of the
-       power, offset beat field
+     - pass record, pass bytes, byte mask, CRC byte count
+     - CRC bytes masked, eight group remainders, power of x for the byte
+       count, offset beat field
+   * - W
+     - group remainders, power, pass bytes
+     - window remainder summed from the groups, matrix of the power
    * - D2
-     - remainder sum, matrix, pass bytes
+     - window remainder, matrix, pass bytes
      - running CRC32C, entry CRC written at the end of the cycle, digest
        bytes folded in
    * - K
@@ -113,15 +130,19 @@ The beat register has two data buffers. The head beat is copied into the
 spare one while it waits, so moving a beat into F only turns the pointer.
 The pass stages advance together. They hold while the port's output queue
 or its configuration request register is full, and both conditions are
-registered. The running CRC closes in one cycle: D1 forms the remainder of
-the pass bytes, left-aligned in a 64-byte window and multiplied by x to the
-power -512, and the 32x32 matrix of x to the power 8n for a pass of n CRC
-bytes. D2 adds the remainder to the running value and applies the matrix,
-which is one AND-XOR level.
+registered. The running CRC closes in one cycle. D1 forms the remainders of
+the eight groups of pass bytes, left-aligned in a 64-byte window and
+multiplied by x to the power -512, and W sums them and forms the 32x32 matrix
+of x to the power 8n for a pass of n CRC bytes. The product is linear, so D2
+multiplies the running value and the window remainder by the matrix apart and
+adds the two products, and the loop is the entry select and one AND-XOR
+level.
 
-A header pass takes three cycles in F: one for the shift of its bytes, one
-for the alignment and the plan of the pass, and one for the decode. Every
-other pass takes one cycle.
+A header pass takes four cycles in F: one for the shift of its bytes, one for
+the alignment and the plan of the pass, one for the header field checks and
+the end of the pass, and one for the decode. The entry fields that the early
+cycles use change only with the beat's own passes, so they are held from the
+first cycle. Every other pass takes one cycle.
 
 Connection state
 ----------------
@@ -240,7 +261,7 @@ beat.
 
 A header rule other than the digest is checked in F as its bytes arrive, and
 a failure closes the connection in that pass. The header digest is checked
-in K, three cycles later. Passes of the same connection that F has made in
+in K, four cycles later. Passes of the same connection that F has made in
 the meantime are marked dead, up to the first connection control pass among
 them, and the connection is closed unless such a pass is in flight. A dead
 pass writes no state and sends no beat, and it counts in ``CLOSED_BEATS``
@@ -260,11 +281,14 @@ Protocol models, with these differences of the RTL:
 * The lookup stage is a two-slot queue. A beat is marked behind against each
   slot of the other port's queue that holds a beat of its connection when it
   is accepted, and port 1 also against a beat of its connection that port 0
-  accepts in the same cycle. A slot generation bit tells the older beat from
-  a newer one in the same slot, so the mark clears when that beat leaves.
+  accepts in the same cycle. The marks are formed in the cycle after the
+  beat is accepted, from its own slot and the other port's slots, which by
+  then hold any beat that port accepted in the same cycle. A slot generation
+  bit tells the older beat from a newer one in the same slot, so the mark
+  clears when that beat leaves.
 * The state stage is F, and a connection's entry counts as in use while its
-  beat is in F or any of its passes is in D1, D2 or K. Rule 5 waits for all
-  of them.
+  beat is in F or any of its passes is in D1, W, D2 or K. Rule 5 waits for
+  all of them.
 * A forward takes its copy in one cycle and writes the entry and evicts the
   victim in the next. A bank read reserves its victim at the grant, evicts
   it when the data arrives two cycles later and writes the entry then. The
@@ -273,9 +297,10 @@ Protocol models, with these differences of the RTL:
   the other port in its search cycle, invalid entries first, then the least
   recently used. A miss waits for a free write-back slot even when it takes
   its state from the own buffer.
-* A write-back slot emptied in a cycle can be refilled in the same cycle,
-  because the removal and the refill are both decided from the register
-  state of that cycle.
+* An install writes the victim into a write-back slot that is free in the
+  register state of that cycle. A miss starts only while a slot is free, and
+  no other install of the port comes before its own, so such a slot always
+  exists.
 
 A hit moves the beat to F in the cycle after the state is written. A miss
 served by the bank takes five cycles from the head to F, and one served by
@@ -293,8 +318,10 @@ access takes place in the cycle after the grant and the read data is used in
 the cycle after that, when the macro's output is valid.
 
 After reset the sweep writes zero to rows 0 to 255 of all four banks in 256
-cycles. ``rx0_ready`` and ``rx1_ready`` stay low until it ends and rise at the
-next edge.
+cycles. It starts a cycle after the reset is released, because the banks take
+the registered reset. ``rx0_ready`` and ``rx1_ready`` stay low for the first
+256 edges with ``rst_n`` high and rise at the 257th, as the last row is
+written. A beat accepted then reaches the banks several cycles later.
 
 Streams and credits
 -------------------
@@ -313,8 +340,9 @@ A ``CONN_CTRL`` write is a beat of the connection in ``rx_conn``. It takes
 the lookup path and is applied in F, so a payload beat of that port accepted
 in the next cycle frames with the new state. Other requests pass F and K in
 stream order and wait in the port's request register for ``cfg_``, which
-takes the two ports round-robin. ``cfg_ready`` acts on the output registers
-in the cycle it is seen.
+takes the two ports round-robin. A request enters the ``cfg_`` registers
+only while they are empty, so ``cfg_ready`` drives ``cfg_valid`` alone and
+the port passes at most one request every two cycles.
 
 Collisions
 ----------

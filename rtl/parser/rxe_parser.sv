@@ -53,8 +53,17 @@ module rxe_parser (
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // the pin reset is registered once for each unit, so that the reset trees
+  // start at a register. the port registers take the pin reset itself, so no
+  // port acts while the logic behind it is still in reset
+  logic [6:0] unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= {7{rst_n}};
+  end
+
   logic stall_held;
-  logic sweeping;
+  logic sweep_done;
   logic accept;
 
   always_ff @(posedge clk) begin
@@ -65,7 +74,7 @@ module rxe_parser (
     end
   end
 
-  assign accept = !stall_held && !sweeping;
+  assign accept = !stall_held && sweep_done;
 
   // input stages
   logic         head0_valid;
@@ -73,6 +82,9 @@ module rxe_parser (
   logic [6:0]   head0_bytes;
   logic [9:0]   head0_conn;
   logic         head0_cfg;
+  logic         head0_control;
+  logic         head0_bad;
+  logic         head0_slot;
   logic [1:0]   queue0_valid;
   logic [19:0]  queue0_conn;
   logic         head0_pop;
@@ -84,6 +96,9 @@ module rxe_parser (
   logic [6:0]   head1_bytes;
   logic [9:0]   head1_conn;
   logic         head1_cfg;
+  logic         head1_control;
+  logic         head1_bad;
+  logic         head1_slot;
   logic [1:0]   queue1_valid;
   logic [19:0]  queue1_conn;
   logic         head1_pop;
@@ -95,7 +110,8 @@ module rxe_parser (
     .SECOND (1'b0)
   ) u_input0 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[0]),
+    .port_rst_n       (rst_n),
     .scan_en          (scan_en),
     .enable           (accept),
     .rx_valid         (rx0_valid),
@@ -109,6 +125,9 @@ module rxe_parser (
     .head_bytes       (head0_bytes),
     .head_conn        (head0_conn),
     .head_cfg         (head0_cfg),
+    .head_control     (head0_control),
+    .head_bad         (head0_bad),
+    .head_slot        (head0_slot),
     .queue_valid      (queue0_valid),
     .queue_conn       (queue0_conn),
     .queue_generation (queue0_generation),
@@ -118,7 +137,6 @@ module rxe_parser (
     .other_conn       (queue1_conn),
     .other_generation (queue1_generation),
     .other_push       (queue1_push),
-    .other_arrival    (rx1_conn),
     .pop              (head0_pop)
   );
 
@@ -126,7 +144,8 @@ module rxe_parser (
     .SECOND (1'b1)
   ) u_input1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[1]),
+    .port_rst_n       (rst_n),
     .scan_en          (scan_en),
     .enable           (accept),
     .rx_valid         (rx1_valid),
@@ -140,6 +159,9 @@ module rxe_parser (
     .head_bytes       (head1_bytes),
     .head_conn        (head1_conn),
     .head_cfg         (head1_cfg),
+    .head_control     (head1_control),
+    .head_bad         (head1_bad),
+    .head_slot        (head1_slot),
     .queue_valid      (queue1_valid),
     .queue_conn       (queue1_conn),
     .queue_generation (queue1_generation),
@@ -149,7 +171,6 @@ module rxe_parser (
     .other_conn       (queue0_conn),
     .other_generation (queue0_generation),
     .other_push       (queue0_push),
-    .other_arrival    (rx0_conn),
     .pop              (head1_pop)
   );
 
@@ -186,13 +207,16 @@ module rxe_parser (
 
   rxe_parser_port u_port0 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[2]),
     .scan_en          (scan_en),
     .head_valid       (head0_valid),
     .head_data        (head0_data),
     .head_bytes       (head0_bytes),
     .head_conn        (head0_conn),
     .head_cfg         (head0_cfg),
+    .head_control     (head0_control),
+    .head_bad         (head0_bad),
+    .head_slot        (head0_slot),
     .queue_valid      (queue0_valid),
     .queue_conn       (queue0_conn),
     .head_pop         (head0_pop),
@@ -238,13 +262,16 @@ module rxe_parser (
 
   rxe_parser_port u_port1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[3]),
     .scan_en          (scan_en),
     .head_valid       (head1_valid),
     .head_data        (head1_data),
     .head_bytes       (head1_bytes),
     .head_conn        (head1_conn),
     .head_cfg         (head1_cfg),
+    .head_control     (head1_control),
+    .head_bad         (head1_bad),
+    .head_slot        (head1_slot),
     .queue_valid      (queue1_valid),
     .queue_conn       (queue1_conn),
     .head_pop         (head1_pop),
@@ -291,8 +318,8 @@ module rxe_parser (
   // connection state banks
   rxe_parser_banks u_banks (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .sweeping      (sweeping),
+    .rst_n         (unit_rst_n[4]),
+    .sweep_done    (sweep_done),
     .read_request  (read_request),
     .read_conn0    (read_conn[0]),
     .read_conn1    (read_conn[1]),
@@ -310,7 +337,8 @@ module rxe_parser (
   // payload streams and credits
   rxe_parser_output u_output (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[5]),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .crd_return    (crd_return),
     .beat0_push    (beat_push[0]),
@@ -350,7 +378,8 @@ module rxe_parser (
   // configuration requests and counter events
   rxe_parser_config u_config (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[6]),
+    .port_rst_n     (rst_n),
     .request0_push  (request_push[0]),
     .request0       (request[0]),
     .request0_space (request_space[0]),

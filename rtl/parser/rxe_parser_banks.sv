@@ -1,7 +1,7 @@
 module rxe_parser_banks (
   input  logic        clk,
   input  logic        rst_n,
-  output logic        sweeping,
+  output logic        sweep_done,
   input  logic [1:0]  read_request,
   input  logic [9:0]  read_conn0,
   input  logic [9:0]  read_conn1,
@@ -17,11 +17,16 @@ module rxe_parser_banks (
 );
 
   logic [8:0]  sweep_row;
+  logic        sweeping;
   logic [63:0] bank_read [4];
   logic [1:0]  read_bank0;
   logic [1:0]  read_bank1;
 
   assign sweeping = !sweep_row[8];
+
+  // the ports open as the last row is written, because the reset reaches the
+  // banks a cycle after the port registers
+  assign sweep_done = sweep_row[8] || (sweep_row[7:0] == 8'hFF);
 
   // clear sweep after reset, every bank row to zero
   always_ff @(posedge clk) begin
@@ -66,19 +71,19 @@ module rxe_parser_banks (
     assign grant_read0[b] = !sweeping && !want_drain0 && !want_drain1 && want_read0;
     assign grant_read1[b] = !sweeping && !want_drain0 && !want_drain1 && !want_read0 && want_read1;
 
+    // write data matters only with a write, so it follows the drain grant alone
+    assign write_data = sweeping ? 64'd0 : (grant_drain1[b] ? drain_row1 : drain_row0);
+
     always_comb begin
       enable = 1'b1;
       write = 1'b1;
       address = sweep_row[7:0];
-      write_data = '0;
       if (sweeping) begin
         address = sweep_row[7:0];
       end else if (grant_drain1[b]) begin
         address = drain_conn1[9:2];
-        write_data = drain_row1;
       end else if (grant_drain0[b]) begin
         address = drain_conn0[9:2];
-        write_data = drain_row0;
       end else if (grant_read0[b]) begin
         write = 1'b0;
         address = read_conn0[9:2];

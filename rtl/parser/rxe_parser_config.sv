@@ -1,6 +1,7 @@
 module rxe_parser_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        request0_push,
   input  logic [56:0] request0,
   output logic        request0_space,
@@ -30,7 +31,9 @@ module rxe_parser_config (
   assign request1_space = !pending_valid[1];
 
   // one request held per port keeps each port in order
-  assign free = !cfg_valid || cfg_ready;
+  // a request loads only into empty output registers, so that cfg_ready, which
+  // arrives late from the top, drives cfg_valid alone
+  assign free = !cfg_valid;
   assign pick = pending_valid[1] && (!pending_valid[0] || turn);
   assign move = free && (pending_valid[0] || pending_valid[1]);
 
@@ -39,15 +42,7 @@ module rxe_parser_config (
       pending_valid[0] <= 1'b0;
       pending_valid[1] <= 1'b0;
       turn <= 1'b0;
-      cfg_valid <= 1'b0;
-      cfg_event0 <= '0;
-      cfg_event1 <= '0;
     end else begin
-      cfg_event0 <= events0;
-      cfg_event1 <= events1;
-      if (free) begin
-        cfg_valid <= move;
-      end
       if (move) begin
         turn <= !pick;
       end
@@ -57,6 +52,22 @@ module rxe_parser_config (
         end else if (p == 0 ? request0_push : request1_push) begin
           pending_valid[p] <= 1'b1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      cfg_valid <= 1'b0;
+      cfg_event0 <= '0;
+      cfg_event1 <= '0;
+    end else begin
+      cfg_event0 <= events0;
+      cfg_event1 <= events1;
+      if (cfg_valid) begin
+        cfg_valid <= !cfg_ready;
+      end else begin
+        cfg_valid <= move;
       end
     end
   end

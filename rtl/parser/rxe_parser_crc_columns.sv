@@ -1,6 +1,9 @@
-module rxe_parser_crc_columns (
-  input  logic [31:0]   power,
-  output logic [1023:0] columns
+module rxe_parser_crc_columns #(
+  parameter int FIRST = 0,
+  parameter int COUNT = 32
+) (
+  input  logic [31:0]          power,
+  output logic [32*COUNT-1:0]  columns
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;
@@ -19,9 +22,9 @@ module rxe_parser_crc_columns (
     return mask;
   endfunction
 
-  for (genvar k = 0; k < 32; k++) begin : g_column
+  for (genvar k = 0; k < COUNT; k++) begin : g_column
     for (genvar j = 0; j < 32; j++) begin : g_bit
-      localparam logic [31:0] MASK = input_mask(5'(k), 5'(j));
+      localparam logic [31:0] MASK = input_mask(5'(FIRST + k), 5'(j));
 
       assign columns[32*k + j] = ^(power & MASK);
     end

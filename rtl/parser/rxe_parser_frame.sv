@@ -6,20 +6,22 @@ module rxe_parser_frame (
   input  logic         header_digest,
   input  logic         data_digest,
   input  logic [15:0]  count,
-  input  logic [31:0]  power_count,
   input  logic [4:0]   count_compare,
   input  logic [15:0]  count_beyond,
-  input  logic [31:0]  power_data,
   input  logic [9:0]   tag,
-  input  logic [223:0] header,
+  input  logic         check_fail,
+  input  logic [15:0]  check_pdu_length,
+  input  logic [15:0]  check_body_length,
+  input  logic [9:0]   check_tag,
+  input  logic         check_bad_tag,
+  input  logic         check_offset,
   input  logic         plan_data_type,
-  input  logic [5:0]   plan_length,
-  input  logic [5:0]   plan_need,
+  input  logic         plan_last,
+  input  logic [6:0]   plan_finish,
+  input  logic [6:0]   plan_remaining,
   input  logic [6:0]   plan_take,
   input  logic [5:0]   plan_end,
   input  logic         plan_done,
-  input  logic [27:0]  plan_present,
-  input  logic [6:0]   plan_overhead,
   input  logic [6:0]   beat_bytes,
   input  logic [6:0]   start,
   input  logic [6:0]   available,
@@ -35,13 +37,13 @@ module rxe_parser_frame (
   output logic         next_data_digest,
   output logic [15:0]  next_count,
   output logic [9:0]   next_tag,
+  output logic [9:0]   pass_tag,
   output logic [6:0]   finish,
   output logic [6:0]   remaining,
   output logic         beat_done,
   output logic [6:0]   take,
   output logic         payload,
   output logic         offset,
-  output logic [35:0]  offset_field,
   output logic         verdict,
   output logic         data_check,
   output logic         abort,
@@ -51,13 +53,11 @@ module rxe_parser_frame (
   output logic         other_pdu,
   output logic         bad_tag_pdu,
   output logic         closed,
-  output logic [6:0]   crc_length,
-  output logic [31:0]  crc_power,
+  output logic [1:0]   crc_source,
   output logic         crc_init,
   output logic         crc_final,
   output logic         crc_restart,
   output logic         header_digest_pass,
-  output logic [31:0]  header_digest_bytes,
   output logic         data_digest_pass,
   output logic [1:0]   digest_first
 );
@@ -69,68 +69,21 @@ module rxe_parser_frame (
   localparam logic [1:0] PHASE_DATA = 2'd2;
   localparam logic [1:0] PHASE_SKIP = 2'd3;
 
-  logic [7:0] header_byte [28];
-
-  always_comb begin
-    for (int k = 0; k < 28; k++) begin
-      header_byte[k] = header[8*k +: 8];
-    end
-  end
-
-  // header field decode, with the pass extent planned in the align cycle
+  // the header fields are checked in the cycle before the header pass, since
+  // they depend only on the beat and on entry fields that its passes alone change
   logic        data_type;
-  logic [5:0]  header_length;
-  logic [5:0]  header_need;
   logic [6:0]  header_take;
   logic [5:0]  header_end;
   logic        header_done;
-  logic [27:0] present;
-  logic [15:0] pdu_length;
-  logic [15:0] body_length;
-  logic [16:0] data_length;
-  logic [9:0]  tag_update;
-  logic        bad_tag_update;
-  logic        header_error;
-  logic        other_error;
-  logic        length_error;
-  logic [4:0]  header_crc_end;
 
   assign data_type = plan_data_type;
-  assign header_length = plan_length;
-  assign header_need = plan_need;
   assign header_take = plan_take;
   assign header_end = plan_end;
   assign header_done = plan_done;
-  assign present = plan_present;
 
-  assign pdu_length[7:0] = present[4] ? header_byte[4] : count[7:0];
-  assign pdu_length[15:8] = present[5] ? header_byte[5] : count[15:8];
-  assign body_length = pdu_length - {10'd0, header_length};
-  assign data_length = {1'b0, pdu_length} - {10'd0, plan_overhead};
-  assign length_error = data_length[16] || (data_length == 17'd0) || (data_length > 17'd65507);
-
-  assign tag_update[7:0] = present[10] ? header_byte[10] : tag[7:0];
-  assign tag_update[9:8] = present[11] ? header_byte[11][1:0] : tag[9:8];
-  assign bad_tag_update = present[11] ? (header_byte[11][7:2] != 6'd0) : bad_tag;
-
-  assign header_error =
-    (present[1] && (header_byte[1][0] != header_digest || header_byte[1][1] != data_digest)) ||
-    (present[2] && header_byte[2] != 8'd24) ||
-    (present[3] && header_byte[3] != (header_digest ? 8'd28 : 8'd24)) ||
-    (present[6] && header_byte[6] != 8'd0) ||
-    (present[7] && header_byte[7] != 8'd0) ||
-    (present[7] && length_error) ||
-    (present[16] && header_byte[16] != data_length[7:0]) ||
-    (present[17] && header_byte[17] != data_length[15:8]) ||
-    (present[18] && header_byte[18] != 8'd0) ||
-    (present[19] && header_byte[19] != 8'd0);
-
-  assign other_error =
-    (present[6] && header_byte[6] != 8'd0) ||
-    (present[7] && header_byte[7] != 8'd0) ||
-    (present[7] && pdu_length < 16'd8);
-
-  assign header_crc_end = (header_end > 6'd24) ? 5'd24 : header_end[4:0];
+  // the tag of the pass's own beats skips the header checks, because a failed
+  // header sends a beat only when its tag bytes came in an earlier pass
+  assign pass_tag = (!control && phase == PHASE_HEADER) ? check_tag : tag;
 
   // data, digest and skip sections; the count after the pass is either the
   // count less the bytes left in the beat or the end of the section
@@ -180,7 +133,7 @@ module rxe_parser_frame (
     other_pdu = 1'b0;
     bad_tag_pdu = 1'b0;
     closed = 1'b0;
-    crc_length = 7'd0;
+    crc_source = 2'd0;
     crc_init = 1'b0;
     crc_final = 1'b0;
     crc_restart = 1'b0;
@@ -204,34 +157,34 @@ module rxe_parser_frame (
           take = header_take;
           header_digest_pass = 1'b1;
           crc_init = (position == 5'd0);
-          crc_length = (data_type && position < 5'd24) ? 7'(header_crc_end - position) : 7'd0;
+          crc_source = 2'd1;
           crc_final = data_type && header_digest && position < 5'd24 && header_end >= 6'd24;
-          if (data_type ? header_error : other_error) begin
+          if (check_fail) begin
             connection_error = 1'b1;
             abort = data_type && !bad_tag && position > 5'd12;
             next_phase = PHASE_CLOSED;
           end else if (!header_done) begin
-            offset = data_type && !bad_tag_update && (|present[15:12]);
+            offset = data_type && !check_bad_tag && check_offset;
             next_position = header_end[4:0];
             next_other = !data_type;
-            next_bad_tag = data_type && bad_tag_update;
-            next_count = pdu_length;
-            next_tag = tag_update;
+            next_bad_tag = data_type && check_bad_tag;
+            next_count = check_pdu_length;
+            next_tag = check_tag;
           end else begin
-            offset = data_type && !bad_tag_update && (|present[15:12]);
+            offset = data_type && !check_bad_tag && check_offset;
             header_check = data_type && header_digest;
-            abort_on_fail = !bad_tag_update && position > 5'd12;
+            abort_on_fail = !check_bad_tag && position > 5'd12;
             crc_restart = data_type;
             other_pdu = !data_type;
-            bad_tag_pdu = data_type && bad_tag_update;
+            bad_tag_pdu = data_type && check_bad_tag;
             next_position = '0;
             next_other = 1'b0;
             next_bad_tag = 1'b0;
-            next_count = body_length;
-            next_tag = tag_update;
-            if (data_type && !bad_tag_update) begin
+            next_count = check_body_length;
+            next_tag = check_tag;
+            if (data_type && !check_bad_tag) begin
               next_phase = PHASE_DATA;
-            end else if (body_length != 16'd0) begin
+            end else if (check_body_length != 16'd0) begin
               next_phase = PHASE_SKIP;
             end
           end
@@ -241,7 +194,7 @@ module rxe_parser_frame (
           next_count = count_left;
           if (in_data) begin
             payload = 1'b1;
-            crc_length = section_take;
+            crc_source = section_covers ? 2'd2 : 2'd3;
             crc_final = data_digest && !count_exceeds_digest;
           end else begin
             data_digest_pass = data_digest;
@@ -269,43 +222,10 @@ module rxe_parser_frame (
     end
   end
 
-  // datao lanes and header digest lanes
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      offset_field[8*j +: 8] = present[12+j] ? header_byte[12+j] : 8'd0;
-      offset_field[32+j] = present[12+j];
-      header_digest_bytes[8*j +: 8] = present[24+j] ? header_byte[24+j] : 8'd0;
-    end
-  end
-
-  // power of x for the crc bytes, looked up from each length source in parallel;
-  // the powers of the count come with the entry
-  logic [31:0] power_header;
-  logic [31:0] power_available;
-
-  rxe_parser_crc_advance u_power_header (
-    .bytes (7'((data_type && position < 5'd24) ? 7'(header_crc_end - position) : 7'd0)),
-    .power (power_header)
-  );
-
-  rxe_parser_crc_advance u_power_available (
-    .bytes (available),
-    .power (power_available)
-  );
-
-  always_comb begin
-    crc_power = 32'h80000000;
-    if (!control && phase == PHASE_HEADER) begin
-      crc_power = power_header;
-    end else if (!control && in_data) begin
-      crc_power = section_covers ? power_available : (data_digest ? power_data : power_count);
-    end
-  end
-
   // the beat ends with this pass unless a zero-byte verdict pass still follows
   always_comb begin
     case (phase)
-      PHASE_HEADER: beat_done = (available <= {1'b0, header_need});
+      PHASE_HEADER: beat_done = plan_last;
       PHASE_DATA: begin
         if (!in_data) begin
           beat_done = count_covers;
@@ -323,14 +243,39 @@ module rxe_parser_frame (
     end
   end
 
+  // the ends of the pass are summed from registers for each kind of section and
+  // chosen last, so the adders stay off the section decode. they matter only
+  // while the beat goes on
+  logic [6:0] finish_header;
+  logic [6:0] finish_data;
+  logic [6:0] finish_count;
+  logic [6:0] remaining_header;
+  logic [6:0] remaining_data;
+  logic [6:0] remaining_count;
+
+  assign finish_header = plan_finish;
+  assign finish_data = start + data_left;
+  assign finish_count = start + count[6:0];
+  assign remaining_header = plan_remaining;
+  assign remaining_data = available - data_left;
+  assign remaining_count = available - count[6:0];
+
   always_comb begin
     case (phase)
-      PHASE_HEADER: remaining = available - header_take;
+      PHASE_HEADER: remaining = remaining_header;
       PHASE_CLOSED: remaining = 7'd0;
-      default: remaining = section_covers ? 7'd0 : available - section_left;
+      default: remaining = section_covers ? 7'd0 : (in_data ? remaining_data : remaining_count);
     endcase
   end
 
-  assign finish = (phase == PHASE_CLOSED || (phase != PHASE_HEADER && section_covers)) ? beat_bytes : start + take;
+  always_comb begin
+    if (phase == PHASE_HEADER) begin
+      finish = finish_header;
+    end else if (phase == PHASE_CLOSED || section_covers) begin
+      finish = beat_bytes;
+    end else begin
+      finish = in_data ? finish_data : finish_count;
+    end
+  end
 
 endmodule

@@ -7,7 +7,6 @@ module rxe_parser_header_plan (
   input  logic [7:0]  first_byte,
   output logic        data_type,
   output logic [5:0]  header_length,
-  output logic [5:0]  header_need,
   output logic [6:0]  header_take,
   output logic [5:0]  header_end,
   output logic        header_done,
@@ -19,6 +18,8 @@ module rxe_parser_header_plan (
 
   assign data_type = (position == 5'd0) ? (first_byte == PDU_H2C_DATA) : !other;
   assign header_length = !data_type ? 6'd8 : (header_digest ? 6'd28 : 6'd24);
+  logic [5:0] header_need;
+
   assign header_need = header_length - {1'b0, position};
   assign overhead = {1'b0, header_length} + (data_digest ? 7'd4 : 7'd0);
 

@@ -1,6 +1,7 @@
 module rxe_parser_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic [3:0]   crd_return,
 
@@ -51,6 +52,7 @@ module rxe_parser_output (
   logic [WIDTH-1:0] head [2];
   logic [1:0]       issue;
   logic [1:0]       space;
+  logic [1:0]       head_slice [2];
 
   assign entry_in[0] = {beat0_kind, beat0_data, beat0_bytes, beat0_tag, beat0_conn, beat0_verdict};
   assign entry_in[1] = {beat1_kind, beat1_data, beat1_bytes, beat1_tag, beat1_conn, beat1_verdict};
@@ -65,6 +67,7 @@ module rxe_parser_output (
     logic [1:0] slot_pop;
     logic [1:0] valid_next;
     logic       read_pointer;
+    logic       grant_pointer;
     logic       write_pointer;
     logic [WIDTH-1:0] slot [2];
 
@@ -78,12 +81,14 @@ module rxe_parser_output (
       if (!rst_n) begin
         slot_valid <= '0;
         read_pointer <= 1'b0;
+        grant_pointer <= 1'b0;
         write_pointer <= 1'b0;
         space[p] <= 1'b0;
       end else begin
         slot_valid <= valid_next;
         if (issue[p]) begin
           read_pointer <= !read_pointer;
+          grant_pointer <= !grant_pointer;
         end
         if (push[p]) begin
           write_pointer <= !write_pointer;
@@ -110,24 +115,34 @@ module rxe_parser_output (
       assign slot[i] = slot_held;
     end
 
-    assign head_valid[p] = slot_valid[read_pointer];
+    // the grant reads its own copy of the pointer, away from the wide head mux
+    assign head_valid[p] = slot_valid[grant_pointer];
+    assign head_slice[p] = grant_pointer ? slot[1][21:20] : slot[0][21:20];
     assign head[p] = slot[read_pointer];
   end
 
   logic [6:0] credit [4];
   logic [3:0] returned;
   logic       favor1;
-  logic [1:0] head_slice [2];
   logic       ready0;
   logic       ready1;
   logic       conflict;
 
-  assign head_slice[0] = head[0][21:20];
-  assign head_slice[1] = head[1][21:20];
+  logic [3:0] has_credit;
+  logic [3:0] taken;
+  logic [6:0] credit_kept [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      has_credit[s] = (credit[s] != 7'd0);
+      taken[s] = (issue[0] && head_slice[0] == 2'(s)) || (issue[1] && head_slice[1] == 2'(s));
+      credit_kept[s] = credit[s] + {6'd0, returned[s]};
+    end
+  end
 
   // grant, never both streams to one slice in a cycle
-  assign ready0 = head_valid[0] && credit[head_slice[0]] != 7'd0;
-  assign ready1 = head_valid[1] && credit[head_slice[1]] != 7'd0;
+  assign ready0 = head_valid[0] && has_credit[head_slice[0]];
+  assign ready1 = head_valid[1] && has_credit[head_slice[1]];
   assign conflict = ready0 && ready1 && head_slice[0] == head_slice[1];
   assign issue[0] = ready0 && !(conflict && favor1);
   assign issue[1] = ready1 && !(conflict && !favor1);
@@ -146,15 +161,14 @@ module rxe_parser_output (
         favor1 <= !favor1;
       end
       for (int s = 0; s < 4; s++) begin
-        credit[s] <= credit[s] + {6'd0, returned[s]} -
-                     {6'd0, (issue[0] && head_slice[0] == 2'(s)) || (issue[1] && head_slice[1] == 2'(s))};
+        credit[s] <= taken[s] ? credit_kept[s] - 7'd1 : credit_kept[s];
       end
     end
   end
 
   // stream registers, loaded from the queue head whether or not it issues
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       pd0_valid <= 1'b0;
       pd1_valid <= 1'b0;
     end else begin

@@ -8,6 +8,9 @@ module rxe_parser_port (
   input  logic [6:0]   head_bytes,
   input  logic [9:0]   head_conn,
   input  logic         head_cfg,
+  input  logic         head_control,
+  input  logic         head_bad,
+  input  logic         head_slot,
   input  logic [1:0]   queue_valid,
   input  logic [19:0]  queue_conn,
   output logic         head_pop,
@@ -69,6 +72,9 @@ module rxe_parser_port (
   localparam logic [2:0] FILL_WRITE = 3'd4;
 
   logic advance;
+  logic [2:0] stage_advance;
+  logic [2:0] k_valid_copy;
+  logic [2:0] k_cfg_copy;
   logic beat_valid;
 
   // context cache entries
@@ -95,20 +101,45 @@ module rxe_parser_port (
   logic         b_cfg;
   logic         b_control;
   logic [6:0]   b_start;
+  logic [5:0]   b_start_lane [32];
   logic         b_first;
   logic [1:0]   b_aligned;
-  logic [5:0]   b_shift;
+  logic [5:0]   b_shift [14];
   logic [6:0]   b_available;
+  logic [6:0]   b_available_entry [4];
+  logic [3:0]   b_pick [6];
+  logic [3:0]   b_group_pick [8];
+  logic [3:0]   b_length_pick [9];
+  logic [3:0]   lane_load;
+  logic [3:0]   b_align_pick [2];
   logic [7:0]   b_first_byte;
+  logic [4:0]   b_position;
+  logic         b_other;
+  logic         b_header_digest;
+  logic         b_data_digest;
+  logic [15:0]  b_count;
+  logic [9:0]   b_tag;
+  logic         b_bad_tag;
   logic [223:0] b_header;
   logic         plan_data_type;
   logic [5:0]   plan_length;
-  logic [5:0]   plan_need;
+  logic         plan_last;
+  logic [6:0]   plan_finish;
+  logic [6:0]   plan_remaining;
   logic [6:0]   plan_take;
   logic [5:0]   plan_end;
   logic         plan_done;
   logic [27:0]  plan_present;
   logic [6:0]   plan_overhead;
+  logic         check_clock;
+  logic         check_fail;
+  logic [15:0]  check_pdu_length;
+  logic [15:0]  check_body_length;
+  logic [9:0]   check_tag;
+  logic         check_bad_tag;
+  logic         check_offset;
+  logic [35:0]  check_offset_field;
+  logic [31:0]  check_digest_bytes;
 
   // pass stages
   logic         d1_valid;
@@ -132,7 +163,8 @@ module rxe_parser_port (
   logic         d1_other_pdu;
   logic         d1_bad_tag_pdu;
   logic         d1_closed;
-  logic [6:0]   d1_crc_length;
+  logic [63:0]  d1_mask;
+  logic [6:0]   d1_length;
   logic [31:0]  d1_advance;
   logic [3:0]   d1_select;
   logic         d1_crc_init;
@@ -144,10 +176,45 @@ module rxe_parser_port (
   logic [1:0]   d1_digest_first;
   logic [511:0] d1_data;
 
+  logic         w_valid;
+  logic         w_dead;
+  logic [1:0]   w_entry;
+  logic [3:0]   w_select;
+  logic [9:0]   w_conn;
+  logic [9:0]   w_tag;
+  logic         w_cfg;
+  logic         w_control;
+  logic         w_first;
+  logic [6:0]   w_take;
+  logic         w_payload;
+  logic         w_offset;
+  logic         w_verdict;
+  logic         w_data_check;
+  logic         w_abort;
+  logic         w_header_check;
+  logic         w_abort_on_fail;
+  logic         w_connection_error;
+  logic         w_other_pdu;
+  logic         w_bad_tag_pdu;
+  logic         w_closed;
+  logic         w_crc_init;
+  logic         w_crc_final;
+  logic         w_crc_restart;
+  logic         w_header_digest_pass;
+  logic [31:0]  w_header_digest_bytes;
+  logic         w_data_digest_pass;
+  logic [1:0]   w_digest_first;
+  logic [255:0] w_partial;
+  logic [511:0] w_aligned;
+  logic [31:0]  w_advance [8];
+  logic [31:0]  w_window;
+  logic [1023:0] w_columns;
+
   logic         d2_valid;
   logic         d2_dead;
   logic [1:0]   d2_entry;
-  logic [3:0]   d2_select;
+  logic [3:0]   d2_pick [4];
+  logic [3:0]   d2_start;
   logic [9:0]   d2_conn;
   logic [9:0]   d2_tag;
   logic         d2_cfg;
@@ -165,7 +232,6 @@ module rxe_parser_port (
   logic         d2_other_pdu;
   logic         d2_bad_tag_pdu;
   logic         d2_closed;
-  logic         d2_crc_init;
   logic         d2_crc_final;
   logic         d2_crc_restart;
   logic         d2_header_digest_pass;
@@ -204,6 +270,8 @@ module rxe_parser_port (
   logic [9:0]   fill_conn;
   logic [63:0]  fill_row;
   logic         fill_held;
+  logic [3:0]   fill_target;
+  logic         fill_from_bank;
   logic [1:0]   wb_valid;
   logic [9:0]   wb_conn [2];
   logic [63:0]  wb_row [2];
@@ -221,6 +289,7 @@ module rxe_parser_port (
     for (int e = 0; e < 4; e++) begin
       busy[e] = (b_valid && !b_cfg && b_entry == 2'(e)) ||
                 (d1_valid && !d1_cfg && d1_entry == 2'(e)) ||
+                (w_valid && !w_cfg && w_entry == 2'(e)) ||
                 (d2_valid && !d2_cfg && d2_entry == 2'(e)) ||
                 (k_valid && !k_cfg && k_entry == 2'(e));
       queued[e] = (queue_valid[0] && queue_conn[9:0] == entry_conn[e]) ||
@@ -231,8 +300,6 @@ module rxe_parser_port (
   end
 
   // head lookup
-  logic       head_control;
-  logic       head_bad;
   logic       head_lookup;
   logic [3:0] head_match;
   logic       head_hit;
@@ -244,14 +311,18 @@ module rxe_parser_port (
   logic       f_align;
   logic       f_pass;
 
-  assign head_control = head_cfg && head_data[48] && head_data[47:32] == REG_CONN_CTRL;
-  assign head_bad = !head_cfg && (head_bytes == 7'd0 || head_bytes > 7'd64);
   assign head_lookup = head_valid && !head_bad && (!head_cfg || head_control);
+
+  // both queue slots are compared, and the head's copy of the read pointer
+  // picks one, so the compare starts from registers
+  logic [3:0] slot_match [2];
 
   always_comb begin
     head_entry = 2'd0;
     for (int e = 0; e < 4; e++) begin
-      head_match[e] = entry_valid[e] && entry_conn[e] == head_conn;
+      slot_match[0][e] = entry_valid[e] && entry_conn[e] == queue_conn[9:0];
+      slot_match[1][e] = entry_valid[e] && entry_conn[e] == queue_conn[19:10];
+      head_match[e] = head_slot ? slot_match[1][e] : slot_match[0][e];
       if (head_match[e]) begin
         head_entry = 2'(e);
       end
@@ -268,43 +339,30 @@ module rxe_parser_port (
   logic [1:0]  s_phase;
   logic [4:0]  s_position;
   logic        s_other;
-  logic        s_bad_tag;
   logic        s_header_digest;
   logic        s_data_digest;
-  logic [15:0] s_count;
   logic [9:0]  s_tag;
-  logic [31:0] s_power_count;
-  logic [31:0] s_power_data;
-  logic [31:0] entry_power_count [4];
-  logic [31:0] entry_power_data [4];
+  logic [15:0] s_count;
+  logic        s_bad_tag;
   logic [4:0]  entry_count_compare [4];
   logic [15:0] entry_count_beyond [4];
-  logic [4:0]  s_count_compare;
-  logic [15:0] s_count_beyond;
 
-  logic [7:0] b_available_digest;
+  logic [7:0] b_available_digest [4];
 
-  assign b_available_digest = {1'b0, b_available} + 8'd4;
+  // crc bytes of each entry's section, beside the framing
+  logic [6:0]  entry_section_bytes [4];
 
-  // powers of x for each entry's count, so the lookup runs beside the entry select
-  for (genvar e = 0; e < 4; e++) begin : g_power
-    rxe_parser_crc_advance u_count (
-      .bytes (entry_count[e][6:0]),
-      .power (entry_power_count[e])
-    );
-
-    rxe_parser_crc_advance u_data (
-      .bytes (entry_count[e][6:0] - 7'd4),
-      .power (entry_power_data[e])
-    );
+  for (genvar e = 0; e < 4; e++) begin : g_compare
+    assign entry_section_bytes[e] = entry_count[e][6:0] - (entry_data_digest[e] ? 7'd4 : 7'd0);
 
     // compares against the rest of the beat: covers, exceeds, and both with a digest
-    assign entry_count_compare[e][0] = (entry_count[e] >= {9'd0, b_available});
-    assign entry_count_compare[e][1] = (entry_count[e] > {9'd0, b_available});
-    assign entry_count_compare[e][2] = (entry_count[e] >= {8'd0, b_available_digest});
-    assign entry_count_compare[e][3] = (entry_count[e] > {8'd0, b_available_digest});
+    assign b_available_digest[e] = {1'b0, b_available_entry[e]} + 8'd4;
+    assign entry_count_compare[e][0] = (entry_count[e] >= {9'd0, b_available_entry[e]});
+    assign entry_count_compare[e][1] = (entry_count[e] > {9'd0, b_available_entry[e]});
+    assign entry_count_compare[e][2] = (entry_count[e] >= {8'd0, b_available_digest[e]});
+    assign entry_count_compare[e][3] = (entry_count[e] > {8'd0, b_available_digest[e]});
     assign entry_count_compare[e][4] = (entry_count[e] > 16'd4);
-    assign entry_count_beyond[e] = entry_count[e] - {9'd0, b_available};
+    assign entry_count_beyond[e] = entry_count[e] - {9'd0, b_available_entry[e]};
   end
 
   // the entry is selected by a one-hot copy of b_entry to keep the loop short
@@ -312,38 +370,30 @@ module rxe_parser_port (
     s_phase = '0;
     s_position = '0;
     s_other = 1'b0;
-    s_bad_tag = 1'b0;
     s_header_digest = 1'b0;
     s_data_digest = 1'b0;
-    s_count = '0;
     s_tag = '0;
-    s_power_count = '0;
-    s_power_data = '0;
-    s_count_compare = '0;
-    s_count_beyond = '0;
+    s_count = '0;
+    s_bad_tag = 1'b0;
     for (int e = 0; e < 4; e++) begin
-      s_count_compare = s_count_compare | (entry_count_compare[e] & {5{b_select[e]}});
-      s_count_beyond = s_count_beyond | (entry_count_beyond[e] & {16{b_select[e]}});
-      s_power_count = s_power_count | (entry_power_count[e] & {32{b_select[e]}});
-      s_power_data = s_power_data | (entry_power_data[e] & {32{b_select[e]}});
       s_phase = s_phase | (entry_phase[e] & {2{b_select[e]}});
-      s_position = s_position | (entry_position[e] & {5{b_select[e]}});
-      s_other = s_other | (entry_other[e] & b_select[e]);
-      s_bad_tag = s_bad_tag | (entry_bad_tag[e] & b_select[e]);
-      s_header_digest = s_header_digest | (entry_header_digest[e] & b_select[e]);
-      s_data_digest = s_data_digest | (entry_data_digest[e] & b_select[e]);
-      s_count = s_count | (entry_count[e] & {16{b_select[e]}});
-      s_tag = s_tag | (entry_tag[e] & {10{b_select[e]}});
+      s_position = s_position | (entry_position[e] & {5{b_align_pick[0][e]}});
+      s_count = s_count | (entry_count[e] & {16{b_align_pick[1][e]}});
+      s_bad_tag = s_bad_tag | (entry_bad_tag[e] & b_align_pick[1][e]);
+      s_other = s_other | (entry_other[e] & b_align_pick[1][e]);
+      s_header_digest = s_header_digest | (entry_header_digest[e] & b_align_pick[1][e]);
+      s_data_digest = s_data_digest | (entry_data_digest[e] & b_align_pick[1][e]);
+      s_tag = s_tag | (entry_tag[e] & {10{b_align_pick[1][e]}});
     end
   end
 
-  logic [1:0]  n_phase;
-  logic [4:0]  n_position;
-  logic        n_other;
-  logic        n_bad_tag;
-  logic        n_header_digest;
-  logic        n_data_digest;
-  logic [15:0] n_count;
+  logic [1:0]  n_phase [4];
+  logic [4:0]  n_position [4];
+  logic        n_other [4];
+  logic        n_bad_tag [4];
+  logic        n_header_digest [4];
+  logic        n_data_digest [4];
+  logic [15:0] n_count [4];
   logic [9:0]  n_tag;
   logic [6:0]  f_finish;
   logic [6:0]  f_remaining;
@@ -351,7 +401,6 @@ module rxe_parser_port (
   logic [6:0]  f_take;
   logic        f_payload;
   logic        f_offset;
-  logic [35:0] f_offset_field;
   logic        f_verdict;
   logic        f_data_check;
   logic        f_abort;
@@ -361,111 +410,235 @@ module rxe_parser_port (
   logic        f_other_pdu;
   logic        f_bad_tag_pdu;
   logic        f_closed;
-  logic [6:0]  f_crc_length;
-  logic [31:0] f_crc_power;
   logic        f_crc_init;
   logic        f_crc_final;
   logic        f_crc_restart;
   logic        f_header_digest_pass;
-  logic [31:0] f_header_digest_bytes;
   logic        f_data_digest_pass;
   logic [1:0]  f_digest_first;
 
-  rxe_parser_frame u_frame (
-    .phase                 (s_phase),
-    .position              (s_position),
-    .other                 (s_other),
-    .bad_tag               (s_bad_tag),
-    .header_digest         (s_header_digest),
-    .data_digest           (s_data_digest),
-    .count                 (s_count),
-    .power_count           (s_power_count),
-    .count_compare         (s_count_compare),
-    .count_beyond          (s_count_beyond),
-    .power_data            (s_power_data),
-    .tag                   (s_tag),
-    .header                (b_header),
-    .plan_data_type        (plan_data_type),
-    .plan_length           (plan_length),
-    .plan_need             (plan_need),
-    .plan_take             (plan_take),
-    .plan_end              (plan_end),
-    .plan_done             (plan_done),
-    .plan_present          (plan_present),
-    .plan_overhead         (plan_overhead),
-    .beat_bytes            (b_bytes),
-    .start                 (b_start),
-    .available             (b_available),
-    .control               (b_control),
-    .control_open          (b_data[0]),
-    .control_header_digest (b_data[1]),
-    .control_data_digest   (b_data[2]),
-    .next_phase            (n_phase),
-    .next_position         (n_position),
-    .next_other            (n_other),
-    .next_bad_tag          (n_bad_tag),
-    .next_header_digest    (n_header_digest),
-    .next_data_digest      (n_data_digest),
-    .next_count            (n_count),
-    .next_tag              (n_tag),
-    .finish                (f_finish),
-    .remaining             (f_remaining),
-    .beat_done             (f_beat_done),
-    .take                  (f_take),
-    .payload               (f_payload),
-    .offset                (f_offset),
-    .offset_field          (f_offset_field),
-    .verdict               (f_verdict),
-    .data_check            (f_data_check),
-    .abort                 (f_abort),
-    .header_check          (f_header_check),
-    .abort_on_fail         (f_abort_on_fail),
-    .connection_error      (f_connection_error),
-    .other_pdu             (f_other_pdu),
-    .bad_tag_pdu           (f_bad_tag_pdu),
-    .closed                (f_closed),
-    .crc_length            (f_crc_length),
-    .crc_power             (f_crc_power),
-    .crc_init              (f_crc_init),
-    .crc_final             (f_crc_final),
-    .crc_restart           (f_crc_restart),
-    .header_digest_pass    (f_header_digest_pass),
-    .header_digest_bytes   (f_header_digest_bytes),
-    .data_digest_pass      (f_data_digest_pass),
-    .digest_first          (f_digest_first)
-  );
+  // every entry frames the pass from its own state, and the pass results are
+  // selected afterwards, so the entry select is off the framing loop
+  localparam int FRAME_BITS = 10 + 7 + 7 + 1 + 7 + 1 + 1 + 9 + 3 + 1 + 1 + 2;
+
+  logic [FRAME_BITS-1:0] frame_result [4];
+  logic [FRAME_BITS-1:0] frame_picked;
+  logic [9:0]            entry_next_tag [4];
+  logic [9:0]            entry_pass_tag [4];
+  logic [6:0]            entry_finish [4];
+  logic                  entry_done [4];
+  logic [1:0]            entry_source [4];
+
+  for (genvar e = 0; e < 4; e++) begin : g_frame
+    logic [6:0]  finish;
+    logic [6:0]  remaining;
+    logic        pass_done;
+    logic [6:0]  take;
+    logic        payload;
+    logic        offset;
+    logic        verdict;
+    logic        data_check;
+    logic        abort;
+    logic        header_check;
+    logic        abort_on_fail;
+    logic        connection_error;
+    logic        other_pdu;
+    logic        bad_tag_pdu;
+    logic        closed;
+    logic [1:0]  crc_source;
+    logic        crc_init;
+    logic        crc_final;
+    logic        crc_restart;
+    logic        header_digest_pass;
+    logic        data_digest_pass;
+    logic [1:0]  digest_first;
+
+    rxe_parser_frame u_frame (
+      .phase                 (entry_phase[e]),
+      .position              (entry_position[e]),
+      .other                 (entry_other[e]),
+      .bad_tag               (entry_bad_tag[e]),
+      .header_digest         (entry_header_digest[e]),
+      .data_digest           (entry_data_digest[e]),
+      .count                 (entry_count[e]),
+      .count_compare         (entry_count_compare[e]),
+      .count_beyond          (entry_count_beyond[e]),
+      .tag                   (entry_tag[e]),
+      .check_fail            (check_fail),
+      .check_pdu_length      (check_pdu_length),
+      .check_body_length     (check_body_length),
+      .check_tag             (check_tag),
+      .check_bad_tag         (check_bad_tag),
+      .check_offset          (check_offset),
+      .plan_data_type        (plan_data_type),
+      .plan_last             (plan_last),
+      .plan_finish           (plan_finish),
+      .plan_remaining        (plan_remaining),
+      .plan_take             (plan_take),
+      .plan_end              (plan_end),
+      .plan_done             (plan_done),
+      .beat_bytes            (b_bytes),
+      .start                 (b_start),
+      .available             (b_available_entry[e]),
+      .control               (b_control),
+      .control_open          (b_data[0]),
+      .control_header_digest (b_data[1]),
+      .control_data_digest   (b_data[2]),
+      .next_phase            (n_phase[e]),
+      .next_position         (n_position[e]),
+      .next_other            (n_other[e]),
+      .next_bad_tag          (n_bad_tag[e]),
+      .next_header_digest    (n_header_digest[e]),
+      .next_data_digest      (n_data_digest[e]),
+      .next_count            (n_count[e]),
+      .next_tag              (entry_next_tag[e]),
+      .pass_tag              (entry_pass_tag[e]),
+      .finish                (finish),
+      .remaining             (remaining),
+      .beat_done             (pass_done),
+      .take                  (take),
+      .payload               (payload),
+      .offset                (offset),
+      .verdict               (verdict),
+      .data_check            (data_check),
+      .abort                 (abort),
+      .header_check          (header_check),
+      .abort_on_fail         (abort_on_fail),
+      .connection_error      (connection_error),
+      .other_pdu             (other_pdu),
+      .bad_tag_pdu           (bad_tag_pdu),
+      .closed                (closed),
+      .crc_source            (crc_source),
+      .crc_init              (crc_init),
+      .crc_final             (crc_final),
+      .crc_restart           (crc_restart),
+      .header_digest_pass    (header_digest_pass),
+      .data_digest_pass      (data_digest_pass),
+      .digest_first          (digest_first)
+    );
+
+    assign entry_finish[e] = finish;
+    assign entry_done[e] = pass_done;
+    assign entry_source[e] = crc_source;
+    assign frame_result[e] = {entry_pass_tag[e], finish, remaining, pass_done, take, payload, offset,
+                              verdict, data_check, abort, header_check, abort_on_fail,
+                              connection_error, other_pdu, bad_tag_pdu, closed,
+                              crc_init, crc_final, crc_restart, header_digest_pass,
+                              data_digest_pass, digest_first};
+  end
+
+  // pass results by the copies of the entry select, a few bits per copy
+  always_comb begin
+    frame_picked = '0;
+    for (int i = 0; i < FRAME_BITS; i++) begin
+      for (int e = 0; e < 4; e++) begin
+        frame_picked[i] = frame_picked[i] | (frame_result[e][i] & b_pick[i / 24][e]);
+      end
+    end
+  end
+
+  // the crc bytes of a pass are the header bytes before the digest, the rest of
+  // the beat, or the rest of the section. their count and byte mask are formed
+  // for all three beside the framing, and the pass result chooses. the power of
+  // x for the count is looked up in stage d1
+  function automatic logic [63:0] byte_mask(input logic [6:0] length);
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++) begin
+      mask[i] = 7'(i) < length;
+    end
+    return mask;
+  endfunction
+
+  logic [6:0]  length_section;
+  logic [63:0] mask_section;
+  logic [63:0] mask_available;
+  logic [63:0] mask_header;
+  logic [4:0]  header_crc_end;
+  logic [6:0]  header_crc_bytes;
+
+  always_comb begin
+    length_section = '0;
+    mask_section = '0;
+    for (int e = 0; e < 4; e++) begin
+      length_section = length_section | (entry_section_bytes[e] & {7{b_pick[5][e]}});
+      mask_section = mask_section | (byte_mask(entry_section_bytes[e]) & {64{b_pick[5][e]}});
+    end
+  end
+
+  assign header_crc_end = (plan_end > 6'd24) ? 5'd24 : plan_end[4:0];
+  assign header_crc_bytes = (plan_data_type && b_position < 5'd24) ? 7'(header_crc_end - b_position) : 7'd0;
+  assign mask_available = byte_mask(b_available);
+  assign mask_header = byte_mask(header_crc_bytes);
+
+  // the count and each group of the mask choose through their own entry select
+  logic [6:0]  pass_length;
+  logic [7:0]  copy_mask [8];
+
+  always_comb begin
+    for (int c = 0; c < 9; c++) begin
+      logic [1:0] source;
+      source = '0;
+      for (int e = 0; e < 4; e++) begin
+        source = source | (entry_source[e] & {2{b_length_pick[c][e]}});
+      end
+      if (c == 8) begin
+        case (source)
+          2'd1: pass_length = header_crc_bytes;
+          2'd2: pass_length = b_available;
+          2'd3: pass_length = length_section;
+          default: pass_length = 7'd0;
+        endcase
+      end else begin
+        case (source)
+          2'd1: copy_mask[c] = mask_header[8*c +: 8];
+          2'd2: copy_mask[c] = mask_available[8*c +: 8];
+          2'd3: copy_mask[c] = mask_section[8*c +: 8];
+          default: copy_mask[c] = 8'd0;
+        endcase
+      end
+    end
+  end
+
+  assign {n_tag, f_finish, f_remaining, f_beat_done, f_take, f_payload, f_offset,
+          f_verdict, f_data_check, f_abort, f_header_check, f_abort_on_fail,
+          f_connection_error, f_other_pdu, f_bad_tag_pdu, f_closed,
+          f_crc_init, f_crc_final, f_crc_restart, f_header_digest_pass,
+          f_data_digest_pass, f_digest_first} = frame_picked;
 
   // a header pass takes a cycle for its shift, one to align and plan its bytes
   // and one to decode them
-  assign f_align = b_valid && !b_cfg && !b_control && s_phase == PHASE_HEADER && b_aligned != 2'd2;
+  assign f_align = b_valid && !b_cfg && !b_control && s_phase == PHASE_HEADER && b_aligned != 2'd3;
   assign f_pass = b_valid && !f_align;
 
   assign beat_done = b_cfg || f_beat_done;
 
-  logic [5:0]   align_shift;
   logic [223:0] align_bytes;
   logic         align_data_type;
   logic [5:0]   align_length;
-  logic [5:0]   align_need;
   logic [6:0]   align_take;
   logic [5:0]   align_end;
   logic         align_done;
   logic [27:0]  align_present;
   logic [6:0]   align_overhead;
 
-  assign align_shift = b_shift;
-  assign align_bytes = 224'({b_data, b_data} >> {align_shift, 3'b000});
+  // one copy of the shift for each two header bytes
+  always_comb begin
+    for (int q = 0; q < 14; q++) begin
+      align_bytes[16*q +: 16] = 16'(({b_data, b_data} >> {b_shift[q], 3'b000}) >> (16 * q));
+    end
+  end
 
+  // the entry fields of a header pass are held from its first cycle, since only
+  // its own passes change them
   rxe_parser_header_plan u_plan (
-    .position      (s_position),
-    .other         (s_other),
-    .header_digest (s_header_digest),
-    .data_digest   (s_data_digest),
+    .position      (b_position),
+    .other         (b_other),
+    .header_digest (b_header_digest),
+    .data_digest   (b_data_digest),
     .available     (b_available),
     .first_byte    (b_first_byte),
     .data_type     (align_data_type),
     .header_length (align_length),
-    .header_need   (align_need),
     .header_take   (align_take),
     .header_end    (align_end),
     .header_done   (align_done),
@@ -481,6 +654,10 @@ module rxe_parser_port (
   logic kill;
   logic same_d2;
   logic same_d1;
+  logic same_w;
+  logic stop_w;
+  logic kill_w;
+  logic clear_w;
   logic same_f;
   logic stop_d2;
   logic stop_d1;
@@ -500,17 +677,21 @@ module rxe_parser_port (
 
   // passes behind a failed header die up to the next connection control
   assign same_d2 = d2_valid && !d2_cfg && d2_entry == k_entry;
+  assign same_w = w_valid && !w_cfg && w_entry == k_entry;
   assign same_d1 = d1_valid && !d1_cfg && d1_entry == k_entry;
   assign same_f = f_pass && !b_cfg && b_entry == k_entry;
   assign stop_d2 = same_d2 && d2_control;
+  assign stop_w = same_w && w_control;
   assign stop_d1 = same_d1 && d1_control;
   assign kill_d2 = kill && same_d2 && !d2_control;
-  assign kill_d1 = kill && same_d1 && !d1_control && !stop_d2;
-  assign kill_f = kill && same_f && !b_control && !stop_d2 && !stop_d1;
+  assign kill_w = kill && same_w && !w_control && !stop_d2;
+  assign kill_d1 = kill && same_d1 && !d1_control && !stop_d2 && !stop_w;
+  assign kill_f = kill && same_f && !b_control && !stop_d2 && !stop_w && !stop_d1;
   assign clear_d2 = kill && stop_d2;
-  assign clear_d1 = kill && stop_d1 && !stop_d2;
-  assign clear_f = kill && same_f && b_control && !stop_d2 && !stop_d1;
-  assign close_entry = kill && !stop_d2 && !stop_d1 && !(same_f && b_control);
+  assign clear_w = kill && stop_w && !stop_d2;
+  assign clear_d1 = kill && stop_d1 && !stop_d2 && !stop_w;
+  assign clear_f = kill && same_f && b_control && !stop_d2 && !stop_w && !stop_d1;
+  assign close_entry = kill && !stop_d2 && !stop_w && !stop_d1 && !(same_f && b_control);
 
   // output beat
   logic abort_beat;
@@ -535,6 +716,27 @@ module rxe_parser_port (
 
   // both spaces are registered, so advance is early enough to enable every stage
   assign advance = !k_valid || (beat_space && (!k_cfg || request_space));
+
+  // copies of the stage K flags give each later stage its own copy of advance,
+  // because advance enables every register of the pass stages
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      stage_advance[c] = !k_valid_copy[c] || (beat_space && (!k_cfg_copy[c] || request_space));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (!rst_n) begin
+        k_valid_copy[c] <= 1'b0;
+      end else if (stage_advance[c]) begin
+        k_valid_copy[c] <= d2_valid;
+      end
+      if (stage_advance[c] && d2_valid) begin
+        k_cfg_copy[c] <= d2_cfg;
+      end
+    end
+  end
   assign beat_push = advance && beat_valid;
 
   // events, at most one of each kind a cycle
@@ -556,11 +758,8 @@ module rxe_parser_port (
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_aligned <= 2'd0;
-      b_shift <= '0;
       b_available <= '0;
-      b_first_byte <= '0;
       b_first <= 1'b0;
-      b_start <= '0;
       b_bytes <= '0;
       b_conn <= '0;
       b_entry <= '0;
@@ -571,7 +770,6 @@ module rxe_parser_port (
       b_valid <= 1'b1;
       b_aligned <= 2'd0;
       b_first <= 1'b1;
-      b_start <= '0;
       b_bytes <= head_bytes;
       b_available <= head_bytes;
       b_conn <= head_conn;
@@ -582,15 +780,106 @@ module rxe_parser_port (
     end else if (advance && f_pass) begin
       b_aligned <= 2'd0;
       b_first <= 1'b0;
-      b_start <= f_finish;
       b_available <= f_remaining;
       if (beat_done) begin
         b_valid <= 1'b0;
       end
     end else if (advance && f_align) begin
       b_aligned <= b_aligned + 2'd1;
-      b_shift <= 6'(b_start) - 6'(s_position);
-      b_first_byte <= 8'(b_data >> {b_start[5:0], 3'b000});
+    end
+  end
+
+  // the fields of a header pass load in every cycle. they are used only in
+  // the later cycles of the pass, and none of their sources changes before it
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 14; q++) begin
+      b_shift[q] <= b_start_lane[q] - 6'(s_position);
+    end
+    b_first_byte <= 8'(b_data >> {b_start_lane[0], 3'b000});
+    b_position <= s_position;
+    b_other <= s_other;
+    b_header_digest <= s_header_digest;
+    b_data_digest <= s_data_digest;
+    b_count <= s_count;
+    b_tag <= s_tag;
+    b_bad_tag <= s_bad_tag;
+  end
+
+  // copies of the rest of the beat for each entry, and of the entry select for
+  // the pass results. each group of copies loads by its own copy of b_load,
+  // formed from its own select of the pass results
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (lane_load[1]) begin
+        b_available_entry[e] <= head_bytes;
+      end else if (advance && f_pass) begin
+        b_available_entry[e] <= f_remaining;
+      end
+    end
+    for (int c = 0; c < 6; c++) begin
+      if (lane_load[0]) begin
+        b_pick[c] <= head_cfg && !head_control ? 4'd0 : head_match;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (lane_load[k % 4]) begin
+        b_group_pick[k] <= head_cfg && !head_control ? 4'd0 : head_match;
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (lane_load[3]) begin
+        b_align_pick[c] <= head_cfg && !head_control ? 4'd0 : head_match;
+      end
+    end
+    for (int c = 0; c < 9; c++) begin
+      if (lane_load[2]) begin
+        b_length_pick[c] <= head_cfg && !head_control ? 4'd0 : head_match;
+      end
+    end
+  end
+
+  // a beat starts at byte 0, so the start clears whenever the register is empty
+  // or its last pass leaves, and the start stays off b_load. the copies keep the
+  // fan-out of the byte shifters off the framing loop
+  logic       start_clear;
+  logic [6:0] lane_finish [8];
+  logic [7:0] lane_clear;
+
+  assign start_clear = !b_valid || (advance && f_pass && beat_done);
+
+  // each group of four copies takes the pass end through its own entry select
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic done;
+      lane_finish[k] = '0;
+      done = b_cfg;
+      for (int e = 0; e < 4; e++) begin
+        lane_finish[k] = lane_finish[k] | (entry_finish[e] & {7{b_group_pick[k][e]}});
+        done = done | (entry_done[e] & b_group_pick[k][e]);
+      end
+      lane_clear[k] = !b_valid || (advance && f_pass && done);
+    end
+  end
+
+  assign lane_load = {4{head_ready}} & lane_clear[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_start <= '0;
+    end else if (start_clear) begin
+      b_start <= '0;
+    end else if (advance && f_pass) begin
+      b_start <= f_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 32; q++) begin
+      if (lane_clear[q / 4]) begin
+        b_start_lane[q] <= '0;
+      end else if (advance && f_pass) begin
+        b_start_lane[q] <= lane_finish[q / 4][5:0];
+      end
     end
   end
 
@@ -599,13 +888,21 @@ module rxe_parser_port (
   // two data buffers: the head beat is copied into the spare one while it waits,
   // so b_load only flips the pointer and stays off the wide data registers
   logic         b_current;
+  logic [15:0]  b_current_lane;
   logic [511:0] b_buffer [2];
 
+  // copies of the pointer select the buffer, four bytes each
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_current <= 1'b0;
-    end else if (b_load) begin
-      b_current <= !b_current;
+      b_current_lane <= '0;
+    end else begin
+      if (b_load) begin
+        b_current <= !b_current;
+      end
+      if (lane_load[1]) begin
+        b_current_lane <= ~b_current_lane;
+      end
     end
   end
 
@@ -627,7 +924,11 @@ module rxe_parser_port (
     assign b_buffer[i] = buffer_held;
   end
 
-  assign b_data = b_buffer[b_current];
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      b_data[32*q +: 32] = b_current_lane[q] ? b_buffer[1][32*q +: 32] : b_buffer[0][32*q +: 32];
+    end
+  end
 
   rxe_clock_gate u_b_header_gate (
     .clk         (clk),
@@ -640,7 +941,6 @@ module rxe_parser_port (
     b_header <= align_bytes;
     plan_data_type <= align_data_type;
     plan_length <= align_length;
-    plan_need <= align_need;
     plan_take <= align_take;
     plan_end <= align_end;
     plan_done <= align_done;
@@ -648,16 +948,79 @@ module rxe_parser_port (
     plan_overhead <= align_overhead;
   end
 
+  // header field checks, in the third cycle of a header pass
+  logic [7:0]  header_byte [28];
+  logic [15:0] pdu_length;
+  logic [16:0] data_length;
+  logic        length_error;
+  logic        header_error;
+  logic        other_error;
+
+  always_comb begin
+    for (int k = 0; k < 28; k++) begin
+      header_byte[k] = b_header[8*k +: 8];
+    end
+  end
+
+  assign pdu_length[7:0] = plan_present[4] ? header_byte[4] : b_count[7:0];
+  assign pdu_length[15:8] = plan_present[5] ? header_byte[5] : b_count[15:8];
+  assign data_length = {1'b0, pdu_length} - {10'd0, plan_overhead};
+  assign length_error = data_length[16] || (data_length == 17'd0) || (data_length > 17'd65507);
+
+  assign header_error =
+    (plan_present[1] && (header_byte[1][0] != b_header_digest || header_byte[1][1] != b_data_digest)) ||
+    (plan_present[2] && header_byte[2] != 8'd24) ||
+    (plan_present[3] && header_byte[3] != (b_header_digest ? 8'd28 : 8'd24)) ||
+    (plan_present[6] && header_byte[6] != 8'd0) ||
+    (plan_present[7] && header_byte[7] != 8'd0) ||
+    (plan_present[7] && length_error) ||
+    (plan_present[16] && header_byte[16] != data_length[7:0]) ||
+    (plan_present[17] && header_byte[17] != data_length[15:8]) ||
+    (plan_present[18] && header_byte[18] != 8'd0) ||
+    (plan_present[19] && header_byte[19] != 8'd0);
+
+  assign other_error =
+    (plan_present[6] && header_byte[6] != 8'd0) ||
+    (plan_present[7] && header_byte[7] != 8'd0) ||
+    (plan_present[7] && pdu_length < 16'd8);
+
+  rxe_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (advance && f_align && b_aligned == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (check_clock)
+  );
+
+  always_ff @(posedge check_clock) begin
+    check_fail <= plan_data_type ? header_error : other_error;
+    check_pdu_length <= pdu_length;
+    check_body_length <= pdu_length - {10'd0, plan_length};
+    check_tag[7:0] <= plan_present[10] ? header_byte[10] : b_tag[7:0];
+    check_tag[9:8] <= plan_present[11] ? header_byte[11][1:0] : b_tag[9:8];
+    check_bad_tag <= plan_present[11] ? (header_byte[11][7:2] != 6'd0) : b_bad_tag;
+    check_offset <= |plan_present[15:12];
+    plan_last <= (b_available == plan_take);
+    plan_finish <= b_start + plan_take;
+    plan_remaining <= b_available - plan_take;
+    for (int j = 0; j < 4; j++) begin
+      check_offset_field[8*j +: 8] <= plan_present[12+j] ? header_byte[12+j] : 8'd0;
+      check_offset_field[32+j] <= plan_present[12+j];
+      check_digest_bytes[8*j +: 8] <= plan_present[24+j] ? header_byte[24+j] : 8'd0;
+    end
+  end
+
   // stage d1: pass record
   logic d1_load;
   logic d1_data_clock;
 
-  assign d1_load = advance && f_pass;
+  // the record loads on every advance, because d1_valid marks it and the
+  // previous record has moved on by then, so f_pass stays off the enables
+  assign d1_load = stage_advance[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (stage_advance[0]) begin
       d1_valid <= f_pass;
     end
   end
@@ -667,14 +1030,14 @@ module rxe_parser_port (
       d1_dead <= kill_f;
       d1_entry <= b_entry;
       d1_conn <= b_conn;
-      d1_tag <= b_control ? s_tag : n_tag;
+      d1_tag <= n_tag;
       d1_cfg <= b_cfg;
       d1_control <= b_control;
       d1_first <= b_first;
       d1_take <= f_take;
       d1_payload <= !b_cfg && f_payload;
       d1_offset <= !b_cfg && f_offset;
-      d1_offset_field <= f_offset_field;
+      d1_offset_field <= check_offset_field;
       d1_verdict <= !b_cfg && f_verdict;
       d1_data_check <= !b_cfg && f_data_check;
       d1_abort <= !b_cfg && f_abort && !clear_f;
@@ -684,14 +1047,16 @@ module rxe_parser_port (
       d1_other_pdu <= !b_cfg && f_other_pdu;
       d1_bad_tag_pdu <= !b_cfg && f_bad_tag_pdu;
       d1_closed <= !b_cfg && f_closed;
-      d1_crc_length <= b_cfg ? 7'd0 : f_crc_length;
-      d1_advance <= b_cfg ? 32'h80000000 : f_crc_power;
+      d1_length <= b_cfg ? 7'd0 : pass_length;
+      for (int g = 0; g < 8; g++) begin
+        d1_mask[8*g +: 8] <= b_cfg ? 8'd0 : copy_mask[g];
+      end
       d1_select <= b_select;
       d1_crc_init <= f_crc_init;
       d1_crc_final <= f_crc_final;
       d1_crc_restart <= f_crc_restart;
       d1_header_digest_pass <= f_header_digest_pass;
-      d1_header_digest_bytes <= f_header_digest_bytes;
+      d1_header_digest_bytes <= check_digest_bytes;
       d1_data_digest_pass <= f_data_digest_pass;
       d1_digest_first <= f_digest_first;
     end
@@ -699,26 +1064,31 @@ module rxe_parser_port (
 
   rxe_clock_gate u_d1_gate (
     .clk         (clk),
-    .enable      (d1_load),
+    .enable      (advance && b_valid),
     .test_enable (scan_en),
     .gated_clk   (d1_data_clock)
   );
 
   always_ff @(posedge d1_data_clock) begin
-    d1_data <= b_data >> {b_start[5:0], 3'b000};
+    for (int q = 0; q < 32; q++) begin
+      d1_data[16*q +: 16] <= 16'((b_data >> {b_start_lane[q], 3'b000}) >> (16 * q));
+    end
   end
 
   // stage d1: crc groups and the power matrix
   logic [511:0] d1_masked;
   logic [255:0] d1_partial;
-  logic [1023:0] d1_columns;
-  logic [31:0]   d1_window;
   logic [511:0]  d1_aligned;
 
-  // the pass's bytes are left-aligned, so the crc bytes are the first crc_length
+  rxe_parser_crc_advance u_advance (
+    .bytes (d1_length),
+    .power (d1_advance)
+  );
+
+  // the pass bytes are left-aligned, so the crc bytes are the first ones
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      d1_masked[8*i +: 8] = (7'(i) < d1_crc_length) ? d1_data[8*i +: 8] : 8'd0;
+      d1_masked[8*i +: 8] = d1_mask[i] ? d1_data[8*i +: 8] : 8'd0;
     end
   end
 
@@ -731,63 +1101,114 @@ module rxe_parser_port (
     );
   end
 
-  always_comb begin
-    d1_window = '0;
-    for (int g = 0; g < 8; g++) begin
-      d1_window = d1_window ^ d1_partial[32*g +: 32];
+  assign d1_aligned = d1_offset ? {476'd0, d1_offset_field} : d1_data;
+
+  // stage w: window sum and power matrix
+  logic w_load;
+  logic w_clock;
+
+  assign w_load = stage_advance[1] && d1_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+    end else if (stage_advance[1]) begin
+      w_valid <= d1_valid;
     end
   end
 
-  rxe_parser_crc_columns u_columns (
-    .power   (d1_advance),
-    .columns (d1_columns)
+  always_ff @(posedge clk) begin
+    if (w_load) begin
+      w_dead <= d1_dead || kill_d1;
+      w_entry <= d1_entry;
+      w_select <= d1_select;
+      w_conn <= d1_conn;
+      w_tag <= d1_tag;
+      w_cfg <= d1_cfg;
+      w_control <= d1_control;
+      w_first <= d1_first;
+      w_take <= d1_take;
+      w_payload <= d1_payload;
+      w_offset <= d1_offset;
+      w_verdict <= d1_verdict;
+      w_data_check <= d1_data_check;
+      w_abort <= d1_abort && !clear_d1;
+      w_header_check <= d1_header_check;
+      w_abort_on_fail <= d1_abort_on_fail;
+      w_connection_error <= d1_connection_error;
+      w_other_pdu <= d1_other_pdu;
+      w_bad_tag_pdu <= d1_bad_tag_pdu;
+      w_closed <= d1_closed;
+      w_crc_init <= d1_crc_init;
+      w_crc_final <= d1_crc_final;
+      w_crc_restart <= d1_crc_restart;
+      w_header_digest_pass <= d1_header_digest_pass;
+      w_header_digest_bytes <= d1_header_digest_bytes;
+      w_data_digest_pass <= d1_data_digest_pass;
+      w_digest_first <= d1_digest_first;
+    end
+  end
+
+  rxe_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_en),
+    .gated_clk   (w_clock)
   );
 
-  assign d1_aligned = d1_offset ? {476'd0, d1_offset_field} : d1_data;
+  always_ff @(posedge w_clock) begin
+    w_partial <= d1_partial;
+    w_aligned <= d1_aligned;
+    for (int c = 0; c < 8; c++) begin
+      w_advance[c] <= d1_advance;
+    end
+  end
 
   // stage d2
   logic d2_load;
   logic d2_clock;
 
-  assign d2_load = advance && d1_valid;
+  assign d2_load = stage_advance[2] && w_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d2_valid <= 1'b0;
-    end else if (advance) begin
-      d2_valid <= d1_valid;
+    end else if (stage_advance[2]) begin
+      d2_valid <= w_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (d2_load) begin
-      d2_dead <= d1_dead || kill_d1;
-      d2_entry <= d1_entry;
-      d2_select <= d1_select;
-      d2_conn <= d1_conn;
-      d2_tag <= d1_tag;
-      d2_cfg <= d1_cfg;
-      d2_control <= d1_control;
-      d2_first <= d1_first;
-      d2_take <= d1_take;
-      d2_payload <= d1_payload;
-      d2_offset <= d1_offset;
-      d2_verdict <= d1_verdict;
-      d2_data_check <= d1_data_check;
-      d2_abort <= d1_abort && !clear_d1;
-      d2_header_check <= d1_header_check;
-      d2_abort_on_fail <= d1_abort_on_fail;
-      d2_connection_error <= d1_connection_error;
-      d2_other_pdu <= d1_other_pdu;
-      d2_bad_tag_pdu <= d1_bad_tag_pdu;
-      d2_closed <= d1_closed;
-      d2_crc_init <= d1_crc_init;
-      d2_crc_final <= d1_crc_final;
-      d2_crc_restart <= d1_crc_restart;
-      d2_header_digest_pass <= d1_header_digest_pass;
-      d2_header_digest_bytes <= d1_header_digest_bytes;
-      d2_data_digest_pass <= d1_data_digest_pass;
-      d2_digest_first <= d1_digest_first;
+      d2_dead <= w_dead || kill_w;
+      d2_entry <= w_entry;
+      for (int q = 0; q < 4; q++) begin
+        d2_pick[q] <= w_select & {4{!w_crc_init}};
+        d2_start[q] <= w_crc_init;
+      end
+      d2_conn <= w_conn;
+      d2_tag <= w_tag;
+      d2_cfg <= w_cfg;
+      d2_control <= w_control;
+      d2_first <= w_first;
+      d2_take <= w_take;
+      d2_payload <= w_payload;
+      d2_offset <= w_offset;
+      d2_verdict <= w_verdict;
+      d2_data_check <= w_data_check;
+      d2_abort <= w_abort && !clear_w;
+      d2_header_check <= w_header_check;
+      d2_abort_on_fail <= w_abort_on_fail;
+      d2_connection_error <= w_connection_error;
+      d2_other_pdu <= w_other_pdu;
+      d2_bad_tag_pdu <= w_bad_tag_pdu;
+      d2_closed <= w_closed;
+      d2_crc_final <= w_crc_final;
+      d2_crc_restart <= w_crc_restart;
+      d2_header_digest_pass <= w_header_digest_pass;
+      d2_header_digest_bytes <= w_header_digest_bytes;
+      d2_data_digest_pass <= w_data_digest_pass;
+      d2_digest_first <= w_digest_first;
     end
   end
 
@@ -799,28 +1220,45 @@ module rxe_parser_port (
   );
 
   always_ff @(posedge d2_clock) begin
-    d2_window <= d1_window;
-    d2_aligned <= d1_aligned;
-    d2_columns <= d1_columns;
+    d2_window <= w_window;
+    d2_aligned <= w_aligned;
+    d2_columns <= w_columns;
+  end
+
+  // stage w: balanced sum of the group remainders, and the matrix with each
+  // copy of the power driving four of its columns
+  assign w_window = ((w_partial[31:0] ^ w_partial[63:32]) ^ (w_partial[95:64] ^ w_partial[127:96])) ^
+                    ((w_partial[159:128] ^ w_partial[191:160]) ^ (w_partial[223:192] ^ w_partial[255:224]));
+
+  for (genvar c = 0; c < 8; c++) begin : g_columns
+    rxe_parser_crc_columns #(
+      .FIRST (4 * c),
+      .COUNT (4)
+    ) u_columns (
+      .power   (w_advance[c]),
+      .columns (w_columns[128*c +: 128])
+    );
   end
 
   // stage d2: running crc, closed in one cycle per pass
-  logic [31:0] d2_sum;
-  logic [31:0] d2_old;
+  logic [31:0] d2_old [4];
+  logic [31:0] d2_term;
+  logic [31:0] d2_window_carried;
   logic [31:0] d2_carried;
   logic [31:0] d2_digest;
   logic [31:0] d2_value;
   logic        d2_write;
 
-  // the window term is folded into the crc before the power, so the loop is one
-  // matrix product deep
+  // the matrix is linear, so the old crc and the window are multiplied apart
+  // and the window's product joins after the loop's own product. the old crc
+  // is selected four times, once for each eight bits of the product, by its
+  // own copy of the entry select
   always_comb begin
-    d2_old = '0;
-    for (int e = 0; e < 4; e++) begin
-      d2_old = d2_old | (entry_crc[e] & {32{d2_select[e]}});
-    end
-    if (d2_crc_init) begin
-      d2_old = 32'hFFFFFFFF;
+    for (int q = 0; q < 4; q++) begin
+      d2_old[q] = {32{d2_start[q]}};
+      for (int e = 0; e < 4; e++) begin
+        d2_old[q] = d2_old[q] | (entry_crc[e] & {32{d2_pick[q][e]}});
+      end
     end
   end
 
@@ -830,11 +1268,10 @@ module rxe_parser_port (
       for (int k = 0; k < 32; k++) begin
         row[k] = d2_columns[32*k + j];
       end
-      d2_carried[j] = ^(d2_sum & row);
+      d2_carried[j] = ^(d2_old[j / 8] & row);
+      d2_window_carried[j] = ^(d2_window & row);
     end
   end
-
-  assign d2_sum = d2_old ^ d2_window;
 
   logic [31:0] d2_digest_lanes;
   logic [6:0]  d2_digest_end;
@@ -855,14 +1292,16 @@ module rxe_parser_port (
     end
   end
 
-  assign d2_value = (d2_crc_final ? ~d2_carried : d2_carried) ^ d2_digest;
+  // the window product, the final inversion and the digest bytes fold into one term
+  assign d2_term = d2_window_carried ^ d2_digest ^ {32{d2_crc_final}};
+  assign d2_value = d2_carried ^ d2_term;
   assign d2_write = advance && d2_valid && !d2_dead && !kill_d2 && !d2_cfg && !d2_control;
 
   // stage k
   logic k_load;
   logic k_clock;
 
-  assign k_load = advance && d2_valid;
+  assign k_load = stage_advance[2] && d2_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -934,18 +1373,30 @@ module rxe_parser_port (
   assign peer_wb_hit = |peer_wb_match;
   assign peer_wb_row = peer_wb_match[1] ? wb_row[1] : wb_row[0];
 
-  rxe_parser_row_pack u_peer_pack (
-    .phase         (entry_phase[peer_entry]),
-    .position      (entry_position[peer_entry]),
-    .other         (entry_other[peer_entry]),
-    .bad_tag       (entry_bad_tag[peer_entry]),
-    .header_digest (entry_header_digest[peer_entry]),
-    .data_digest   (entry_data_digest[peer_entry]),
-    .count         (entry_count[peer_entry]),
-    .tag           (entry_tag[peer_entry]),
-    .crc           (entry_crc[peer_entry]),
-    .row           (peer_cache_row)
-  );
+  // every entry is packed beside the compare, and the match selects one-hot
+  logic [63:0] entry_row [4];
+
+  for (genvar e = 0; e < 4; e++) begin : g_pack
+    rxe_parser_row_pack u_pack (
+      .phase         (entry_phase[e]),
+      .position      (entry_position[e]),
+      .other         (entry_other[e]),
+      .bad_tag       (entry_bad_tag[e]),
+      .header_digest (entry_header_digest[e]),
+      .data_digest   (entry_data_digest[e]),
+      .count         (entry_count[e]),
+      .tag           (entry_tag[e]),
+      .crc           (entry_crc[e]),
+      .row           (entry_row[e])
+    );
+  end
+
+  always_comb begin
+    peer_cache_row = '0;
+    for (int e = 0; e < 4; e++) begin
+      peer_cache_row = peer_cache_row | (entry_row[e] & {64{peer_match[e]}});
+    end
+  end
 
   // fill: victim choice
   logic [3:0] candidate;
@@ -1006,13 +1457,15 @@ module rxe_parser_port (
   assign read_request = searching && !other_hold && !other_cache_hit && !own_wb_hit && !other_wb_hit;
   assign read_conn = fill_conn;
   assign take = other_cache_take || take_own_wb || other_wb_take;
-  assign install = (fill_state == FILL_WRITE) || (fill_state == FILL_DATA);
-  assign install_row = (fill_state == FILL_DATA) ? read_data : fill_row;
+  assign install = |fill_target;
+  assign install_row = fill_from_bank ? read_data : fill_row;
 
+  // the row follows the hits in the order of the takes, so it can load through
+  // the whole search and stays off the take decision
   always_comb begin
-    if (other_cache_take) begin
+    if (other_cache_hit) begin
       taken_row = other_cache_row;
-    end else if (take_own_wb) begin
+    end else if (own_wb_hit) begin
       taken_row = own_wb_match[1] ? wb_row[1] : wb_row[0];
     end else begin
       taken_row = other_wb_row;
@@ -1047,8 +1500,34 @@ module rxe_parser_port (
     end
   end
 
+  // install decoded one cycle ahead, one-hot by entry, since it selects every entry field
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (!rst_n) begin
+      fill_target <= '0;
+      fill_from_bank <= 1'b0;
+    end else begin
+      fill_from_bank <= (fill_state == FILL_READ);
+      for (int e = 0; e < 4; e++) begin
+        fill_target[e] <= ((fill_state == FILL_SEARCH) && take && victim_choice == 2'(e)) ||
+                          ((fill_state == FILL_READ) && fill_victim == 2'(e));
+      end
+    end
+  end
+
+  // a copy of the search state loads the row, away from the take decision
+  logic fill_row_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_row_load <= 1'b0;
+    end else begin
+      fill_row_load <= (fill_state == FILL_IDLE && fill_start) ||
+                       (fill_state == FILL_SEARCH && !take && !(read_request && read_grant));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_row_load) begin
       fill_row <= taken_row;
     end
   end
@@ -1078,18 +1557,7 @@ module rxe_parser_port (
     .crc           (u_crc)
   );
 
-  rxe_parser_row_pack u_victim_pack (
-    .phase         (entry_phase[fill_victim]),
-    .position      (entry_position[fill_victim]),
-    .other         (entry_other[fill_victim]),
-    .bad_tag       (entry_bad_tag[fill_victim]),
-    .header_digest (entry_header_digest[fill_victim]),
-    .data_digest   (entry_data_digest[fill_victim]),
-    .count         (entry_count[fill_victim]),
-    .tag           (entry_tag[fill_victim]),
-    .crc           (entry_crc[fill_victim]),
-    .row           (victim_row)
-  );
+  assign victim_row = entry_row[fill_victim];
 
   // entry valid, tags and rank
   logic       touch;
@@ -1116,14 +1584,12 @@ module rxe_parser_port (
     if (!rst_n) begin
       entry_valid <= '0;
       for (int e = 0; e < 4; e++) begin
-        entry_conn[e] <= '0;
         entry_rank[e] <= 2'(e);
       end
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (install && fill_victim == 2'(e)) begin
+        if (fill_target[e]) begin
           entry_valid[e] <= 1'b1;
-          entry_conn[e] <= fill_conn;
         end else if (peer_cache_take && peer_match[e]) begin
           entry_valid[e] <= 1'b0;
         end
@@ -1138,6 +1604,14 @@ module rxe_parser_port (
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (fill_target[e]) begin
+        entry_conn[e] <= fill_conn;
+      end
+    end
+  end
+
   // entry state, written by fill, framing, the crc stage and a failed header
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic fill_here;
@@ -1147,7 +1621,7 @@ module rxe_parser_port (
     logic state_clock;
     logic crc_clock;
 
-    assign fill_here = install && fill_victim == 2'(e);
+    assign fill_here = fill_target[e];
     assign frame_here = advance && f_pass && !b_cfg && !kill_f && b_entry == 2'(e);
     assign close_here = close_entry && k_entry == 2'(e);
     assign crc_here = d2_write && d2_entry == 2'(e);
@@ -1189,14 +1663,14 @@ module rxe_parser_port (
       end else if (close_here) begin
         phase_held <= PHASE_CLOSED;
       end else begin
-        phase_held <= n_phase;
-        position_held <= n_position;
-        other_held <= n_other;
-        bad_tag_held <= n_bad_tag;
-        header_digest_held <= n_header_digest;
-        data_digest_held <= n_data_digest;
-        count_held <= n_count;
-        tag_held <= n_tag;
+        phase_held <= n_phase[e];
+        position_held <= n_position[e];
+        other_held <= n_other[e];
+        bad_tag_held <= n_bad_tag[e];
+        header_digest_held <= n_header_digest[e];
+        data_digest_held <= n_data_digest[e];
+        count_held <= n_count[e];
+        tag_held <= entry_next_tag[e];
       end
     end
 
@@ -1225,11 +1699,13 @@ module rxe_parser_port (
   logic       wb_push;
   logic       wb_push_slot;
   logic       drain_slot;
+  logic       drain_slot_row;
+  logic [1:0] wb_valid_next;
+  logic       wb_older_next;
 
-  assign drain_slot = (wb_valid == 2'b11) ? wb_older : wb_valid[1];
   assign drain_request = |wb_valid;
   assign drain_conn = wb_conn[drain_slot];
-  assign drain_row = wb_row[drain_slot];
+  assign drain_row = wb_row[drain_slot_row];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -1239,32 +1715,42 @@ module rxe_parser_port (
     end
   end
 
+  // a miss starts only with a slot free and no other push comes before its
+  // install, so the push takes a slot that is free in the register state
   assign wb_stay = wb_valid & ~wb_leave;
   assign wb_push = install && entry_valid[fill_victim];
-  assign wb_push_slot = wb_stay[0];
+  assign wb_push_slot = wb_valid[0];
+
+  always_comb begin
+    wb_valid_next = wb_stay;
+    wb_older_next = wb_older;
+    if (wb_push) begin
+      wb_valid_next[wb_push_slot] = 1'b1;
+      wb_older_next = wb_stay[!wb_push_slot] ? !wb_push_slot : wb_push_slot;
+    end else if (wb_stay == 2'b01 || wb_stay == 2'b10) begin
+      wb_older_next = wb_stay[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= '0;
       wb_older <= 1'b0;
-      for (int j = 0; j < 2; j++) begin
-        wb_conn[j] <= '0;
-        wb_row[j] <= '0;
-      end
+      drain_slot <= 1'b0;
+      drain_slot_row <= 1'b0;
     end else begin
-      for (int j = 0; j < 2; j++) begin
-        if (wb_push && wb_push_slot == 1'(j)) begin
-          wb_valid[j] <= 1'b1;
-          wb_conn[j] <= entry_conn[fill_victim];
-          wb_row[j] <= victim_row;
-        end else begin
-          wb_valid[j] <= wb_stay[j];
-        end
-      end
-      if (wb_push) begin
-        wb_older <= wb_stay[!wb_push_slot] ? !wb_push_slot : wb_push_slot;
-      end else if (wb_stay == 2'b01 || wb_stay == 2'b10) begin
-        wb_older <= wb_stay[1];
+      wb_valid <= wb_valid_next;
+      wb_older <= wb_older_next;
+      drain_slot <= (wb_valid_next == 2'b11) ? wb_older_next : wb_valid_next[1];
+      drain_slot_row <= (wb_valid_next == 2'b11) ? wb_older_next : wb_valid_next[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      if (wb_push && wb_push_slot == 1'(j)) begin
+        wb_conn[j] <= entry_conn[fill_victim];
+        wb_row[j] <= victim_row;
       end
     end
   end
