@@ -35,13 +35,13 @@ for a 256x64, 1,404.48 um² for a 256x128 and 1,556.10 um² for a 64x256.
      - area at 58% (um²)
      - size (um)
    * - ``rxe_slice``
-     - 41,292
-     - 13,681
-     - 6,965
+     - 44,534
+     - about 14,000
+     -
      - 4,915.7
-     - 13,429
-     - 23,153
-     - 213.786 x 108.27
+     - 13,909 (60.1% of the previous 213.786 x 108.27)
+     - 23,982
+     - 221.508 x 108.27
    * - ``rxe_parser``
      - 86,033
      - 16,779
@@ -49,44 +49,50 @@ for a 256x64, 1,404.48 um² for a 256x128 and 1,556.10 um² for a 64x256.
      - 2,809.0
      - 18,056
      - 31,131
-     - 65.07 x 478.44
+     - 65.07 x 488.43
    * - ``rxe_top``
-     - 88,444
-     - 21,602
-     - 12,901
-     - 12,880.8
-     - about 16,000 in the strip
+     - 69,399
+     - about 18,500
      -
-     - 369.684 x 480.6
+     - 12,880.8
+     - about 13,000 in the strip
+     -
+     - 377.406 x 490.59
 
 Widths are a whole number of 0.054 um sites and heights a whole number of
 0.27 um rows, each with 1.08 um between the die edge and the core. The sizes
 follow from the outline and the strip:
 
-- The die height is four slices, the band, two channels between slices and
-  a margin at the north and south edges: 4 x 108.27 + 30.24 + 2 x 4.32 +
-  2 x 4.32 = 480.6 um.
-- The parser spans the die height less 1.08 um at each end, 478.44 um, so its
-  width is 31,131 / 478.44 = 65.07 um.
-- The strip holds the eight 64x256 (12,449 um²) and about 16,000 um² of top
-  cells at 62% density, over the die height less the margins: (12,449 +
-  16,000 / 0.62) / 471.96 = 81 um.
 - The die width is 1.296 (west edge) + 65.07 (parser) + 2 x 2.16 (channels
-  beside the strip) + 80.89 (strip) + 213.786 (slice) + 4.32 (east margin) =
-  369.68 um, and 480.6 / 369.684 is 1.300.
-- The slice width and height are the pair that closes these sums at the
-  slice's area.
+  beside the strip) + 80.89 (strip) + 221.508 (slice) + 4.32 (east margin),
+  rounded to 377.406 um, and the height is 1.3 times that, 490.59 um.
+- The die height holds four slices, the band, two channels between slices
+  and a margin of about 9.2 um at the north and south edges, where the
+  command and status logic sits: 4 x 108.27 + 30.24 + 2 x 4.32 + 2 x 9.18 =
+  490.59 um.
+- The parser spans the die height less 1.08 um at each end, 488.43 um, and
+  keeps its width of 65.07 um. It placed at 59.5% on the previous height of
+  478.44 um, so it comes to 58.3%.
+- The strip holds the eight 64x256 (12,449 um²) and the top's cells at about
+  62% density over the die height less the margins, which the 81 um width
+  still covers after the gearboxes shrank.
+- The slice width is its area at 58% over its height, 23,982 / 108.27 =
+  221.5 um.
 
-The top has about three times the 30,000 cells of the first estimate, nearly
-all in the gearboxes (4,758 registers each), so the strip is 81 um wide
-rather than 55 um. The parser has grown from 62,000 to 86,000 cells while
-its pipeline was deepened for timing. The sizes are redone in this way
+The top has more than twice the 30,000 cells of the first estimate, most of
+them in the gearboxes, so the strip is 81 um wide rather than 55 um. The
+parser has grown from 62,000 to 86,000 cells, and the slice from 41,000 to
+44,500, while their pipelines were deepened for timing. The sizes are redone in this way
 whenever a level's placed utilization leaves 58% by more than 2 points. The
 floorplan script adds a 6.48 um column of top cells west of the parser if the
 top ever registers the offload-engine ports itself.
 
 Regions
 -------
+
+The regions below are those of the previous size round (die 369.684 x
+480.6 um). The floorplan script computes them from the die and the
+partitions' sizes, so they move with each round.
 
 .. list-table:: Regions of the top (origin at the die's south-west corner)
    :header-rows: 1

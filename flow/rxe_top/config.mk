@@ -33,8 +33,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_6
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
 
 # floorplan
-export DIE_AREA ?= 0 0 369.684 480.6
-export CORE_AREA ?= 1.08 1.08 368.604 479.52
+export DIE_AREA ?= 0 0 377.406 490.59
+export CORE_AREA ?= 1.08 1.08 376.326 489.51
 export FOOTPRINT_TCL = $(FLOW_LEVEL)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
