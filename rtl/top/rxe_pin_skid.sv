@@ -37,16 +37,14 @@ module rxe_pin_skid #(
     end
   end
 
-  // the word goes to the skid entry only while the main entry is held
+  // Both word registers take the pin word whether or not it is valid, so the
+  // late pin valid steers none of them. A word taken without a transfer is
+  // never marked valid.
   always_ff @(posedge clk) begin
     if (main_free) begin
-      if (skid_valid) begin
-        out_word <= skid_word;
-      end else if (accept) begin
-        out_word <= pin_word;
-      end
+      out_word <= skid_valid ? skid_word : pin_word;
     end
-    if (accept & (skid_valid | ~main_free)) begin
+    if (!skid_valid) begin
       skid_word <= pin_word;
     end
   end

@@ -1,33 +1,88 @@
 module rxe_status_merge
   import rxe_pkg::*;
-#(
-  parameter int SOURCES = SLICE_COUNT + 1
-) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic [SOURCES-1:0]      source_valid,
-  output logic [SOURCES-1:0]      source_ready,
-  input  logic [SOURCES-1:0][63:0] source_data,
-  output logic                    sts_valid,
-  input  logic                    sts_ready,
-  output logic [63:0]             sts_data
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [SLICE_COUNT:0]        source_valid,
+  output logic [SLICE_COUNT:0]        source_ready,
+  input  logic [SLICE_COUNT:0][63:0]  source_data,
+  output logic                        sts_valid,
+  input  logic                        sts_ready,
+  output logic [63:0]                 sts_data
 );
 
+  // slices first, the configuration unit last
+  localparam int SOURCES = SLICE_COUNT + 1;
+  localparam int RESPONSE = SLICE_COUNT;
   localparam int INDEX_BITS = $clog2(SOURCES);
 
-  // one held word per source, slices first and the configuration unit last
-  logic [SOURCES-1:0]       held;
-  logic [SOURCES-1:0][63:0] held_data;
-  logic [SOURCES-1:0]       accept;
-  logic [SOURCES-1:0]       grant;
-  logic [SOURCES-1:0]       held_next;
-  logic [INDEX_BITS-1:0]    last;
-  logic [INDEX_BITS-1:0]    winner;
-  logic                     found;
-  logic                     out_free;
+  // Completions and rejects are 0 outside type, slot, connection, code and
+  // blocks, so only these 42 bits of a slice word are stored. The slice
+  // number goes into bits 57:56 on the way out.
+  function automatic logic [63:0] slice_word(logic [41:0] fields, logic [1:0] slice);
+    return {fields[41:38], 2'b00, slice, fields[37:30], 6'd0, fields[29:20], 12'd0, fields[19:0]};
+  endfunction
 
-  assign accept = source_valid & source_ready;
-  assign out_free = ~sts_valid | sts_ready;
+  logic [SOURCES-1:0]                offer_valid;
+  logic [SLICE_COUNT-1:0][41:0]      offer_fields;
+  logic [SOURCES-1:0]                held_ready;
+
+  // Every slice word is registered once beside its slice, with a registered
+  // ready on both sides, so the paths across the die run from this stage to
+  // the held words below and back.
+  for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_stage
+    logic        full;
+    logic        ready;
+    logic [41:0] word;
+    logic        take;
+    logic        full_next;
+
+    assign take = source_valid[slice] & ready;
+    assign full_next = take | (full & ~held_ready[slice]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        full <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        full <= full_next;
+        ready <= ~full_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        word <= {source_data[slice][63:60], source_data[slice][55:48], source_data[slice][41:32],
+                 source_data[slice][19:0]};
+      end
+    end
+
+    assign source_ready[slice] = ready;
+    assign offer_valid[slice] = full;
+    assign offer_fields[slice] = word;
+  end
+
+  // the configuration unit sits beside the merge and needs no stage
+  assign source_ready[RESPONSE] = held_ready[RESPONSE];
+  assign offer_valid[RESPONSE] = source_valid[RESPONSE];
+
+  // one held word per source
+  logic [SOURCES-1:0]           held;
+  logic [SLICE_COUNT-1:0][41:0] held_fields;
+  logic [59:0]                  held_response;
+  logic [SOURCES-1:0]           accept;
+  logic [SOURCES-1:0]           pick;
+  logic [SOURCES-1:0]           held_next;
+  logic [INDEX_BITS-1:0]        last;
+  logic [INDEX_BITS-1:0]        winner;
+  logic                         found;
+  logic                         out_valid;
+  logic                         out_free;
+
+  assign accept = offer_valid & held_ready;
+
+  // out_valid copies sts_valid, so that the pin register drives the pin alone
+  assign out_free = ~out_valid | sts_ready;
 
   // round robin from the source after the last winner
   always_comb begin
@@ -44,56 +99,62 @@ module rxe_status_merge
   end
 
   always_comb begin
-    grant = '0;
+    pick = '0;
     for (int source = 0; source < SOURCES; source++) begin
-      grant[source] = found & out_free & (int'(winner) == source);
+      pick[source] = found & (int'(winner) == source);
     end
   end
 
-  assign held_next = (held & ~grant) | accept;
+  // the late sts_ready pin only selects between the two outcomes
+  assign held_next = out_free ? ((held & ~pick) | accept) : (held | accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
-      source_ready <= '0;
+      held_ready <= '0;
       last <= INDEX_BITS'(SOURCES - 1);
       sts_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
       held <= held_next;
-      source_ready <= ~held_next;
-      if (grant != '0) begin
+      held_ready <= ~held_next;
+      if (out_free & found) begin
         last <= winner;
       end
-      sts_valid <= (grant != '0) | (sts_valid & ~sts_ready);
+      sts_valid <= ~out_free | found;
+      out_valid <= ~out_free | found;
     end
   end
 
+  // An empty held word takes its offer whether or not it is valid, so the
+  // offer valid from across the die steers only the handshake registers.
   always_ff @(posedge clk) begin
-    for (int source = 0; source < SOURCES; source++) begin
-      if (accept[source]) begin
-        held_data[source] <= source_data[source];
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      if (!held[slice]) begin
+        held_fields[slice] <= offer_fields[slice];
       end
     end
+    if (accept[RESPONSE]) begin
+      held_response <= {source_data[RESPONSE][63:60], source_data[RESPONSE][55:0]};
+    end
   end
 
-  // slice number into bits 57:56, read responses keep 0 there
-  logic [63:0] granted;
+  // The winner's word is built from the registers alone and loaded whenever
+  // the output is free, so the sts_ready pin drives only the load enable.
+  logic [63:0] candidate;
 
   always_comb begin
-    granted = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      if (grant[source]) begin
-        granted = granted | held_data[source];
-        if (source < SLICE_COUNT) begin
-          granted[57:56] = 2'(source);
-        end
+    candidate = {held_response[59:56], 4'd0, held_response[55:0]};
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      if (int'(winner) == slice) begin
+        candidate = slice_word(held_fields[slice], 2'(slice));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant != '0) begin
-      sts_data <= granted;
+    if (out_free) begin
+      sts_data <= candidate;
     end
   end
 
