@@ -306,10 +306,11 @@ such hold, because no source has a word before the sweeps end.
 
 The handshake outputs ``rx0_ready``, ``rx1_ready``, ``cmd_ready``,
 ``sts_valid`` and the ``awvalid``, ``wvalid`` and ``bready`` of the four AXI
-ports are each the AND of their register and the ``rst_n`` pin, so they fall
-with the pin. The registers enter reset at the third edge after the fall,
-and the slices' at the fourth. A transfer that the pin gate cuts short is
-abandoned on both sides, because the neighbors take the same reset. A command
+ports are registers, or partition registers wired to the pins, and fall when
+the synchronized reset reaches them: the top's at the third edge after the
+fall of ``rst_n``, and the partitions' at the fourth. A transfer in flight
+when the reset begins is abandoned on both sides, because the neighbors take
+the same reset. A command
 beat that the top accepts before a slice's sweep has ended waits in the
 command register until the slice is ready.
 
