@@ -11,6 +11,14 @@ def = "$build/rxe_parser/$layout.def"
 gds = "$build/rxe_parser/final.gds"
 
 # partition budgets, as constraints/budgets.tcl derives them
+# the input streams are the die's west pins, with the top's 285 ps
+[[timing.port]]
+name = "rx*"
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.416]

@@ -11,6 +11,14 @@ def = "$build/rxe_slice/$layout.def"
 gds = "$build/rxe_slice/final.gds"
 
 # partition budgets, as constraints/budgets.tcl derives them
+# the AXI ports are the die's east pins, with the top's 355 ps
+[[timing.port]]
+name = "axi_*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.416]
