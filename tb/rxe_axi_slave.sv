@@ -27,6 +27,7 @@ module rxe_axi_slave #(
     int              length;
     int              received;
     bit              error;
+    int              command;
   } burst_t;
 
   typedef struct {
@@ -38,6 +39,7 @@ module rxe_axi_slave #(
   typedef struct {
     longint     due;
     logic [1:0] response;
+    int         command;
   } response_t;
 
   burst_t      bursts[$];
@@ -83,12 +85,13 @@ module rxe_axi_slave #(
     w_bytes_total += longint'($countones(beat.strobe));
     bursts[0].received++;
     if (bursts[0].received > bursts[0].length) begin
-      response.due = longint'(cycle) + longint'(model::random_range(STREAM_AXI + PORT, 1, b_delay_max[PORT] + 1));
+      response.due = longint'(cycle) + longint'(model::random_range(STREAM_AXI + PORT, 1 + b_delay_min[PORT], b_delay_max[PORT] + 1));
       if (response.due < last_due) begin
         response.due = last_due;
       end
       last_due = response.due;
       response.response = bursts[0].error ? 2'b10 : 2'b00;
+      response.command = bursts[0].command;
       responses.push_back(response);
       void'(bursts.pop_front());
     end
@@ -138,6 +141,10 @@ module rxe_axi_slave #(
         burst.received = 0;
         page = longint'(awaddr >> 12);
         burst.error = page_owner.exists(page) && commands[page_owner[page]].write_error;
+        burst.command = page_owner.exists(page) ? page_owner[page] : -1;
+        if (burst.command >= 0) begin
+          commands[burst.command].bursts_open++;
+        end
         bursts.push_back(burst);
         while (early_beats.size() > 0 && bursts.size() > 0) begin
           take_beat(early_beats.pop_front());
@@ -161,6 +168,9 @@ module rxe_axi_slave #(
 
       // write response
       if (bvalid && bready) begin
+        if (responses[0].command >= 0) begin
+          commands[responses[0].command].bursts_open--;
+        end
         void'(responses.pop_front());
       end
       bvalid <= 1'b0;

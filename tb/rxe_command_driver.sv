@@ -27,6 +27,9 @@ module rxe_command_driver (
           commands[beat.command].accepted = 1;
           commands[beat.command].accept_cycle = longint'(cycle);
         end
+        if (beat.end_key >= 0) begin
+          model::lone_beat_b(beat.end_key, int'(beat.data[17:8]));
+        end
         busy = 0;
       end
       if (!busy) begin

@@ -61,12 +61,14 @@ package rxe_model_pkg;
     int           gate_command;
     int           gate_port;
     longint       gate_count;
+    int           hop_delay;
   } rx_beat_t;
 
   typedef struct {
     logic [127:0] data;
     int           command;
     bit           last;
+    int           end_key;
   } command_beat_t;
 
   typedef struct {
@@ -121,6 +123,7 @@ package rxe_model_pkg;
     bit accepted;
     bit completion_optional;
     bit issued;
+    int bursts_open;
   endclass
 
   // run state
@@ -139,6 +142,9 @@ package rxe_model_pkg;
   rx_beat_t rx_queue[2][$];
   longint rx_scheduled[2];
   longint rx_accepted[2];
+  longint rx_accept_ring[2][64];
+  int hop_delay_next;
+  int hop_gaps[8];
   int rx_gap_percent[2];
   command_beat_t command_queue[$];
   int command_gap_percent;
@@ -148,6 +154,7 @@ package rxe_model_pkg;
   int aw_ready_percent[4];
   int w_ready_percent[4];
   int b_delay_max[4];
+  int b_delay_min[4];
 
   // commands and host memory
   command_c commands[$];
@@ -345,6 +352,10 @@ package rxe_model_pkg;
     error_count = 0;
     rx_scheduled[0] = 0;
     rx_scheduled[1] = 0;
+    hop_delay_next = -1;
+    for (int i = 0; i < 8; i++) begin
+      hop_gaps[i] = 0;
+    end
     rx_gap_percent[0] = 0;
     rx_gap_percent[1] = 0;
     command_gap_percent = 0;
@@ -353,6 +364,7 @@ package rxe_model_pkg;
       aw_ready_percent[p] = 100;
       w_ready_percent[p] = 100;
       b_delay_max[p] = 0;
+      b_delay_min[p] = 0;
     end
     next_page = 48'h0000_4000_0000 >> 12;
     next_page = next_page + longint'(random_range(STREAM_GENERATE, 0, 4095)) * 256;
@@ -469,6 +481,7 @@ package rxe_model_pkg;
     c.abandoned = 0;
     c.completion_optional = 0;
     c.issued = 0;
+    c.bursts_open = 0;
     c.allowed_end = 0;
     c.accept_cycle = -1;
     c.accepted = 0;
@@ -562,6 +575,16 @@ package rxe_model_pkg;
     entry.data = data;
     entry.command = command;
     entry.last = last;
+    entry.end_key = -1;
+    command_queue.push_back(entry);
+  endfunction
+
+  function automatic void push_lone_beat_b(int slice, int slot, int conn);
+    command_beat_t entry;
+    entry.data = command_beat_b(slice, slot, conn);
+    entry.command = -1;
+    entry.last = 1;
+    entry.end_key = slice * 256 + slot;
     command_queue.push_back(entry);
   endfunction
 
@@ -593,6 +616,17 @@ package rxe_model_pkg;
     index = slot_command[key];
     expect_completion(key, index, commands[index].conn, 1 << code, blocks, blocks, 0);
     slot_command[key] = -1;
+  endfunction
+
+  // The bench sends such a beat only while the slot's payload is quiet, so the blocks are exact.
+  function automatic void lone_beat_b(int key, int conn);
+    int index;
+    index = slot_command[key];
+    if (index >= 0) begin
+      end_command(key, CODE_COMMAND_ERROR, slot_offset[key] / commands[index].block_size);
+    end else begin
+      expect_completion(key, -1, conn, 1 << CODE_COMMAND_ERROR, 0, 0, 0);
+    end
   endfunction
 
   function automatic void slice_begin(int conn, int slice, int slot, int unsigned offset);
@@ -971,9 +1005,11 @@ package rxe_model_pkg;
     conn = int'(beat.conn);
     beat.gate_port = -1;
     beat.gate_count = 0;
+    beat.hop_delay = -1;
     if (conn_last_port[conn] >= 0 && conn_last_port[conn] != port) begin
       beat.gate_port = conn_last_port[conn];
       beat.gate_count = conn_last_beat[conn] + 1;
+      beat.hop_delay = hop_delay_next;
     end
     conn_last_port[conn] = port;
     conn_last_beat[conn] = rx_scheduled[port];
@@ -1341,23 +1377,34 @@ package rxe_model_pkg;
     code = word[19:16];
     blocks = int'(word[15:0]);
     status_words++;
+    if (trace) begin
+      $display("model cycle %0d status %016x", cycle, word);
+    end
     case (kind)
       STATUS_COMPLETION: begin
         if (word[59:58] != 0 || word[47:42] != 0 || word[31:20] != 0) begin
           fail($sformatf("completion %016x has bits set outside its fields", word));
         end
         found = 0;
-        for (int i = 0; i < expected_completion[key].size(); i++) begin
+        // match a required entry before an optional one, since a replaced command's optional
+        // completion can look exactly like its successor's
+        for (int i = 0; i < 2 * expected_completion[key].size() && !found; i++) begin
           completion_t entry;
-          entry = expected_completion[key][i];
-          if (entry.conn == conn && entry.code_mask[code] && blocks >= entry.blocks_low &&
-              blocks <= entry.blocks_high) begin
+          int position;
+          position = i % expected_completion[key].size();
+          entry = expected_completion[key][position];
+          if (entry.optional == (i >= expected_completion[key].size()) && entry.conn == conn &&
+              entry.code_mask[code] && blocks >= entry.blocks_low && blocks <= entry.blocks_high) begin
             found = 1;
             if (!entry.optional) begin
               required_pending--;
             end
             if (entry.command >= 0) begin
               c = commands[entry.command];
+              if (c.bursts_open > 0) begin
+                fail($sformatf("completion of command %0d (slice %0d slot %0d) code %0d with %0d B responses not yet in",
+                               c.index, c.slice, c.slot, code, c.bursts_open));
+              end
               missing = 0;
               for (int b = 0; b < blocks * (c.block_size + 8) && b < c.image.size(); b++) begin
                 if (!c.written[b]) begin
@@ -1369,7 +1416,7 @@ package rxe_model_pkg;
                                c.index, c.slice, c.slot, code, blocks, missing, blocks * (c.block_size + 8)));
               end
             end
-            expected_completion[key].delete(i);
+            expected_completion[key].delete(position);
             break;
           end
         end
@@ -1509,6 +1556,14 @@ package rxe_model_pkg;
 
     static function automatic void push_command_beat(logic [127:0] data, int command, bit last);
       rxe_model_pkg::push_command_beat(data, command, last);
+    endfunction
+
+    static function automatic void push_lone_beat_b(int slice, int slot, int conn);
+      rxe_model_pkg::push_lone_beat_b(slice, slot, conn);
+    endfunction
+
+    static function automatic void lone_beat_b(int key, int conn);
+      rxe_model_pkg::lone_beat_b(key, conn);
     endfunction
 
     static function automatic void issue_command(int index);

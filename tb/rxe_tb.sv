@@ -145,6 +145,8 @@ module rxe_tb;
   );
 
   // bench components
+  longint rx_count [2];
+
   rxe_rx_driver #(.PORT(0)) u_rx0 (
     .clk   (clk),
     .rst_n (rst_n),
@@ -153,7 +155,10 @@ module rxe_tb;
     .data  (rx0_data),
     .bytes (rx0_bytes),
     .conn  (rx0_conn),
-    .cfg   (rx0_cfg)
+    .cfg   (rx0_cfg),
+    .other_fire (rx1_valid && rx1_ready),
+    .other_count (rx_count[1]),
+    .accepted_count (rx_count[0])
   );
 
   rxe_rx_driver #(.PORT(1)) u_rx1 (
@@ -164,7 +169,10 @@ module rxe_tb;
     .data  (rx1_data),
     .bytes (rx1_bytes),
     .conn  (rx1_conn),
-    .cfg   (rx1_cfg)
+    .cfg   (rx1_cfg),
+    .other_fire (rx0_valid && rx0_ready),
+    .other_count (rx_count[0]),
+    .accepted_count (rx_count[1])
   );
 
   rxe_command_driver u_command (
@@ -616,6 +624,502 @@ module rxe_tb;
     end
   endtask
 
+  // protocol model cases
+  function automatic int pick_conn_in_bank(int bank);
+    int conn;
+    conn = model::random_range(STREAM_TEST, 0, CONN_COUNT / 4 - 1) * 4 + bank;
+    while (conn_used[conn]) begin
+      conn = (conn + 4) % CONN_COUNT;
+    end
+    conn_used[conn] = 1;
+    return conn;
+  endfunction
+
+  function automatic void clear_picks();
+    for (int i = 0; i < CONN_COUNT; i++) begin
+      conn_used[i] = 0;
+    end
+    for (int i = 0; i < SLOT_KEYS; i++) begin
+      slot_used[i] = 0;
+    end
+  endfunction
+
+  // one beat of 8 to 24 bytes; hop is the least number of idle cycles after the other port's last beat
+  function automatic void one_beat(int port, int conn, int hop);
+    int size;
+    size = model::random_range(STREAM_TEST, 8, 24);
+    hop_delay_next = hop;
+    model::schedule_burst(port, conn, size, size, size);
+    hop_delay_next = -1;
+  endfunction
+
+  task automatic drain(int settle, string what);
+    int waited;
+    phase_name = what;
+    waited = 0;
+    while ((rx_queue[0].size() > 0 || rx_queue[1].size() > 0 || rx0_valid || rx1_valid) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      model::fail($sformatf("timeout in %s: rx0 %0d rx1 %0d beats left", what, rx_queue[0].size(),
+                            rx_queue[1].size()));
+      finish_run();
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_port(int port, longint count);
+    int waited;
+    waited = 0;
+    while (rx_accepted[port] < count && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_command(int index, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!commands[index].accepted && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!commands[index].accepted) begin
+      model::fail($sformatf("%s: beat B of command %0d not accepted within %0d cycles", what, index, limit));
+    end
+  endtask
+
+  // Turn the required reject of a PDU that raced a load into an optional one of either reason.
+  function automatic void relax_rejects(int key, int conn);
+    for (int i = 0; i < expected_reject[key].size(); i++) begin
+      if (!expected_reject[key][i].optional) begin
+        expected_reject[key][i].optional = 1;
+        required_pending--;
+      end
+    end
+    model::expect_reject(key, conn, REJECT_SLOT_IDLE, 1);
+    model::expect_reject(key, conn, REJECT_CONN_MISMATCH, 1);
+  endfunction
+
+  // P1 to P5: connections of one bank that change port right after their last beat, against full
+  // caches, bank reads and write-backs
+  task automatic parser_cases();
+    int bank;
+    int a;
+    int b;
+    int c;
+    int d;
+    int fill[2][5];
+    int all[$];
+    int home[$];
+    int index;
+    int hop;
+    int port_conns[2][$];
+    clear_picks();
+    bank = model::random_range(STREAM_TEST, 0, 3);
+    a = pick_conn_in_bank(bank);
+    b = pick_conn_in_bank(bank);
+    c = pick_conn_in_bank(bank);
+    d = pick_conn_in_bank((bank + 1) % 4);
+    all = {a, b, c, d};
+    home = {0, 0, 0, 0};
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 5; i++) begin
+        fill[p][i] = pick_conn_in_bank(i == 4 ? (bank + 1) % 4 : bank);
+        all.push_back(fill[p][i]);
+        home.push_back(p);
+      end
+    end
+    foreach (all[i]) begin
+      model::open_connection(home[i], all[i], 1, 1);
+      index = new_command(i % 4, all[i], 4, 512, -1);
+      model::append_command(all[i], index, 150, 500);
+    end
+    wait_idle(4000, "parser cases setup");
+
+    for (int round = 0; round < 8; round++) begin
+      hop = round % 4;
+
+      // P1 and P2
+      flush_caches(fill);
+      one_beat(1, a, -1);
+      one_beat(0, a, hop);
+      drain(8, "case P1 P2");
+
+      // P3
+      flush_caches(fill);
+      one_beat(1, a, -1);
+      one_beat(1, b, -1);
+      one_beat(1, c, -1);
+      drain(8, "case P3");
+
+      // P4
+      flush_caches(fill);
+      one_beat(1, a, -1);
+      one_beat(1, b, -1);
+      one_beat(1, c, -1);
+      one_beat(0, a, round);
+      drain(8, "case P4");
+
+      // P5
+      for (int fillers = 2; fillers <= 4; fillers++) begin
+        flush_caches(fill);
+        one_beat(0, b, -1);
+        one_beat(0, a, -1);
+        for (int i = 0; i < fillers; i++) begin
+          one_beat(0, fill[0][i], -1);
+        end
+        one_beat(0, d, -1);
+        one_beat(1, b, 2 * fillers + round - 2);
+        for (int i = 0; i < 3; i++) begin
+          one_beat(1, fill[1][i], -1);
+        end
+        drain(8, "case P5");
+      end
+    end
+
+    // the same connections changing port at random, with 0 to 3 idle cycles at each change
+    for (int k = 0; k < 400; k++) begin
+      index = model::random_range(STREAM_TEST, 0, all.size() - 1);
+      one_beat(model::random_range(STREAM_TEST, 0, 1), all[index], model::random_range(STREAM_TEST, 0, 3));
+    end
+    drain(8, "case P1 to P5 at random");
+
+    foreach (all[i]) begin
+      port_conns[home[i]].push_back(all[i]);
+    end
+    for (int p = 0; p < 2; p++) begin
+      model::schedule_port(p, port_conns[p], ORDER_RANDOM, 1, 200, 1, 64);
+    end
+    wait_idle(20000, "parser cases");
+  endtask
+
+  // one beat of each filler on its own port, so both caches hold only fillers
+  task automatic flush_caches(int fill[2][5]);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 5; i++) begin
+        one_beat(p, fill[p][i], -1);
+      end
+    end
+    drain(8, "flush");
+  endtask
+
+  // S1 to S10 and M1, M5 and M6: loads of a slot against its beats, evictions and completions
+  task automatic slice_cases();
+    int slice;
+    int port;
+    int conn_a;
+    int conn_b;
+    int conn_c;
+    int conn_y;
+    int conn_new;
+    int filler[2];
+    int old;
+    int fresh;
+    int other[2];
+    int index;
+    int slot;
+    int key;
+    longint mark;
+    longint presented;
+    longint waited;
+    int port_conns[$];
+
+    // S4 and S5: beats of three slots back to back, the middle one loaded last
+    for (int round = 0; round < 6; round++) begin
+      slice = round % 4;
+      port = round % 2;
+      conn_a = pick_conn();
+      conn_b = pick_conn();
+      conn_c = pick_conn();
+      open_random(port, conn_a, 50);
+      open_random(port, conn_b, 50);
+      open_random(port, conn_c, 50);
+      index = new_command(slice, conn_a, 2, 512, -1);
+      model::append_h2c(conn_a, index, 0, 1024, FAULT_NONE);
+      index = new_command(slice, conn_c, 2, 512, -1);
+      model::append_h2c(conn_c, index, 0, 1024, FAULT_NONE);
+      index = new_command(slice, conn_b, 2, 512, -1);
+      model::append_h2c(conn_b, index, 0, 1024, FAULT_NONE);
+      port_conns = {conn_a, conn_b, conn_c};
+      model::schedule_port(port, port_conns, ORDER_ROUND_ROBIN, 64 >> (round / 2), 64 >> (round / 2), 64, 64);
+      wait_idle(6000, "case S4 S5");
+    end
+
+    // S6: a PDU for the idle slot A brings A into the cache, then A is loaded
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      port = round % 2;
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, 0, round % 2);
+      model::open_connection(port, conn_y, 1, 1);
+      slot = pick_slot(slice);
+      key = slice * 256 + slot;
+      old = model::create_command(slice, slot, conn_a, 1, 512, -1, 1, 1, 1);
+      model::append_h2c(conn_a, old, 0, 64, FAULT_NONE);
+      fresh = model::create_command(slice, slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::push_command_beat(model::command_beat_a(commands[fresh]), -1, 0);
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      mark = rx_scheduled[port];
+      wait_port(port, mark);
+      wait_cycles(round);
+      commands[fresh].issued = 1;
+      model::push_command_beat(model::command_beat_b(slice, slot, conn_y), fresh, 1);
+      wait_command(fresh, 200, "case S6");
+      relax_rejects(key, conn_a);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_idle(6000, "case S6");
+    end
+
+    // S2, S3, S7 to S10: A's last beat, then beats of B and C, and A loaded again 0 to 15 cycles later
+    for (int round = 0; round < 16; round++) begin
+      slice = round % 4;
+      port = (round / 4) % 2;
+      conn_a = pick_conn();
+      conn_b = pick_conn();
+      conn_c = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, round % 3 == 0, 1);
+      open_random(port, conn_b, 50);
+      open_random(port, conn_c, 50);
+      open_random(port, conn_y, 50);
+      old = new_command(slice, conn_a, 1, 512, -1);
+      commands[old].completion_optional = 1;
+      other[0] = new_command(slice, conn_b, 1, 512, -1);
+      other[1] = new_command(slice, conn_c, 1, 512, -1);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      model::append_h2c(conn_b, other[0], 0, 512, FAULT_NONE);
+      model::append_h2c(conn_c, other[1], 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a) - 4, 64, 64);
+      drain(60, "case S2 first block");
+
+      // S9: two other slots evict A, so its last beat misses
+      if (round % 4 == 1) begin
+        for (int k = 0; k < 2; k++) begin
+          filler[k] = pick_conn();
+          open_random(port, filler[k], 50);
+          index = new_command(slice, filler[k], 1, 512, -1);
+          model::append_h2c(filler[k], index, 0, 128, FAULT_NONE);
+          model::schedule_burst(port, filler[k], model::pending_bytes(filler[k]), 64, 64);
+        end
+        drain(20, "case S9 evictions");
+      end
+
+      // S7: the old completion cannot be posted before the load
+      if (round % 4 == 2) begin
+        status_ready_percent = 0;
+      end
+      conn_new = round % 4 == 0 ? conn_a : conn_y;
+      fresh = model::create_command(slice, commands[old].slot, conn_new, 1, 512, -1, 1, 1, 1);
+      model::push_command_beat(model::command_beat_a(commands[fresh]), -1, 0);
+      mark = rx_scheduled[port];
+      model::schedule_burst(port, conn_a, 4, 4, 4);
+      port_conns = {conn_b, conn_c};
+      model::schedule_port(port, port_conns, ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      wait_port(port, mark + 1);
+      wait_cycles(round);
+      commands[fresh].issued = 1;
+      model::push_command_beat(model::command_beat_b(slice, commands[old].slot, conn_new), fresh, 1);
+      model::append_h2c(conn_new, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn_new, model::pending_bytes(conn_new), 64, 64);
+      if (round % 4 == 2) begin
+        wait_cycles(120);
+        status_ready_percent = 100;
+      end
+      if (trace) begin
+        $display("case round %0d slice %0d slot %0d old conn %0d new conn %0d", round, slice, commands[old].slot,
+                 conn_a, conn_new);
+      end
+      wait_idle(6000, "case S2 S3 S7 to S10");
+    end
+
+    // S1: a load of A waits while beats of A arrive back to back
+    for (int round = 0; round < 2; round++) begin
+      slice = 2 * round + 1;
+      port = round;
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, 1, 1);
+      model::open_connection(port, conn_y, 0, 1);
+      old = new_command(slice, conn_a, 16, 512, -1);
+      commands[old].completion_optional = 1;
+      model::append_h2c(conn_a, old, 0, 8192, FAULT_NONE);
+      key = command_key(old);
+      wait_cycles(COMMAND_LEAD + 8);
+      mark = rx_scheduled[port];
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      wait_port(port, mark + 24);
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      presented = longint'(cycle);
+      wait_command(fresh, 2000, "case S1");
+      waited = commands[fresh].accept_cycle - presented;
+      $display("FIGURE case_s1_load_wait %0d", waited);
+      if (rx_accepted[port] >= mark + 129) begin
+        model::fail($sformatf("case S1: load of slot %0d presented at cycle %0d waited until A's stream ended (cycle %0d)",
+                              commands[old].slot, presented, commands[fresh].accept_cycle));
+      end
+      model::expect_reject(key, conn_a, REJECT_SLOT_IDLE, 1);
+      model::expect_reject(key, conn_a, REJECT_CONN_MISMATCH, 1);
+      drain(20, "case S1");
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_idle(8000, "case S1");
+    end
+
+    // M1: more lone beats B for an idle slot than the status queue holds, the status port held
+    slice = model::random_range(STREAM_TEST, 0, 3);
+    slot = pick_slot(slice);
+    status_ready_percent = 0;
+    for (int i = 0; i < 12; i++) begin
+      model::push_lone_beat_b(slice, slot, 0);
+    end
+    wait_cycles(300);
+    status_ready_percent = 100;
+    wait_idle(4000, "case M1");
+
+    // M5: a lone beat B ends a command whose first burst has no B response yet
+    for (int round = 0; round < 2; round++) begin
+      slice = model::random_range(STREAM_TEST, 0, 3);
+      port = round;
+      conn_a = pick_conn();
+      model::open_connection(port, conn_a, round, 1);
+      b_delay_min[slice] = 60;
+      b_delay_max[slice] = 80;
+      index = new_command(slice, conn_a, 2, 512, round == 0 ? 0 : -1);
+      model::append_h2c(conn_a, index, 0, 512, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      waited = 0;
+      while (commands[index].written_count < 480 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (commands[index].bursts_open == 0) begin
+        $display("note: case M5 round %0d found no B response outstanding", round);
+      end
+      model::push_lone_beat_b(slice, commands[index].slot, conn_a);
+      wait_idle(4000, "case M5");
+      b_delay_min[slice] = 0;
+      b_delay_max[slice] = 0;
+    end
+
+    // M6: X opens a PDU in the slot, then the slot is loaded for Y and Y's first PDU arrives
+    for (int round = 0; round < 2; round++) begin
+      slice = model::random_range(STREAM_TEST, 0, 3);
+      port = round;
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, round, 1);
+      model::open_connection(1 - port, conn_y, 1, round);
+      old = new_command(slice, conn_a, 2, 512, -1);
+      model::append_h2c(conn_a, old, 0, 1024, FAULT_NONE);
+      key = command_key(old);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(port, conn_a, round == 1 ? 28 : 24, 64, 64);
+      drain(20, "case M6 offset beat");
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1 - port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_idle(4000, "case M6");
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      wait_idle(4000, "case M6 old PDU");
+    end
+  endtask
+
+  // M2 and M3
+  task automatic tag_cases();
+    int slice;
+    int slot;
+    int conn_x;
+    int idle;
+    int old;
+    int fresh;
+    int waited;
+
+    // M2: lone beats B fill the status queue of an idle slot, then a PDU of X for it ends
+    for (int round = 0; round < 2; round++) begin
+      slice = model::random_range(STREAM_TEST, 0, 3);
+      slot = pick_slot(slice);
+      conn_x = pick_conn();
+      model::open_connection(round, conn_x, round, 1);
+      wait_idle(2000, "case M2 open");
+      status_ready_percent = 0;
+      for (int i = 0; i < (round == 0 ? 2 : 12); i++) begin
+        model::push_lone_beat_b(slice, slot, 0);
+      end
+      idle = model::create_command(slice, slot, conn_x, 1, 512, -1, 0, 0, 0);
+      model::append_h2c(conn_x, idle, 0, 256, FAULT_NONE);
+      wait_cycles(40);
+      model::schedule_burst(round, conn_x, model::pending_bytes(conn_x), 64, 64);
+      wait_cycles(300);
+      status_ready_percent = 100;
+      wait_idle(4000, "case M2");
+    end
+
+    // M3: a command on X writes its first block, and the slot is loaded again before the SLVERR response
+    for (int round = 0; round < 2; round++) begin
+      slice = model::random_range(STREAM_TEST, 0, 3);
+      conn_x = pick_conn();
+      model::open_connection(round, conn_x, 1, round);
+      b_delay_min[slice] = 60;
+      b_delay_max[slice] = 90;
+      old = model::create_command(slice, pick_slot(slice), conn_x, 2, 512, -1, 1, 1, 1);
+      commands[old].write_error = 1;
+      commands[old].completion_optional = 1;
+      model::issue_command(old);
+      model::append_h2c(conn_x, old, 0, 512, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(round, conn_x, model::pending_bytes(conn_x), 64, 64);
+      waited = 0;
+      while (commands[old].bursts_open == 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (commands[old].bursts_open == 0) begin
+        $display("note: case M3 round %0d found no B response outstanding", round);
+      end
+      fresh = model::create_command(slice, commands[old].slot, conn_x, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_x, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(round, conn_x, model::pending_bytes(conn_x), 64, 64);
+      wait_idle(6000, "case M3");
+      if (commands[old].bursts_open != 0) begin
+        model::fail($sformatf("case M3: %0d B responses of the replaced command still open", commands[old].bursts_open));
+      end
+      b_delay_min[slice] = 0;
+      b_delay_max[slice] = 0;
+    end
+  endtask
+
+  // M4: every block of a command written and answered before its last PDU's data digest arrives
+  task automatic digest_cases();
+    int slice;
+    int conn_x;
+    int index;
+    for (int round = 0; round < 4; round++) begin
+      slice = round;
+      conn_x = pick_conn();
+      model::open_connection(round % 2, conn_x, round / 2, 1);
+      index = new_command(slice, conn_x, 2, 512, -1);
+      model::append_h2c(conn_x, index, 0, 512, FAULT_NONE);
+      model::append_h2c(conn_x, index, 512, 512, round % 2 == 1 ? FAULT_DDGST : FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(round % 2, conn_x, model::pending_bytes(conn_x) - 4 + round / 2, 64, 64);
+      drain(150, "case M4 data");
+      if (commands[index].written_count != commands[index].image.size() || commands[index].bursts_open != 0) begin
+        $display("note: case M4 round %0d has %0d of %0d bytes written and %0d B responses open before the digest",
+                 round, commands[index].written_count, commands[index].image.size(), commands[index].bursts_open);
+      end
+      model::schedule_burst(round % 2, conn_x, model::pending_bytes(conn_x), 64, 64);
+      wait_idle(4000, "case M4");
+    end
+  endtask
+
   // sustained workload: each port alternates beat by beat between connections of two slices
   task automatic test_workload(int commands_per_slice, int pdu_bytes, int burst);
     int conns[4];
@@ -927,6 +1431,7 @@ module rxe_tb;
     model::append_h2c(conn_a, index_a, 0, 512, FAULT_NONE);
     model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 1, 64);
     wait_idle(20000, "closed beats");
+    digest_cases();
     model::read_counters(0);
     wait_idle(2000, "digest counters");
   endtask
@@ -1067,6 +1572,9 @@ module rxe_tb;
       model::schedule_port(p, port_conns, ORDER_ROUND_ROBIN, 64 * 8, 64 * 8, 64, 64);
     end
     wait_idle(20000, "short PDUs");
+    parser_cases();
+    $display("FIGURE case_hop_gaps %0d %0d %0d %0d %0d %0d %0d", hop_gaps[1], hop_gaps[2], hop_gaps[3], hop_gaps[4],
+             hop_gaps[5], hop_gaps[6], hop_gaps[7]);
     model::read_counters(1);
     wait_idle(2000, "header counters");
   endtask
@@ -1149,6 +1657,7 @@ module rxe_tb;
       model::fail("bench slot reuse");
     end
     wait_idle(20000, "reloaded slot");
+    tag_cases();
     model::read_counters(0);
     wait_idle(2000, "tag counters");
   endtask
@@ -1273,6 +1782,7 @@ module rxe_tb;
     model::append_command(conns[4], second, 100, 1024);
     model::schedule_burst(0, conns[4], model::pending_bytes(conns[4]), 1, 64);
     wait_idle(4000, "beat A replaced");
+    slice_cases();
     model::read_counters(1);
     wait_idle(2000, "slot counters");
   endtask
