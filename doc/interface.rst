@@ -303,7 +303,10 @@ alone. A beat A that is followed by another beat A is replaced by it.
 
 Payload for a slot may arrive at an input port from 16 cycles after the
 acceptance of the command's beat B. Payload that arrives earlier can find the
-slot idle.
+slot idle. In the same way, a load that is accepted 16 or more cycles after the
+last beat of a command's last PDU was accepted at an input port does not
+replace that command, which completes as usual. A load accepted earlier may
+replace it, and the replaced command's completion is then optional.
 
 Payload and protection information
 ----------------------------------
