@@ -19,9 +19,9 @@ Units
      - function
    * - ``rxe_parser_input``
      - 2
-     - pin registers of ``rxN_``, a two-slot queue behind a registered
-       ``rxN_ready``, the kind of each queued beat, and the order marks
-       between the ports
+     - pin registers of ``rxN_``, a two-slot queue behind them, a
+       registered ``rxN_ready``, the kind of each queued beat, and the order
+       rules between the ports
    * - ``rxe_parser_port``
      - 2
      - lookup and fill, the beat register, the context cache of four
@@ -59,9 +59,10 @@ Units
      - one held request per port, the ``cfg_`` registers and the
        ``cfg_event0`` and ``cfg_event1`` registers
 
-Clock gates (``rxe_clock_gate``, test enable on ``scan_en``) enable the input
-slots, the header alignment register, the pass stage data registers, the
-cache entries, the output queue slots and the ``pdN_`` data registers.
+Clock gates (``rxe_clock_gate``, test enable on ``scan_en``) enable the pin
+registers, the input slots, the header alignment register, the pass stage
+data registers, the cache entries, the output queue slots and the ``pdN_``
+data registers.
 
 The pin reset is registered once for each unit, and every register but the
 port registers (``rxN_ready``, ``pdN_valid``, ``cfg_valid``, ``cfg_event0``
@@ -90,9 +91,12 @@ each later stage forms its own copy of the advance.
    * - stage
      - registers
      - work
+   * - P
+     - pin registers
+     - none, the beat moves into an input slot
    * - I
      - input slots
-     - pin registers, byte count check and kind of the beat
+     - byte count check and kind of the beat
    * - L
      - queue head
      - order marks, tag compare of both slots, fill from the other port, a
@@ -278,14 +282,24 @@ Fill and write-back
 The state pipeline follows the rules of the parser state pipeline in
 Protocol models, with these differences of the RTL:
 
-* The lookup stage is a two-slot queue. A beat is marked behind against each
-  slot of the other port's queue that holds a beat of its connection when it
-  is accepted, and port 1 also against a beat of its connection that port 0
-  accepts in the same cycle. The marks are formed in the cycle after the
-  beat is accepted, from its own slot and the other port's slots, which by
-  then hold any beat that port accepted in the same cycle. A slot generation
-  bit tells the older beat from a newer one in the same slot, so the mark
-  clears when that beat leaves.
+* The lookup stage is a two-slot queue behind the pin registers. A beat is
+  marked behind against each slot of the other port's queue that holds a
+  beat of its connection when it enters the queue, and port 1 also against
+  a beat of its connection that port 0 moves into its queue in the same
+  cycle. The marks are formed in the cycle after the beat enters, from its
+  own slot and the other port's slots, which by then hold any beat that port
+  moved in during the same cycle. A slot generation bit tells the older beat
+  from a newer one in the same slot, so the mark clears when that beat
+  leaves.
+* The pin registers take every beat that ``rxN_ready`` admits, and ready is
+  high only when the beat already in them moves into the queue in that
+  cycle. A beat waits in the pin registers while the queue is full. A beat
+  of the same connection taken by the other port meanwhile is younger, and
+  it waits in its own pin registers until the older beat has entered its
+  queue. Port 1 also waits for a beat of its connection that port 0 took in
+  the same cycle. To keep the waiting beat, each port holds its ready low in
+  the cycle after the other port's pin registers keep a beat, and port 1
+  also after port 0 took a beat that cannot enter its queue at once.
 * The state stage is F, and a connection's entry counts as in use while its
   beat is in F or any of its passes is in D1, W, D2 or K. Rule 5 waits for
   all of them.

@@ -105,6 +105,12 @@ module rxe_parser (
   logic [1:0]   queue1_generation;
   logic [1:0]   queue1_all;
   logic [1:0]   queue1_push;
+  logic         pin0_stay;
+  logic [9:0]   pin0_conn;
+  logic         pin1_stay;
+  logic [9:0]   pin1_conn;
+  logic         pin0_late;
+  logic         pin1_late;
 
   rxe_parser_input #(
     .SECOND (1'b0)
@@ -137,6 +143,12 @@ module rxe_parser (
     .other_conn       (queue1_conn),
     .other_generation (queue1_generation),
     .other_push       (queue1_push),
+    .pin_stay         (pin0_stay),
+    .pin_conn         (pin0_conn),
+    .pin_late         (pin0_late),
+    .other_pin_stay   (pin1_stay),
+    .other_pin_conn   (pin1_conn),
+    .other_pin_late   (pin1_late),
     .pop              (head0_pop)
   );
 
@@ -171,6 +183,12 @@ module rxe_parser (
     .other_conn       (queue0_conn),
     .other_generation (queue0_generation),
     .other_push       (queue0_push),
+    .pin_stay         (pin1_stay),
+    .pin_conn         (pin1_conn),
+    .pin_late         (pin1_late),
+    .other_pin_stay   (pin0_stay),
+    .other_pin_conn   (pin0_conn),
+    .other_pin_late   (pin0_late),
     .pop              (head1_pop)
   );
 

@@ -29,6 +29,12 @@ module rxe_parser_input #(
   input  logic [19:0]  other_conn,
   input  logic [1:0]   other_generation,
   input  logic [1:0]   other_push,
+  output logic         pin_stay,
+  output logic [9:0]   pin_conn,
+  output logic         pin_late,
+  input  logic         other_pin_stay,
+  input  logic [9:0]   other_pin_conn,
+  input  logic         other_pin_late,
   input  logic         pop
 );
 
@@ -59,13 +65,62 @@ module rxe_parser_input #(
   logic [1:0]   slot_stay;
   logic         full_with_push;
   logic         full_without_push;
-  logic         ready_next;
+  logic         room_next;
   logic         write_next;
   logic [1:0]   accept_slot;
+  logic         pin_clock;
+  logic         pin_seen;
+  logic         pin_open;
+  logic         pin_held;
+  logic         pin_valid;
+  logic [511:0] pin_data;
+  logic [6:0]   pin_bytes;
+  logic         pin_cfg;
+  logic         pin_wait;
+  logic         pin_blocked;
+  logic         wait_next;
 
-  // the slot that takes a beat is held one-hot beside ready, so the valid pin
-  // meets one gate before the slot registers
-  assign slot_push = accept_slot & {2{rx_valid}};
+  // pin registers
+  rxe_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (rx_ready),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clock)
+  );
+
+  always_ff @(posedge pin_clock) begin
+    pin_data <= rx_data;
+    pin_bytes <= rx_bytes;
+    pin_conn <= rx_conn;
+    pin_cfg <= rx_cfg;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_seen <= 1'b0;
+      pin_open <= 1'b0;
+      pin_held <= 1'b0;
+      pin_wait <= 1'b0;
+    end else begin
+      pin_seen <= rx_valid;
+      pin_open <= rx_ready;
+      pin_held <= pin_valid && !push;
+      pin_wait <= wait_next;
+    end
+  end
+
+  // a beat held at the pins is older than any beat the other port takes
+  // meanwhile, yet that port marks its beats against slots only. it keeps a
+  // beat of the same connection at its pins until the held beat has moved on,
+  // and drops its ready meanwhile so that the waiting beat is not overwritten.
+  // port 0 wins a tie, so port 1 also waits when port 0 took a beat in the same
+  // cycle that may not move on at once
+  assign pin_valid = (pin_seen && pin_open) || pin_held;
+  assign pin_stay = pin_valid && !push;
+  assign pin_late = rx_ready && !(room_next && !wait_next);
+  assign wait_next = ((rx_ready || pin_wait) && other_pin_stay) || (SECOND && rx_ready && other_pin_late);
+  assign pin_blocked = pin_wait && pin_conn == other_pin_conn && !(SECOND && |other_push);
+  assign slot_push = accept_slot & {2{pin_valid && !pin_blocked}};
   assign push = |slot_push;
   assign slot_pop[0] = pop && !read_pointer;
   assign slot_pop[1] = pop && read_pointer;
@@ -73,7 +128,7 @@ module rxe_parser_input #(
   assign valid_next = slot_stay | slot_push;
 
   // the queue fills with a push when the other slot stays, or else when both
-  // stay, so the valid pin selects last
+  // stay, so the push selects last
   assign full_with_push = write_pointer ? slot_stay[0] : slot_stay[1];
   assign full_without_push = &slot_stay;
   assign queue_generation = generation;
@@ -81,11 +136,11 @@ module rxe_parser_input #(
   assign queue_push = slot_push;
 
   // a beat waits for older beats of its connection still queued on the other
-  // port, and port 1 also waits for a beat of that connection that port 0 takes
-  // in the same cycle. the marks are formed in the cycle after the beat arrives,
-  // from its own slot, so the pins reach registers only. a slot of the other port
-  // that took a beat in the arrival cycle holds that beat's connection by then,
-  // and its generation has moved on with it
+  // port, and port 1 also waits for a beat of that connection that port 0 moves
+  // into its slots in the same cycle. the marks are formed in the cycle after
+  // the push, from its own slot, to keep the compare off the push. a slot of the
+  // other port that took a beat in the push cycle holds that beat's connection
+  // by then, and its generation has moved on with it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= '0;
@@ -130,8 +185,9 @@ module rxe_parser_input #(
     end
   end
 
-  // ready is registered, so it promises room for one beat in the next cycle
-  assign ready_next = enable && !(push ? full_with_push : full_without_push);
+  // the slot select is registered, so it promises a free slot for one beat in
+  // the next cycle
+  assign room_next = !(push ? full_with_push : full_without_push);
   assign write_next = push ? !write_pointer : write_pointer;
 
   always_ff @(posedge clk) begin
@@ -139,8 +195,8 @@ module rxe_parser_input #(
       rx_ready <= 1'b0;
       accept_slot <= '0;
     end else begin
-      rx_ready <= ready_next;
-      accept_slot <= {ready_next && write_next, ready_next && !write_next};
+      rx_ready <= room_next && !wait_next && enable;
+      accept_slot <= {room_next && write_next, room_next && !write_next};
     end
   end
 
@@ -180,14 +236,14 @@ module rxe_parser_input #(
     logic         control_held;
     logic         short_held;
 
-    // the kind of the beat is decoded at the pins, off the head loop
+    // the kind of the beat is decoded on the way in, off the head loop
     always_ff @(posedge slot_clock) begin
-      data_held <= rx_data;
-      bytes_held <= rx_bytes;
-      conn_held <= rx_conn;
-      cfg_held <= rx_cfg;
-      control_held <= rx_cfg && rx_data[48] && rx_data[47:32] == rxe_pkg::REG_CONN_CTRL;
-      short_held <= (rx_bytes[5:0] == 6'd0);
+      data_held <= pin_data;
+      bytes_held <= pin_bytes;
+      conn_held <= pin_conn;
+      cfg_held <= pin_cfg;
+      control_held <= pin_cfg && pin_data[48] && pin_data[47:32] == rxe_pkg::REG_CONN_CTRL;
+      short_held <= (pin_bytes[5:0] == 6'd0);
     end
 
     assign slot_data[i] = data_held;
