@@ -10,6 +10,9 @@ synthesize = env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_BLACKBOXES='$(3)' SYN
 PNR_EXE := /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -n 1)
 
+# the tree builder's own limits: slew aim at register clock pins and skew bound, in ps
+PNR_CTS_ARGS := -max_slew 70 -max_skew 30
+
 # The router's databases are not readable by OpenROAD, so every layout leaves the flow as DEF and Verilog.
 # $(call export_layout,ODB,DEF,VERILOG)
 export_layout = env LAYOUT_DB='$(1)' LAYOUT_DEF='$(2)' LAYOUT_VERILOG='$(3)' \
