@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 EQUIV_WALL_S ?= 1800
 BUILD ?= build
 
-.PHONY: all synth floorplan place final equiv early partition-views views model bench signoff ci clean FORCE
+.PHONY: all synth floorplan place final equiv early partition-views views model bench signoff ci clean clock-slew FORCE
 all: place
 
 # sources of each level, as its design file lists them
@@ -59,7 +59,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 # netlist or flow setting empties the flow's folder.
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$*/config.mk) \
-  WORK_HOME=$(abspath $(BUILD)/$*/orfs) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  WORK_HOME=$(abspath $(BUILD)/$*/orfs) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' PARTITION_VIEWS=$(abspath $(BUILD)/views) SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$*/synth.v) \
   -o $(abspath $(call orfs_results,$*))/1_2_yosys.v -o $(abspath $(call orfs_results,$*))/1_2_yosys.sdc
 
@@ -93,6 +93,12 @@ $(BUILD)/%/final.def: $(BUILD)/%/orfs/start
 	$(ORFS) finish
 	$(call export_layout,$(call orfs_results,$*)/6_final.odb,$@,$(BUILD)/$*/final.v)
 	cp $(call orfs_results,$*)/6_final.gds $(BUILD)/$*/final.gds
+	cp $(call orfs_results,$*)/6_final.spef $(BUILD)/$*/final.spef
+
+# clock slew at every pin of each routed tree, at every corner and mode
+clock-slew: $(foreach level,$(LEVELS),clock-slew-$(level))
+clock-slew-%: $(BUILD)/%/final.def
+	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_clock_slew.sh $* $(BUILD)/$*/final.def $(BUILD)/$*/final.spef $(BUILD)/$*/clock_slew
 
 # partition views for the top, one corner a session, from the placed or the final layout
 VIEW_LAYOUT ?= placed
@@ -157,6 +163,7 @@ signoff:
 	$(MAKE) final-rxe_parser final-rxe_slice
 	$(MAKE) VIEW_LAYOUT=final partition-views
 	$(MAKE) final-rxe_top
+	$(MAKE) clock-slew
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -D build=$(BUILD) || exit 1; done
 
 ci:

@@ -47,7 +47,22 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
+# clock tree
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/rxe_top.sdc
+export CTS_SRAM_MASTERS = fakeram7_64x256
+export PRE_CTS_TCL = $(FLOW_COMMON)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) \
+  -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+export POST_CTS_TCL = $(FLOW_COMMON)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export REPAIR_SETUP_MARGIN = 10
+
 # routing: the top's own signals up to M7, with only M7 over the partitions
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
+export ROUTE_SETUP_SHORTFALL = 30
+export ROUTE_HOLD_SHORTFALL = 10

@@ -1,0 +1,246 @@
+Clock Trees
+===========
+
+Each level builds its own tree from its ``clk`` pin. The tree is built
+after placement, timing is then repaired against the built tree, and the
+level's SDC is read again at that point so that the port budgets count from
+the mean clock arrival of its registers. Clock wires are estimated on M5
+until they are routed. The nets of the trunk and branches are routed on M5
+and M6 (M7 at the top), and the leaf nets on the signal layers.
+
+.. list-table:: Tree settings at every level
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - buffers
+     - BUFx12f, BUFx16f and BUFx24 in SLVT
+   * - slew aim at register clock pins
+     - 70 ps at SS
+   * - skew limit
+     - 30 ps
+   * - non-default rule
+     - double spacing on the upper half of the tree's levels
+   * - margins of the repairs from the tree on
+     - 10 ps of setup at SS, 10 ps of hold at both corners
+
+The buffers are the large SLVT ones, because the clock-path delay sets the
+latency that every port budget carries. In the slice they gave 211 to
+242 ps of tree latency, against 343 to 356 ps with the buffers that the
+tree builder picks from all thresholds, on the same placement. The clock
+buffers are about 1% of the cells, well inside the SLVT share.
+
+The slew aim of 70 ps at SS keeps the register clock pins under 60 ps at
+TT, which sign-off requires. The SDCs set no clock-path transition, so the
+SS aim is not itself a limit.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock pin
+     - sinks
+     - tree buffers
+     - levels
+     - special branches
+   * - ``rxe_slice``
+     - east edge, mid-height
+     - 15,076 registers, 4 SRAMs
+     - 470
+     - 7
+     - early branch for the AXI pin registers, one buffer for each SRAM
+   * - ``rxe_parser``
+     - east edge, above the bank block
+     - 20,049 registers, 4 SRAMs
+     - 557
+     - 8
+     - one buffer for each SRAM
+   * - ``rxe_top``
+     - east edge, mid-height
+     - 20,621 sinks, the five partition clock pins among them
+     - 643 (trial)
+     - 12
+     - one buffer for each SRAM
+
+Clock gates sit in the tree as the tree builder places them, and the
+registers behind each gate are balanced against the rest of the tree. A
+gate is reached well before its registers (145 ps in the slice at SS), so
+its enable path has that much less time than a register path. Every gate
+takes ``scan_en`` on its SE pin.
+
+``scan_en`` is not a clock, but it reaches every scan flop. It is buffered
+as a signal tree during placement. In the slice the tree has 825 buffers in
+11 levels for 15,089 SE pins, with a largest fanout of 53 and a slowest SE
+pin of 178 ps at SS.
+
+SRAM clock pins
+---------------
+
+The tree builder would give the SRAMs a macro tree of their own, clocked
+well ahead of the registers around them. Their clock pins are therefore
+taken off the clock before the tree is built. Afterwards each SRAM gets a
+buffer of its own next to its clock pin, driven from the net one level
+above the register leaf nearest to the pin. An SRAM is then clocked with the
+registers that feed it, with a sharp edge, and the leaf keeps its own load.
+
+Early branch for port registers
+-------------------------------
+
+The AXI port registers of a slice take their clock from a branch of their
+own, because the balanced latency is over the east latency ceiling given
+under Clocking. The registers are found from the ``axi_`` ports. An output
+is followed back through buffers and inverters to its register, and an
+input forward through at most three cells to the registers and clock gates
+that it reaches. A register behind a clock gate is moved together with its
+gate. One buffer placed amid these sinks, and driven from the clock pin,
+clocks them all, and the branch is left out of the tree's balance. In the
+slice the branch feeds the two clock gates of the address and data pin
+registers and five plain registers, 341 port registers in all.
+
+The AXI ports of the slice are constrained from a register of the early
+branch (``-reference_pin``), not from the mean arrival of the slice's
+registers. Counted from the mean, the inputs would lose what the branch
+gains, about 150 ps on the registers that take ``awready`` and ``wready``,
+and the outputs of the plain branch registers would read as hold misses,
+although the top times these pins from the die's clock pin, where they are
+met.
+
+Paths from the branch into the rest of the slice are clocked up to 150 ps
+apart at SS and 100 ps at FF, and the repair adds hold buffers on them.
+Most of these buffers are on the scan links out of the port registers
+(6,529 of the slice's 11,728 hold buffers), because the chains pass from
+branch registers to balanced ones many times.
+
+Measured figures
+----------------
+
+The figures below are from the layouts of the current netlists (44,534
+synthesized cells in the slice, 88,208 in the parser). Latencies are at the
+register clock pins, midway between the early and late arrival, with 5%
+OCV. Slack after the tree and at global route is on estimated wires, and
+the routed figures are on extracted wires read for each corner. SRAM timing
+rests on typical-only models and is an estimate.
+
+.. list-table:: ``rxe_slice`` clock tree (SS / FF)
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - global route
+     - routed
+   * - mean latency of the balanced registers
+     - 225.5 / 139.8 ps
+     - 232.1 / 145.1 ps
+     - 216.0 / 135.2 ps
+   * - latest balanced register
+     - 248.6 / 156.8 ps
+     - 261.3 / 166.3 ps
+     - 236.5 / 150.3 ps
+   * - AXI registers on the early branch
+     - 68.4 / 40.9 ps
+     - 67.1 / 39.8 ps
+     - 60.0 / 36.0 ps
+   * - AXI registers behind their clock gates, latest
+     - 181.0 / 111.9 ps
+     - 177.1 / 108.0 ps
+     - 164.1 / 99.8 ps
+   * - SRAM clock pins
+     - 138 to 237 / 89 to 154 ps
+     - 142 to 244 / 93 to 161 ps
+     - 130 to 226 / 85 to 150 ps
+   * - worst setup slack at SS
+     - 4.0 ps
+     - 11.9 ps
+     - 22.2 ps
+   * - worst hold slack at SS / FF
+     - 14.3 / 10.0 ps
+     - 17.7 / 10.0 ps
+     - 12.0 / 7.9 ps
+
+The tree builder reported 36.3 ps of skew and 65.1 ps at the slowest
+register clock pin at SS. On the routed layout the slowest register or SRAM
+clock pin is 57.7 ps at SS, 46.8 ps at TT and 43.5 ps at FF, and the slowest
+pin of the tree is 69.8, 61.7 and 59.9 ps, at the input of a leaf buffer
+behind a clock gate. The word SRAM's clock pin arrives about 75 ps before
+the mean, because the leaf nearest to it is an early one. Its paths meet
+timing.
+
+The AXI pin registers behind their gates reach 164 ps at SS. With the
+120 ps of clock-to-output assumed under Clocking, that is within the east
+ceiling of 202 ps only if the top reaches the slice's clock pin within
+38 ps. The output path measured on an earlier layout (SDFHx1
+clock-to-output, its QN inverter and the port buffer) is 177 ps at SS, not
+120 ps, which lowers the ceiling to 146 ps, below what the branch gives.
+Most of the branch's latency is its own buffer (46 ps), the clock gate
+(61 ps) and two levels under the gate (70 ps).
+
+.. list-table:: ``rxe_parser`` clock tree
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - tree latency and skew by the tree builder (SS)
+     - 268 to 293 ps, 25.0 ps
+   * - mean latency, routed (SS / FF)
+     - 255.8 / 170.3 ps
+   * - worst setup slack at SS (after the tree, global route, routed)
+     - 22.1, 19.2, 23.8 ps
+   * - worst hold slack, routed (SS / FF)
+     - 8.8 / 7.2 ps
+   * - slowest register or SRAM clock pin, routed (SS / TT / FF)
+     - 58.6 / 47.2 / 42.6 ps
+   * - slowest pin of the tree, routed (SS / TT / FF)
+     - 91.1 / 85.3 / 83.8 ps
+
+The parser's slowest tree pin is the input of a trunk buffer at the end of
+a long vertical wire, and it hardly changes with the corner, because the
+wire sets it.
+
+A trial tree at the top, built on the routed partitions' views, balanced
+the top's registers at a mean of 434 ps at SS (305 ps at FF). It reached
+the parser's clock pin at 160 to 182 ps and the slices' at 190 to 225 ps
+at SS, early by the partitions' own insertion delays (about 225 ps in the
+slice's view). That balanced latency is well over the 240 ps estimated
+under Clocking, so none of the latency ceilings given there holds at the
+top as it stands. Its setup slack after the tree was -271 ps, and its
+global route failed with 42,563 tracks of overflow.
+
+.. list-table:: Routing
+   :header-rows: 1
+
+   * - figure
+     - ``rxe_slice``
+     - ``rxe_parser``
+   * - global route, gcell edges over the adjusted capacity
+     - 23 edges by 23 tracks, none short of real tracks
+     - 3 edges by 3 tracks, none short of real tracks
+   * - tightest global route area
+     - 113% of what detailed routing can fill
+     - 110%
+   * - detailed route violations
+     - 0 after 9 passes
+     - 0
+   * - antenna violations
+     - 0 (the kit has no antenna rules)
+     - 0
+   * - utilization after routing
+     - 65%
+     - 67%
+   * - hold buffers
+     - 11,728
+     - 16,958
+
+Clock slew check
+----------------
+
+``scripts/check_clock_slew.sh LEVEL DEF SPEF`` reads a routed layout with
+its extracted parasitics at SS, TT and FF in the func and shift modes. It
+walks from the clock pin through buffers, inverters and clock gates to the
+register and SRAM clock pins, and reads the slew at every pin on the way.
+Where the SDC sets a clock-path transition, every pin is held to it at every
+corner. Otherwise the register and SRAM clock pins are held to 60 ps at TT.
+The check fails on a pin over the limit, on a missing input and on a report
+that gives no result.
