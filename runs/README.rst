@@ -81,3 +81,30 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - n/a
      - ratio 0.5075 against 0.98
+   * - `first route <first_route.rst>`_
+     - rxe_slice
+     - detailed route, GDS
+     - +22.2
+     - 0
+     - +12.0 SS, +7.9 FF
+     - none short of tracks
+     - 0
+     - die 221.5 x 108.3
+   * - `first route <first_route.rst>`_
+     - rxe_parser
+     - detailed route, GDS
+     - +23.8
+     - 0
+     - +8.8 SS, +7.2 FF
+     - none short of tracks
+     - 0
+     - die 65.1 x 488.4
+   * - `first route <first_route.rst>`_
+     - rxe_top
+     - clock tree (trial)
+     - -271
+     - not read
+     - not read
+     - 42,563
+     - not run
+     - die 377.4 x 490.6
