@@ -1573,8 +1573,9 @@ module rxe_tb;
     end
     wait_idle(20000, "short PDUs");
     parser_cases();
-    $display("FIGURE case_hop_gaps %0d %0d %0d %0d %0d %0d %0d", hop_gaps[1], hop_gaps[2], hop_gaps[3], hop_gaps[4],
-             hop_gaps[5], hop_gaps[6], hop_gaps[7]);
+    for (int gap = 1; gap <= 7; gap++) begin
+      $display("FIGURE case_hop_gap%0d %0d", gap, hop_gaps[gap]);
+    end
     model::read_counters(1);
     wait_idle(2000, "header counters");
   endtask
