@@ -48,6 +48,14 @@ set top_ports {
 }
 set top_scan_delay [dict create func 320 shift 1000]
 
+# The flow leaves the scan enable free in func, where the scan pins carry
+# nothing that func timing should repair, so the flow times them from the
+# edge there. Sign-off reads the constraints without the setting.
+if {[info exists ::env(SDC_SCAN_FREE)]} {
+  dict set scan_delay func 0
+  dict set top_scan_delay func 0
+}
+
 # The scan enable is static in func. The flow leaves it free there, so it is
 # timed from the edge to give its buffer tree the whole cycle.
 set scan_enable_delay [dict create func 0 shift 1000]

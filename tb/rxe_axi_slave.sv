@@ -140,10 +140,13 @@ module rxe_axi_slave #(
         burst.length = int'(awlen);
         burst.received = 0;
         page = longint'(awaddr >> 12);
-        burst.error = page_owner.exists(page) && commands[page_owner[page]].write_error;
         burst.command = page_owner.exists(page) ? page_owner[page] : -1;
+        burst.error = 0;
         if (burst.command >= 0) begin
           commands[burst.command].bursts_open++;
+          burst.error = commands[burst.command].write_error &&
+                        !(commands[burst.command].first_error_only && commands[burst.command].error_sent);
+          commands[burst.command].error_sent |= burst.error;
         end
         bursts.push_back(burst);
         while (early_beats.size() > 0 && bursts.size() > 0) begin

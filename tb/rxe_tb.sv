@@ -970,14 +970,45 @@ module rxe_tb;
       wait_idle(8000, "case S1");
     end
 
-    // M1: more lone beats B for an idle slot than the status queue holds, the status port held
-    slice = model::random_range(STREAM_TEST, 0, 3);
-    slot = pick_slot(slice);
-    status_ready_percent = 0;
-    for (int i = 0; i < 12; i++) begin
-      model::push_lone_beat_b(slice, slot, 0);
+    // S11: a load created while beats of another slot fill the input, then its payload right behind them
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      port = slice % 2;
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, slice / 2, 1);
+      model::open_connection(port, conn_y, 1, slice % 2);
+      old = new_command(slice, conn_a, 16, 512, -1);
+      model::append_h2c(conn_a, old, 0, 8192, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+
+      // in the second rounds the slice's W channel is held, so its input stays full after the release
+      if (round >= 4) begin
+        w_ready_percent[slice] = 0;
+      end
+      mark = rx_scheduled[port];
+      model::schedule_burst(port, conn_a, 4096, 64, 64);
+      wait_port(port, mark + 12);
+      fresh = new_command(slice, conn_y, 2, 512, -1);
+      wait_command(fresh, 200, "case S11");
+      wait_cycles(COMMAND_LEAD);
+      model::append_h2c(conn_y, fresh, 0, 1024, FAULT_NONE);
+      model::schedule_burst(port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      wait_cycles(40);
+      w_ready_percent[slice] = 100;
+      wait_idle(8000, "case S11");
     end
-    wait_cycles(300);
+
+    // M1: more lone beats B for an idle slot than the status queue holds, the status port held
+    status_ready_percent = 0;
+    for (slice = 0; slice < 4; slice++) begin
+      slot = pick_slot(slice);
+      for (int i = 0; i < 12; i++) begin
+        model::push_lone_beat_b(slice, i < 6 ? slot : pick_slot(slice), i);
+      end
+    end
+    wait_cycles(400);
     status_ready_percent = 100;
     wait_idle(4000, "case M1");
 
@@ -1040,6 +1071,9 @@ module rxe_tb;
     int old;
     int fresh;
     int waited;
+    int slots[3];
+    int errors[2];
+    int failing[2];
 
     // M2: lone beats B fill the status queue of an idle slot, then a PDU of X for it ends
     for (int round = 0; round < 2; round++) begin
@@ -1094,7 +1128,57 @@ module rxe_tb;
       b_delay_min[slice] = 0;
       b_delay_max[slice] = 0;
     end
+
+    // M7: one error response held while another slot of the same low slot bits is loaded and completes
+    for (slice = 0; slice < 4; slice++) begin
+      failing_slots(slice, slots);
+      for (int i = 0; i < 2; i++) begin
+        errors[i] = pick_conn();
+        model::open_connection(slice % 2, errors[i], i, 1);
+        failing[i] = model::create_command(slice, slots[i], errors[i], 2, 512, -1, 1, 1, 1);
+        commands[failing[i]].write_error = 1;
+        commands[failing[i]].first_error_only = 1;
+        model::issue_command(failing[i]);
+        model::append_h2c(errors[i], failing[i], 0, 512, FAULT_NONE);
+      end
+      wait_cycles(COMMAND_LEAD + 8);
+      for (int i = 0; i < 2; i++) begin
+        model::schedule_burst(slice % 2, errors[i], model::pending_bytes(errors[i]), 64, 64);
+      end
+      drain(150, "case M7 first blocks");
+      conn_x = pick_conn();
+      model::open_connection(1 - slice % 2, conn_x, 0, 1);
+      fresh = model::create_command(slice, slots[2], conn_x, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_x, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1 - slice % 2, conn_x, model::pending_bytes(conn_x), 64, 64);
+      drain(200, "case M7 other slot");
+      for (int i = 0; i < 2; i++) begin
+        model::append_h2c(errors[i], failing[i], 512, 512, FAULT_NONE);
+        model::schedule_burst(slice % 2, errors[i], model::pending_bytes(errors[i]), 64, 64);
+      end
+      wait_idle(4000, "case M7");
+    end
   endtask
+
+  // slots 0xC0 and 0xF0 plus n for the failing commands, and another slot n + 16m
+  function automatic void failing_slots(int slice, output int slots[3]);
+    int low;
+    int high;
+    low = model::random_range(STREAM_TEST, 0, 15);
+    high = model::random_range(STREAM_TEST, 0, 11);
+    for (int tries = 0; tries < 16; tries++) begin
+      slots = '{8'hC0 | low, 8'hF0 | low, (high << 4) | low};
+      if (!slot_used[slice * 256 + slots[0]] && !slot_used[slice * 256 + slots[1]] &&
+          !slot_used[slice * 256 + slots[2]]) begin
+        break;
+      end
+      low = (low + 1) % 16;
+    end
+    for (int i = 0; i < 3; i++) begin
+      slot_used[slice * 256 + slots[i]] = 1;
+    end
+  endfunction
 
   // M4: every block of a command written and answered before its last PDU's data digest arrives
   task automatic digest_cases();
@@ -1308,6 +1392,7 @@ module rxe_tb;
     int conn_b;
     int conn_c;
     int conn_d;
+    int conn_e;
     int filler;
     int index_a;
     int index_b;
@@ -1382,6 +1467,35 @@ module rxe_tb;
     model::schedule_burst(1, conn_d, model::pending_bytes(conn_d), 1, 64);
     wait_idle(20000, "digests second pass");
 
+    // the split header with a bad digest on both ports and every slice
+    for (int i = 0; i < 4; i++) begin
+      conn_e = pick_conn();
+      model::open_connection(i % 2, conn_e, 1, i / 2);
+      index = new_command(i, conn_e, 4, 512, -1);
+      model::append_h2c(conn_e, index, 0, 1024, FAULT_NONE);
+      model::append_h2c(conn_e, index, 1024, 1024, FAULT_HDGST);
+      model::schedule_burst(i % 2, conn_e, 28 + 1024 + (i / 2) * 4 + model::random_range(STREAM_TEST, 13, 27), 1, 64);
+      model::schedule_burst(i % 2, conn_e, model::pending_bytes(conn_e), 1, 64);
+    end
+    wait_idle(20000, "split header digests");
+
+    // a failed header with beats of its own and of another connection right behind it
+    for (int round = 0; round < 16; round++) begin
+      conn_e = pick_conn();
+      conn_a = pick_conn();
+      model::open_connection(round % 2, conn_e, round % 3 == 0, 1);
+      model::open_connection(round % 2, conn_a, round % 4 == 1, 1);
+      index = model::create_command(round % 4, pick_slot(round % 4), conn_e, 1, 512, -1, 0, 0, 0);
+      model::append_other(conn_e, 8'h04, 32'(model::random_range(STREAM_TEST, 8, 120)));
+      model::append_bad_header(conn_e, index, 0, 512, round % 3 == 0 ? FAULT_HDGST : FAULT_HLEN);
+      index_a = new_command(round % 4, conn_a, 2, 512, -1);
+      model::append_h2c(conn_a, index_a, 0, 1024, FAULT_NONE);
+      port_conns = {conn_e, conn_a};
+      model::schedule_port(round % 2, port_conns, round / 2 % 2 == 0 ? ORDER_ROUND_ROBIN : ORDER_RANDOM, 8, 64, 8,
+                           64);
+    end
+    wait_idle(20000, "failed header neighbours");
+
     // header rule faults, each on a command in progress
     faults = {FAULT_FLAGS, FAULT_HLEN, FAULT_PDO, FAULT_PLEN, FAULT_DATAL, FAULT_HDGST};
     foreach (faults[i]) begin
@@ -1432,6 +1546,17 @@ module rxe_tb;
     model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 1, 64);
     wait_idle(20000, "closed beats");
     digest_cases();
+
+    // enough connection errors and other PDUs to set bit 4 and bit 5 of their counters
+    for (int i = 0; i < 36; i++) begin
+      conn_b = pick_conn();
+      model::open_connection(i % 2, conn_b, i % 3 == 0, i % 2 == 1);
+      index = model::create_command(i % 4, pick_slot(i % 4), conn_b, 1, 512, -1, 0, 0, 0);
+      model::append_other(conn_b, 8'h04, 32'(model::random_range(STREAM_TEST, 8, 40)));
+      model::append_bad_header(conn_b, index, 0, 512, i % 2 == 0 ? FAULT_HLEN : FAULT_PDO);
+      model::schedule_burst(i % 2, conn_b, model::pending_bytes(conn_b), 1, 64);
+    end
+    wait_idle(20000, "many connection errors");
     model::read_counters(0);
     wait_idle(2000, "digest counters");
   endtask
@@ -1590,6 +1715,7 @@ module rxe_tb;
     int key;
     int conn_late;
     int index_late;
+    int wrong_offset;
     start_run(10);
     for (int i = 0; i < 8; i++) begin
       conns[i] = pick_conn();
@@ -1659,6 +1785,19 @@ module rxe_tb;
     end
     wait_idle(20000, "reloaded slot");
     tag_cases();
+
+    // a data offset that is wrong in one byte only, for every byte on every slice
+    for (int slice = 0; slice < 4; slice++) begin
+      conn_late = pick_conn();
+      model::open_connection(slice % 2, conn_late, slice / 2, 1);
+      for (int lane = 0; lane < 4; lane++) begin
+        index_late = new_command(slice, conn_late, 1, 512, -1);
+        wrong_offset = 1 << (8 * lane + model::random_range(STREAM_TEST, 0, lane == 3 ? 6 : 7));
+        model::append_h2c(conn_late, index_late, wrong_offset, 256, FAULT_NONE);
+      end
+      model::schedule_burst(slice % 2, conn_late, model::pending_bytes(conn_late), 1, 64);
+    end
+    wait_idle(8000, "offset bytes");
     model::read_counters(0);
     wait_idle(2000, "tag counters");
   endtask
@@ -1804,6 +1943,25 @@ module rxe_tb;
     wait_sweep();
     run_start = longint'(cycle);
     wait_idle(80000, "backpressure");
+
+    // long holds of every AW, W and status ready while more traffic queues
+    mixed_traffic(3, 3, 6, 60, 2500, 1);
+    rx_gap_percent[0] = 0;
+    rx_gap_percent[1] = 0;
+    for (int epoch = 0; epoch < 24; epoch++) begin
+      for (int p = 0; p < 4; p++) begin
+        aw_ready_percent[p] = model::random_percent(STREAM_TEST, 50) ? 0 : 100;
+        w_ready_percent[p] = model::random_percent(STREAM_TEST, 50) ? 0 : 100;
+      end
+      status_ready_percent = model::random_percent(STREAM_TEST, 50) ? 0 : 100;
+      wait_cycles(model::random_range(STREAM_TEST, 50, 400));
+    end
+    for (int p = 0; p < 4; p++) begin
+      aw_ready_percent[p] = 100;
+      w_ready_percent[p] = 100;
+    end
+    status_ready_percent = 100;
+    wait_idle(80000, "long holds");
     model::read_counters(0);
     wait_idle(4000, "backpressure counters");
   endtask
