@@ -108,3 +108,39 @@ the clock tree, and DRC not before detailed routing.
      - 42,563
      - not run
      - die 377.4 x 490.6
+   * - `workload throughput <workload_throughput.rst>`_
+     - rxe_top
+     - RTL testbench, after the gearbox fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ratio 1.0000 against 0.98
+   * - `second placement <second_placement.rst>`_
+     - rxe_slice
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 221.5 x 108.3, 58.1%
+   * - `second placement <second_placement.rst>`_
+     - rxe_parser
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 65.1 x 488.4, 59.6%
+   * - `second placement <second_placement.rst>`_
+     - rxe_top
+     - placement
+     - -326
+     - -23,990
+     - not run
+     - not run
+     - not run
+     - die 377.4 x 490.6
