@@ -29,7 +29,7 @@ OCV and 20 ps uncertainty.
      - -115.5
      - 0.0
    * - rxe_top
-     - about 71,500
+     - 69,223
      - 377.406 x 490.59
      - top regions
      - -988.4
