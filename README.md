@@ -16,33 +16,48 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-The design is **not signed off**. All three levels are placed at full size;
-the clock trees, routing, GDS and the sign-off run are not done. Figures come
-from the runs recorded in [runs/](runs/README.rst), on the RTL and scripts of
-the commit that added each record.
+The design is **not signed off**. All three levels are placed at full size,
+the slice and the parser are also routed to GDS, and the top is not routed.
+No whole `signoff run` has been made yet. The figures below come from the
+runs recorded in [runs/](runs/README.rst): placement and testbench figures
+from CI's run on a clean checkout of commit 8dcaf92, routing figures from
+the partitions' first route on the RTL of commit 8dcaf92.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 714 ps | placed WNS -163 ps (slice), -116 ps (parser), -988 ps (top) | open |
-| write throughput, interleaved traffic | 0.98 of 4 x SLICE_BYTES | 0.5075 (RTL testbench) | open: gearbox SRAM schedule |
-| write throughput, segment runs | reported | 60.8 bytes per cycle | reported |
-| alarm to stall | 3 cycles | 3 cycles (RTL testbench) | met in RTL |
-| utilization in partitions | 58% | 59.2% slice, 59.0% parser | met at placement |
-| channels between partitions | at most 10 um | checked by the floorplan check | met at placement |
-| sensor position and 5 um ring | (0.6 W, 0.5 H) | (0.6000 W, 0.5000 H), ring clear | met at placement |
-| routing layers | M1-M6 partitions, M7 top | set in the flow | met in settings |
-| cells | 310,000 planned | 340,776 (parser 86,310, slices 4 x 41,485, top 88,526) | top over its estimate |
-| SLVT share | at most 25% | 11.6% parser, 5.4% slice, 3.0% top (synthesis) | met in synthesis |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | slice 0 ps, parser 0 ps, top -326 ps | top open |
+| core clock at SS, routed | 714 ps | slice +22.2 ps, parser +23.8 ps (flow timing) | top not routed |
+| hold at FF, routed | 8 ps uncertainty | slice +7.9 ps, parser +7.2 ps (flow timing) | top not routed |
+| router violations | none | slice 0, parser 0 | top not routed |
+| write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
+| write throughput, segment runs | reported | 90.9 bytes per cycle over four slices | reported |
+| alarm to stall | at most 3 cycles | 3 cycles | met in RTL |
+| utilization in partitions | 58% | slice 58.1%, parser 59.6% | met at placement |
+| channels between partitions | at most 10 um | widest 4.43 um | met at placement |
+| sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring clear of cells and M1 to M4 | met at placement |
+| routing layers | M1 to M6 partitions, M7 top | as set, checked | met in settings |
+| clock slew at register pins | 60 ps at TT | slice 46.8 ps, parser 47.2 ps | top not built |
+| SLVT share | at most 25% | parser 7.8%, slice 3.9%, top 2.4% (synthesis) | met in synthesis |
+| cells | 310,000 planned | 335,573 (parser 88,214, slices 4 x 44,534, top 69,223) | over the estimate |
+| mutants caught | 26 of 30, 14 of 20 control | see signoff/pending | open |
 | static IR drop | 3% core, 2% quiet rail | not run | open |
-| hold at FF, DRC, LVS, antennas | none | not run | open |
+| DRC, LVS, antennas, power | none | not run | open |
+
+``SLICE_BYTES`` is 32, the top of its range. The slices come to 44,534 cells
+against 55,000 planned, the parser to 88,214 against 60,000 and the top to
+69,223 against 30,000: the total is 8% over the plan while each level is
+far from its own estimate, and no function was cut or padded to move it.
 
 Closed: the interface, the specification and review table, the protocol
-models, the full RTL at every level, the testbench with its reference model,
-the sensor views, the constraints by mode, the floorplan and power grid
-scripts, placement at every level, and CI. Open: timing at 714 ps, the
-workload throughput, three testbench runs that fail on slice faults being
-fixed (digests, tags, slots), and everything from the clock tree on. The
-rows of `signoff/pending` list each open item with its figure.
+models, the RTL of every level, the testbench with its reference model and
+the models' counterexamples, the sensor views, the constraints by mode, the
+floorplan, power grid, clock tree and routing scripts, placement of every
+level within 5% of the period except the top, routing of both partitions,
+and CI. Open: the top's timing at placement and everything from its clock
+tree on, the surviving mutants, the AXI pin registers' clock gates (their
+output path leaves the east budget no room), coverage, the whole sign-off
+runs and IR drop. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Documents
 
