@@ -20,8 +20,10 @@ The design is **not signed off**. All three levels are placed at full size,
 the slice and the parser are also routed to GDS, and the top is not routed.
 No whole `signoff run` has been made yet. The figures below come from the
 runs recorded in [runs/](runs/README.rst): placement and testbench figures
-from CI's run on a clean checkout of commit 8dcaf92, routing figures from
-the partitions' first route on the RTL of commit 8dcaf92.
+from CI's run on a clean checkout of commit 8dcaf92, and routing figures
+from the partitions' first route, whose record names the settings it used.
+Figures from the flow's own timing, before sign-off's extraction, are
+estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
