@@ -14,3 +14,4 @@ lists the faults found in the plan and how they were fixed.
    interface
    partition_ports
    design_review
+   integration
