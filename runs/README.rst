@@ -144,3 +144,5 @@ the clock tree, and DRC not before detailed routing.
      - not run
      - not run
      - die 377.4 x 490.6
+
+The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
