@@ -54,7 +54,13 @@ func, and sign-off holds the scan enable low there, so the flow now times
 them from the edge in func. The next paths are register to register inside
 the top: the status merge's output valid to its output word (-153 ps), where
 the word's candidate multiplexer spans the held words of all four slices,
-and the command distribution's credit returns. Those are open.
+and the command distribution's credit returns.
+
+With the scan pins timed from the edge, CI's next placement of the top (on
+commit 8ee5c13, with the added testbench cases) gave WNS -202.8 ps and TNS
+-148,748 ps. Its worst paths were ``sts_ready`` from the north pin into the
+status merge's output valid (-202.8 ps) and the parser's event outputs into
+the configuration unit's counters (-188.5 ps). Both are open.
 
 .. image:: pictures/rxe_top_placed.png
    :width: 400

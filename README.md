@@ -20,14 +20,14 @@ The design is **not signed off**. All three levels are placed at full size,
 the slice and the parser are also routed to GDS, and the top is not routed.
 No whole `signoff run` has been made yet. The figures below come from the
 runs recorded in [runs/](runs/README.rst): placement and testbench figures
-from CI's run on a clean checkout of commit 8dcaf92, and routing figures
+from CI's runs on clean checkouts of commits 8dcaf92 and 8ee5c13, and routing figures
 from the partitions' first route, whose record names the settings it used.
 Figures from the flow's own timing, before sign-off's extraction, are
 estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | slice 0 ps, parser 0 ps, top -326 ps | top open |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | slice 0 ps, parser 0 ps, top -203 ps | top open |
 | core clock at SS, routed | 714 ps | slice +22.2 ps, parser +23.8 ps (flow timing) | top not routed |
 | hold at FF, routed | 8 ps uncertainty | slice +7.9 ps, parser +7.2 ps (flow timing) | top not routed |
 | router violations | none | slice 0, parser 0 | top not routed |
