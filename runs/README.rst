@@ -144,5 +144,14 @@ the clock tree, and DRC not before detailed routing.
      - not run
      - not run
      - die 377.4 x 490.6
+   * - `second placement <second_placement.rst>`_
+     - rxe_top
+     - placement, scan pins timed from the edge in func
+     - -203
+     - -148,748
+     - not run
+     - not run
+     - not run
+     - die 377.4 x 490.6
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.

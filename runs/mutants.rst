@@ -27,8 +27,8 @@ bars are 26 of 30 and 14 of 20.
    * - rxe_top
      - 25 of 30
      - passed
-     - see the CI record of the last landing
-     - see the CI record of the last landing
+     - 28 of 30
+     - 17 of 20
 
 The survivors of the first runs pointed to gaps in the testbench: no write
 error on a first burst alone, no DATAO mismatch confined to one byte lane,
@@ -48,5 +48,8 @@ write-back buffer, which no test has reached, the configuration beats
 against payload at every pipeline distance, and frame control bits of the
 first framing unit. Two of the parser's survivors (the LRU compare and the
 touch flag) only change which idle cache entry is evicted, and every
-eviction is written back, so the ports see the same data. These stand in
-the pending list with their figures, and each still needs a better test.
+eviction is written back, so the ports see the same data. At the top, whose bench is the same, the level passes with 28 of 30 and 17 of
+20; its survivors are the same error-bit clear, the slices' input order
+flags and the parser's eviction choice. The slice's and the parser's rows
+stand in the pending list with their figures, and each survivor still needs
+a better test.
