@@ -17,7 +17,12 @@ PNR_CTS_ARGS := -max_slew 70 -max_skew 30
 # from its neighbours, which no limit asks for. At the top that put 30,095 buffers into the strip
 # at global route and left 57,784 tracks of overflow, so those cures are off there, from the
 # floorplan on.
-PNR_FLOW_VARS_rxe_top := PRE_FLOORPLAN_TCL=$(abspath tools/router_settings.tcl)
+PNR_FLOW_VARS_rxe_top = PRE_FLOORPLAN_TCL=$(abspath tools/router_settings.tcl)
+# The top's ECO after detailed routing (tools/eco.tcl) times the router's extraction at once
+# (extract_parasitics -for_timing) and repairs with few cells (repair_timing -few_cells), so that
+# only the touched nets are routed again; it acts where an end misses setup by more than 5 ps.
+PNR_FLOW_VARS_rxe_top += POST_DETAIL_ROUTE_TCL=$(abspath tools/eco.tcl) ECO_SETUP_MARGIN=5 \
+  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 # The router's databases are not readable by OpenROAD, so every layout leaves the flow as DEF and Verilog.
 # $(call export_layout,ODB,DEF,VERILOG)
