@@ -64,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   -o $(abspath $(call orfs_results,$*))/1_2_yosys.v -o $(abspath $(call orfs_results,$*))/1_2_yosys.sdc
 
 $(BUILD)/%/flow.hash: $(BUILD)/%/synth.v FORCE
-	@scripts/stamp $@ $(BUILD)/$*/synth.v $(wildcard flow/$*/* flow/common/*) tools/router_settings.tcl constraints/$*.sdc \
+	@scripts/stamp $@ $(BUILD)/$*/synth.v $(wildcard flow/$*/* flow/common/*) tools/router_settings.tcl tools/eco.tcl constraints/$*.sdc \
 	  constraints/budgets.tcl $(if $(filter rxe_top,$*),$(wildcard $(BUILD)/views/*.lef $(BUILD)/views/*.lib)) -- $(PNR_VERSION) $(DONT_USE_CELLS) \
 	  $(PNR_FLOW_VARS_$*)
 

@@ -362,7 +362,7 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 0.544
+     - 0.128
      - 10.8
      - top, over the whole die
    * - M8
@@ -387,24 +387,35 @@ the SRAMs' clock buffers from the last strap before them. The cut pitch is 78 nm
 and M7 and 114 nm between M8 and M9, wider than the technology LEF's own,
 because the rule deck wants more spacing between those vias.
 
+The M7 pairs stand 0.128 um apart, with the pair's middle on the line
+x 261.954 um, which is the middle of every slice's M6 pin straps. The drop
+analysis draws each partition's current from the middle of each of its pin
+straps, so each net has a strap 0.336 um from that line.
+
 The bumps for ``VDD`` and ``VSS`` are 16 um square pads on the M9 straps of
 their net, 43.2 um apart across the die (every sixth M9 strap of the net)
-and 43.2 um apart along each strap (every fourth M8 strap). ``VDD`` takes
-the first column and the second row of its net, counted from the west and
-from the south, and ``VSS`` the columns and rows halfway between, so the two
-arrays interleave and every pad sits over a via stack to M8.
+and 43.2 um apart along each strap (every fourth M8 strap). Both nets take
+the first column of their net, counted from the west, so that each column
+of pads holds both nets and the pads over the slices' middle line are of
+both nets; ``VDD`` takes the second row and ``VSS`` the first, so the two
+alternate along each column, and every pad sits over a via stack to M8.
 
 A pad must keep 1.08 um from the die edge, lie over its strap along its
 whole length and stay clear of the sensor's ring, which also holds the quiet
 grid. A pad that breaks one of these rules is moved by up to half its size
 (across the strap only at the die edge), and is left out if that is not
-enough or if it then comes within 2 um of a pad of the other net. The
-current floorplan has 98 ``VDD`` pads and 106 ``VSS`` pads. One ``VDD`` pad
-falls on the gap in its strap over the sensor, and the two ``VSS`` pads in
-the east corners give way to the ``VDD`` column beside them.
+enough. A pad that then comes within 2 um of a pad of the other net in its
+column is met by that pad moving away along its own strap, by what is
+missing and within half its size; where that is not enough, the pad that
+had moved more is left out. The current floorplan has 98 ``VDD`` pads and
+108 ``VSS`` pads. One ``VDD`` pad falls on the gap in its strap over the
+sensor. The ``VSS`` pads of the north and south rows stand 7.2 to 8 um
+inward, where their straps end, and the ``VDD`` pads next to them move 0.4
+to 6.8 um along their straps to keep the 2 um; the pads beside the ring
+move up to 10.8 um.
 
 Sign-off feeds each pad at nine points, 2 um apart, along every M9 strap of
-its net that lies wholly under it (2,547 points on ``VDD`` and 2,736 on
+its net that lies wholly under it (2,547 points on ``VDD`` and 2,808 on
 ``VSS``), so that the current enters the thin M9 straps along the pad's whole
 length, as it does through the pad's vias. The points are generated from the
 top's layout, so they follow the straps when the floorplan moves.

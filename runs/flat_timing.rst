@@ -1,6 +1,55 @@
 Flat timing across both levels
 ==============================
 
+Rerun after the rebudget
+------------------------
+
+``make flat-timing`` was run again on the layouts of commit bccf22c: the
+top of commit 614c159, the parser of commit 9d69f17 and the slice of commit
+ca393ff, which were laid out with the rebudget below. It took 1 minute 38
+seconds at 4 threads. SRAM paths rest on typical-only views and are
+estimates.
+
+.. list-table:: Whole design, rerun
+   :header-rows: 1
+
+   * - mode
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - shift
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+
+No path misses in either mode. The worst crossings, mode func (ps)::
+
+   u_slice_2  in  setup      11.9  axi2_wready -> u_slice_2/u_axi.data_skid_select[4]$_SDFFE_PP0P_/D
+   u_slice_1  out setup      22.4  u_slice_1/u_axi.axi_awaddr[32]$_DFFE_PP_/QN -> axi1_awaddr[32]
+   u_parser   out setup      30.3  u_parser/u_config.cfg_addr[10]$_DFFE_PP_/QN -> u_sensor_if.sensor_trim[2]$_SDFFE_PP0P_/D
+   u_slice_1  in  hold        5.4  axi1_wready -> u_slice_1/u_axi.axi_wdata[144]$_DFFE_PP_/D
+   u_slice_2  out hold       16.5  u_slice_2/u_axi.axi_wdata[198]$_DFFE_PP_/QN -> axi2_wdata[198]
+   u_parser   in  hold       18.9  rx0_bytes[1] -> u_parser/u_input0.pin_bytes[1]$_DFF_P_/D
+
+The groups that were short before now have, flat against alone: the
+slices' ``axi`` inputs 11.9 against 18.3 ps of setup and 5.4 against -0.6 ps
+of hold, the parser's ``rx`` inputs 63.8 against 83.1 ps of setup and 18.9
+against 5.3 ps of hold. The slice timed alone with the script's constraints
+reads -0.6 ps of hold on its ``axi`` inputs, where its sign-off run read
++0.4 ps for the whole slice; the two differ in their port drivers. At SS the
+slices' registers stand -1.7 to +25.2 ps from the top's mean of 385 ps and
+the parser's +7.9 ps.
+
+First run
+---------
+
 ``make flat-timing`` linked the routed top of commit d19dcee with the
 routed parser and slice netlists, read every level's extracted parasitics
 (the slice's for each of its four copies), and timed the assembled design in

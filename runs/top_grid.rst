@@ -120,6 +120,60 @@ through 20 M6 pin straps and about 400 via arrays from M7 each (411 on
 outnumber the 98 ``VDD`` pads, so the cause of the difference is not yet
 found. It stays open.
 
+The ``VSS`` drop at the slices
+------------------------------
+
+The current report of that run shows where sign-off draws each partition's
+current: at one node on each of its M6 pin straps, at the strap's middle
+(x 261.954 um for every slice), 20 nodes a slice. On ``VDD`` the nearest M7
+strap stood 0.326 um from that line; on ``VSS`` it stood 1.414 um away, and
+about 2.4 mA of each strap's 3.3 mA crossed that stretch of 0.288 um M6::
+
+  VSS  M6,261.9540,172.1130,M6,263.3680,172.1130,2.416e-03
+  VDD  M6,261.9540,172.4970,M6,262.2800,172.4970,1.483e-03
+
+That is about 4.5 mV in the thin pin alone. The bumps added the rest: a
+``VDD`` pad column stood over the slices' middle line (x 264.28 um) and the
+nearest ``VSS`` columns 16 and 20 um to either side, so the slices' ``VSS``
+current ran sideways through M8 first. The slices' nodes read 14.4 to
+15.5 mV on ``VSS`` and 7.4 to 9.5 mV on ``VDD``, while the top's own cells
+read at most 7.1 and 7.8 mV.
+
+Two changes followed, each checked by sign-off's drop check in a partial
+run (``--only ir``) in the main build folder, where the partitions' reports
+are present (399 mW counted, as in the whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``VDD``
+     - ``VSS``
+     - worst point
+   * - none (whole run of commit 614c159)
+     - 1.36%
+     - 2.21%
+     - ``u_slice_2``
+   * - bump columns shared by both nets, the edge pads of ``VSS`` left out
+     - 1.36%
+     - 2.11%
+     - ``u_slice_3``, which lost its south ``VSS`` pads
+   * - and the M7 pair astride x 261.954 um, 0.128 um apart; a pad too
+       close to one of the other net moves along its strap
+     - 1.38%
+     - 1.33%
+     - ``VDD`` 9.65 mV, ``VSS`` 9.34 mV
+
+The M7 pairs now stand 0.128 um apart, each net 0.336 um from the slices'
+middle line, and both nets' pads share the columns and alternate along them
+(98 ``VDD`` pads, 108 ``VSS``). The new layout's flow timing after detailed
+routing was -14.0 ps at one end (``u_parser/pd1_valid`` to
+``u_steer1.out_data[13]``, through eight hold buffers), and sign-off's
+partial timing run (``--only slack``) read -8.7 ps there, the only end of
+46,577 that missed. The top's ECO stage after detailed routing (the tools'
+notes) resized 6 cells and routed 12 nets again, and the flow's final
+timing came to +5.6 ps setup and +9.7 ps hold.
+
 .. list-table:: Top, whole sign-off runs
    :header-rows: 1
 

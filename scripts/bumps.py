@@ -107,8 +107,9 @@ def straps(name):
     return segments, rows
 
 
-# pads on alternate M9 straps at alternate M8 crossings of their net, the two nets out of step so that they
-# interleave; a pad that would cross the die edge, its strap's end or the ring moves by up to half its size
+# pads on every sixth M9 strap and every fourth M8 strap of their net; the two nets share the columns and
+# alternate along them, so that every column of pads holds both nets; a pad that would cross the die edge,
+# its strap's end or the ring moves by up to half its size
 half = args.pad / 2
 count = round(args.pad / args.step)
 die_box = [um(die[0]) + args.margin, um(die[1]) + args.margin, um(die[2]) - args.margin, um(die[3]) - args.margin]
@@ -122,7 +123,7 @@ def place(low, high, centre):
 
 
 pads = {}
-for name, column_parity, row_parity in (("VDD", 0, 1), ("VSS", 1, 0)):
+for name, column_parity, row_parity in (("VDD", 0, 1), ("VSS", 0, 0)):
     segments, rows = straps(name)
     columns = sorted({x for x, bottom, top, width in segments})
     if len(columns) < 2 or len(rows) < 2:
@@ -149,34 +150,64 @@ for name, column_parity, row_parity in (("VDD", 0, 1), ("VSS", 1, 0)):
                 continue
             low = max(die_box[1], segment[0][1]) + half
             high = min(die_box[3], segment[0][2]) - half
+            # the stretch of the strap where the pad's centre may go, and the part of it clear of the ring
+            ranges = [(low, high)]
             if centre_x - half < keep_out[2] and centre_x + half > keep_out[0]:
-                choices = [c for c in (place(low, min(high, keep_out[1] - half), y),
-                                       place(max(low, keep_out[3] + half), high, y)) if c is not None]
-                centre_y = min(choices, key=lambda c: abs(c - y)) if choices else None
-            else:
-                centre_y = place(low, high, y)
-            if centre_y is None:
+                ranges = [(low, min(high, keep_out[1] - half)), (max(low, keep_out[3] + half), high)]
+            choices = [c for c in (place(a, b, y) for a, b in ranges) if c is not None]
+            if not choices:
                 continue
-            pad["centre"] = (round(centre_x, 3), round(centre_y, 3))
-            pad["moved"] = abs(centre_x - x) + abs(centre_y - y)
-            # every strap of the net that lies wholly under the pad takes the feed points
-            under = [s for s in segments if abs(s[0] - centre_x) + s[3] / 2 <= half + 1e-9
-                     and s[1] <= centre_y - half and centre_y + half <= s[2]]
-            pad["points"] = [(column, round(centre_y - half + index * args.step, 3))
-                             for column in sorted({s[0] for s in under} | {x}) for index in range(count + 1)]
-            pad["left_out"] = None
+            centre_y = min(choices, key=lambda c: abs(c - y))
+            pad.update(centre=(round(centre_x, 3), round(centre_y, 3)), ranges=ranges, segments=segments,
+                       strap=x, left_out=None)
 
-# a moved pad that comes too close to one of the other net gives way to it
+
+def moved(pad):
+    return abs(pad["centre"][0] - pad["site"][0]) + abs(pad["centre"][1] - pad["site"][1])
+
+
+def gap(a, b):
+    return max(abs(a["centre"][0] - b["centre"][0]), abs(a["centre"][1] - b["centre"][1])) - args.pad
+
+
+def clear(pad, others):
+    return all(gap(pad, other) >= args.gap - 1e-9 for other in others if not other["left_out"] and other is not pad)
+
+
+# Two pads of different nets too close in one column: the one nearer its site moves away along its strap by
+# what is missing, within half its size and its strap's free stretch; if that is not enough, or it would
+# then crowd another pad, the pad that had moved more gives way.
 for vdd in pads["VDD"]:
     for vss in pads["VSS"]:
-        if vdd["left_out"] or vss["left_out"]:
+        if vdd["left_out"] or vss["left_out"] or gap(vdd, vss) >= args.gap:
             continue
-        gap = max(abs(vdd["centre"][0] - vss["centre"][0]), abs(vdd["centre"][1] - vss["centre"][1])) - args.pad
-        if gap >= args.gap:
+        if moved(vdd) == 0 and moved(vss) == 0:
+            fail(f"VDD pad {vdd['site']} and VSS pad {vss['site']} are {gap(vdd, vss):.2f} um apart")
+        first, second = (vdd, vss) if moved(vdd) <= moved(vss) else (vss, vdd)
+        shifted = False
+        if abs(first["centre"][0] - second["centre"][0]) - args.pad < args.gap:
+            away = 1 if first["centre"][1] >= second["centre"][1] else -1
+            y = second["centre"][1] + away * (args.pad + args.gap)
+            if abs(y - first["site"][1]) <= half + 1e-9 and any(a - 1e-9 <= y <= b + 1e-9 for a, b in first["ranges"]):
+                before = first["centre"]
+                first["centre"] = (before[0], round(y, 3))
+                others = pads["VDD"] + pads["VSS"]
+                shifted = clear(first, others)
+                if not shifted:
+                    first["centre"] = before
+        if not shifted:
+            second["left_out"] = "too close"
+
+# every strap of the net that lies wholly under the pad takes the feed points
+for name in pads:
+    for pad in pads[name]:
+        if pad["left_out"]:
             continue
-        if vdd["moved"] == 0 and vss["moved"] == 0:
-            fail(f"VDD pad {vdd['site']} and VSS pad {vss['site']} are {gap:.2f} um apart")
-        (vdd if vdd["moved"] > vss["moved"] else vss)["left_out"] = "too close"
+        centre_x, centre_y = pad["centre"]
+        under = [s for s in pad["segments"] if abs(s[0] - centre_x) + s[3] / 2 <= half + 1e-9
+                 and s[1] <= centre_y - half + 1e-9 and centre_y + half <= s[2] + 1e-9]
+        pad["points"] = [(column, round(centre_y - half + index * args.step, 3))
+                         for column in sorted({s[0] for s in under} | {pad["strap"]}) for index in range(count + 1)]
 
 placed = {name: [pad for pad in pads[name] if not pad["left_out"]] for name in pads}
 for name in placed:

@@ -24,7 +24,11 @@ add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -
 add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M8 and M9 carry the current sideways from the bumps, and M9 is thin, so M9 runs at 7.2 um and
 # M8 at 10.8 um. Denser M8, or M7 at 5.4 um, cost the top 20 to 40 ps on its M7 wires.
-add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# The drop analysis feeds each partition at the middle of its M6 pin straps (x 261.954 um for every
+# slice). The pair of M7 straps stands astride that line, 0.128 um apart, so that each net has a strap
+# 0.336 um from it; with 0.544 um between them the VSS strap stood 1.414 um away, and the thin M6 pin
+# between them added about 4.5 mV to the slices' VSS drop.
+add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.338
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
