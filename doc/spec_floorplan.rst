@@ -421,10 +421,11 @@ length, as it does through the pad's vias. The points are generated from the
 top's layout, so they follow the straps when the floorplan moves.
 
 Sign-off's drop check on the routed top, with the partitions' own power,
-gives 1.36% on ``VDD`` and 2.21% on ``VSS`` against the top's 1.5% share
-(commit 614c159), down from 2.92% and 4.07% on the grid with M8 and M9 at
-21.6 um and one fed strap a pad. The ``VSS`` figure is open; its worst point
-is at the M6 pins of ``u_slice_2``. M8 at 7.2 um or M7 at 5.4 um lowered the
+gives 1.38% on ``VDD`` and 1.33% on ``VSS`` against the top's 1.5% share
+(whole run of commit 3a57a0b), at ``u_slice_0`` and ``u_slice_2``. It was
+2.92% and 4.07% on the grid with M8 and M9 at 21.6 um and one fed strap a
+pad, and 1.36% and 2.21% before the M7 pairs stood astride the slices' tap
+line and the bump columns held both nets. M8 at 7.2 um or M7 at 5.4 um lowered the
 top's own drop a little more, but cost 20 to 40 ps on the top's M7 wires
 (runs, top grid record). Paths and power that touch the SRAMs rest on
 typical-only views, so these figures are estimates.

@@ -244,6 +244,24 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - die 377.4 x 490.6
+   * - `top grid <top_grid.rst>`_
+     - rxe_top
+     - partial drop and timing runs on the new M7 pairs and bump columns, ECO stage added
+     - -8.7 before the ECO, +8.0 after
+     - 0
+     - +9.4 FF
+     - n/a
+     - 0
+     - ``VDD`` 1.38%, ``VSS`` 1.33%
+   * - `whole run <release_signoff.rst>`_
+     - every level
+     - ``make signoff`` from a clean checkout of commit 3a57a0b: parser and slice SIGNOFF PASS, top SIGNOFF OPEN (port buffers, ``tool:``); own clock-slew check fails at the top (60.06 ps at TT)
+     - parser +21.0, slice +17.4, top +8.0
+     - 0
+     - +5.8, +0.4, +9.4 FF
+     - n/a
+     - 0
+     - cells 336,962 after synthesis
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
@@ -252,7 +270,6 @@ runs. A later RTL change needs a reason from a report, a review or a failing
 test; the first would be the slice's late-load miss (testbench ``late_load``),
 which has no fix yet. No RTL has changed since the freeze.
 
-The slice's rows in ``signoff.csv`` are from its run on commit d19dcee's layout,
-because its latest whole run was made without ``--record``; the parser's and
-the top's rows are from their latest whole runs. Excerpts of each level's
-latest run are in ``signoff/``.
+Every row of ``signoff.csv`` is from the whole run from a clean checkout of
+commit 3a57a0b, and the excerpts in ``signoff/`` are taken from that run's
+reports.

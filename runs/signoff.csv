@@ -43,18 +43,18 @@ rxe_slice,bench_slice_bytes,32
 rxe_slice,bench_sweep_cycles,259
 rxe_slice,bench_write_bytes_per_cycle,128
 rxe_slice,bench_write_ratio,1
-rxe_slice,cell_area_um2,9589.11
+rxe_slice,cell_area_um2,9582.33
 rxe_slice,core_area_um2,23275
 rxe_slice,die_area_um2,23982.7
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,2
-rxe_slice,hold_slack_ns,0.007684
+rxe_slice,hold_slack_ns,0.000424
 rxe_slice,period_ns,0.714
-rxe_slice,power_mw,46.4255
-rxe_slice,setup_slack_ns,0.027291
-rxe_slice,synth_cells,44617
+rxe_slice,power_mw,46.6703
+rxe_slice,setup_slack_ns,0.017443
+rxe_slice,synth_cells,44797
 rxe_slice,timed_endpoints,62170
-rxe_slice,wire_length_um,459500
+rxe_slice,wire_length_um,462351
 rxe_top,bench_alarm_cycles,3
 rxe_top,bench_case_hop_gap1,8
 rxe_top,bench_case_hop_gap2,6
@@ -71,18 +71,18 @@ rxe_top,bench_slice_bytes,32
 rxe_top,bench_sweep_cycles,259
 rxe_top,bench_write_bytes_per_cycle,128
 rxe_top,bench_write_ratio,1
-rxe_top,cell_area_um2,14667.4
+rxe_top,cell_area_um2,14557.5
 rxe_top,core_area_um2,150866
 rxe_top,die_area_um2,185152
 rxe_top,excepted_endpoints,196
 rxe_top,exceptions,8
-rxe_top,hold_slack_ns,0.007121
+rxe_top,hold_slack_ns,0.009378
 rxe_top,max_delays_ns,0.714
 rxe_top,multicycles,13
 rxe_top,period_ns,0.714
-rxe_top,power_mw,400.132
-rxe_top,setup_slack_ns,0.01794
+rxe_top,power_mw,400.468
+rxe_top,setup_slack_ns,0.008038
 rxe_top,synth_cells,69550
 rxe_top,timed_endpoints,96098
-rxe_top,wire_length_um,1.2681e+06
+rxe_top,wire_length_um,1.27327e+06
 rxe_top,write_throughput_ratio,1

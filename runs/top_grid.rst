@@ -174,26 +174,41 @@ partial timing run (``--only slack``) read -8.7 ps there, the only end of
 notes) resized 6 cells and routed 12 nets again, and the flow's final
 timing came to +5.6 ps setup and +9.7 ps hold.
 
+The whole run from a clean checkout of commit 3a57a0b (whole run record)
+rebuilt the same layout and gave the top 1.38% on ``VDD`` and 1.33% on
+``VSS``, +8.0 ps setup and +9.4 ps hold; only the port-buffer ``tool:`` item
+stayed open. The project's clock-slew check read 60.06 ps at three clock
+pins of ``g_gearbox[0]`` registers at TT, over its 60 ps limit, where the
+top of commit 614c159 read 44.2 ps. Sign-off's own extraction reads 58.28
+ps there. The cause was not traced; the moved M7 pairs change the tracks
+left to the strip's clock wires, and that is the first thing to read.
+
 .. list-table:: Top, whole sign-off runs
    :header-rows: 1
 
    * - check
      - commit d19dcee
      - commit 614c159
+     - commit 3a57a0b, clean checkout
    * - setup, SS
      - met
      - met
+     - +8.0 ps
    * - hold, FF
      - -4.4 ps (277 ``rx`` inputs)
      - met
+     - +9.4 ps
    * - slew, SS
      - 324 ps on one net (limit 320)
+     - within the limit
      - within the limit
    * - static drop ``VDD``, ``VSS``
      - 2.92%, 4.07%
      - 1.36%, 2.21%
+     - 1.38%, 1.33%
    * - port buffers
      - 2,440 ports without a buffer (the partitions' pins)
      - the same, listed as a fault of the command
+     - the same
 
 Figures that touch the SRAMs rest on typical-only views and are estimates.

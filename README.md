@@ -16,40 +16,41 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-The partitions are signed off: `rxe_parser` and `rxe_slice` each have a
-`SIGNOFF PASS` from a whole `signoff run` in both modes. The top is **not
-signed off**: its whole run fails one item (static drop on `VSS`) and has one
-open `tool:` item (port buffers). The figures come from the layouts built on
-this machine from commit 614c159 (the slice's layout is the same as that of
-commit ca393ff), signed off whole with the testbench of that commit, and
-from CI on a clean checkout of commit 614c159, which passed with the
-late-load test open. The levels were built and signed off one by one with
-the steps of `make signoff`, not yet as one run from a clean checkout.
-Sign-off figures are from extracted parasitics; paths and power that touch
-the SRAMs rest on typical-only views and are estimates. RTL freeze is
-declared at commit b920974, and no RTL has changed since.
+`make signoff` was run whole from a clean checkout of commit 3a57a0b
+(2 hours 56 minutes, [record](runs/release_signoff.rst)): every level was
+synthesized, laid out to GDS and signed off in both modes, and the
+project's own checks ran. The partitions are signed off: `rxe_parser` and
+`rxe_slice` each have `SIGNOFF PASS`. The top has `SIGNOFF OPEN`: every
+check passes but one `tool:` item (port buffers), so it is **not signed
+off**. One of the project's own checks fails at the top: clock slew at TT,
+3 register clock pins at 60.06 ps against 60 ps on the flow's extraction,
+where sign-off's own extraction reads 58.3 ps and passes. All figures below
+come from that run unless the row says otherwise. Sign-off figures are from
+extracted parasitics; paths and power that touch the SRAMs rest on
+typical-only views and are estimates. RTL freeze is declared at commit
+b920974, and no RTL has changed since.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | within the limit at every level (CI on commit 614c159) | met |
-| setup at SS, routed (sign-off) | 0 ps | slice +17.4 ps, parser +21.0 ps, top +17.9 ps | met |
-| hold at FF, routed (sign-off) | 0 ps | slice +0.4 ps, parser +5.8 ps, top +7.1 ps | met |
-| whole sign-off run | SIGNOFF PASS | slice PASS, parser PASS, top FAIL (drop on `VSS`; port buffers open as `tool:`) | top open |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | within the limit at every level (CI on a clean checkout of commit 3a57a0b) | met |
+| setup at SS, routed (sign-off) | 0 ps | slice +17.4 ps, parser +21.0 ps, top +8.0 ps | met |
+| hold at FF, routed (sign-off) | 0 ps | slice +0.4 ps, parser +5.8 ps, top +9.4 ps | met |
+| whole sign-off run | SIGNOFF PASS | slice PASS, parser PASS, top OPEN (port buffers, a `tool:` row) | top open |
 | router violations | none | 0 at every level | met |
 | write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
 | write throughput, segment runs | reported | 90.9 bytes per cycle over four slices | reported |
 | alarm to stall | at most 3 cycles | 3 cycles (alarm check) | met |
 | channels between partitions | at most 10 um | widest 4.43 um | met |
 | sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring free of cells and of M1 to M4 wiring | met |
-| clock slew at register pins | 60 ps at TT | top 44.2 ps (clock-slew check); partitions pass sign-off | met |
-| SLVT share | at most 25% | parser 6.8%, slice 8.0%, top 10.1% (routed) | met |
-| static IR drop, core | 1.5% per level | slice and parser pass; top 1.36% `VDD`, 2.21% `VSS` | top `VSS` open |
+| clock slew at register pins | 60 ps at TT | sign-off: top 58.3 ps, partitions pass; own check: partitions pass, top 60.06 ps at 3 pins | top open (own check) |
+| SLVT share | at most 25% | parser 6.8%, slice 8.0%, top 9.3% (routed) | met |
+| static IR drop, core | 1.5% per level | slice and parser pass; top 1.38% `VDD`, 1.33% `VSS` | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
 | coverage | 90% of lines and branches | passed in every level's sign-off (99.6 to 99.8% lines, 98.4 to 99.7% branches at freeze) | met |
 | mutants caught | 26 of 30, 14 of 20 control | passed at every level | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
-| flat timing across both levels | 0 ps | -4.9 ps setup, -9.5 ps hold on the layouts of commit d19dcee; rebudget applied, not yet rerun | open |
+| flat timing across both levels | 0 ps | no setup or hold miss in either mode; worst crossing +19.9 ps setup, +7.8 ps hold | met |
 | cells | 310,000 planned | 336,962 after synthesis (parser 88,224, slices 4 x 44,797, top 69,550) | over the estimate |
 
 `SLICE_BYTES` is 32, the top of its range. The slices come to 44,797 cells
@@ -61,26 +62,28 @@ cut or padded to move it.
 Closed: the interface, specification and review table, the protocol models,
 the RTL of every level, the testbench and its reference model, the sensor
 views, the constraints by mode with the partitions' rebudget, the floorplan,
-power grid, clock trees and routing of every level to GDS, the partitions'
-sign-off, the top's timing, slew and `VDD` drop, the scan shift and
-four-state netlist simulations, the project's own checks and CI. The
-records are in [runs/](runs/README.rst), the latest in the
-[top grid record](runs/top_grid.rst).
+power grid, clock trees and routing of every level to GDS, the top's ECO
+stage after routing, the partitions' sign-off, the top's timing, slew and
+static drop in sign-off, flat timing, the scan shift and four-state netlist
+simulations, the other project's own checks and CI. The records are in
+[runs/](runs/README.rst): the [whole run](runs/release_signoff.rst) and the
+[top grid record](runs/top_grid.rst), which traces the `VSS` drop at the
+slices to the M7 strap and bump columns beside their tap line.
 
 Open, each listed in `signoff/pending` or in the run records:
 
-- The top's static drop on `VSS`, 2.21% against its 1.5% share at the M6
-  pins of `u_slice_2`, while `VDD` on the same grid is at 1.36%.
 - Sign-off's port-buffer item at the top, whose 2,440 ports are the
   partitions' own pins with their buffers inside (a `tool:` row; the
-  partitions' own port-buffer checks, which pass, stand in).
+  partitions' own port-buffer checks, which pass, stand in). It was tried
+  again on the new top with the same result.
+- The project's clock-slew check at the top: 3 clock pins of `g_gearbox[0]`
+  registers at 60.04 to 60.06 ps at TT against 60 ps (44.2 ps before the M7
+  pairs moved); the cause is not yet traced.
 - Under write back-pressure a command load can overtake that command's last
   beats, which still wait in the gearbox and the slice's input, and so
   replace a command whose last beat was accepted 16 or more cycles before,
   which the interface forbids. The testbench's `late_load` test shows it and
   is run in CI as a listed miss. No fix has landed.
-- Flat timing has not been rerun on these layouts.
-- `make signoff` as one run from a clean checkout, with its outcome in runs/.
 
 ## Documents
 
