@@ -89,8 +89,16 @@ Own checks
      - each fails on its bad inputs, as it must
 
 The top's clock slew at those three pins was 44.2 ps on the layout of
-commit 614c159, before the M7 pairs moved (top grid record). Its cause on
-the new layout was not traced in this run; it stays listed in
+commit 614c159, before the M7 pairs moved (top grid record). On the new
+layout all three hang on one leaf buffer behind a gearbox clock gate::
+
+  clkbuf_leaf_7__024317_  BUFx12f_ASAP7_75t_SL at (112.968, 359.100)
+    64 clock pins, 122.8 um of wire, the three slow pins at y 317.8 to 319.1 um
+
+The tree builder clustered 64 pins round a buffer that stands 40 um from
+some of them. A fix (a smaller cluster for the gated branches, or an ECO
+that splits that leaf) changes the top's layout and needs a new whole run of
+the top, which did not fit in this session. It stays listed in
 ``signoff/pending`` as ``clock-slew-rxe_top``.
 
 Flat timing

@@ -180,8 +180,8 @@ rebuilt the same layout and gave the top 1.38% on ``VDD`` and 1.33% on
 stayed open. The project's clock-slew check read 60.06 ps at three clock
 pins of ``g_gearbox[0]`` registers at TT, over its 60 ps limit, where the
 top of commit 614c159 read 44.2 ps. Sign-off's own extraction reads 58.28
-ps there. The cause was not traced; the moved M7 pairs change the tracks
-left to the strip's clock wires, and that is the first thing to read.
+ps there. The three pins hang on one leaf buffer behind a gearbox clock
+gate that drives 64 pins over 123 um of wire (whole run record).
 
 .. list-table:: Top, whole sign-off runs
    :header-rows: 1

@@ -78,7 +78,8 @@ Open, each listed in `signoff/pending` or in the run records:
   again on the new top with the same result.
 - The project's clock-slew check at the top: 3 clock pins of `g_gearbox[0]`
   registers at 60.04 to 60.06 ps at TT against 60 ps (44.2 ps before the M7
-  pairs moved); the cause is not yet traced.
+  pairs moved). All three hang on one leaf buffer behind a gearbox clock
+  gate, which drives 64 pins over 123 um of wire; no fix has landed.
 - Under write back-pressure a command load can overtake that command's last
   beats, which still wait in the gearbox and the slice's input, and so
   replace a command whose last beat was accepted 16 or more cycles before,
