@@ -101,6 +101,17 @@ that splits that leaf) changes the top's layout and needs a new whole run of
 the top, which did not fit in this session. It stays listed in
 ``signoff/pending`` as ``clock-slew-rxe_top``.
 
+One such fix was tried in a work folder and not kept: the top's tree built
+with ``-sink_clustering_max_diameter 30`` added to its ``CTS_ARGS``. The
+top's flow then took 5.5 minutes; its ECO stage mended -1.3 ps with 6
+rerouted nets, and the flow's final report read -2.2 ps setup and +2.6 ps
+hold. The project's clock-slew check read 34.9 ps at the worst TT clock pin
+(limit 60) and passed at every corner and mode, and sign-off's partial run
+(``--only clocks,slack``) passed both: clock-pin slew 34.0 ps at TT, setup
++4.4 ps, hold +3.4 ps. Its drop, drc, lvs and the other checks were not
+run. The layout is not committed; the next whole run of the top is where it
+can be taken in.
+
 Flat timing
 -----------
 
