@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline at RTL freeze: 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32700

@@ -49,3 +49,14 @@ output_ns = [0.0, 0.320]
 figure = "write_throughput_ratio"
 value = "bench_write_bytes_per_cycle / (4 * bench_slice_bytes)"
 min = 0.98
+
+# outline at RTL freeze: both partitions at 58% utilization, the strip, the sensor band and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 191000
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_height_um / die_width_um"
+min = 1.295
+max = 1.305
