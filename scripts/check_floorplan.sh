@@ -10,7 +10,7 @@ mode=$3
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 checks_partition="utilization pins orientation chains layers"
-checks_top="channels sensor ring ring_wire pins orientation chains layers"
+checks_top="channels sensor ring ring_wire pins buffers orientation chains layers"
 
 # the flow's own values of its settings
 settings=$(make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" \

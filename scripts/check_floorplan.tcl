@@ -149,6 +149,16 @@ if { [info exists ::env(SPOIL)] } {
     layers {
       dict set settings MAX_ROUTING_LAYER M9
     }
+    buffers {
+      foreach inst [$block getInsts] {
+        if { [string match port_buffer_* [$inst getName]] } {
+          lassign [$inst getLocation] x y
+          $inst setPlacementStatus PLACED
+          $inst setLocation $x [expr { $y + round(20 * $dbu) }]
+          break
+        }
+      }
+    }
     ring_wire {
       # an M2 segment in the ring is added to the routes that the ring check reads
     }
@@ -362,33 +372,79 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# at the top, a port that meets a partition pin must sit beside it
+# At the top, a port that meets a partition pin does so through a buffer of its own, and port pin,
+# buffer and partition pin sit beside each other, the buffer between the two pins.
+proc partition_pin_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] in {rxe_parser rxe_slice} } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 set far 0
+set buffered 0
+set buffer_faults {}
 if { !$partition } {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if { $net == "NULL" || [llength [$bterm getBPins]] == 0 || [pin_edge $bterm] ni {west east} } {
       continue
     }
-    set partition_pins [lmap iterm [$net getITerms] { \
-      if { [[[$iterm getInst] getMaster] getName] ni {rxe_parser rxe_slice} } continue; set iterm }]
-    if { [llength $partition_pins] != 1 } {
-      continue
-    }
-    foreach iterm $partition_pins {
-      set box [$iterm getBBox]
-      lassign [pin_box $bterm] x1 y1 x2 y2
-      if { [um [expr { abs(([$box yMin] + [$box yMax]) - ($y1 + $y2)) / 2 }]] > $beside_tolerance } {
-        incr far
-        if { $far <= 5 } {
-          lappend wrong "[$bterm getName] not beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set name [$bterm getName]
+    lassign [pin_box $bterm] x1 y1 x2 y2
+    set pin_x [expr { ($x1 + $x2) / 2 }]
+    set pin_y [expr { ($y1 + $y2) / 2 }]
+    set fault ""
+    if { [llength [$net getITerms]] == 1 && [partition_pin_of $net] != "" } {
+      set fault "$name meets a partition pin with no buffer"
+    } else {
+      set iterms [$net getITerms]
+      set buffer [expr { [llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "" }]
+      if { $buffer == "" || ![string match BUF* [[$buffer getMaster] getName]] } {
+        continue
+      }
+      set inner ""
+      foreach iterm [$buffer getITerms] {
+        if { [$iterm isInputSignal] || [$iterm isOutputSignal] } {
+          if { [$iterm getNet] != "NULL" && [$iterm getNet] != $net } {
+            set inner [$iterm getNet]
+          }
         }
+      }
+      set partition_pin [expr { $inner == "" ? "" : [partition_pin_of $inner] }]
+      if { $partition_pin == "" } {
+        continue
+      }
+      incr buffered
+      set box [$partition_pin getBBox]
+      set cell [$buffer getBBox]
+      set partition_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set buffer_y [expr { ([$cell yMin] + [$cell yMax]) / 2 }]
+      set buffer_x [expr { ([$cell xMin] + [$cell xMax]) / 2 }]
+      set partition_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      if { [um [expr { abs($partition_y - $pin_y) }]] > $beside_tolerance \
+        || [um [expr { abs($buffer_y - $pin_y) }]] > $beside_tolerance } {
+        set fault "$name, [$buffer getName] and [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName] not beside each other"
+      } elseif { ($buffer_x - $pin_x) * ($partition_x - $buffer_x) < 0 } {
+        set fault "[$buffer getName] not between $name and its partition pin"
+      }
+    }
+    if { $fault != "" } {
+      incr far
+      if { $far <= 5 } {
+        lappend buffer_faults $fault
       }
     }
   }
 }
 report pins [expr { [llength $wrong] == 0 }] \
   [expr { [llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "$placed pins on their sides" }]
+if { !$partition } {
+  report buffers [expr { $far == 0 && $buffered > 0 }] \
+    [expr { $far ? "$far ports: [join $buffer_faults ", "]" : "$buffered port buffers beside their pins" }]
+}
 
 # macro orientation: no quarter turns
 set turned {}

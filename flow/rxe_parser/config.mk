@@ -47,7 +47,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) \
   -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export POST_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read hold 4 to 10 ps better than the flow's final report on the routed partitions, and kept
+# only 0.4 ps at FF in the slice with a margin of 10 ps, so the repairs aim further above zero.
+export HOLD_SLACK_MARGIN = 15
 export REPAIR_SETUP_MARGIN = 10
 
 # routing

@@ -38,6 +38,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
 export DIE_AREA ?= 0 0 377.406 490.59
 export CORE_AREA ?= 1.08 1.08 376.326 489.51
 export FOOTPRINT_TCL = $(FLOW_LEVEL)/floorplan.tcl
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
@@ -60,7 +61,9 @@ export CTS_BLOCK_STEP = 8
 export CTS_BLOCK_LEAD = rxe_parser 0 rxe_slice 25
 export CTS_BLOCK_MOST = 12
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) \
+# Leaves behind the gearbox clock gates spread over 120 um at the default cluster size, which took their clock
+# pins to the 60 ps slew limit at TT.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets $(PNR_CTS_ARGS) \
   -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export POST_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -10,6 +10,12 @@ proc snap { value grid } {
   return [expr { round($value / $grid) * $grid }]
 }
 
+proc size_of_master { name } {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
+}
+
 proc size_of { inst } {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -38,29 +44,6 @@ foreach inst [$block getInsts] {
 }
 set slices [lsort -command { apply {{a b} { expr { [index_of [$a getName]] - [index_of [$b getName]] } }} } $slices]
 
-# edge margins and channels; place_macro puts each block's pins on the top's tracks
-set x_grid 0.432
-set y_grid 0.048
-set edge_margin 1.296
-
-# a column west of the parser holds the offload-engine pin stages, if the top registers those ports itself
-set pin_stages 0
-foreach bterm [$block getBTerms] {
-  if { [string match rx* [$bterm getName]] && [$bterm getNet] != "NULL" } {
-    foreach iterm [[$bterm getNet] getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if { [$master getType] == "CORE" && [$master isSequential] } {
-        incr pin_stages
-      }
-    }
-  }
-}
-set rx_column [expr { $pin_stages ? 6.48 : 0.0 }]
-set east_margin 4.32
-set strip_channel 2.16
-set slice_channel 4.32
-set band_height 30.24
-
 proc floor_to { value grid } {
   return [expr { floor($value / $grid + 1e-6) * $grid }]
 }
@@ -68,6 +51,25 @@ proc floor_to { value grid } {
 proc ceil_to { value grid } {
   return [expr { ceil($value / $grid - 1e-6) * $grid }]
 }
+
+# edge margins and channels; place_macro puts each block's pins on the top's tracks
+set x_grid 0.432
+set y_grid 0.048
+set edge_margin 1.296
+
+# Every offload-engine and AXI port gets a buffer of its own in a column between the die edge and its
+# partition. West of the parser the column's rows hold the two end caps and one buffer.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set core_x [expr { [[$block getCoreArea] xMin] / double($dbu) }]
+set tap_width [lindex [size_of_master $::env(TAP_CELL_NAME)] 0]
+set buffer_width [lindex [size_of_master $::env(PORT_BUFFER_CELL)] 0]
+set rx_column [expr { [ceil_to [expr { $core_x + 2 * $tap_width + $buffer_width + $halo_x }] $x_grid] - $edge_margin }]
+
+# the margin east of the slices holds their port buffer column
+set east_margin 4.32
+set strip_channel 2.16
+set slice_channel 4.32
+set band_height 30.24
 
 # parser at the west edge, full height
 lassign [size_of $parser] parser_width parser_height
@@ -141,8 +143,8 @@ foreach inst [concat $parser $slices $gearbox_rams $sensor] {
   $inst setPlacementStatus FIRM
 }
 
-# AXI ports meet their slice's pins directly and sit on the die edge beside them, and the offload-engine
-# ports sit beside the parser pins of the same name, with their pin stages in the column between
+# AXI ports sit on the die edge beside their slice's pins, and the offload-engine ports beside the parser
+# pins of the same name, so that each port buffer stands in its column in the row of both pins
 set west_names {}
 set east_names {}
 foreach bterm [$block getBTerms] {
