@@ -35,17 +35,17 @@ set partition_ports {
 }
 
 # rebudget of the die's own pins
-# Timing the assembled design flat and at the top (specification, Partition
-# port budgets) showed two groups of the die's own pins short of their
-# budgets. The top's port delays count from the mean of the top's registers,
-# while the slices capture on their own early clock and the parser's
-# registers stand about 22 ps after that mean. Those groups take another time
-# inside and a negative minimum input delay, so that each partition keeps the
-# margin inside. Level, group, time inside for the inputs in ps, minimum input
-# delay in ps, time inside for the outputs in ps.
+# The top buffers each of the die's own pins beside its partition pin, and its
+# port delays count from the mean of its own registers, while the slices
+# capture on their own early clock and the parser's registers stand after that
+# mean. Flat timing of the assembled design (specification, Partition port
+# budgets) gives the time these groups take outside, so each takes a time
+# inside and a minimum input delay that keep the partition's margin in the
+# assembled design. Level, group, time inside for the inputs in ps, minimum
+# input delay in ps, time inside for the outputs in ps.
 set partition_rebudget {
-  rxe_slice  axi 309 -25 339
-  rxe_parser rx  409 -30 384
+  rxe_slice  axi 294 -20 280
+  rxe_parser rx  364 -20 365
 }
 
 # scan ports
