@@ -37,6 +37,10 @@ export PDN_TCL = $(FLOW_COMMON)/pdn_partition.tcl
 # placement
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+# The timing-driven placer stops near zero slack. The framing loop and the byte shifters spread over
+# each port's half, so their slack moved by up to 68 ps with the placer's seed and the worst ended
+# near -8 ps. A setup repair with margin follows the placement's design repair.
+export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
