@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 EQUIV_WALL_S ?= 1800
 BUILD ?= build
 
-.PHONY: all synth floorplan place final equiv early partition-views views model bench signoff ci clean clock-slew floorplan-final FORCE
+.PHONY: all synth floorplan place final equiv equiv-final early partition-views views model bench signoff ci clean clock-slew floorplan-final FORCE
 all: place
 
 # sources of each level, as its design file lists them
@@ -277,6 +277,11 @@ picture-%: $(BUILD)/%/final.def
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
 equiv-%: $(BUILD)/%/placed.def
 	$(call prove_equivalence,$*,$(files_$*),$(boxes_$*),$(libs_$*),$(BUILD)/$*/placed.v,$(BUILD)/$*/stages,$(BUILD)/$*/equiv)
+
+# the same on the routed netlist
+equiv-final: $(foreach level,$(LEVELS),equiv-final-$(level))
+equiv-final-%: $(BUILD)/%/final.def
+	$(call prove_equivalence,$*,$(files_$*),$(boxes_$*),$(libs_$*),$(BUILD)/$*/final.v,$(BUILD)/$*/stages,$(BUILD)/$*/equiv_final)
 
 # sign-off before routing, on the placed layout
 early: $(foreach level,$(LEVELS),early-$(level))
