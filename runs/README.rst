@@ -262,6 +262,15 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - cells 336,962 after synthesis
+   * - `routed CI <routed_ci.rst>`_
+     - every level
+     - the flow's own routed reports of the commit 3a57a0b layouts, as CI reads them
+     - parser +19.5, slice +20.3, top +5.6
+     - 0
+     - +4.2, -3.8 (77 endpoints), +9.7 FF
+     - n/a
+     - 0
+     - n/a
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 

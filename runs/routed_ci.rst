@@ -1,0 +1,104 @@
+Routed CI
+=========
+
+CI now takes every level through detailed routing. The partitions are built
+side by side with four threads each, their final views follow, and the top
+is routed on them. Each level's checks then run one after another in the
+background: the routed-report check, equivalence of the routed netlist with
+the RTL (``make equiv-final-LEVEL``), early sign-off, the macro and supply
+checks, the floorplan check and the placed slack, the last four on the
+placed layout as before. The sign-off command's lock, design, bench,
+coverage and mutants checks run from the start beside the flow, with three
+threads for the top and two for each partition, so that they and the two
+partition flows take the 15 cores.
+
+Routed reports
+--------------
+
+``scripts/routed_report.sh`` reads the flow's own figures of a level: the
+violations of the router's last report (``5_route_drc.rpt``) and of its
+last iteration in ``5_2_route.log``, the flow's routed-net check, which
+stops the flow on an unrouted net and is followed by the design area line,
+and the worst setup and hold slack of the finish stage (``6_report.json``).
+It exits 2 when a figure can't be read. On the layouts of commit 3a57a0b::
+
+  routed rxe_parser: 0 violations (0 in the report), all nets routed: yes, setup 19.5013 ps, hold 4.16872 ps
+  routed rxe_slice: 0 violations (0 in the report), all nets routed: yes, setup 20.287 ps, hold -3.75996 ps
+  routed rxe_top: 0 violations (0 in the report), all nets routed: yes, setup 5.56448 ps, hold 9.65738 ps
+
+The slice fails on hold: 77 ends at the fast corner, the worst from
+``axi_wready`` into ``u_axi.axi_wdata[144]$_DFFE_PP_``. Sign-off's own
+extraction of the same layout reads +0.4 ps, and flat timing puts that
+crossing at +7.8 ps in the top. The step ``routed-rxe_slice`` is listed in
+``signoff/pending`` until the slice's hold is repaired in the flow.
+
+With ``--selftest DIR`` the check runs on spoiled copies of a clean level's
+reports, and CI runs it on the parser. Each copy fails as it must::
+
+  marker: exit 1, routed rxe_parser: 0 violations (1 in the report), ...
+  count: exit 1, routed rxe_parser: 3 violations (0 in the report), ...
+  unrouted: exit 1, ... all nets routed: no, ...
+  setup: exit 1, ... setup -0.5 ps, hold 4.16872 ps
+  hold: exit 1, ... setup 19.5013 ps, hold -0.5 ps
+  no_report: exit 2, routed rxe_parser: 0 violations (? in the report), ...
+  no_slack: exit 2, ... setup ? ps, hold ? ps
+  cut_log: exit 2, routed rxe_parser: ? violations (0 in the report), all nets routed: ?, ...
+
+Times
+-----
+
+The pieces were run on a copy of the complete build of commit 3a57a0b, with
+the thread counts that CI gives them. The flow's times are from earlier
+runs at four threads, and the mutants' from CI on a clean checkout of
+commit 3a57a0b at three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - time
+   * - flow of the parser and the slice, side by side, to routing
+     - 4 each
+     - about 12 min
+   * - final partition views
+     - 4
+     - 1.1 min
+   * - flow of the top to routing
+     - 4
+     - about 6 min
+   * - coverage check, each level
+     - 2 or 3
+     - 89 to 94 s
+   * - mutants check, top, parser, slice
+     - 3
+     - 27.4, 11.8, 8.4 min
+   * - routed-report check, each level, and its self-test
+     - 1
+     - under 3 s
+   * - equivalence of the routed netlist, parser, slice
+     - 2
+     - 59 s, 24 s
+   * - equivalence of the routed netlist, top
+     - 4
+     - 21 s
+   * - early sign-off on the placed layout, parser, slice
+     - 2
+     - 7.1 min, 5.4 min
+   * - early sign-off on the placed layout, top
+     - 4
+     - 4.6 min
+   * - checks of one level after its flow, parser, slice
+     - 2
+     - 9.3 min, 6.6 min
+   * - checks of the top after its flow
+     - 4
+     - 6.9 min
+
+The two longest paths are nearly equal: the top's sign-off checks, about
+29 min with the mutants at three threads, and the flow with the top's checks
+behind it, about 12 + 1 + 6 + 7 = 26 min. The whole of CI is estimated at
+30 to 35 min, against 180 min allowed.
+
+Not run here: the whole of CI from a clean checkout, the flow itself, and
+the mutants check with two threads at the partitions.

@@ -105,7 +105,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench and mutants checks at every level, placement at full size, early sign-off, macro and supply checks, equivalence, the floorplan checks and the known miss |
+| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks on the placed layouts, and the known miss |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
