@@ -63,9 +63,10 @@ Widths are a whole number of 0.054 um sites and heights a whole number of
 0.27 um rows, each with 1.08 um between the die edge and the core. The sizes
 follow from the outline and the strip:
 
-- The die width is 1.296 (west edge) + 65.07 (parser) + 2 x 2.16 (channels
-  beside the strip) + 80.89 (strip) + 221.508 (slice) + 4.32 (east margin),
-  rounded to 377.406 um, and the height is 1.3 times that, 490.59 um.
+- The die width is 3.024 (west edge and port buffer column) + 65.07
+  (parser) + 2 x 2.16 (channels beside the strip) + 78.786 (strip) + 221.508
+  (slice) + 4.698 (east margin with its port buffer column), 377.406 um, and
+  the height is 1.3 times that, 490.59 um.
 - The die height holds four slices, the band, two channels between slices
   and a margin of about 9.2 um at the north and south edges, where the
   command and status logic sits: 4 x 108.27 + 30.24 + 2 x 4.32 + 2 x 9.18 =
@@ -84,8 +85,9 @@ them in the gearboxes, so the strip is 81 um wide rather than 55 um. The
 parser has grown from 62,000 to 86,000 cells, and the slice from 41,000 to
 44,500, while their pipelines were deepened for timing. The sizes are redone in this way
 whenever a level's placed utilization leaves 58% by more than 2 points. The
-floorplan script adds a 6.48 um column of top cells west of the parser if the
-top ever registers the offload-engine ports itself.
+port buffer column west of the parser took its 1.728 um from the strip,
+which keeps the die and the slices' positions, and so the power straps and
+bumps laid out against them.
 
 Regions
 -------
@@ -305,11 +307,19 @@ reached on M5 and M6 across the ring.
        ``cmd_ready``, ``cmd_data``, ``sts_valid``, ``sts_ready``,
        ``sts_data``, ``scan_en``, ``scan_out``
 
-Ports that meet a partition pin within 20 um (the AXI and offload-engine
-ports) get no top buffer, because the partition's own port buffer stands at
-its pin. A first top placement with buffers on them put 1,281 port buffers
-and 3,500 repair buffers into the 4.5 um east margin and overflowed it
-(2,530 of 4,246 overflowed tracks there).
+Every offload-engine and AXI port that a partition pin drives or reads (2,440
+ports, the other 56 are tied) has a buffer of its own at the top, because
+chip integration receives the top and counts a partition's pin as logic.
+The floorplan script leaves a column of rows between the die edge and the
+parser that holds the two end caps and one ``BUFx4f`` (1.728 um more west
+margin), and the 4.32 um margin east of the slices holds a 2.16 um column.
+Before global placement each buffer is placed in its column in the row of
+its port pin and partition pin, which stand at one height, and it is kept
+out of the later port buffering and repair. The pins are at least 0.288 um
+apart, so each row holds one buffer at most. An earlier placement that let
+the flow buffer these ports put 1,281 port buffers and 3,500 repair buffers
+into the east margin and overflowed it (2,530 of 4,246 overflowed tracks
+there), which the fixed places avoid.
 
 The band east of the ring has a soft placement blockage, and the top's cells
 are placed at 70% density, against 62% in the partitions, so that the strip

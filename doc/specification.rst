@@ -869,38 +869,36 @@ cycle.
 
 The budgets are checked in each partition's sign-off and again by timing the
 assembled design flat, with extracted parasitics across both levels (runs,
-flat timing record). The flat figures on the routed layouts of commit
-d19dcee agree with the partitions' own budgets on every group but the die's
-own pins, where the top's port delays count from the late arrival of its
-mean register and the partition captures on its own early clock. The top's
-tree also leaves the parser's clock pin late (the alignment at the
-partition clock pins only delays a pin), so the parser's registers stand
-about 22 ps after the top's mean, which costs the same amount on the
-``rx`` outputs' setup and on the ``rx`` inputs' hold at the top. Those
-groups are rebudgeted as below, in the partitions' own constraints.
+flat timing record). The die's own pins take more outside than the I/O
+delays alone. The top buffers each of them beside its partition pin, its
+port delays count from the mean of its own registers while the slices
+capture on their own early clock, and the parser's registers stand after
+that mean. Flat timing of the top with its port buffers, against the
+partitions of commit 3a57a0b, gave the figures below, and those groups are
+rebudgeted in the partitions' own constraints so that each partition keeps
+its margin in the assembled design.
 
 .. list-table:: Rebudget of the die's own pins, mode func
    :header-rows: 1
 
    * - level
      - ports
-     - found (setup, hold)
-     - input delay (ps)
+     - flat minus own (setup, hold)
+     - time inside, inputs (ps)
      - min input delay (ps)
-     - output delay (ps)
+     - time inside, outputs (ps)
    * - ``rxe_slice``
-     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp*``
-     - flat -26.8, -22.0
-     - 385 (309 inside)
-     - -25
-     - 355 (unchanged)
+     - ``axi*``
+     - inputs -14.4, +21.3; outputs -60.9, -17.0
+     - 294
+     - -20
+     - 280
    * - ``rxe_parser``
-     - ``rx0_*``, ``rx1_*``
-     - flat -31.7 and -11.9 on the inputs, top -16.1 on ``rx0_ready``
-       and -5.5 on ``rx1_conn``
-     - 285 (unchanged, 83.7 ps left flat)
-     - -30
-     - 310 (384 inside)
+     - ``rx*``
+     - inputs -40.5, +24.6; outputs -14.8, -2.6
+     - 364
+     - -20
+     - 365
 
 Throughput
 ==========
