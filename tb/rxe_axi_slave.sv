@@ -144,6 +144,7 @@ module rxe_axi_slave #(
         burst.error = 0;
         if (burst.command >= 0) begin
           commands[burst.command].bursts_open++;
+          commands[burst.command].bursts++;
           burst.error = commands[burst.command].write_error &&
                         !(commands[burst.command].first_error_only && commands[burst.command].error_sent);
           commands[burst.command].error_sent |= burst.error;

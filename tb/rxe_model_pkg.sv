@@ -48,6 +48,7 @@ package rxe_model_pkg;
   localparam int FAULT_PLEN = 6;
   localparam int FAULT_DATAL = 7;
   localparam int FAULT_TTAG = 8;
+  localparam int FAULT_TTAG_HDGST = 9;
 
   // scheduling policies
   localparam int ORDER_ROUND_ROBIN = 0;
@@ -126,6 +127,7 @@ package rxe_model_pkg;
     bit completion_optional;
     bit issued;
     int bursts_open;
+    int bursts;
   endclass
 
   // run state
@@ -486,6 +488,7 @@ package rxe_model_pkg;
     c.completion_optional = 0;
     c.issued = 0;
     c.bursts_open = 0;
+    c.bursts = 0;
     c.allowed_end = 0;
     c.accept_cycle = -1;
     c.accepted = 0;
@@ -1116,7 +1119,7 @@ package rxe_model_pkg;
       FAULT_HLEN: header[2] = 8'(random_range(STREAM_GENERATE, 25, 255));
       FAULT_PDO: header[3] = hd ? 8'd24 : 8'd28;
       FAULT_PLEN: pdu_length = pdu_length + 32'(random_range(STREAM_GENERATE, 1, 9));
-      FAULT_TTAG: ttag[15:10] = 6'(random_range(STREAM_GENERATE, 1, 63));
+      FAULT_TTAG, FAULT_TTAG_HDGST: ttag[15:10] = 6'(random_range(STREAM_GENERATE, 1, 63));
       default: begin
       end
     endcase
@@ -1137,7 +1140,7 @@ package rxe_model_pkg;
       digest = crc32c_step(digest, header[i]);
     end
     digest = ~digest;
-    if (fault == FAULT_HDGST) begin
+    if (fault == FAULT_HDGST || fault == FAULT_TTAG_HDGST) begin
       digest = digest ^ (32'd1 << random_range(STREAM_GENERATE, 0, 31));
     end
     for (int i = 0; i < 4; i++) begin

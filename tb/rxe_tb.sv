@@ -1325,7 +1325,39 @@ module rxe_tb;
       wait_idle(20000, "case M8 second halves");
       release_failed_slots();
     end
+
     clear_picks();
+  endtask
+
+  // M10: on every slice, a four-block command on the second load of its slot, streamed alone
+  task automatic burst_shape();
+    int conn;
+    int slot;
+    int index;
+    int shape[4];
+    int beats;
+    int limit;
+    wait_idle(8000, "burst shape start");
+    for (int slice = 0; slice < 4; slice++) begin
+      conn = pick_conn();
+      model::open_connection(slice % 2, conn, 0, 1);
+      slot = pick_slot(slice);
+      index = model::create_command(slice, slot, conn, 1, 512, -1, 1, 1, 1);
+      model::issue_command(index);
+      shape[slice] = model::create_command(slice, slot, conn, 4, 512, -1, 1, 1, 1);
+      model::issue_command(shape[slice]);
+      model::append_h2c(conn, shape[slice], 0, 2048, FAULT_NONE);
+      model::schedule_burst(slice % 2, conn, model::pending_bytes(conn), 64, 64);
+    end
+    wait_idle(20000, "case M10");
+    foreach (shape[slice]) begin
+      beats = int'((commands[shape[slice]].buffer % 32 + 4 * 520 + 31) / 32);
+      limit = (beats + 15) / 16 + 2;
+      if (commands[shape[slice]].bursts > limit) begin
+        model::fail($sformatf("case M10: slice %0d wrote %0d beats in %0d bursts, at most %0d expected", slice, beats,
+                              commands[shape[slice]].bursts, limit));
+      end
+    end
   endtask
 
   // M9: on every slot of slice 0, a command whose bursts get error responses 50 to 60 cycles late is
@@ -1682,6 +1714,8 @@ module rxe_tb;
     int faults[$];
     int fault_conns[$];
     int fault_commands[$];
+    int tag_conns[4];
+    int tag_commands[4];
     int index;
     int port_conns[$];
     logic [7:0] kind;
@@ -1758,6 +1792,22 @@ module rxe_tb;
       model::schedule_burst(i % 2, conn_e, model::pending_bytes(conn_e), 1, 64);
     end
     wait_idle(20000, "split header digests");
+
+    // P7: a TTAG above the slots with a bad header digest, whose low ten bits name a waiting command
+    for (int i = 0; i < 4; i++) begin
+      tag_conns[i] = pick_conn();
+      model::open_connection(i % 2, tag_conns[i], 1, i / 2);
+      tag_commands[i] = new_command(i, tag_conns[i], 1, 512, -1);
+      model::append_bad_header(tag_conns[i], tag_commands[i], 0, 512, FAULT_TTAG_HDGST);
+      model::schedule_burst(i % 2, tag_conns[i], model::pending_bytes(tag_conns[i]), 1, 64);
+    end
+    wait_idle(20000, "case P7 headers");
+    for (int i = 0; i < 4; i++) begin
+      model::open_connection(i % 2, tag_conns[i], 1, i / 2);
+      model::append_h2c(tag_conns[i], tag_commands[i], 0, 512, FAULT_NONE);
+      model::schedule_burst(i % 2, tag_conns[i], model::pending_bytes(tag_conns[i]), 1, 64);
+    end
+    wait_idle(20000, "case P7 commands");
 
     // a failed header with beats of its own and of another connection right behind it
     for (int round = 0; round < 16; round++) begin
@@ -2068,6 +2118,7 @@ module rxe_tb;
     tag_cases();
     error_sweep();
     reload_sweep();
+    burst_shape();
 
     // a data offset that is wrong in one byte only, for every byte on every slice
     for (int slice = 0; slice < 4; slice++) begin
@@ -2536,6 +2587,19 @@ module rxe_tb;
     check_round_robin();
     model::read_counters(1);
     wait_idle(2000, "config counters");
+
+    // enough other PDUs to set bit 11 of their counter
+    for (int p = 0; p < 2; p++) begin
+      conns[p] = pick_conn();
+      model::open_connection(p, conns[p], 0, 0);
+      for (int k = 0; k < 1040; k++) begin
+        model::append_other(conns[p], 8'(model::random_range(STREAM_TEST, 0, 5)), 32'd8);
+      end
+      model::schedule_burst(p, conns[p], model::pending_bytes(conns[p]), 64, 64);
+    end
+    wait_idle(12000, "other PDUs");
+    model::read_counters(0);
+    wait_idle(2000, "other PDU counter");
   endtask
 
   // run selection
