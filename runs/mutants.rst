@@ -86,3 +86,70 @@ the late-load case, which the design fails, so it waits for that fix. The
 other survivors change nothing that the ports can see, for the reasons
 given in the testbench plan, or only lower throughput, which the interface
 does not bound.
+
+Third round
+-----------
+
+The whole run left fifteen survivors: five at the parser, five at the
+slice and five at the top. Each was traced in the RTL and, where a port
+sequence could show it, given a case. Five were applied by hand to a copy
+of the RTL outside the repository (the top's survivor 0 only in
+``u_slice_1``, the parser's 101 only in ``u_port0``, the slice's only in
+``u_slice_0``) and run against the case meant for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - answer
+     - hand mutant
+   * - top 22
+     - bit 11 of the ``OTHER_PDUS`` counter's sum stuck at 0
+     - case C1 (``config``): 2,080 other PDUs, then the counters read
+     - fails (expected 2082, seen 34)
+   * - slice 101
+     - ``open_generation`` read as 1 in the burst extend
+     - case M10 (``tags``): a command on its slot's second load must leave
+       in full bursts
+     - fails (66 beats in 66 bursts, at most 7)
+   * - parser 101
+     - ``abort_on_fail`` of the pass results stuck at 1
+     - case P7 (``digests``) drives a bad TTAG with a bad HDGST, but the
+       extra abort finds no open PDU and the slice drops it. Argued
+     - passes
+   * - slice 24, top 0
+     - the clear of a slot's write-error bit at completion, lost for slot
+       0xEF or turned into a set for slot 0x2C
+     - lone beats B on the second pass's slots of M8, and two lone beats B
+       on every slot of every slice, were tried and removed. Argued
+     - passes
+
+The rest are argued in the testbench plan (Mutants without a port test):
+the parser's check clock gate, ``data_type`` in a failed header's abort,
+the forward that keeps its write-back slot and the drain order flag, the
+slice's word memory write enable and the destination stage's ready. The
+top's survivors 92 and 108 change only the victim of a parser cache
+miss. That changes the cycles of ``rxN_ready``, which the interface does
+not bound, so they are not equivalent and remain survivors. The input order
+flag ``pin_ahead`` (slice 9, top 16) waits for the fix of the slice's input
+ordering, which the ``late_load`` run checks.
+
+The mutants check of the top, run alone with the same seed on the RTL of
+commit b920974 and the testbench of commit ef2b04b, then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+   * - ``rxe_top``
+     - 28 of 30
+     - 18 of 20 (one by a hang)
+     - 0, 16, 92, 108
+
+The top's survivor 22 is now caught. The runs of the slice and the parser
+were not finished in this round, so their figures still stand as in the
+second round.
