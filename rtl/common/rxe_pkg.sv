@@ -17,6 +17,7 @@ package rxe_pkg;
   localparam logic [1:0] KIND_PAYLOAD = 2'd0;
   localparam logic [1:0] KIND_OFFSET = 2'd1;
   localparam logic [1:0] KIND_VERDICT = 2'd2;
+  localparam logic [1:0] KIND_FENCE = 2'd3;
 
   // verdicts
   localparam logic [1:0] VERDICT_GOOD = 2'd0;

@@ -64,9 +64,7 @@ module rxe_slice (
   logic advance_ready;
 
   // input stage
-  logic            load_created;
   logic            beat_valid;
-  logic            beat_ahead;
   logic [1:0]      beat_kind;
   logic [BITS-1:0] beat_data;
   logic [5:0]      beat_bytes;
@@ -88,9 +86,7 @@ module rxe_slice (
     .in_slot      (in_slot),
     .in_conn      (in_conn),
     .in_verdict   (in_verdict),
-    .load_created (load_created),
     .beat_valid   (beat_valid),
-    .beat_ahead   (beat_ahead),
     .beat_kind    (beat_kind),
     .beat_data    (beat_data),
     .beat_bytes   (beat_bytes),
@@ -123,7 +119,6 @@ module rxe_slice (
     .cmd_data         (cmd_data),
     .load_valid       (load_valid),
     .load_lone        (load_lone),
-    .load_created     (load_created),
     .load_slot        (load_slot),
     .load_address     (load_address),
     .load_reference   (load_reference),
@@ -149,6 +144,7 @@ module rxe_slice (
   logic            op_generation;
   logic [255:0]    write_error;
   logic [255:0]    generation;
+  logic [255:0]    ending;
   logic            clear_valid;
   logic [7:0]      clear_slot;
   logic [6:0]      stage_valid;
@@ -174,7 +170,6 @@ module rxe_slice (
     .open             (open),
     .advance          (advance),
     .beat_valid       (beat_valid),
-    .beat_ahead       (beat_ahead),
     .beat_kind        (beat_kind),
     .beat_data        (beat_data),
     .beat_bytes       (beat_bytes),
@@ -206,6 +201,7 @@ module rxe_slice (
     .op_generation    (op_generation),
     .write_error      (write_error),
     .generation       (generation),
+    .ending           (ending),
     .clear_valid      (clear_valid),
     .clear_slot       (clear_slot),
     .stage_valid      (stage_valid),
@@ -297,6 +293,11 @@ module rxe_slice (
     .reject_word       (reject_word),
     .reject_take       (reject_take)
   );
+
+  // a command ends in the block stage, and its slot counts as ending until its completion is picked
+  logic end_valid;
+
+  assign end_valid = advance & block_valid & block_marker;
 
   // guard CRC and protection field
   logic            guard_valid;
@@ -537,8 +538,11 @@ module rxe_slice (
     .marker_blocks    (marker_blocks),
     .write_error      (write_error),
     .generation       (generation),
+    .ending           (ending),
     .clear_valid      (clear_valid),
     .clear_slot       (clear_slot),
+    .end_valid        (end_valid),
+    .end_slot         (block_slot),
     .completion_valid (completion_valid),
     .completion_word  (completion_word),
     .completion_take  (completion_take),

@@ -31,8 +31,11 @@ module rxe_slice_axi #(
 
   output logic [255:0] write_error,
   output logic [255:0] generation,
+  output logic [255:0] ending,
   input  logic         clear_valid,
   input  logic [7:0]   clear_slot,
+  input  logic         end_valid,
+  input  logic [7:0]   end_slot,
 
   output logic         completion_valid,
   output logic [63:0]  completion_word,
@@ -656,6 +659,7 @@ module rxe_slice_axi #(
       pick_valid <= 1'b0;
       write_error <= '0;
       generation <= '0;
+      ending <= '0;
     end else begin
       if (marker_move) begin
         marker_write <= marker_write + 1'b1;
@@ -686,6 +690,11 @@ module rxe_slice_axi #(
         end
         if (clear_valid && clear_slot == 8'(slot)) begin
           generation[slot] <= ~generation[slot];
+        end
+        if (end_valid && end_slot == 8'(slot)) begin
+          ending[slot] <= 1'b1;
+        end else if (completion_load && done_high[slot / 16] && done_low[slot % 16]) begin
+          ending[slot] <= 1'b0;
         end
       end
     end

@@ -8,7 +8,6 @@ module rxe_slice_command (
   input  logic [127:0] cmd_data,
   output logic         load_valid,
   output logic         load_lone,
-  output logic         load_created,
   output logic [7:0]   load_slot,
   output logic [47:0]  load_address,
   output logic [31:0]  load_reference,
@@ -37,7 +36,6 @@ module rxe_slice_command (
   // a beat A always lands, and every beat B becomes a command operation
   assign beat_done = beat_valid & (~beat_is_b | load_free);
   assign beat_valid_next = (cmd_valid & cmd_ready) | (beat_valid & ~beat_done);
-  assign load_created = beat_done & beat_is_b;
 
   logic beat_clock;
 

@@ -6,7 +6,6 @@ module rxe_slice_context (
   input  logic                              advance,
 
   input  logic                              beat_valid,
-  input  logic                              beat_ahead,
   input  logic [1:0]                        beat_kind,
   input  logic [8*rxe_pkg::SLICE_BYTES-1:0] beat_data,
   input  logic [5:0]                        beat_bytes,
@@ -40,6 +39,7 @@ module rxe_slice_context (
   output logic                              op_generation,
   input  logic [255:0]                      write_error,
   input  logic [255:0]                      generation,
+  input  logic [255:0]                      ending,
   output logic                              clear_valid,
   output logic [7:0]                        clear_slot,
 
@@ -79,7 +79,9 @@ module rxe_slice_context (
   logic        s1_valid;
   logic        s1_move;
   logic        s1_load;
+  logic        fence_head;
   logic        take_command;
+  logic        load_clear;
   logic        s1_clock;
   logic [BITS-1:0] load_fields;
 
@@ -92,14 +94,28 @@ module rxe_slice_context (
   logic [255:0] park_write;
 
   // slot pipeline entry
+  // A command operation enters together with its fence beat, which the gearbox placed behind
+  // every beat accepted before the command, and the fence beat itself goes no further.
   assign hit_0 = tag_valid[0] & (tag[0] == op_slot);
   assign hit_1 = tag_valid[1] & (tag[1] == op_slot);
   assign hit = hit_0 | hit_1;
-  assign s1_move = s1_valid & hit & advance & (miss_state == MISS_IDLE);
+  assign s1_move = s1_valid & hit & advance & (miss_state == MISS_IDLE) & (~op_load | load_clear);
   assign s1_load = open & (~s1_valid | s1_move);
-  assign take_command = load_valid & ~(beat_valid & beat_ahead);
+  assign fence_head = beat_valid & (beat_kind == rxe_pkg::KIND_FENCE);
+  assign take_command = load_valid & fence_head;
   assign load_take = s1_load & take_command;
-  assign beat_take = s1_load & ~take_command & beat_valid;
+  assign beat_take = s1_load & beat_valid & (~fence_head | load_valid);
+
+  // A command operation waits while its slot's last command has ended and not yet posted its
+  // completion, so that the generation change of a load never drops that completion. The wait is
+  // decided a cycle ahead, from the ending bits and from the block stage, where a command ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_clear <= 1'b0;
+    end else begin
+      load_clear <= ~(load_take | beat_take) & ~ending[op_slot] & ~(stage_valid[0] & (stage_entry[0] == hit_1));
+    end
+  end
 
   assign op_valid = s1_move;
   assign op_entry = hit_1;

@@ -11,9 +11,7 @@ module rxe_slice_input (
   input  logic [7:0]                      in_slot,
   input  logic [9:0]                      in_conn,
   input  logic [1:0]                      in_verdict,
-  input  logic                            load_created,
   output logic                            beat_valid,
-  output logic                            beat_ahead,
   output logic [1:0]                      beat_kind,
   output logic [8*rxe_pkg::SLICE_BYTES-1:0] beat_data,
   output logic [5:0]                      beat_bytes,
@@ -29,14 +27,11 @@ module rxe_slice_input (
   logic             accept;
   logic [WIDTH-1:0] incoming;
   logic             pin_valid;
-  logic             pin_ahead;
   logic             pin_clock;
   logic [WIDTH-1:0] main_word;
   logic [WIDTH-1:0] spare_word;
   logic             main_valid;
   logic             spare_valid;
-  logic             main_ahead;
-  logic             spare_ahead;
   logic             main_load;
   logic             spare_load;
   logic             main_from_spare;
@@ -87,47 +82,29 @@ module rxe_slice_input (
     spare_word <= incoming;
   end
 
-  // beats already held when a command load is created go ahead of it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
-      main_ahead <= 1'b0;
-      spare_ahead <= 1'b0;
       pin_valid <= 1'b0;
-      pin_ahead <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       if (in_ready) begin
         pin_valid <= in_valid;
-        pin_ahead <= 1'b0;
       end else if (accept) begin
         pin_valid <= 1'b0;
-        pin_ahead <= 1'b0;
-      end else if (load_created) begin
-        pin_ahead <= pin_valid;
       end
       if (main_load) begin
         main_valid <= 1'b1;
-        main_ahead <= main_from_spare ? (spare_ahead | load_created) : (pin_ahead | load_created);
       end else if (beat_take) begin
         main_valid <= 1'b0;
-        main_ahead <= 1'b0;
-      end else if (load_created) begin
-        main_ahead <= main_valid;
       end
       spare_valid <= spare_valid_next;
-      if (spare_load) begin
-        spare_ahead <= pin_ahead | load_created;
-      end else if (load_created) begin
-        spare_ahead <= spare_valid;
-      end
       in_ready <= open & ~spare_valid_next;
     end
   end
 
   assign beat_valid = main_valid;
-  assign beat_ahead = main_ahead;
   assign {beat_kind, beat_bytes, beat_slot, beat_conn, beat_verdict, beat_data} = main_word;
 
 endmodule

@@ -9,7 +9,8 @@ module rxe_command_dist
   input  logic [127:0]                cmd_data,
   output logic [SLICE_COUNT-1:0]      slice_valid,
   input  logic [SLICE_COUNT-1:0]      slice_ready,
-  output logic [SLICE_COUNT-1:0][127:0] slice_data
+  output logic [SLICE_COUNT-1:0][127:0] slice_data,
+  output logic [SLICE_COUNT-1:0]      fence
 );
 
   logic                        head_valid;
@@ -34,6 +35,40 @@ module rxe_command_dist
     .out_ready (head_ready),
     .out_word  (head_data)
   );
+
+  // fence requests
+  // Every beat B places a fence in its slice's gearbox stream a fixed time after its transfer at
+  // the pins, however long it then waits for its slice. The delay gives the parser room to pass
+  // on the beats accepted before it.
+  localparam int FENCE_STAGES = 9;
+
+  logic [FENCE_STAGES-1:0] fence_valid;
+  logic [1:0]              fence_slice [FENCE_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_valid <= '0;
+    end else begin
+      fence_valid <= {fence_valid[FENCE_STAGES-2:0], cmd_valid & cmd_ready & cmd_data[125]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fence_slice[0] <= cmd_data[127:126];
+    for (int stage = 1; stage < FENCE_STAGES; stage++) begin
+      fence_slice[stage] <= fence_slice[stage-1];
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_fence
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence[slice] <= 1'b0;
+      end else begin
+        fence[slice] <= fence_valid[FENCE_STAGES-1] & (fence_slice[FENCE_STAGES-1] == 2'(slice));
+      end
+    end
+  end
 
   // the head waits for its own slice, so beats keep their order
   assign target = head_data[127:126];

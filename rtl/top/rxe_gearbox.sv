@@ -25,6 +25,7 @@ module rxe_gearbox
   input  logic [9:0]             pd1_conn,
   input  logic [1:0]             pd1_verdict,
 
+  input  logic                   fence,
   output logic                   credit,
 
   output logic                   out_valid,
@@ -275,6 +276,23 @@ module rxe_gearbox
   logic       arrival_joins_stage;
   logic       second_joins_head;
 
+  // fence tickets
+  // A ticket is the number of entries that had reached the second steering register when the
+  // fence came, and the fence is due once the packing stage has taken that many.
+  localparam int TICKETS = 8;
+  localparam int TICKET_BITS = $clog2(TICKETS);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
+
+  logic [COUNT_BITS-1:0]  entered;
+  logic [COUNT_BITS-1:0]  taken;
+  logic [COUNT_BITS-1:0]  ticket [TICKETS];
+  logic [TICKET_BITS-1:0] ticket_write;
+  logic [TICKET_BITS-1:0] ticket_read;
+  logic [TICKET_BITS:0]   ticket_count;
+  logic                   fence_due;
+  logic                   fence_ready;
+  logic                   fence_load;
+
   // packing stage, which keeps the unsent tail of a run
   logic                  stage_valid;
   logic [1:0]            stage_kind;
@@ -309,16 +327,16 @@ module rxe_gearbox
   assign emit_single = stage_valid & ~stage_run;
   assign hold_tail = stage_run & ~stage_full;
   assign next_joins = next_valid & head_joins;
-  assign flush = hold_tail & next_valid & ~next_joins;
-  assign out_load = out_free & (emit_block | emit_single | flush);
+  assign flush = hold_tail & ((next_valid & ~next_joins) | fence_due);
+  assign out_load = out_free & (emit_block | emit_single | flush | fence_ready);
   assign stage_clear = ~stage_valid
                      | (out_free & (emit_single | flush | (emit_block & stage_last & (tail_count == '0))));
 
   // The next entry of a run joins the tail that is left after this cycle. The take is formed for
   // both states of the output register and chosen by out_free last, because out_ready comes late.
-  assign take_held = next_valid & (~stage_valid | (next_joins & hold_tail));
-  assign take_free = next_valid & (~stage_valid | emit_single | flush | (next_joins & hold_tail)
-                                   | (emit_block & stage_last & ((tail_count == '0) | next_joins)));
+  assign take_held = next_valid & ~fence_due & (~stage_valid | (next_joins & hold_tail));
+  assign take_free = next_valid & ~fence_due & (~stage_valid | emit_single | flush | (next_joins & hold_tail)
+                                               | (emit_block & stage_last & ((tail_count == '0) | next_joins)));
   assign next_take = out_free ? take_free : take_held;
   assign load_bytes = LOAD_BITS'(shift) + LOAD_BITS'(next_bytes);
 
@@ -401,6 +419,42 @@ module rxe_gearbox
     end
   end
 
+  // A due fence holds back the entries behind it, flushes the tail and leaves as a beat of its own
+  // once the packing stage is empty.
+  assign fence_due = (ticket_count != '0) & (ticket[ticket_read] == taken);
+  assign fence_ready = fence_due & ~stage_valid;
+  assign fence_load = out_free & fence_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entered <= '0;
+      taken <= '0;
+      ticket_write <= '0;
+      ticket_read <= '0;
+      ticket_count <= '0;
+    end else begin
+      entered <= entered + COUNT_BITS'(entry_valid);
+      taken <= taken + COUNT_BITS'(next_take);
+      if (fence) begin
+        ticket_write <= ticket_write + 1'b1;
+      end
+      if (fence_load) begin
+        ticket_read <= ticket_read + 1'b1;
+      end
+      if (fence & ~fence_load) begin
+        ticket_count <= ticket_count + 1'b1;
+      end else if (~fence & fence_load) begin
+        ticket_count <= ticket_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fence) begin
+      ticket[ticket_write] <= entered + COUNT_BITS'(entry_valid);
+    end
+  end
+
   // output register at the slice port
   logic out_clock;
 
@@ -421,7 +475,7 @@ module rxe_gearbox
   );
 
   always_ff @(posedge out_clock) begin
-    out_kind <= stage_kind;
+    out_kind <= fence_ready ? KIND_FENCE : stage_kind;
     out_data <= stage_out;
     out_slot <= stage_slot;
     out_conn <= stage_conn;
@@ -429,7 +483,7 @@ module rxe_gearbox
     if (flush) begin
       out_bytes <= 6'(tail_count);
     end else begin
-      out_bytes <= stage_payload ? 6'(SLICE_BYTES) : 6'd0;
+      out_bytes <= (stage_payload & ~fence_ready) ? 6'(SLICE_BYTES) : 6'd0;
     end
   end
 

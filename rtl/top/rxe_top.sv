@@ -329,6 +329,7 @@ module rxe_top
   logic [SLICE_COUNT-1:0]                 slice_cmd_valid;
   logic [SLICE_COUNT-1:0]                 slice_cmd_ready;
   logic [SLICE_COUNT-1:0][127:0]          slice_cmd_data;
+  logic [SLICE_COUNT-1:0]                 fence;
   logic [SLICE_COUNT:0]                   status_valid;
   logic [SLICE_COUNT:0]                   status_ready;
   logic [SLICE_COUNT:0][63:0]             status_data;
@@ -356,6 +357,7 @@ module rxe_top
       .pd1_slot    (steer1_slot),
       .pd1_conn    (steer1_conn),
       .pd1_verdict (steer1_verdict),
+      .fence       (fence[slice]),
       .credit      (credit[slice]),
       .out_valid   (in_valid[slice]),
       .out_ready   (in_ready[slice]),
@@ -377,7 +379,8 @@ module rxe_top
     .cmd_data    (cmd_data),
     .slice_valid (slice_cmd_valid),
     .slice_ready (slice_cmd_ready),
-    .slice_data  (slice_cmd_data)
+    .slice_data  (slice_cmd_data),
+    .fence       (fence)
   );
 
   logic        merge_valid;
