@@ -292,10 +292,11 @@ Beat B completes the load. The slot's state then holds the buffer address,
 the next reference tag, the application tag, the blocks left, the block size,
 the enables and the connection ID, with the running data offset, the offset
 in the block and the guard at 0, and no error. A load into a slot whose
-command has not completed replaces that command without a completion, and
-the slot's later payload is taken as the new command's. The slice may hold
-``cmd_ready`` low for such a load until the B responses of the old
-command's issued bursts are in. A beat B whose slot differs from the last
+command is still running replaces that command without a completion, and
+the slot's later payload is taken as the new command's. A load into a slot
+whose command has ended, or has received the verdict of the PDU that carried
+its last byte, waits until that command's completion has been formed, and
+the command completes as usual. A beat B whose slot differs from the last
 beat A of its slice, or that follows another beat B, loads nothing and gives
 the completion code ``COMMAND_ERROR`` for its slot. It ends a command
 running in that slot, and for an idle slot it posts the completion word
@@ -307,6 +308,21 @@ slot idle. In the same way, a load that is accepted 16 or more cycles after the
 last beat of a command's last PDU was accepted at an input port does not
 replace that command, which completes as usual. A load accepted earlier may
 replace it, and the replaced command's completion is then optional.
+
+Both rules hold under any back-pressure on the AXI and status ports, with
+one exception. When a slice is held long enough that the engine's buffer in
+front of it is full (64 beats of the parser's output, up to 4 KB of payload),
+the parser stops for every slice, and a beat that waits in the parser then
+counts as accepted only when the parser sends it on.
+
+Every beat B waits in its slice until the payload of that slice accepted
+before it has been taken, and a load also waits for a completion as stated
+above. ``cmd_ready`` can therefore be low for up to 2,900 + H + R cycles at a
+time. H is the number of cycles in that time in which the slice of the
+waiting beat B is held by its ``awready``, ``wready`` or ``sts_ready`` or by
+the alarm, and R is the fabric's B response latency for that slice's
+outstanding bursts. A beat B that waits also holds back the command beats of
+other slices behind it.
 
 Payload and protection information
 ----------------------------------

@@ -108,7 +108,7 @@ rxe_slice
    * - ``in_kind``
      - in
      - 2
-     - as ``pdN_kind``
+     - as ``pdN_kind``, or 3 for a fence
    * - ``in_data``
      - in
      - ``8*SLICE_BYTES``
@@ -116,7 +116,8 @@ rxe_slice
    * - ``in_bytes``
      - in
      - 6
-     - payload bytes, 1 to ``SLICE_BYTES``; 0 for offset and verdict beats
+     - payload bytes, 1 to ``SLICE_BYTES``; 0 for offset, verdict and fence
+       beats
    * - ``in_slot``, ``in_conn``, ``in_verdict``
      - in
      - 8, 10, 2

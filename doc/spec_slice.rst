@@ -24,8 +24,9 @@ Units
      - command port register, pairing of beats A and B, load operations and
        lone beats B
    * - ``rxe_slice_context``
-     - lookup register, tags of the two cache entries, miss sequence, the
-       four SRAMs and the clear sweep
+     - lookup register, fence matching, the wait for an ending slot, tags
+       of the two cache entries, miss sequence, the four SRAMs and the clear
+       sweep
    * - ``rxe_slice_block``
      - per-beat checks, block split, running offsets, destination address,
        reference tag, command end, reject words and the words of lone beats B
@@ -41,7 +42,8 @@ Units
        fills more than one AXI beat
    * - ``rxe_slice_axi``
      - W buffer, burst forming, burst queue, AW and W pin registers with
-       their skid entries, burst lengths, B tracking and completion markers
+       their skid entries, burst lengths, B tracking, completion markers and
+       the ``ending`` bits
    * - ``rxe_slice_status``
      - status queue of four words, the ``sts_`` pin register and its skid
        entry
@@ -279,9 +281,10 @@ Each slot has a generation bit, which every command load inverts in the
 lookup stage. Every beat, burst and completion marker carries the
 generation of its command. A completion marker whose generation is no
 longer the slot's is dropped when it reaches the head of its queue, and a
-B response of such a burst sets no write-error bit. A command that is
-replaced before its completion is posted therefore gets no completion, and
-its write errors never reach the new command.
+B response of such a burst sets no write-error bit, so the write errors of a
+replaced command never reach the new one. A running command has no marker,
+and a command that has ended is never replaced, because a load waits for
+its completion (see Command order), so no marker is dropped in operation.
 
 Status
 ------
@@ -361,17 +364,60 @@ unfinished AXI beat, with strobes up to the lane of the next destination
 byte, if the command has written data and that lane is not 0. The beat
 closes its burst, and the completion marker follows it.
 
+Command order
+-------------
+
+Every beat B is matched with a fence beat (``in_kind`` 3) that the gearbox
+of the slice places behind the payload that reached it before the beat B
+(see the top level's Fences). The lookup stage takes a command operation
+only together with its fence beat, which goes no further, and a fence beat
+at the head of the input waits for its operation. Both streams are in
+order, so the n-th command operation of a slice always meets its n-th fence,
+and beats keep their order against commands however long the AXI or status
+ports hold the slice.
+
+A command operation also waits in the lookup stage while its slot is
+ending. The ``ending`` bit of a slot is set when the block stage ends the
+slot's command and cleared when the write master picks that command's
+completion marker. A slot has at most one such marker, because a second end
+needs a new load, which waits for the first. The operation moves on only
+when the register ``load_clear`` is set, which is formed a cycle ahead from
+the slot's ``ending`` bit and from the block stage holding no operation of
+the slot's entry, and is clear in the cycle after an operation enters the
+lookup stage. A command operation therefore spends at least two cycles in
+the lookup stage.
+
+The wait of a beat B bounds the time for which ``cmd_ready`` can be low.
+The gearbox holds at most 67 entries ahead of a fence (64 rows and
+steering registers, which the parser's credits cover, the head queue and
+the packing stage), and an entry becomes at most three beats, so at most
+205 beats are ahead of it, with the input stage and the lookup register.
+A beat costs at most 12 cycles in the lookup stage when every beat misses
+(detection, a victim drain of seven stages, write, read, capture and the
+move) and 2 more in the destination stage for a tail, so the beats ahead
+take at most 2,870 cycles. The fence's delay and path, the skid and the
+credit return add about 30 cycles. With H the cycles in which the slice is
+held by its AXI ports, its status port or the alarm, and R the B response
+latency of the bursts that an ending slot waits for, ``cmd_ready`` is low
+for at most 2,900 + H + R cycles at a time.
+
 Collisions
 ----------
 
 Command load into a slot with traffic.
    The load is an operation of the lookup stage, ordered with the beats by
-   acceptance. Beats already held by the input stage when beat B is taken
-   go ahead of the load, and later beats follow it. Beats ahead of it belong
-   to the old command, and beats behind it to the new one, which takes
-   payload from its first offset beat on. The old command gets no
-   completion, even one that waits for its B responses, and its unfinished
-   beat is never written.
+   its fence beat (see Command order). Beats ahead of the fence go ahead of
+   the load, and later beats follow it. Beats ahead of it belong to the old
+   command, and beats behind it to the new one, which takes payload from its
+   first offset beat on. A running old command gets no completion, and its
+   unfinished beat is never written.
+
+Command load into a slot whose completion is pending.
+   The old command has ended in the block stage, and its completion marker
+   waits for B responses or for room in the status queue. The load waits in
+   the lookup stage until the marker has been picked, so the old command
+   completes with its own code and write errors, and only then does the load
+   change the slot's generation.
 
 Command load into a resident slot.
    The load hits its entry and overwrites the command state and slot word in

@@ -112,10 +112,12 @@ The rules are:
    to ``SLICE_BYTES`` in every beat except the last beat of a run.
 2. The last beat of a run holds the remaining 1 to ``SLICE_BYTES`` - 1 bytes.
    It is sent only when the next entry is of another slot or connection, or
-   is an offset or verdict entry. Until then it waits, however long.
+   is an offset or verdict entry, or when a fence is due. Until then it
+   waits, however long.
 3. Offset and verdict entries leave as beats of their own, with ``in_bytes``
    of 0, in their place in the stream. An offset beat carries data bits 35:0
-   as received, and a verdict beat carries the verdict.
+   as received, and a verdict beat carries the verdict. A fence leaves as a
+   beat of kind 3 (``KIND_FENCE``) with ``in_bytes`` of 0.
 4. Data bytes of a beat above ``in_bytes`` are undefined.
 
 Two interleaved PDUs of one slot from different connections are therefore
@@ -128,6 +130,36 @@ which the stage sends its last full beat, or at once when the stage holds only
 a waiting partial beat. An entry therefore costs no cycle beyond its beats,
 whatever its byte count. A partial beat that ends a run leaves in the cycle in
 which the next entry is taken.
+
+Fences
+~~~~~~
+
+A fence marks the place of a command's beat B in the gearbox stream of its
+slice, so that the slice orders the command behind the payload accepted
+before it (see the slice's Command order). The command distribution sends
+``fence`` ten cycles after the transfer of the beat B at the pins. The
+gearbox counts the entries that reach its second steering register
+(``entered``) and those that the packing stage takes (``taken``), seven bits
+each, and ``fence`` stores ``entered``, with the entry in the register at
+that moment, as a ticket in a queue of eight. The oldest ticket is due when
+it equals ``taken``. While a fence is due, no entry is taken, a waiting tail
+is sent at once, and when the packing stage is empty the output register
+takes the fence beat and the ticket leaves the queue. A fence takes no row
+and no credit, and it costs one beat, and one partial beat when it splits a
+run.
+
+A ticket stays queued only until its fence beat leaves, and at most six
+beats B of one slice stand between the pins and the slice's lookup stage
+(the skid, the two entries beside the slice, the slice's command register
+and its load register), so the queue never overflows. Entries in flight are
+at most 67, so seven-bit counts never wrap past a ticket.
+
+A payload beat accepted at an input port at cycle a reaches the second
+steering register at a + Lp + 2, where Lp is the parser's latency, and the
+fence of a beat B accepted at cycle C counts the entries there at C + 10. A
+beat accepted 16 or more cycles before the beat B is therefore ahead of the
+fence while Lp is at most 24, and payload accepted 16 or more cycles after it
+is always behind.
 
 SRAM access and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,6 +228,13 @@ An entry that holds no beat loads the head in every cycle, so neither the
 deliver bit from the pin stage nor the slice's ``cmd_ready`` reaches the word
 registers, and the entry to be read drives ``cmd_data``.
 
+Each beat B also starts a fence request. A register at the pins takes the
+transfer of a beat B with its slice bits, and the request passes a delay
+line of nine stages and a decode register before it reaches the gearbox of
+its slice as a one-cycle ``fence`` pulse, ten cycles after the transfer.
+The request is timed from the pins, so a beat B that waits in the command
+path does not move its fence.
+
 The slice's ``cmd_ready`` reaches only the registers beside the slice, so the
 pin stage works from two credits for each slice. A copy takes a credit, and the credit
 returns through a register beside the slice one cycle after the slice has
@@ -217,7 +256,9 @@ offered.
 
    * - registers
      - placed
-   * - ``u_command_dist.u_skid``, ``u_command_dist.credit``
+   * - ``u_command_dist.u_skid``, ``u_command_dist.credit``,
+       ``u_command_dist.fence_valid``, ``u_command_dist.fence_slice``,
+       ``u_command_dist.fence``
      - at the ``cmd_`` pins
    * - ``u_command_dist.g_stage[N]`` (``full``, ``held``, ``taken``,
        ``write_entry``, ``read_entry``, ``entry``)
