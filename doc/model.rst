@@ -252,7 +252,8 @@ The model checks these properties:
 * No stale write-back: a write-back never holds a command that a load has
   replaced.
 * Completion: a posted completion frees only the command that finished.
-* Bounded wait: a slot write waits at most five cycles.
+* Bounded wait: a slot write waits at most five cycles, apart from a load's
+  wait for the completion of its slot under rule 6.
 * Deadlock: from every state, a state with nothing presented, in flight or
   waiting can be reached.
 
@@ -286,9 +287,10 @@ Rules
    free marks the slot idle. Otherwise it writes the command state and slot
    word rows. It never writes the park word, because a cleared slot word
    marks it empty.
-6. A load cancels the slot's completion that has not been posted yet, for
-   example one that waits for room on the status port. A completion that
-   has been posted is applied before the load by rule 2.
+6. A load waits while its slot's command has finished and its completion
+   has not been posted, for example because it waits for room on the status
+   port. The completion is then applied before the load by rule 2, and a
+   load never drops a completion.
 7. A beat that hits moves to the context stage. On a miss, a slot in the
    write-back buffer is taken back from it, swapping with the victim, without
    a row access. Otherwise the three rows are read in one cycle, and in the
@@ -418,6 +420,7 @@ The model checks these properties:
 * Every command completes exactly once, or is replaced by a load and never
   completes. No completion is lost, duplicated or given for a replaced
   command.
+* A command that has ended or taken its last verdict is never replaced.
 * A completion comes only after the B responses of all the command's bursts,
   and, unless an ending code ended the command, after the verdict of the PDU
   that carried its last block.
@@ -433,8 +436,11 @@ Rules
 
 1. A load waits (``cmd_ready`` low) while the slot has bursts that are not
    yet issued or whose B responses are not in. The B responses of a
-   replaced command therefore never reach the new one. A load into a slot
-   whose command has completed never waits, so only a reload of an
+   replaced command therefore never reach the new one. Every beat B also
+   waits while the slot's command has ended or has taken the verdict of the
+   PDU that carried its last block, until its completion is posted, so a
+   load that follows a command's last PDU never replaces it. A load into a
+   slot whose command has completed never waits, so only a reload of an
    unfinished command holds the slice's command port.
 2. A load clears the PDU state of the slot. Later beats of a PDU that was
    open under the replaced command, its verdict included, find no open PDU
@@ -504,6 +510,11 @@ connections.
      - X's offset beat opens a PDU of a command on X. The slot is loaded for
        Y, and Y's first offset beat arrives.
      - Y's offset beat finds the old PDU still open.
+   * - M7 (rule 1)
+     - A command on Y ends with ``OFFSET_ERROR``, and the slot is loaded
+       again before the completion is posted.
+     - The load replaces a command that has ended, and its completion is
+       lost.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -519,7 +530,7 @@ whether its verdict arrives before or after the completion.
 Results
 -------
 
-A clean ``make model`` gave these figures on four threads, 230 s in all
+A clean ``make model`` gave these figures on three threads, 225 s in all
 including translation and compilation.
 
 .. list-table::
@@ -533,15 +544,15 @@ including translation and compilation.
    * - ``parser_state.m``
      - 37,083
      - 1,761,096
-     - 48 s
+     - 54 s
      - no error
    * - ``slice_context.m``
-     - 634,226
-     - 6,500,698
-     - 57 s
+     - 680,510
+     - 6,789,706
+     - 71 s
      - no error
    * - ``command_life.m``
-     - 8,959,282
-     - 47,168,128
-     - 114 s
+     - 7,915,614
+     - 40,859,022
+     - 88 s
      - no error

@@ -267,14 +267,18 @@ end;
 end;
 
 -- slice: command port
+-- A beat B waits while the slot's command has ended or taken its last verdict, until the
+-- completion is posted, so a load that comes after the command's last PDU never replaces it.
 rule "slice takes beat B"
   command_beat.valid &
   (!command_beat.after_a | burst_count = 0) &
+  !(slot.live & (ended(slot) | slot.last_verdict)) &
   (command_beat.after_a | slot.live | status_count < STATUS_DEPTH)
 ==>
 begin
   if command_beat.after_a then
     if slot.live then
+      assert !(ended(slot) | slot.last_verdict) "load replaced a command that had received its last PDU";
       life[slot.id] := REPLACED;
     endif;
     clear_command(slot);

@@ -260,6 +260,7 @@ var
   victim: entry_find_t;
   op_is_load: boolean;
   op_valid: boolean;
+  op_pending: boolean;
   op_slot: slot_find_t;
   op_action: op_action_t;
   op_target: entry_find_t;
@@ -286,13 +287,15 @@ begin
   op_slot := SLOTS;
   op_action := OP_WAIT;
   op_target := ENTRIES;
+  op_pending := false;
   if op_valid then
     if op_is_load then
       op_slot := load.slot;
+      op_pending := finished[op_slot];
     else
       op_slot := free.slot;
     endif;
-    if busy(op_slot) | reading(op_slot) then
+    if busy(op_slot) | reading(op_slot) | op_pending then
       op_action := OP_WAIT;
     elsif find_entry(op_slot) < ENTRIES then
       op_action := OP_ENTRY;
@@ -410,7 +413,7 @@ begin
       loaded[s] := true;
       applied[s] := 0;
       parked[s] := 0;
-      finished[s] := false;
+      assert !finished[s] "load dropped a pending completion";
       clear_op(load);
     else
       assert loaded[s] & applied[s] = BEATS "completion freed a newer command";
@@ -428,7 +431,8 @@ begin
     endif;
   endif;
 
-  if op_valid & (op_action = OP_ENTRY | (op_action = OP_ROW & row_user = ROW_OP)) then
+  -- a load's wait for its slot's completion is not bounded here
+  if op_valid & (op_pending | op_action = OP_ENTRY | (op_action = OP_ROW & row_user = ROW_OP)) then
     waited := 0;
   elsif op_valid then
     assert waited < WAIT_LIMIT "slot write waits without bound";
