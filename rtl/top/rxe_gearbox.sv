@@ -289,6 +289,7 @@ module rxe_gearbox
   logic [TICKET_BITS-1:0] ticket_write;
   logic [TICKET_BITS-1:0] ticket_read;
   logic [TICKET_BITS:0]   ticket_count;
+  logic [COUNT_BITS-1:0]  ticket_head;
   logic                   fence_due;
   logic                   fence_ready;
   logic                   fence_load;
@@ -421,7 +422,7 @@ module rxe_gearbox
 
   // A due fence holds back the entries behind it, flushes the tail and leaves as a beat of its own
   // once the packing stage is empty.
-  assign fence_due = (ticket_count != '0) & (ticket[ticket_read] == taken);
+  assign fence_due = (ticket_count != '0) & (ticket_head == taken);
   assign fence_ready = fence_due & ~stage_valid;
   assign fence_load = out_free & fence_ready;
 
@@ -452,6 +453,16 @@ module rxe_gearbox
   always_ff @(posedge clk) begin
     if (fence) begin
       ticket[ticket_write] <= entered + COUNT_BITS'(entry_valid);
+    end
+  end
+
+  // The oldest ticket is kept in a register of its own to take the queue's read select off the
+  // path from fence_due through next_take to the packing stage.
+  always_ff @(posedge clk) begin
+    if (ticket_count == '0 || (fence_load && ticket_count == 1)) begin
+      ticket_head <= entered + COUNT_BITS'(entry_valid);
+    end else if (fence_load) begin
+      ticket_head <= ticket[ticket_read + 1'b1];
     end
   end
 
