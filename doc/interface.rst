@@ -294,35 +294,53 @@ the enables and the connection ID, with the running data offset, the offset
 in the block and the guard at 0, and no error. A load into a slot whose
 command is still running replaces that command without a completion, and
 the slot's later payload is taken as the new command's. A load into a slot
-whose command has ended, or has received the verdict of the PDU that carried
-its last byte, waits until that command's completion has been formed, and
-the command completes as usual. A beat B whose slot differs from the last
-beat A of its slice, or that follows another beat B, loads nothing and gives
+whose command has been ended by a beat or a lone beat B, or has received the
+verdict of the PDU that carried its last byte, waits until that command's
+completion has been formed, and the command completes as usual. A command
+whose burst got a BRESP other than OKAY ends only at its next beat, so a
+load that comes before such a beat replaces it. A beat B whose slot differs
+from the last beat A of its slice, or that follows another beat B, loads
+nothing and gives
 the completion code ``COMMAND_ERROR`` for its slot. It ends a command
 running in that slot, and for an idle slot it posts the completion word
 alone. A beat A that is followed by another beat A is replaced by it.
 
 Payload for a slot may arrive at an input port from 16 cycles after the
 acceptance of the command's beat B. Payload that arrives earlier can find the
-slot idle. In the same way, a load that is accepted 16 or more cycles after the
-last beat of a command's last PDU was accepted at an input port does not
-replace that command, which completes as usual. A load accepted earlier may
-replace it, and the replaced command's completion is then optional.
+slot idle, or still loaded with the replaced command, whose buffer then takes
+it. In the same way, a load that is accepted 16 or more cycles after the last
+beat of a command's last PDU was accepted at an input port does not replace
+that command, which completes as usual. A load accepted earlier may replace
+it, and the replaced command's completion is then optional.
 
-Both rules hold under any back-pressure on the AXI and status ports, with
-one exception. When a slice is held long enough that the engine's buffer in
-front of it is full (64 beats of the parser's output, up to 4 KB of payload),
-the parser stops for every slice, and a beat that waits in the parser then
-counts as accepted only when the parser sends it on.
+The first rule holds under any back-pressure. The second holds as long as
+the parser passes the command's last beat on within about 38 cycles. The
+parser stalls an input port as a whole while the beat at the head of that
+port's output queue is for a slice whose buffer of 64 parser beats is full,
+which happens when payload for that slice arrives faster than the slice
+writes it. A beat of several passes also delays the beats behind it on its
+port, by four cycles for each PDU header in it and one for each other
+section boundary. The second rule therefore holds when both of these
+conditions are met:
+
+* From 40 cycles before the command's last beat is accepted until 40 cycles
+  after, the port of that beat accepts no beat for a slice that has more
+  than 32 beats of payload accepted at the input ports and not yet written,
+  counting one more beat for every PDU that starts in them.
+* The command's last beat and the two beats accepted before it on its port
+  hold at most six PDU headers in all.
 
 Every beat B waits in its slice until the payload of that slice accepted
 before it has been taken, and a load also waits for a completion as stated
-above. ``cmd_ready`` can therefore be low for up to 2,900 + H + R cycles at a
-time. H is the number of cycles in that time in which the slice of the
-waiting beat B is held by its ``awready``, ``wready`` or ``sts_ready`` or by
-the alarm, and R is the fabric's B response latency for that slice's
-outstanding bursts. A beat B that waits also holds back the command beats of
-other slices behind it.
+above. ``cmd_ready`` can therefore be low for up to 2,915 + H + R cycles at a
+time for a beat B of one slice. H is the number of cycles in that time in
+which that slice is held by its ``awready``, ``wready`` or ``sts_ready`` or
+by the alarm, and R is the fabric's B response latency for that slice's
+outstanding bursts. A beat B of another slice behind it in the command path
+waits as long, and its own time counts from then. The host must take status
+words without waiting for ``cmd_ready``, because a load that waits for a
+completion keeps ``cmd_ready`` low until that completion's status word has
+been taken.
 
 Payload and protection information
 ----------------------------------
@@ -378,8 +396,9 @@ incrementing bursts of at most 16 beats. A burst never crosses a 4 KB
 boundary. The first and last beats of a command's data may be partial, and
 WSTRB marks the written bytes. No beat address is written twice within one
 command. The master issues AW no later than the first W beat of its burst,
-and B responses are taken in order. A BRESP other than OKAY ends the command
-with ``WRITE_ERROR`` once its outstanding responses are in. ``bready`` is
+and B responses are taken in order. After a BRESP other than OKAY, the next
+beat of the command's slot ends the command with ``WRITE_ERROR``, and the
+completion follows once its outstanding responses are in. ``bready`` is
 high whenever the slice is out of reset and its clear sweep has ended.
 
 Verdicts and completion

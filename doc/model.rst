@@ -373,7 +373,10 @@ What it leaves out
 The model leaves out the contents of the context (addresses, tags, guard,
 offsets, sticky verdict bits), the connection and DATAO checks, and the AXI
 side, which the message model covers. Offset and verdict beats are treated
-as payload beats. The command state, slot word and park word rows are one
+as payload beats. Fence beats are left out, so the lookup stage takes a
+command operation without waiting for the payload accepted before its beat
+B, and the bounded wait does not count that wait. The command state, slot
+word and park word rows are one
 unit, because the design accesses them together, and the stages between the
 context stage and the park write are one stage.
 
@@ -439,9 +442,7 @@ Rules
    replaced command therefore never reach the new one. Every beat B also
    waits while the slot's command has ended or has taken the verdict of the
    PDU that carried its last block, until its completion is posted, so a
-   load that follows a command's last PDU never replaces it. A load into a
-   slot whose command has completed never waits, so only a reload of an
-   unfinished command holds the slice's command port.
+   load that follows a command's last PDU never replaces it.
 2. A load clears the PDU state of the slot. Later beats of a PDU that was
    open under the replaced command, its verdict included, find no open PDU
    and are dropped without a word.
@@ -526,6 +527,13 @@ modelled. Offset beats that carry DATAO in several parts are one beat.
 Reject words are checked only for room, not counted against PDUs, because
 whether a PDU of an ended command gets a ``SLOT_IDLE`` reject depends on
 whether its verdict arrives before or after the completion.
+
+The model differs from the RTL in three points. A load waits for the
+slot's bursts, where the RTL keeps a replaced command's B responses apart
+by the generation bits. A write error counts as an end, so a load waits for
+the completion, where in the RTL such a command ends only at its next beat
+and a load before that beat replaces it. The wait of every beat B for its
+fence beat is left out.
 
 Results
 -------
