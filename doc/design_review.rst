@@ -217,3 +217,279 @@ top-level testbench unless the row says otherwise.
        further passes.
      - headers run: back-to-back 28-byte PDUs at every start offset, and runs
        of 8-byte PDUs of another type, the most boundaries a beat can hold
+
+Command order against buffered payload
+--------------------------------------
+
+The change under review orders every beat B against the payload of its
+slice by a fence in the gearbox stream, and makes a command operation wait
+for a completion of its slot that has not yet been formed. It answers the
+late-load rule of the Hagenia-RXE interface, Commands: a load accepted 16 or
+more cycles after the last beat of a command's last PDU was accepted at an
+input port does not replace that command.
+
+At the top, ``rxe_command_dist`` registers ``cmd_valid & cmd_ready &
+cmd_data[125]`` with the slice bits at the pins, passes it down a delay line
+of 24 stages and sends a one-cycle ``fence`` pulse to the gearbox of its
+slice, which samples it at edge C+25 for a beat B transferred at edge C. The
+gearbox counts entries into its second steering register (``entered``) and
+entries taken by the packing stage (``taken``), and stores ``entered +
+entry_valid`` as a ticket in a queue of eight, and keeps the oldest ticket
+in a register of its own. While that ticket equals ``taken`` (``fence_due``), ``take_held`` and ``take_free`` are held
+low, a waiting tail is flushed, and once the packing stage is empty the
+output register is loaded with a beat of kind 3 (``KIND_FENCE``) and the
+ticket leaves. In the slice, ``take_command = load_valid & fence_head``, so
+a command operation enters the lookup stage only together with its fence
+beat, and a fence beat at the head of the input waits for its operation.
+The ahead marks of ``rxe_slice_input`` are removed. A new vector ``ending``
+in ``rxe_slice_axi`` is set by ``end_valid`` (the block stage ending a
+command) and cleared by ``completion_load`` of that slot's marker. A command
+operation leaves the lookup stage only while the register ``load_clear`` is
+set, which is formed from ``~ending[op_slot]`` and from the block stage
+holding no operation of the operation's entry, and is clear in the cycle
+after any operation enters the lookup stage.
+
+A payload beat accepted at cycle a reaches the second steering register at
+about a + Lp + 2, where Lp is the parser's latency to the ``pdN_``
+registers, at least 9 cycles, for a single-pass beat that hits. A beat
+accepted at C - 16 is ahead of the fence while Lp is at most 38 cycles, and
+payload accepted at C + 16 or later reaches the register at C+27 at the
+earliest, behind the fence. The change first sampled the fence at edge
+C+10, which covered Lp up to about 23 cycles, and the delay line was then
+lengthened by 15 stages as this review proposed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 40
+
+   * - case
+     - argument
+     - verdict
+     - test
+   * - load under 200 cycles of held ``awready`` and ``wready``, traffic
+       for the slice below its gearbox
+     - The parser's credits for the slice never run out, so A's last
+       payload entry and its verdict entry are in the rows or the head
+       queue by edge C+24 and the ticket counts them. ``fence_due`` closes
+       ``next_take`` only behind them, and the output register, the slice's
+       pin, main and spare registers keep order. A's verdict reaches the
+       block stage first (``complete``, ``end_valid``), so ``ending[slot]``
+       is set before the load can leave the lookup stage. The load holds
+       with ``load_clear`` low until ``completion_load`` picks A's marker.
+       ``done_current`` was registered before ``clear_valid`` can rise, so
+       A's word is posted with its own write error, and Y then loads.
+     - holds
+     - ``late_load`` as it stands (``wready`` low), and a round with
+       ``awready`` low as well for 200 cycles, A's ``GOOD`` completion and
+       Y's PDU from 16 cycles after the load required
+   * - load under held ``awready`` and ``wready`` with traffic that fills
+       the gearbox
+     - Once 64 entries of the slice are in the gearbox, the parser's
+       credit for it is 0. Each port of ``rxe_parser_output`` has a queue of
+       two beats whose head waits for the credit of its own slice, and the
+       port's pass stages hold while that queue is full, so the stall is per
+       port and covers every slice on that port. The other port goes on
+       unless its own head names the same slice. A's last beat (or its
+       verdict) accepted at a = C - 16 or earlier is then still in the port
+       at edge C+25, reaches the steering register behind the fence, and
+       the load overtakes it. A's tail finds Y loaded with ``pdu_open``
+       clear (same connection) or closes quietly through ``stale_end``
+       (another connection), and A never completes. The interface's rule
+       has no condition that excludes this traffic.
+     - fails
+     - to add: slice 0 held 200 cycles on both AW and W, port 0 sends a
+       6 KB filler PDU for one slice-0 slot and then A's 512-byte PDU for
+       another, the load for A's slot 20 cycles after A's last beat is
+       accepted, A's ``GOOD`` completion required and listed as a miss
+   * - as above, with A on a slice that is not held
+     - A's PDU for slice 2 is interleaved beat by beat on port 0 with the
+       slice-0 filler. A's last beat waits in port 0 behind a slice-0 beat
+       at the queue head, while slice 2's gearbox takes the fence at C+25
+       with nothing of A's tail in it. The limit is reached through any
+       slice that shares the port.
+     - fails
+     - to add: the round above with A on slice 2 and no holds on slice 2
+   * - load behind beats of several passes on the same port, no
+       back-pressure
+     - A beat of eight 8-byte PDUs of another type needs eight header
+       passes of four cycles. The port holds its input meanwhile, but its
+       input slots still take the next beat, so A's last beat accepted one
+       cycle later has Lp of about 40 cycles, more than the 38 that the
+       fence delay allows. The design before this change fails the same way.
+     - fails
+     - to add: port 0 sends one beat of eight 8-byte PDUs of another type,
+       then A's last beat, and the load follows 16 to 40 cycles later with
+       every AXI port ready, and A's ``GOOD`` completion required
+   * - load to another slot of the same slice
+     - The interface orders it only against payload for its own slot from
+       C+16, which is behind the fence. It waits for the drain of the beats
+       ahead of the fence, which costs latency only. ``load_clear`` reads
+       ``ending`` of its own slot. On a miss ``hit_1`` is 0 until the
+       capture, so the stage check may look at entry 0 and delay the move
+       by a cycle, which is harmless because the victim has drained.
+     - holds
+     - to add: slot s of slice 0 has a PDU queued under a 200-cycle W hold,
+       slot t of slice 0 is loaded during the hold and its PDU follows on
+       port 1 from 16 cycles after beat B, and both complete ``GOOD``
+   * - load in the same cycle as the last beat
+     - The beat enters the steering register at about C+11, ahead of the
+       ticket taken at C+25, so A's tail and normally its verdict go
+       first, and A ends and completes before the load. If the verdict is
+       accepted later, the load replaces the running A (no marker,
+       ``ending`` 0) and the verdict is dropped without a word. A is then
+       not completed, which the interface allows for a load accepted
+       within 16 cycles. If A's
+       payload is ahead and its verdict behind, A is replaced with its data
+       written, also allowed. Nothing is duplicated, and Y's write errors
+       stay its own through ``generation``.
+     - holds
+     - to add: beat B of Y and A's last beat accepted at offsets of -3 to
+       +3 cycles, A's completion optional, Y's ``GOOD`` completion required
+   * - load followed by beat B of another command, same slice
+     - Fences enter the ticket queue in pin order, with tickets that never
+       decrease, and the command path and the slice's beat and load
+       registers keep the order of operations, so the n-th operation meets
+       the n-th fence. Equal tickets give fence beats back to back. A beat A
+       between them lands in ``pending`` after the load register has taken
+       its fields.
+     - holds
+     - to add: A1, B1 (slot s) and A2, B2 (slot t, then slot s again) back
+       to back under a W hold, each command's PDU from 16 cycles after its
+       beat B
+   * - load followed by beat B of another slice
+     - Each gearbox has its own tickets. The second slice's fence can reach
+       the head of its input while its load waits in the command path
+       behind a beat of the first slice, since ``rxe_command_dist`` holds
+       every later beat behind a slice without credit. The second slice's
+       input then stops until the first slice takes its beat, which is
+       correct but couples the slices.
+     - holds
+     - to add: B1 to slice 0 held by a full gearbox, then A2, B2 to slice
+       1 with its PDU from 16 cycles after B2, where slice 1 completes and the
+       longest low time of ``cmd_ready`` is printed
+   * - lone beat B (``COMMAND_ERROR``)
+     - ``cmd_data[125]`` makes a fence for it too, and the operation waits
+       for its fence and for ``ending`` like a load. For a running command
+       it ends after the beats ahead (``lone_end``, ``finish``), and for an
+       ended command it waits for the completion and then posts its word
+       alone (``lone_idle``), which sets no ``ending`` bit.
+     - holds
+     - to add: a lone beat B 20 cycles after A's last beat under a W hold
+       (A ``GOOD``, then the lone word), and one inside A's PDU
+       (``COMMAND_ERROR`` with the blocks written)
+   * - beat A followed by another beat A
+     - No fence is made and ``pending`` is overwritten, as before.
+     - holds
+     - the existing runs of the tags and slots tests
+   * - load while the old command waits for B responses
+     - ``end_valid`` sets ``ending`` before the marker leaves the block
+       stage, and ``load_clear`` also blocks the cycle in which an ending
+       operation of the entry is in the block stage. A second end of the
+       slot needs ``loaded_q``, which only a load sets, so set and clear
+       of one bit never meet. ``completion_load`` is raised for a marker
+       whatever ``done_current`` is, so ``ending`` cannot stay set.
+     - holds
+     - to add: case M7 (``OFFSET_ERROR`` and a reload with B delays of
+       200 to 300 cycles), and the same with SLVERR on the old burst, the
+       old command's ``WRITE_ERROR`` completion required
+   * - deadlock
+     - Take the oldest beat B not yet taken by a lookup stage. Every beat
+       ahead of it in the command path is a beat A, which always lands, so
+       it reaches its slice's load register. Every older fence of its slice
+       has been used, so its own fence is the next one, and the beats ahead
+       of that fence need only the lookup stage, the AXI ports and the
+       status port. A load in the lookup stage waits for a marker, which
+       waits for B responses and the status queue. No wait leads back to
+       the command path or a fence, so the oldest beat B always proceeds.
+     - holds
+     - to add: 4,000 cycles of random loads, reloads, lone beats B and
+       traffic on all slices with random AW, W, B and ``sts_ready`` holds,
+       ending idle within the watchdog
+   * - ticket queue depth of 8
+     - A ticket exists only while its operation has not entered a lookup
+       stage. At most six beats B of one slice are between the pins and
+       the lookup stage (two in the skid, two beside the slice, the slice's
+       beat register and load register). At most 67 entries are between the
+       steering register and the packing stage, so 7-bit counts cannot wrap
+       past a ticket.
+     - holds
+     - to add: six lone beats B for one slice back to back while its
+       gearbox is full, all six words required, with a simulation check
+       that ``ticket_count`` never exceeds 8 when ``fence`` is high
+   * - low time of ``cmd_ready``
+     - See below. The interface states 2,915 + H + R cycles for one
+       slice, which has the right form. A beat B of another slice behind it in the command path
+       waits as long.
+     - open
+     - the longest low time printed in the rounds above, against the bound
+       that the bench computes from its own holds
+
+The fence is exact for everything that has left the parser, and the
+failures above all come from a beat that is still inside the parser at
+edge C+25. Two causes reach that state under the interface's rules. A port
+of the parser stops as a whole when the head of its output queue names a
+slice without credit (Parser, Streams and credits), which needs 64 entries
+of one slice in its gearbox and therefore back-pressure and enough traffic
+on any slice of that port. A port also delays a beat behind a beat of
+several passes (Parser, Pipeline), with no back-pressure at all. The
+change's own wait adds a third route to the first cause, because a load
+that waits in the lookup stage for a B response stops the whole slice
+input for that time, and its gearbox fills if payload for the slice keeps
+coming.
+
+Delaying the fence while the parser cannot deliver to the load's slice
+does not close the gap. The stall is per port, so the beat that matters
+may be waiting behind another slice. And once the fence is late, payload of
+the new command that the other port accepts from C+16 reaches the gearbox
+ahead of it, which breaks the rule that such payload finds the slot loaded.
+The delay line was therefore lengthened by 15 stages, because new payload
+accepted at C+16 enters the steering register no earlier than C+27, and
+that raises the parser latency that is covered from about 23 to 38 cycles.
+Holding the acceptance of a beat B while a gearbox is nearly full was not
+done. It would remove the credit stall in the window that the fence covers,
+but not the delay behind beats of several passes, and it would make
+``cmd_ready`` depend on the traffic of every slice. Without a parser output
+that marks the beats accepted before a given cycle, the interface states
+the limit in terms that the testbench controls: the payload queued for any
+slice that shares the port of the command's last beat, and the PDU headers
+in that beat and the two beats ahead of it. It no longer says that the
+parser stops for every slice or that a beat counts as accepted when the
+parser sends it on.
+
+The longer delay also places payload of a replaced command that is
+accepted up to about 13 cycles after the beat B ahead of the fence, so that
+payload is still written to the replaced command's buffer. The interface
+now says that payload arriving within 16 cycles of the beat B can find the
+replaced command. The replace race of the slots test allows writes of a
+replaced command only for payload accepted before the beat B, so it fails
+on this and stays a listed miss until the test follows the interface.
+
+The interface also said that a load into a slot whose command has ended
+waits for its completion. In the RTL, ``ending`` is set only by the block
+stage. A command whose burst got a BRESP other than OKAY has a set
+``write_error`` bit but ends only at its next beat (Slice, Write master),
+so a load that comes before such a beat still replaces it, and the command
+never completes. The interface now says "ended by a beat or a lone beat B"
+and states that such a command ends at its next beat. The message model's
+``ended`` includes the write error, and its rule 1 waits for the slot's
+bursts, which the RTL replaces by the generation bits. Both differences
+are listed under what the model leaves out.
+
+The bound on ``cmd_ready`` holds only if the host takes status words
+without waiting for ``cmd_ready``. A load that waits for a completion, like
+a lone beat B for an idle slot before this change, holds the command port
+until a status word has been taken, so a host that holds ``sts_ready`` low
+until its command is accepted deadlocks the port. The interface now
+states that the host must take status words without waiting for
+``cmd_ready``. A marker that keeps
+its own write-error bit, set by the B responses of its own slot and
+generation, would let a load go in without waiting for the completion. It
+would remove R and the hold of the whole slice input from the bound, at the
+cost of a compare per marker entry.
+
+The slot context model has no fence. Its rule 1 lets the lookup stage take
+a command operation whenever the stage is free, and its bounded wait is
+stated apart from the completion wait only. The pairing of operation and
+fence beat is listed under what the model leaves out. Rule 1 of the
+message model no longer says that a load into a slot whose command has
+completed never waits, because every beat B now waits for its fence.
