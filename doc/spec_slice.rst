@@ -396,10 +396,10 @@ A beat costs at most 12 cycles in the lookup stage when every beat misses
 (detection, a victim drain of seven stages, write, read, capture and the
 move) and 2 more in the destination stage for a tail, so the beats ahead
 take at most 2,870 cycles. The fence's delay and path, the skid and the
-credit return add about 45 cycles. With H the cycles in which the slice is
+credit return add about 30 cycles. With H the cycles in which the slice is
 held by its AXI ports, its status port or the alarm, and R the B response
 latency of the bursts that an ending slot waits for, ``cmd_ready`` is low
-for at most 2,915 + H + R cycles at a time.
+for at most 2,900 + H + R cycles at a time.
 
 Collisions
 ----------

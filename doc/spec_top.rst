@@ -137,13 +137,12 @@ Fences
 A fence marks the place of a command's beat B in the gearbox stream of its
 slice, so that the slice orders the command behind the payload accepted
 before it (see the slice's Command order). The command distribution sends
-``fence`` 25 cycles after the transfer of the beat B at the pins. The
+``fence`` ten cycles after the transfer of the beat B at the pins. The
 gearbox counts the entries that reach its second steering register
 (``entered``) and those that the packing stage takes (``taken``), seven bits
 each, and ``fence`` stores ``entered``, with the entry in the register at
 that moment, as a ticket in a queue of eight. The oldest ticket is due when
-it equals ``taken``, and it is kept in a register of its own, apart from
-the queue, so the compare needs no read select. While a fence is due, no entry is taken, a waiting tail
+it equals ``taken``. While a fence is due, no entry is taken, a waiting tail
 is sent at once, and when the packing stage is empty the output register
 takes the fence beat and the ticket leaves the queue. A fence takes no row
 and no credit, and it costs one beat, and one partial beat when it splits a
@@ -156,14 +155,11 @@ and its load register), so the queue never overflows. Entries in flight are
 at most 67, so seven-bit counts never wrap past a ticket.
 
 A payload beat accepted at an input port at cycle a reaches the second
-steering register at a + Lp + 2, where Lp is the parser's latency (at least
-9 cycles, for a single-pass beat that hits). The fence of a beat B accepted
-at cycle C counts the entries that have reached the register by C + 24. A
+steering register at a + Lp + 2, where Lp is the parser's latency, and the
+fence of a beat B accepted at cycle C counts the entries there at C + 10. A
 beat accepted 16 or more cycles before the beat B is therefore ahead of the
-fence while Lp is at most 38, and payload accepted 16 or more cycles after
-it reaches the register at C + 27 at the earliest, behind the fence. The
-delay is set by the second bound. Payload accepted up to about 13 cycles
-after the beat B can still be ahead of the fence.
+fence while Lp is at most 24, and payload accepted 16 or more cycles after it
+is always behind.
 
 SRAM access and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,8 +230,8 @@ registers, and the entry to be read drives ``cmd_data``.
 
 Each beat B also starts a fence request. A register at the pins takes the
 transfer of a beat B with its slice bits, and the request passes a delay
-line of 24 stages and a decode register before it reaches the gearbox of
-its slice as a one-cycle ``fence`` pulse, 25 cycles after the transfer.
+line of nine stages and a decode register before it reaches the gearbox of
+its slice as a one-cycle ``fence`` pulse, ten cycles after the transfer.
 The request is timed from the pins, so a beat B that waits in the command
 path does not move its fence.
 

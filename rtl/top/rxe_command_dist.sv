@@ -39,9 +39,8 @@ module rxe_command_dist
   // fence requests
   // Every beat B places a fence in its slice's gearbox stream a fixed time after its transfer at
   // the pins, however long it then waits for its slice. The delay gives the parser room to pass
-  // on the beats accepted before it, and is kept short of the earliest arrival of payload
-  // accepted 16 cycles after the beat B.
-  localparam int FENCE_STAGES = 24;
+  // on the beats accepted before it.
+  localparam int FENCE_STAGES = 9;
 
   logic [FENCE_STAGES-1:0] fence_valid;
   logic [1:0]              fence_slice [FENCE_STAGES];
