@@ -230,8 +230,8 @@ input port does not replace that command.
 
 At the top, ``rxe_command_dist`` registers ``cmd_valid & cmd_ready &
 cmd_data[125]`` with the slice bits at the pins, passes it down a delay line
-of 24 stages and sends a one-cycle ``fence`` pulse to the gearbox of its
-slice, which samples it at edge C+25 for a beat B transferred at edge C. The
+of nine stages and sends a one-cycle ``fence`` pulse to the gearbox of its
+slice, which samples it at edge C+10 for a beat B transferred at edge C. The
 gearbox counts entries into its second steering register (``entered``) and
 entries taken by the packing stage (``taken``), and stores ``entered +
 entry_valid`` as a ticket in a queue of eight, and keeps the oldest ticket
@@ -252,11 +252,8 @@ after any operation enters the lookup stage.
 A payload beat accepted at cycle a reaches the second steering register at
 about a + Lp + 2, where Lp is the parser's latency to the ``pdN_``
 registers, at least 9 cycles, for a single-pass beat that hits. A beat
-accepted at C - 16 is ahead of the fence while Lp is at most 38 cycles, and
-payload accepted at C + 16 or later reaches the register at C+27 at the
-earliest, behind the fence. The change first sampled the fence at edge
-C+10, which covered Lp up to about 23 cycles, and the delay line was then
-lengthened by 15 stages as this review proposed.
+accepted at C - 16 is ahead of the fence while Lp is at most about 23
+cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +267,7 @@ lengthened by 15 stages as this review proposed.
        for the slice below its gearbox
      - The parser's credits for the slice never run out, so A's last
        payload entry and its verdict entry are in the rows or the head
-       queue by edge C+24 and the ticket counts them. ``fence_due`` closes
+       queue by edge C+9 and the ticket counts them. ``fence_due`` closes
        ``next_take`` only behind them, and the output register, the slice's
        pin, main and spare registers keep order. A's verdict reaches the
        block stage first (``complete``, ``end_valid``), so ``ending[slot]``
@@ -291,7 +288,7 @@ lengthened by 15 stages as this review proposed.
        port and covers every slice on that port. The other port goes on
        unless its own head names the same slice. A's last beat (or its
        verdict) accepted at a = C - 16 or earlier is then still in the port
-       at edge C+25, reaches the steering register behind the fence, and
+       at edge C+10, reaches the steering register behind the fence, and
        the load overtakes it. A's tail finds Y loaded with ``pdu_open``
        clear (same connection) or closes quietly through ``stale_end``
        (another connection), and A never completes. The interface's rule
@@ -304,7 +301,7 @@ lengthened by 15 stages as this review proposed.
    * - as above, with A on a slice that is not held
      - A's PDU for slice 2 is interleaved beat by beat on port 0 with the
        slice-0 filler. A's last beat waits in port 0 behind a slice-0 beat
-       at the queue head, while slice 2's gearbox takes the fence at C+25
+       at the queue head, while slice 2's gearbox takes the fence at C+10
        with nothing of A's tail in it. The limit is reached through any
        slice that shares the port.
      - fails
@@ -314,7 +311,7 @@ lengthened by 15 stages as this review proposed.
      - A beat of eight 8-byte PDUs of another type needs eight header
        passes of four cycles. The port holds its input meanwhile, but its
        input slots still take the next beat, so A's last beat accepted one
-       cycle later has Lp of about 40 cycles, more than the 38 that the
+       cycle later has Lp of about 40 cycles, more than the 23 that the
        fence delay allows. The design before this change fails the same way.
      - fails
      - to add: port 0 sends one beat of eight 8-byte PDUs of another type,
@@ -332,11 +329,9 @@ lengthened by 15 stages as this review proposed.
        slot t of slice 0 is loaded during the hold and its PDU follows on
        port 1 from 16 cycles after beat B, and both complete ``GOOD``
    * - load in the same cycle as the last beat
-     - The beat enters the steering register at about C+11, ahead of the
-       ticket taken at C+25, so A's tail and normally its verdict go
-       first, and A ends and completes before the load. If the verdict is
-       accepted later, the load replaces the running A (no marker,
-       ``ending`` 0) and the verdict is dropped without a word. A is then
+     - The beat enters the steering register at about C+11, after the
+       ticket taken at C+10, so the load replaces the running A (no
+       marker, ``ending`` 0) and A's tail is dropped without a word. A is
        not completed, which the interface allows for a load accepted
        within 16 cycles. If A's
        payload is ahead and its verdict behind, A is replaced with its data
@@ -417,7 +412,7 @@ lengthened by 15 stages as this review proposed.
        gearbox is full, all six words required, with a simulation check
        that ``ticket_count`` never exceeds 8 when ``fence`` is high
    * - low time of ``cmd_ready``
-     - See below. The interface states 2,915 + H + R cycles for one
+     - See below. The interface states 2,900 + H + R cycles for one
        slice, which has the right form. A beat B of another slice behind it in the command path
        waits as long.
      - open
@@ -426,7 +421,7 @@ lengthened by 15 stages as this review proposed.
 
 The fence is exact for everything that has left the parser, and the
 failures above all come from a beat that is still inside the parser at
-edge C+25. Two causes reach that state under the interface's rules. A port
+edge C+10. Two causes reach that state under the interface's rules. A port
 of the parser stops as a whole when the head of its output queue names a
 slice without credit (Parser, Streams and credits), which needs 64 entries
 of one slice in its gearbox and therefore back-pressure and enough traffic
@@ -442,9 +437,13 @@ does not close the gap. The stall is per port, so the beat that matters
 may be waiting behind another slice. And once the fence is late, payload of
 the new command that the other port accepts from C+16 reaches the gearbox
 ahead of it, which breaks the rule that such payload finds the slot loaded.
-The delay line was therefore lengthened by 15 stages, because new payload
-accepted at C+16 enters the steering register no earlier than C+27, and
-that raises the parser latency that is covered from about 23 to 38 cycles.
+A delay line 15 stages longer would still keep new payload accepted at
+C+16 behind the fence and would cover a parser latency of 38 cycles in
+place of 23. It was tried and not kept, because it also puts payload of a
+replaced command accepted up to about 13 cycles after the beat B ahead of
+the fence, where the replaced command's buffer takes it. The replace race
+of the slots run failed on that, and the interface gives such payload no
+place in the replaced command.
 Holding the acceptance of a beat B while a gearbox is nearly full was not
 done. It would remove the credit stall in the window that the fence covers,
 but not the delay behind beats of several passes, and it would make
@@ -455,14 +454,6 @@ slice that shares the port of the command's last beat, and the PDU headers
 in that beat and the two beats ahead of it. It no longer says that the
 parser stops for every slice or that a beat counts as accepted when the
 parser sends it on.
-
-The longer delay also places payload of a replaced command that is
-accepted up to about 13 cycles after the beat B ahead of the fence, so that
-payload is still written to the replaced command's buffer. The interface
-now says that payload arriving within 16 cycles of the beat B can find the
-replaced command. The replace race of the slots test allows writes of a
-replaced command only for payload accepted before the beat B, so it fails
-on this and stays a listed miss until the test follows the interface.
 
 The interface also said that a load into a slot whose command has ended
 waits for its completion. In the RTL, ``ending`` is set only by the block

@@ -307,14 +307,13 @@ alone. A beat A that is followed by another beat A is replaced by it.
 
 Payload for a slot may arrive at an input port from 16 cycles after the
 acceptance of the command's beat B. Payload that arrives earlier can find the
-slot idle, or still loaded with the replaced command, whose buffer then takes
-it. In the same way, a load that is accepted 16 or more cycles after the last
+slot idle. In the same way, a load that is accepted 16 or more cycles after the last
 beat of a command's last PDU was accepted at an input port does not replace
 that command, which completes as usual. A load accepted earlier may replace
 it, and the replaced command's completion is then optional.
 
 The first rule holds under any back-pressure. The second holds as long as
-the parser passes the command's last beat on within about 38 cycles. The
+the parser passes the command's last beat on within about 23 cycles. The
 parser stalls an input port as a whole while the beat at the head of that
 port's output queue is for a slice whose buffer of 64 parser beats is full,
 which happens when payload for that slice arrives faster than the slice
@@ -328,11 +327,11 @@ conditions are met:
   than 32 beats of payload accepted at the input ports and not yet written,
   counting one more beat for every PDU that starts in them.
 * The command's last beat and the two beats accepted before it on its port
-  hold at most six PDU headers in all.
+  hold at most three PDU headers in all.
 
 Every beat B waits in its slice until the payload of that slice accepted
 before it has been taken, and a load also waits for a completion as stated
-above. ``cmd_ready`` can therefore be low for up to 2,915 + H + R cycles at a
+above. ``cmd_ready`` can therefore be low for up to 2,900 + H + R cycles at a
 time for a beat B of one slice. H is the number of cycles in that time in
 which that slice is held by its ``awready``, ``wready`` or ``sts_ready`` or
 by the alarm, and R is the fabric's B response latency for that slice's

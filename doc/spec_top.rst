@@ -142,7 +142,8 @@ gearbox counts the entries that reach its second steering register
 (``entered``) and those that the packing stage takes (``taken``), seven bits
 each, and ``fence`` stores ``entered``, with the entry in the register at
 that moment, as a ticket in a queue of eight. The oldest ticket is due when
-it equals ``taken``. While a fence is due, no entry is taken, a waiting tail
+it equals ``taken``, and it is kept in a register of its own, apart from the
+queue, so that the compare needs no read select. While a fence is due, no entry is taken, a waiting tail
 is sent at once, and when the packing stage is empty the output register
 takes the fence beat and the ticket leaves the queue. A fence takes no row
 and no credit, and it costs one beat, and one partial beat when it splits a
