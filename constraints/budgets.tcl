@@ -44,7 +44,7 @@ set partition_ports {
 # assembled design. Level, group, time inside for the inputs in ps, minimum
 # input delay in ps, time inside for the outputs in ps.
 set partition_rebudget {
-  rxe_slice  axi 294 -20 280
+  rxe_slice  axi 294 -10 280
   rxe_parser rx  364 -20 365
 }
 

@@ -876,7 +876,10 @@ capture on their own early clock, and the parser's registers stand after
 that mean. Flat timing of the top with its port buffers, against the
 partitions of commit 3a57a0b, gave the figures below, and those groups are
 rebudgeted in the partitions' own constraints so that each partition keeps
-its margin in the assembled design.
+its margin in the assembled design. The slices' ``axi`` inputs fan out to
+the write buffer's data registers, and the window that their setup and hold
+leave is narrow, so their minimum input delay takes 15 ps of the 21.3 ps
+that the assembled design gives hold there.
 
 .. list-table:: Rebudget of the die's own pins, mode func
    :header-rows: 1
@@ -891,7 +894,7 @@ its margin in the assembled design.
      - ``axi*``
      - inputs -14.4, +21.3; outputs -60.9, -17.0
      - 294
-     - -20
+     - -10
      - 280
    * - ``rxe_parser``
      - ``rx*``
