@@ -48,7 +48,13 @@
       "+test=tags",
       "+test=slots",
       "+test=backpressure",
-      "+test=config"
+      "+test=config",
+      "+test=late_load",
+      "+test=fence_holds",
+      "+test=fence_order",
+      "+test=fence_ending",
+      "+test=fence_random",
+      "+test=fence_tickets"
     ]
   },
   "spec": null,

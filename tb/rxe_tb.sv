@@ -1064,7 +1064,6 @@ module rxe_tb;
 
   // A's whole PDU is accepted behind a filler of the same slice while the slice's W channel is held,
   // and A's slot is loaded for Y 20 cycles after A's last beat was accepted, so A must still complete.
-  // The current slice drops A's completion in these rounds, so the case is not in the run list.
   task automatic test_late_load();
     int slice;
     int port;
@@ -2602,6 +2601,662 @@ module rxe_tb;
     wait_idle(2000, "other PDU counter");
   endtask
 
+  // command fences
+
+  // Every stretch of cmd_ready low is held against 2,900 + H + R, with H counted over the holds of
+  // every port, which bounds the holds of the waiting beat's own slice from above.
+  longint ready_low;
+  longint ready_low_holds;
+  longint ready_low_worst;
+  longint ready_low_limit;
+  bit     ready_low_failed;
+
+  initial begin
+    ready_low = 0;
+    ready_low_holds = 0;
+    ready_low_worst = 0;
+    ready_low_limit = 0;
+    ready_low_failed = 0;
+  end
+
+  function automatic longint response_latency();
+    int worst;
+    worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (b_delay_max[p] + 1 > worst) begin
+        worst = b_delay_max[p] + 1;
+      end
+    end
+    return longint'(worst);
+  endfunction
+
+  always @(posedge clk) begin
+    bit held;
+    if (judge && rst_n && cmd_ready === 1'b0) begin
+      held = !sts_ready;
+      for (int p = 0; p < 4; p++) begin
+        held |= !awready[p] || !wready[p];
+      end
+      ready_low++;
+      ready_low_holds += longint'(held);
+      if (ready_low > ready_low_worst) begin
+        ready_low_worst = ready_low;
+        ready_low_limit = 2900 + ready_low_holds + response_latency();
+      end
+      if (ready_low > 2900 + ready_low_holds + response_latency() && !ready_low_failed) begin
+        ready_low_failed = 1;
+        model::fail($sformatf("cmd_ready low for %0d cycles, %0d of them with a port held", ready_low,
+                              ready_low_holds));
+      end
+    end else begin
+      ready_low = 0;
+      ready_low_holds = 0;
+    end
+  end
+
+  function automatic void report_ready_low(string what);
+    $display("FIGURE cmd_ready_low %s %0d bound %0d", what, ready_low_worst, ready_low_limit);
+    ready_low_worst = 0;
+    ready_low_limit = 0;
+  endfunction
+
+  // A fence that finds eight tickets queued and none leaving would overwrite the oldest.
+  int ticket_worst;
+
+  initial begin
+    ticket_worst = 0;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_tickets
+    always @(posedge clk) begin
+      if (rst_n && judge) begin
+        if (int'(dut.g_gearbox[s].u_gearbox.ticket_count) > ticket_worst) begin
+          ticket_worst = int'(dut.g_gearbox[s].u_gearbox.ticket_count);
+        end
+        if (dut.g_gearbox[s].u_gearbox.fence && !dut.g_gearbox[s].u_gearbox.fence_load &&
+            dut.g_gearbox[s].u_gearbox.ticket_count >= 8) begin
+          model::fail($sformatf("gearbox %0d takes a fence with %0d tickets queued", s,
+                                dut.g_gearbox[s].u_gearbox.ticket_count));
+        end
+      end
+    end
+  end
+
+  function automatic void hold_axi(int slice, bit aw, bit w);
+    aw_ready_percent[slice] = aw ? 0 : 100;
+    w_ready_percent[slice] = w ? 0 : 100;
+  endfunction
+
+  task automatic wait_until(longint at);
+    while (longint'(cycle) < at) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // acceptance cycle of a port's beat number count - 1
+  function automatic longint accepted_at(int port, longint count);
+    return rx_accept_ring[port][(count - 1) % 64];
+  endfunction
+
+  task automatic wait_accepted(int port, longint count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (rx_accepted[port] < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rx_accepted[port] < count) begin
+      model::fail($sformatf("%s: port %0d took %0d of %0d beats within %0d cycles", what, port,
+                            rx_accepted[port], count, limit));
+      finish_run();
+    end
+  endtask
+
+  function automatic void note_lateness(string what, int index, longint last);
+    $display("%s: load of slice %0d slot %0d accepted %0d cycles after the old command's last beat", what,
+             commands[index].slice, commands[index].slot, commands[index].accept_cycle - last);
+  endfunction
+
+  // late load with awready and wready held for 200 cycles, the slice's traffic below its gearbox
+  task automatic test_fence_holds();
+    int slice;
+    int port;
+    int conn_a;
+    int conn_y;
+    int filler;
+    int index;
+    int old;
+    int fresh;
+    longint mark;
+    longint hold_start;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      port = slice % 2;
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      filler = pick_conn();
+      model::open_connection(port, conn_a, 0, 1);
+      model::open_connection(port, conn_y, 1, 1);
+      model::open_connection(port, filler, 0, 0);
+      index = new_command(slice, filler, 2, 512, -1);
+      model::append_h2c(filler, index, 0, 64 * (round + 2), FAULT_NONE);
+      old = new_command(slice, conn_a, 1, 512, -1);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(slice, 1, 1);
+      hold_start = longint'(cycle);
+      model::schedule_burst(port, filler, model::pending_bytes(filler), 64, 64);
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      mark = rx_scheduled[port];
+      wait_accepted(port, mark, 180, "held late load");
+      wait_cycles(20);
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_command(fresh, 400, "held late load");
+      note_lateness("held late load", fresh, accepted_at(port, mark));
+      wait_until(hold_start + 200);
+      hold_axi(slice, 0, 0);
+      model::append_h2c(filler, index, 64 * (round + 2), 1024 - 64 * (round + 2), FAULT_NONE);
+      model::schedule_burst(port, filler, model::pending_bytes(filler), 64, 64);
+      wait_idle(4000, "held late load");
+    end
+    report_ready_low("fence_holds");
+  endtask
+
+  // loads against payload of other slots, other commands and other slices
+  task automatic test_fence_order();
+    int slice;
+    int port;
+    int conn_a;
+    int conn_y;
+    int conn_u;
+    int filler;
+    int old;
+    int fresh;
+    int first;
+    int second;
+    int third;
+    int key;
+    int tail;
+    longint mark;
+    longint hold_start;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+
+    // load of another slot of the same slice under a W hold
+    for (slice = 0; slice < 4; slice++) begin
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(0, conn_a, 0, 1);
+      model::open_connection(1, conn_y, 1, 0);
+      old = new_command(slice, conn_a, 2, 512, -1);
+      model::append_h2c(conn_a, old, 0, 1024, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(slice, 0, 1);
+      hold_start = longint'(cycle);
+      model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 64, 64);
+      wait_cycles(40);
+      fresh = new_command(slice, conn_y, 1, 512, -1);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_until(hold_start + 200);
+      hold_axi(slice, 0, 0);
+      wait_idle(4000, "other slot");
+    end
+    report_ready_low("other_slot");
+
+    // beat B of Y and A's last beat accepted -3 to +3 cycles apart, without and with a W hold
+    for (int round = 0; round < 14; round++) begin
+      int offset;
+      offset = round % 7 - 3;
+      slice = round % 4;
+      port = slice % 2;
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, 0, 0);
+      model::open_connection(port, conn_y, 0, 1);
+      old = model::create_command(slice, pick_slot(slice), conn_a, 1, 512, -1, 1, 1, 1);
+      commands[old].completion_optional = 1;
+      model::issue_command(old);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      key = command_key(old);
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::push_command_beat(model::command_beat_a(commands[fresh]), -1, 0);
+      wait_cycles(COMMAND_LEAD + 8);
+      if (round >= 7) begin
+        hold_axi(slice, 0, 1);
+      end
+      hold_start = longint'(cycle);
+      tail = 24;
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a) - tail, 64, 64);
+      mark = rx_scheduled[port];
+      wait_accepted(port, mark, 400, "same cycle");
+      wait_cycles(4);
+
+      // Either the model or the slice may see the load first.
+      model::expect_completion(key, old, conn_a, 1 << CODE_GOOD, 1, 1, 1);
+      model::expect_reject(key, conn_a, REJECT_SLOT_IDLE, 1);
+      model::expect_reject(key, conn_a, REJECT_CONN_MISMATCH, 1);
+      commands[fresh].issued = 1;
+      if (offset <= 0) begin
+        model::push_command_beat(model::command_beat_b(slice, commands[fresh].slot, conn_y), fresh, 1);
+        wait_cycles(-offset);
+        model::schedule_burst(port, conn_a, tail, 64, 64);
+      end else begin
+        model::schedule_burst(port, conn_a, tail, 64, 64);
+        wait_cycles(offset);
+        model::push_command_beat(model::command_beat_b(slice, commands[fresh].slot, conn_y), fresh, 1);
+      end
+      mark = rx_scheduled[port];
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_command(fresh, 400, "same cycle");
+      wait_accepted(port, mark, 400, "same cycle");
+      note_lateness("same cycle", fresh, accepted_at(port, mark));
+      wait_until(hold_start + 150);
+      hold_axi(slice, 0, 0);
+      wait_idle(4000, "same cycle");
+    end
+    report_ready_low("same_cycle");
+
+    // A1 B1 (slot s), A2 B2 (slot t), A3 B3 (slot s) back to back behind a filler under a W hold
+    for (slice = 0; slice < 4; slice++) begin
+      port = slice % 2;
+      conn_u = pick_conn();
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_u, 0, 1);
+      model::open_connection(port, conn_a, 1, 0);
+      model::open_connection(1 - port, conn_y, 0, 0);
+      filler = new_command(slice, conn_u, 2, 512, -1);
+      model::append_h2c(conn_u, filler, 0, 1024, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(slice, 0, 1);
+      hold_start = longint'(cycle);
+      model::schedule_burst(port, conn_u, model::pending_bytes(conn_u), 64, 64);
+      wait_cycles(30);
+      first = new_command(slice, conn_a, 1, 512, -1);
+      second = new_command(slice, conn_y, 1, 512, -1);
+      third = model::create_command(slice, commands[first].slot, conn_y, 2, 512, -1, 1, 1, 1);
+      model::issue_command(third);
+      model::append_h2c(conn_y, second, 0, 512, FAULT_NONE);
+      model::append_h2c(conn_y, third, 0, 1024, FAULT_NONE);
+      model::schedule_burst(1 - port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_until(hold_start + 200);
+      hold_axi(slice, 0, 0);
+      wait_idle(4000, "commands back to back");
+    end
+    report_ready_low("back_to_back");
+
+    // beat B of slice 0 held by its full gearbox, then A and B of slice 1, the second time behind
+    // eight lone beats B of slice 0 that fill its command path
+    for (int round = 0; round < 2; round++) begin
+      conn_u = pick_conn();
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(0, conn_u, 0, 0);
+      model::open_connection(0, conn_a, 0, 1);
+      model::open_connection(1, conn_y, 1, 1);
+      filler = new_command(0, conn_u, 12, 512, -1);
+      model::append_h2c(conn_u, filler, 0, 6144, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(0, round == 1, 1);
+      hold_start = longint'(cycle);
+      model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+      wait_cycles(150);
+      first = new_command(0, conn_a, 1, 512, -1);
+      model::append_h2c(conn_a, first, 0, 512, FAULT_NONE);
+      model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 64, 64);
+      for (int i = 0; i < 8 * round; i++) begin
+        model::push_lone_beat_b(0, pick_slot(0), i);
+      end
+      second = new_command(1, conn_y, 1, 512, -1);
+      model::append_h2c(conn_y, second, 0, 512, FAULT_NONE);
+      model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_until(hold_start + 400);
+      hold_axi(0, 0, 0);
+      wait_idle(6000, "other slice");
+    end
+    report_ready_low("other_slice");
+
+    // lone beat B 20 cycles after A's last beat, and inside A's PDU after two blocks
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      port = slice % 2;
+      conn_a = pick_conn();
+      model::open_connection(port, conn_a, 0, 0);
+      old = new_command(slice, conn_a, round < 4 ? 1 : 4, 512, -1);
+      model::append_h2c(conn_a, old, 0, round < 4 ? 512 : 2048, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      if (round < 4 || round % 2 == 0) begin
+        hold_axi(slice, 0, 1);
+      end
+      hold_start = longint'(cycle);
+      model::schedule_burst(port, conn_a, round < 4 ? model::pending_bytes(conn_a) : 24 + 1024, 64, 64);
+      mark = rx_scheduled[port];
+      wait_accepted(port, mark, 400, "lone beat B");
+      wait_cycles(20);
+      model::push_lone_beat_b(slice, commands[old].slot, conn_a);
+      wait_until(hold_start + 200);
+      hold_axi(slice, 0, 0);
+      wait_idle(4000, "lone beat B");
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      wait_idle(4000, "lone beat B rest");
+    end
+    report_ready_low("lone_beat_b");
+  endtask
+
+  // a load while the old command's completion waits for B responses of 200 to 300 cycles: the old
+  // command ended by OFFSET_ERROR, by OFFSET_ERROR after an SLVERR, or by its last byte after an SLVERR
+  task automatic test_fence_ending();
+    int slice;
+    int port;
+    int variant;
+    int conn_a;
+    int conn_y;
+    int old;
+    int fresh;
+    int key;
+    int waited;
+    longint mark;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int round = 0; round < 12; round++) begin
+      slice = round % 4;
+      variant = round % 3;
+      port = slice % 2;
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, 0, 1);
+      model::open_connection(1 - port, conn_y, 1, 0);
+      b_delay_min[slice] = 200;
+      b_delay_max[slice] = 300;
+      old = model::create_command(slice, pick_slot(slice), conn_a, variant == 2 ? 1 : 2, 512, -1, 1, 1, 1);
+      if (variant > 0) begin
+        commands[old].write_error = 1;
+        commands[old].first_error_only = 1;
+      end
+      model::issue_command(old);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+
+      // The repeated DATAO ends the command. After an SLVERR the model would take that PDU as doomed
+      // and check its data, so it sees a plain offset error, whose word gives way to WRITE_ERROR.
+      if (variant < 2) begin
+        waited = 0;
+        while (commands[old].bursts_open == 0 && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        commands[old].write_error = 0;
+        model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+        model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
+      end
+      mark = rx_scheduled[port];
+      wait_accepted(port, mark, 400, "ending");
+      key = command_key(old);
+      for (int i = expected_completion[key].size() - 1; i >= 0 && variant == 1; i--) begin
+        if (expected_completion[key][i].code_mask == 1 << CODE_OFFSET_ERROR && !expected_completion[key][i].optional) begin
+          expected_completion[key].delete(i);
+          required_pending--;
+        end
+      end
+      wait_cycles(20);
+      waited = 0;
+      while (commands[old].bursts_open == 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (commands[old].bursts_open == 0) begin
+        $display("note: ending round %0d found no B response outstanding", round);
+      end
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1 - port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_command(fresh, 400, "ending");
+      note_lateness("ending", fresh, accepted_at(port, mark));
+      wait_idle(4000, "ending");
+      b_delay_min[slice] = 0;
+      b_delay_max[slice] = 0;
+    end
+    report_ready_low("fence_ending");
+  endtask
+
+  // random loads, reloads, lone beats B and traffic under random holds, then idle
+  task automatic test_fence_random();
+    int slice;
+    int port;
+    int conn;
+    int action;
+    int first;
+    int second;
+    longint stop;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    watchdog = 40000;
+    stop = longint'(cycle) + 4000;
+    while (longint'(cycle) < stop) begin
+      for (int p = 0; p < 4; p++) begin
+        aw_ready_percent[p] = model::random_percent(STREAM_TEST, 30) ? 0 : model::random_range(STREAM_TEST, 20, 100);
+        w_ready_percent[p] = model::random_percent(STREAM_TEST, 30) ? 0 : model::random_range(STREAM_TEST, 20, 100);
+        b_delay_max[p] = model::random_range(STREAM_TEST, 0, 200);
+      end
+      status_ready_percent = model::random_percent(STREAM_TEST, 30) ? 0 : model::random_range(STREAM_TEST, 20, 100);
+      for (int i = model::random_range(STREAM_TEST, 1, 4); i > 0; i--) begin
+        action = model::random_range(STREAM_TEST, 0, 9);
+        slice = model::random_range(STREAM_TEST, 0, 3);
+        port = model::random_range(STREAM_TEST, 0, 1);
+        conn = pick_conn();
+        if (action < 5) begin
+          open_random(port, conn, 50);
+          first = new_command(slice, conn, model::random_range(STREAM_TEST, 1, 4), 512, -1);
+          model::append_command(conn, first, 64, 1200);
+          model::schedule_burst(port, conn, model::pending_bytes(conn), 1, 64);
+        end else if (action < 7) begin
+          open_random(port, conn, 50);
+          first = new_command(slice, conn, 1, 512, -1);
+          second = model::create_command(slice, commands[first].slot, conn, 2, 512, -1, 1, 1, 1);
+          model::issue_command(second);
+          model::append_command(conn, second, 64, 1200);
+          model::schedule_burst(port, conn, model::pending_bytes(conn), 1, 64);
+        end else if (action < 9) begin
+          model::push_lone_beat_b(slice, pick_slot(slice), conn);
+        end else begin
+          first = new_command(slice, conn, 1, 512, -1);
+          model::push_lone_beat_b(slice, commands[first].slot, conn);
+        end
+      end
+      wait_cycles(model::random_range(STREAM_TEST, 50, 250));
+    end
+    for (int p = 0; p < 4; p++) begin
+      aw_ready_percent[p] = 100;
+      w_ready_percent[p] = 100;
+    end
+    status_ready_percent = 100;
+    wait_idle(30000, "random fences");
+    report_ready_low("fence_random");
+  endtask
+
+  // six lone beats B of slice 0 back to back while its gearbox is full
+  task automatic test_fence_tickets();
+    int conn_u;
+    int filler;
+    longint hold_start;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int round = 0; round < 2; round++) begin
+      conn_u = pick_conn();
+      model::open_connection(0, conn_u, 0, 0);
+      filler = new_command(0, conn_u, 12, 512, -1);
+      model::append_h2c(conn_u, filler, 0, 6144, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(0, round == 1, 1);
+      hold_start = longint'(cycle);
+      model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+      wait_cycles(150);
+      for (int i = 0; i < 6; i++) begin
+        model::push_lone_beat_b(0, pick_slot(0), i);
+      end
+      wait_until(hold_start + 400);
+      hold_axi(0, 0, 0);
+      wait_idle(6000, "six fences");
+    end
+    $display("FIGURE tickets_worst %0d", ticket_worst);
+    report_ready_low("fence_tickets");
+  endtask
+
+  // Misses. A beat still inside the parser ten cycles after the load's beat B is not ahead of the
+  // fence. A full gearbox stops the whole parser port, and a beat of several PDUs delays the next one.
+
+  // Slice 0 is held for 200 cycles while port 0 sends a filler of slice 0 and A's PDU behind it
+  // for slice 0, or interleaved with the filler's last nine beats for slice 2. A first round counts
+  // the beats that port 0 takes in the hold. The filler then puts A's last beat up to three beats
+  // below that count for slice 0, and sweeps the filler from 9 beats below the count to 12 above
+  // it for slice 2, so that A's last beat waits in the port while the load comes.
+  task automatic test_late_load_full(bit shared);
+    int slice;
+    int conn_a;
+    int conn_y;
+    int conn_u;
+    int filler;
+    int blocks;
+    int ahead;
+    int sent;
+    int old;
+    int fresh;
+    int conns[$];
+    longint taken;
+    longint mark;
+    longint hold_start;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    slice = shared ? 2 : 0;
+
+    // beats taken in the hold
+    conn_u = pick_conn();
+    model::open_connection(0, conn_u, 0, 0);
+    filler = new_command(0, conn_u, 16, 512, -1);
+    model::append_h2c(conn_u, filler, 0, 8192, FAULT_NONE);
+    wait_cycles(COMMAND_LEAD + 8);
+    hold_axi(0, 1, 1);
+    hold_start = longint'(cycle);
+    taken = rx_accepted[0];
+    model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+    wait_until(hold_start + 200);
+    taken = rx_accepted[0] - taken;
+    $display("port 0 took %0d beats with slice 0 held", taken);
+    hold_axi(0, 0, 0);
+    wait_idle(6000, "full gearbox count");
+
+    for (int round = 0; round < (shared ? 8 : 4); round++) begin
+      conn_u = pick_conn();
+      conn_a = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(0, conn_u, 0, 0);
+      model::open_connection(0, conn_a, 0, 1);
+      model::open_connection(1, conn_y, 1, 1);
+      ahead = shared ? int'(taken) - 18 + 3 * round : int'(taken) - 9 - round;
+      blocks = ahead * 64 / 512 + 4;
+      filler = new_command(0, conn_u, blocks, 512, -1);
+      sent = (ahead + (shared ? 9 : 0)) * 64 - 24;
+      model::append_h2c(conn_u, filler, 0, sent, FAULT_NONE);
+      old = new_command(slice, conn_a, 1, 512, -1);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(0, 1, 1);
+      hold_start = longint'(cycle);
+      model::schedule_burst(0, conn_u, ahead * 64, 64, 64);
+      if (shared) begin
+        conns = '{conn_u, conn_a};
+        model::schedule_port(0, conns, ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      end else begin
+        model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 64, 64);
+      end
+      mark = rx_scheduled[0];
+      fork
+        begin
+          wait_until(hold_start + 200);
+          hold_axi(0, 0, 0);
+        end
+      join_none
+      wait_accepted(0, mark, 2000, "full gearbox");
+      $display("full gearbox: A's last beat accepted %0d cycles into the hold", accepted_at(0, mark) - hold_start);
+      wait_until(accepted_at(0, mark) + 20);
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_command(fresh, 2000, "full gearbox");
+      note_lateness("full gearbox", fresh, accepted_at(0, mark));
+      wait_until(hold_start + 200);
+      model::append_h2c(conn_u, filler, sent, blocks * 512 - sent, FAULT_NONE);
+      model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+      wait_idle(6000, "full gearbox");
+    end
+    report_ready_low(shared ? "late_load_shared" : "late_load_full");
+  endtask
+
+  // one beat of eight 8-byte PDUs of another type, then A's last beat, and the load 16 to 40 cycles
+  // after that beat with every port ready
+  task automatic test_late_load_passes();
+    int slice;
+    int port;
+    int conn_a;
+    int conn_o;
+    int conn_y;
+    int old;
+    int fresh;
+    int tail;
+    longint mark;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int round = 0; round < 7; round++) begin
+      slice = round % 4;
+      port = slice % 2;
+      conn_a = pick_conn();
+      conn_o = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_a, 0, 0);
+      model::open_connection(port, conn_o, 0, 0);
+      model::open_connection(1 - port, conn_y, 0, 1);
+      old = new_command(slice, conn_a, 1, 512, -1);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      for (int i = 0; i < 8; i++) begin
+        model::append_other(conn_o, 8'h04, 32'd8);
+      end
+      wait_cycles(COMMAND_LEAD + 8);
+      tail = 24;
+      model::schedule_burst(port, conn_a, model::pending_bytes(conn_a) - tail, 64, 64);
+      wait_accepted(port, rx_scheduled[port], 400, "passes");
+      model::schedule_burst(port, conn_o, 64, 64, 64);
+      model::schedule_burst(port, conn_a, tail, 64, 64);
+      mark = rx_scheduled[port];
+      wait_accepted(port, mark, 400, "passes");
+      wait_until(accepted_at(port, mark) + 16 + 4 * round);
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1 - port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_command(fresh, 400, "passes");
+      note_lateness("passes", fresh, accepted_at(port, mark));
+      wait_idle(4000, "passes");
+    end
+    report_ready_low("late_load_passes");
+  endtask
+
   // run selection
   initial begin
     string name;
@@ -2635,6 +3290,14 @@ module rxe_tb;
       "backpressure": test_backpressure();
       "config": test_config();
       "late_load": test_late_load();
+      "fence_holds": test_fence_holds();
+      "fence_order": test_fence_order();
+      "fence_ending": test_fence_ending();
+      "fence_random": test_fence_random();
+      "fence_tickets": test_fence_tickets();
+      "late_load_full": test_late_load_full(0);
+      "late_load_shared": test_late_load_full(1);
+      "late_load_passes": test_late_load_passes();
       default: model::fail($sformatf("no test named %s", name));
     endcase
     finish_run();
