@@ -2660,7 +2660,7 @@ module rxe_tb;
     ready_low_limit = 0;
   endfunction
 
-  // A fence that finds eight tickets queued and none leaving would overwrite the oldest.
+  // A fence that finds the ticket queue full and no ticket leaving would overwrite the oldest.
   int ticket_worst;
 
   initial begin
@@ -2674,8 +2674,8 @@ module rxe_tb;
           ticket_worst = int'(dut.g_gearbox[s].u_gearbox.ticket_count);
         end
         if (dut.g_gearbox[s].u_gearbox.fence && !dut.g_gearbox[s].u_gearbox.fence_load &&
-            dut.g_gearbox[s].u_gearbox.ticket_count >= 8) begin
-          model::fail($sformatf("gearbox %0d takes a fence with %0d tickets queued", s,
+            int'(dut.g_gearbox[s].u_gearbox.ticket_count) >= dut.g_gearbox[s].u_gearbox.TICKETS) begin
+          model::fail($sformatf("gearbox %0d takes a fence with its %0d tickets queued", s,
                                 dut.g_gearbox[s].u_gearbox.ticket_count));
         end
       end
