@@ -3,4 +3,8 @@
 # the top's command paths across the die, and the slice's status skid register driving its select
 # copies (-147.7 ps). They get a timing repair here on estimated parasitics.
 estimate_parasitics -placement
-repair_timing_helper -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+set repair_args {}
+if { [info exists ::env(PLACE_REPAIR_ARGS)] } {
+  set repair_args $::env(PLACE_REPAIR_ARGS)
+}
+repair_timing_helper -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$repair_args
