@@ -41,11 +41,14 @@ set partition_ports {
 # mean. Flat timing of the assembled design (specification, Partition port
 # budgets) gives the time these groups take outside, so each takes a time
 # inside and a minimum input delay that keep the partition's margin in the
-# assembled design. Level, group, time inside for the inputs in ps, minimum
-# input delay in ps, time inside for the outputs in ps.
+# assembled design. The slices' AXI outputs reach the die pins through the
+# port buffers from the slices' early clock, so they take a negative minimum
+# output delay, which keeps them from reaching the pins too soon for the top's
+# hold. Level, group, time inside for the inputs in ps, minimum input delay in
+# ps, time inside for the outputs in ps, minimum output delay in ps.
 set partition_rebudget {
-  rxe_slice  axi 294 -10 280
-  rxe_parser rx  364 -20 365
+  rxe_slice  axi 284 -10 280 -20
+  rxe_parser rx  364 -20 365 0
 }
 
 # scan ports

@@ -45,11 +45,13 @@ foreach {level group inside inputs outputs} $partition_ports {
   set input_delay $delay
   set input_min 0
   set output_delay $delay
-  foreach {rlevel rgroup rinput rmin routput} $partition_rebudget {
+  set output_min 0
+  foreach {rlevel rgroup rinput rmin routput routput_min} $partition_rebudget {
     if {$rlevel eq $level && $rgroup eq $group} {
       set input_delay [expr {[dict get $clock_period func] - $setup_uncertainty - $rinput}]
       set input_min $rmin
       set output_delay [expr {[dict get $clock_period func] - $setup_uncertainty - $routput}]
+      set output_min $routput_min
     }
   }
   if {[llength $inputs]} {
@@ -58,7 +60,7 @@ foreach {level group inside inputs outputs} $partition_ports {
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $output_delay [get_ports $outputs]
-    set_output_delay {*}$outside -min 0 [get_ports $outputs]
+    set_output_delay {*}$outside -min $output_min [get_ports $outputs]
   }
 }
 
