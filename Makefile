@@ -265,13 +265,17 @@ $(BUILD)/views/%.$(VIEW_LAYOUT).done: $(BUILD)/%/$(VIEW_LAYOUT).def
 	$(if $(filter final,$(VIEW_LAYOUT)),cp $(BUILD)/$*/final.gds $(BUILD)/views/$*.gds)
 	touch $@
 
-# routed layout pictures for the run records, with the upper power straps left out
-PICTURE_HIDE := M7,M8,M9,V6,V7,V8,label,pin,net,boundary
+# routed layout pictures for the run records
+# The supply layers above M7 are left out, and so are the cells' inner layers, the implants and the die
+# marker (235/0), which would cover the rest at this scale. The SRAMs have no layout and are drawn as
+# their LEF outlines.
+PICTURE_HIDE := M8,M9,V7,V8,V9,M1,V0,V1,V2,V3,V4,V5,V6,well,fin,Gate,Dummy,GCut,Active,Nselect,Pselect,LIG,LISD,SDT,LVT,SLVT,SRAMVT,SRAMDRC,BOUNDARY,TEXT,label,pin,net,235/0
+PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef)
 picture-%: $(BUILD)/%/final.def
 	$(PYTHON) scripts/picture.py $(BUILD)/$*/final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  --hide $(PICTURE_HIDE) --width 1200 --out runs/pictures/$*_routed.png
+	  --hide $(PICTURE_HIDE) --lef $(PICTURE_LEFS) --size 1000 --out runs/pictures/$*_routed.png
 	$(PYTHON) scripts/picture.py $(BUILD)/$*/final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  --hide $(PICTURE_HIDE) --width 360 --out runs/pictures/$*_routed_small.png
+	  --hide $(PICTURE_HIDE) --lef $(PICTURE_LEFS) --size 360 --out runs/pictures/$*_routed_small.png
 
 # equivalence of the last netlist against the RTL
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
