@@ -247,7 +247,7 @@ selftest-slvt-%:
 
 # partition views for the top, one corner a session, from the placed or the final layout
 VIEW_LAYOUT ?= placed
-view_db = $(call orfs_results,$(1))/$(if $(filter final,$(VIEW_LAYOUT)),6_final,3_place).odb
+view_db = $(call orfs_results,$(1))/$(if $(filter final,$(or $(2),$(VIEW_LAYOUT))),6_final,3_place).odb
 partition-views: $(foreach level,$(PARTITIONS),views-$(level))
 views-%: $(BUILD)/views/%.$(VIEW_LAYOUT).done ;
 
@@ -264,6 +264,19 @@ $(BUILD)/views/%.$(VIEW_LAYOUT).done: $(BUILD)/%/$(VIEW_LAYOUT).def
 	done
 	$(if $(filter final,$(VIEW_LAYOUT)),cp $(BUILD)/$*/final.gds $(BUILD)/views/$*.gds)
 	touch $@
+
+# hand-off views of every level from its final layout, then read back in the timer
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff handoff-readback
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+	$(MAKE) --no-print-directory handoff-readback
+
+handoff-%: $(BUILD)/%/final.def
+	env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) THREADS=$(THREADS) \
+	  VIEW_DB=$(call view_db,$*,final) VIEW_EXE=$(PNR_EXE) scripts/handoff.sh $* $(HANDOFF)/$*
+
+handoff-readback:
+	PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) THREADS=$(THREADS) scripts/handoff_readback.sh $(HANDOFF)
 
 # routed layout pictures for the run records
 # The supply layers above M7 are left out, and so are the cells' inner layers, the implants and the die
