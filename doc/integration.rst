@@ -1,21 +1,109 @@
 Integration note
 ================
 
-Hagenia-RXE is one block of 377.406 x 490.59 um on ASAP7, with the offload
-engine's two input streams on its west edge, the four AXI write ports and
-the clock on its east edge, and the command, status, reset and scan pins on
-its north edge. It runs from one clock at 714 ps and takes ``rst_n``, held
-low for at least 8 cycles with the clock running, as the reset of the block
-and of both neighbours' interfaces.
+Hagenia-RXE is one hard block of 377.406 x 490.59 um on ASAP7, clocked at
+714 ps. It holds the parser (``u_parser``, 65.07 x 488.43 um) on its west
+edge, four slices (``u_slice_0`` to ``u_slice_3``, 221.508 x 108.27 um) on
+its east side, a column of eight SRAMs of its own between them, and the
+thermal sensor ``u_sensor`` between the second and the third slice.
+``make handoff`` writes the views of every level from its final layout, and
+reads them back in the timer.
 
-Sensor
-------
+Outline and pins
+----------------
 
-The thermal and droop sensor is placed R0 with its centre at 0.6001 of the
-die width and 0.5000 of its height. Its quiet supply ``VDDQ``/``VSSQ`` has
-its own straps on M7 to M9 over the sensor and is fed from two bump points
-on M9, at (215.464, 245.295) um for ``VDDQ`` and (218.664, 245.295) um for
-``VSSQ``.
+Every signal pin stands on the die's edge. The south edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - signals
+   * - west
+     - M4
+     - 1,064
+     - the two input streams ``rx0_*`` and ``rx1_*`` (valid, 512 data,
+       bytes, connection, configuration flag, ready)
+   * - east
+     - M4, M6
+     - 1,433
+     - the four AXI write ports ``axi0_*`` to ``axi3_*`` on M4, and ``clk``
+       on M6 at (377.256, 245.264) um
+   * - north
+     - M5
+     - 294
+     - ``cmd_*``, ``sts_*``, ``rst_n``, ``scan_en``, ``scan_in[47:0]`` and
+       ``scan_out[47:0]``
+
+Clock and reset
+---------------
+
+``clk`` enters at the middle of the east edge and drives one tree per level.
+Each level's port delays count from the mean clock arrival at its own
+registers, and the port registers stand within a few picoseconds of that
+mean (port skew 8.7 ps at the top at SS). The hand-off constraints carry the
+arrival at each corner as numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``rxe_top``
+     - 380.1
+     - 305.7
+     - 267.2
+   * - ``rxe_parser``
+     - 259.5
+     - 202.0
+     - 172.3
+   * - ``rxe_slice``
+     - 212.8
+     - 160.8
+     - 133.8
+
+The figures are the mean register clock arrivals of the whole sign-off run
+of commit 3a57a0b. ``rst_n`` is asynchronous and must be held low for at least
+8 cycles of a running ``clk``. No port accepts a transfer from the fifth
+rising edge after it falls until the 256-cycle clear sweep after its rise
+has ended.
+
+Power
+-----
+
+``VDD`` and ``VSS`` come in on M9 bumps of 16 um on a 43.2 um pitch for each
+net, none over the sensor's ring (x 209.464 to 243.464 um, y 231.295 to
+259.295 um), as ``signoff/rxe_top.bumps.toml`` lists them. The sensor's quiet
+pair has one bump point each on the quiet M9 straps at the sensor's
+mid-height: ``VDDQ`` at (215.464, 245.295) um and ``VSSQ`` at
+(218.664, 245.295) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at TT (mW)
+     - static drop
+   * - ``rxe_parser``
+     - 99.3
+     - 0.84%
+   * - ``rxe_slice`` (each)
+     - 46.7
+     - 1.01%
+   * - ``rxe_top`` with all levels
+     - 400.5
+     - 1.38% ``VDD``, 1.33% ``VSS``
+
+Power is that of the testbench's workload in the whole sign-off run of commit
+3a57a0b. The SRAMs and the sensor have typical-only views, so the power and
+drop figures are estimates.
+
+Measured figures
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -23,47 +111,38 @@ on M9, at (215.464, 245.295) um for ``VDDQ`` and (218.664, 245.295) um for
    * - figure
      - limit
      - measured
-     - source
-   * - keep-out ring free of cells
-     - 5 um
-     - 5.0 um
-     - floorplan check on the placed and the routed top
-   * - keep-out ring free of M1 to M4
-     - 5 um
-     - 5.0 um, no M1 to M4 wiring in it, routing blockages on M1 to M4
-     - floorplan check on the routed top
+     - run
+   * - keep-out clearance round the sensor
+     - 5 um ring free of cells and of M1 to M4
+     - ring clear, nearest cell 5.02 um from the sensor
+     - floorplan check, whole sign-off run of commit 3a57a0b
    * - quiet-rail static IR drop
      - 2%
-     - 0.24% on ``VDDQ``, 0.21% on ``VSSQ`` at TT
-     - quiet-rail check on the routed top (commit 614c159)
+     - 0.24% ``VDDQ``, 0.21% ``VSSQ`` (sign-off: 0.26%, 0.23%)
+     - quiet-rail check, whole sign-off run of commit 3a57a0b
    * - alarm to stall
      - 3 cycles
-     - 3 cycles, at every phase of a burst
-     - alarm check on the testbench's alarm run
+     - 3 cycles
+     - testbench alarm run, whole sign-off run of commit 3a57a0b
 
-The alarm leaves the sensor's register 95 ps after edge N. The stall
-registers of the parser and the four slices capture it at edge N+1, the
-parser's ready outputs and the slices' new AW and W valids are held low from
-edge N+2, and no input beat is accepted and no new write is issued from edge
-N+3.
+Hand-off views
+--------------
 
-Partition budgets
------------------
+Each level's folder under ``handoff/`` holds its GDS, a LEF abstract,
+Liberty at SS, TT and FF, the final netlist, SPEF for each corner and SDC for
+each mode (``func``, ``shift``) at each corner. The top's GDS holds the
+partitions' GDS and the sensor's abstract, and the top's folder also holds
+the sensor's views from their generator. The SRAMs have no layout, so their
+GDS cells are empty and their LEF abstracts stand in for them. The kit's
+extraction rules hold one process corner, so the three SPEF files of a level
+are the same extraction. Each Liberty view is written in a session of its own
+from the constraints without port drivers. ``readback.txt`` records the
+read-back and the checksum of every file.
 
-The partition ports are registered beside their pins. A crossing of the top
-gets 278 ps inside each partition. The die's own pins take what the top's
-I/O delays leave, rebudgeted from flat timing and the top's own timing: the
-parser's ``rx`` inputs get 409 ps inside with a -30 ps minimum input delay
-and its ``rx`` outputs 384 ps, and the slices' AXI inputs get 309 ps inside
-with a -25 ps minimum and their AXI outputs 339 ps. The table and its reasons
-are in the specification's partition port budgets.
+Open items
+----------
 
-Open for hand-off
------------------
-
-Every level is routed to GDS by ``make final-LEVEL``, partitions first, and
-the top merges the partitions' and the sensor's GDS. The partitions have a
-``SIGNOFF PASS``. The open items at hand-off are those of the README's status
-table: the top's static drop on ``VSS`` against its 1.5% share, sign-off's
-port-buffer item at the top, whose ports are the partitions' own pins, and
-the slice's late-load miss.
+The top is not signed off. The open rows of ``signoff/pending`` are the
+top's clock-pin slew (60.06 ps on the flow's extraction against 60 ps), the
+top's port-buffer item, whose ports are the partitions' own pins, and the
+slice's late-load miss.
