@@ -51,6 +51,18 @@ foreach name $recorded {
   proc ::$name { args } "handoff::record ::handoff::real_$name $name \$args"
 }
 
+# A constraint command that is not recorded would be lost from the hand-off SDC.
+foreach file [glob -directory $constraints *.sdc] {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach {match command} [regexp -all -inline -line {^\s*((?:set|create|group)_\w+)} $text] {
+    if { $command ni $recorded } {
+      error "handoff: $command in [file tail $file] is not recorded"
+    }
+  }
+}
+
 # the constraints as sign-off reads them
 unset -nocomplain ::env(SDC_SCAN_FREE) ::env(SDC_NO_DRIVERS)
 set ::clock_tree_built 1
