@@ -112,6 +112,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | `make views` | the sensor's views from their generator |
 | `make signoff` | every level rebuilt to GDS, signed off whole with `--record`, then the project's own checks |
 | `make flat-timing`, `make scan-sim`, `make xsim` | flat timing, scan shift and four-state reset simulations of the final netlists |
+| `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC from its final layout into `build/handoff/`, read back in the timer (`readback.txt`) |
 
 `build/` holds every result and is not committed; a stage is redone when the
 content of its inputs changes.
