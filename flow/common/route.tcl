@@ -17,6 +17,16 @@ if { [info exists ::env(CTS_BLOCK_VIEWS)] } {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+
+  # The nets that the repair rebuilt are routed again around the congestion, and one such detour in a
+  # gearbox took a path from +13.6 to -76.8 ps, so a second round repairs on the new routes.
+  if { [worst_slack -max] < 0 } {
+    repair_timing_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
 }
 
 # global route verdict
