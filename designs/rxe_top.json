@@ -50,11 +50,7 @@
       "+test=backpressure",
       "+test=config",
       "+test=late_load",
-      "+test=fence_holds",
-      "+test=fence_order",
-      "+test=fence_ending",
-      "+test=fence_random",
-      "+test=fence_tickets"
+      "+test=fences"
     ]
   },
   "spec": null,

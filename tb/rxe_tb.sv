@@ -2655,32 +2655,11 @@ module rxe_tb;
   end
 
   function automatic void report_ready_low(string what);
-    $display("FIGURE cmd_ready_low %s %0d bound %0d", what, ready_low_worst, ready_low_limit);
+    $display("FIGURE cmd_ready_low_%s %0d", what, ready_low_worst);
+    $display("FIGURE cmd_ready_bound_%s %0d", what, ready_low_limit);
     ready_low_worst = 0;
     ready_low_limit = 0;
   endfunction
-
-  // A fence that finds the ticket queue full and no ticket leaving would overwrite the oldest.
-  int ticket_worst;
-
-  initial begin
-    ticket_worst = 0;
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_tickets
-    always @(posedge clk) begin
-      if (rst_n && judge) begin
-        if (int'(dut.g_gearbox[s].u_gearbox.ticket_count) > ticket_worst) begin
-          ticket_worst = int'(dut.g_gearbox[s].u_gearbox.ticket_count);
-        end
-        if (dut.g_gearbox[s].u_gearbox.fence && !dut.g_gearbox[s].u_gearbox.fence_load &&
-            int'(dut.g_gearbox[s].u_gearbox.ticket_count) >= dut.g_gearbox[s].u_gearbox.TICKETS) begin
-          model::fail($sformatf("gearbox %0d takes a fence with its %0d tickets queued", s,
-                                dut.g_gearbox[s].u_gearbox.ticket_count));
-        end
-      end
-    end
-  end
 
   function automatic void hold_axi(int slice, bit aw, bit w);
     aw_ready_percent[slice] = aw ? 0 : 100;
@@ -3112,7 +3091,6 @@ module rxe_tb;
       hold_axi(0, 0, 0);
       wait_idle(6000, "six fences");
     end
-    $display("FIGURE tickets_worst %0d", ticket_worst);
     report_ready_low("fence_tickets");
   endtask
 
@@ -3257,6 +3235,27 @@ module rxe_tb;
     report_ready_low("late_load_passes");
   endtask
 
+  // Each fence test starts from a reset, which clears the reference model, so what the model still
+  // expects is reported before the next one.
+  task automatic test_fences();
+    test_fence_holds();
+    next_fence_test();
+    test_fence_order();
+    next_fence_test();
+    test_fence_ending();
+    next_fence_test();
+    test_fence_random();
+    next_fence_test();
+    test_fence_tickets();
+  endtask
+
+  task automatic next_fence_test();
+    model::drop_optional();
+    model::report_missing();
+    run_start = longint'(cycle);
+    watchdog = 400000;
+  endtask
+
   // run selection
   initial begin
     string name;
@@ -3295,6 +3294,7 @@ module rxe_tb;
       "fence_ending": test_fence_ending();
       "fence_random": test_fence_random();
       "fence_tickets": test_fence_tickets();
+      "fences": test_fences();
       "late_load_full": test_late_load_full(0);
       "late_load_shared": test_late_load_full(1);
       "late_load_passes": test_late_load_passes();
