@@ -31,6 +31,32 @@ proc eco_pins {block} {
   return $pins
 }
 
+# Hold buffers that the repairs before routing put on paths that now miss setup, where the routed
+# layout leaves their hold far above zero (one gearbox path carried 28 ps of them with 74 ps of
+# hold slack and missed setup by 5 ps). Each is taken out while the hold slack at its output, less
+# 20 ps for it and for each one already taken from that path, stays above the margin.
+proc eco_spare_hold_buffers { setup_margin hold_margin } {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $setup_margin] {
+    set taken 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { ![string match hold* $name] || $name in $names } {
+        continue
+      }
+      if { [get_property $pin slack_min] - $taken - 20.0 > $hold_margin } {
+        lappend names $name
+        set taken [expr { $taken + 20.0 }]
+      }
+    }
+  }
+  return $names
+}
+
 set eco_block [ord::get_db_block]
 lassign [eco_extract] eco_setup eco_hold
 puts "eco: extracted worst setup slack $eco_setup, worst hold slack $eco_hold"
@@ -39,6 +65,11 @@ if { $eco_setup < $::env(ECO_SETUP_MARGIN) || $eco_hold < 0 } {
   set before_pins [eco_pins $eco_block]
   global_route -start_incremental
   if { $eco_setup < $::env(ECO_SETUP_MARGIN) } {
+    set spare [eco_spare_hold_buffers $::env(ECO_SETUP_MARGIN) 10.0]
+    puts "eco: [llength $spare] hold buffers taken off paths short of setup"
+    if { [llength $spare] > 0 } {
+      remove_buffers {*}$spare
+    }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_cell_moves
   }
   if { $eco_hold < 0 } {
