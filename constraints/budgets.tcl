@@ -47,7 +47,7 @@ set partition_ports {
 # hold. Level, group, time inside for the inputs in ps, minimum input delay in
 # ps, time inside for the outputs in ps, minimum output delay in ps.
 set partition_rebudget {
-  rxe_slice  axi 284 -10 270 -20
+  rxe_slice  axi 284 -10 280 -20
   rxe_parser rx  364 -20 365 0
 }
 

@@ -893,9 +893,9 @@ that the assembled design gives hold there.
    * - ``rxe_slice``
      - ``axi*``
      - inputs -14.4, +21.3; outputs -60.9, -17.0
-     - 284
+     - 294
      - -10
-     - 270, minimum output delay -20
+     - 280
    * - ``rxe_parser``
      - ``rx*``
      - inputs -40.5, +24.6; outputs -14.8, -2.6

@@ -39,9 +39,6 @@ export DIE_AREA ?= 0 0 377.406 490.59
 export CORE_AREA ?= 1.08 1.08 376.326 489.51
 export FOOTPRINT_TCL = $(FLOW_LEVEL)/floorplan.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
-# The slices' AXI outputs reach the buffers with slews of about 60 ps, and a low-Vt output buffer
-# took 33 ps of the 355 ps outside on axi0_bready, which missed setup by 7 ps.
-export PORT_OUTPUT_BUFFER_CELL = BUFx4f_ASAP7_75t_SL
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl

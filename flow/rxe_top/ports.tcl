@@ -3,9 +3,8 @@
 # and their nets are left alone by the later buffering and repair, since the partitions time the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set input_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
-set output_master [[ord::get_db] findMaster $::env(PORT_OUTPUT_BUFFER_CELL)]
-set buffer_width [expr { max([$input_master getWidth], [$output_master getWidth]) }]
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+set buffer_width [$buffer_master getWidth]
 set tap_width [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
 
 # the row segment beside a partition's edge that holds a pin's height
@@ -57,7 +56,6 @@ foreach bterm [$block getBTerms] {
 
   # port, buffer and partition pin in that order of signal flow
   set base [regsub -all {[\[\]]} $name _]
-  set buffer_master [expr { [$bterm getIoType] == "INPUT" ? $input_master : $output_master }]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$base]
   set inner [odb::dbNet_create $block port_net_$base]
   $partition_pin disconnect
