@@ -44,8 +44,8 @@ proc eco_spare_hold_buffers { setup_margin hold_margin } {
       if { [get_property $pin direction] != "output" } {
         continue
       }
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if { ![string match hold* $name] || $name in $names } {
+      if { [catch { get_full_name [get_cells -of_objects $pin] } name] \
+           || ![string match hold* $name] || $name in $names } {
         continue
       }
       if { [get_property $pin slack_min] - $taken - 20.0 > $hold_margin } {
@@ -57,8 +57,36 @@ proc eco_spare_hold_buffers { setup_margin hold_margin } {
   return $names
 }
 
+# The port buffers stay out of the repairs, and an output port's low-Vt buffer can take 30 ps of the
+# port's time outside when the slice's pin drives it with a slow edge. Those on paths short of setup
+# take the same buffer in SLVT, which has the same footprint and pins, so no wire changes.
+proc eco_fast_port_buffers { setup_margin } {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      if { [catch { get_full_name [get_cells -of_objects [get_property $point pin]] } name] \
+           || ![string match port_buffer_* $name] } {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[$inst getMaster] getName]
+      if { [string match *_ASAP7_75t_L $master] } {
+        $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
 set eco_block [ord::get_db_block]
 lassign [eco_extract] eco_setup eco_hold
+puts "eco: extracted worst setup slack $eco_setup, worst hold slack $eco_hold"
+if { $eco_setup < $::env(ECO_SETUP_MARGIN) } {
+  puts "eco: [eco_fast_port_buffers $::env(ECO_SETUP_MARGIN)] port buffers swapped to SLVT"
+  set eco_setup [worst_slack -max]
+  puts "eco: worst setup slack $eco_setup"
+}
 puts "eco: extracted worst setup slack $eco_setup, worst hold slack $eco_hold"
 if { $eco_setup < $::env(ECO_SETUP_MARGIN) || $eco_hold < 0 } {
   set before [eco_cells $eco_block]
