@@ -879,7 +879,12 @@ rebudgeted in the partitions' own constraints so that each partition keeps
 its margin in the assembled design. The slices' ``axi`` inputs fan out to
 the write buffer's data registers, and the window that their setup and hold
 leave is narrow, so their minimum input delay takes 15 ps of the 21.3 ps
-that the assembled design gives hold there.
+that the assembled design gives hold there. The top's layouts on slices
+built to these figures then read another 10 ps short at ``axi_awready``,
+which the inputs' 284 ps inside takes up, and the slices' outputs,
+repaired for the shorter time inside, reached the ``axi*_wdata`` pins
+12 ps early for the top's hold, which the minimum output delay of -20 ps
+holds back.
 
 .. list-table:: Rebudget of the die's own pins, mode func
    :header-rows: 1
@@ -893,9 +898,9 @@ that the assembled design gives hold there.
    * - ``rxe_slice``
      - ``axi*``
      - inputs -14.4, +21.3; outputs -60.9, -17.0
-     - 294
+     - 284
      - -10
-     - 280
+     - 280, minimum output delay -20
    * - ``rxe_parser``
      - ``rx*``
      - inputs -40.5, +24.6; outputs -14.8, -2.6
