@@ -71,7 +71,9 @@ proc eco_fast_port_buffers { setup_margin } {
       set inst [[ord::get_db_block] findInst $name]
       set master [[$inst getMaster] getName]
       if { [string match *_ASAP7_75t_L $master] } {
+        $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+        $inst setDoNotTouch 1
         incr swapped
       }
     }
