@@ -179,6 +179,11 @@ if { ![regexp {tns\s+\S+\s+(\S+)} $text -> tns] } {
   error "flat timing: unparsed TNS '$text'"
 }
 puts $result "design $check wns $wns tns $tns"
+# the ends that miss, for the log
+if { $wns < 0 } {
+  report_checks -path_delay $side -group_path_count 20 -slack_max 0 -format end
+  report_checks -path_delay $side -slack_max 0 -digits 1
+}
 
 proc tenth {value} {
   format %.1f [expr { round($value * 10) / 10.0 }]
