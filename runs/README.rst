@@ -271,14 +271,27 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - n/a
+   * - `closing run <closing_signoff.rst>`_
+     - every level
+     - ``make signoff`` from a clean checkout of commit 509ea4b, with the
+       command fences (an RTL change after freeze) and the top's port
+       buffers: parser and slice SIGNOFF PASS, top not signed off (one
+       setup and one hold end)
+     - parser +33.2, slice +10.7, top -0.4
+     - 0
+     - +9.2, +14.6, -1.2 FF
+     - n/a
+     - 0
+     - cells 342,268 after synthesis
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
-RTL freeze is declared at commit b920974, the last RTL change of these
-runs. A later RTL change needs a reason from a report, a review or a failing
-test; the first would be the slice's late-load miss (testbench ``late_load``),
-which has no fix yet. No RTL has changed since the freeze.
+RTL freeze was declared at commit b920974. The RTL changed after it once,
+for the failing testbench run ``late_load``: command loads are ordered
+behind the payload accepted before them by fences in the gearbox streams,
+and a load waits for its slot's pending completion (design review, Command
+order against buffered payload). The closing run is the first whole run on
+that RTL.
 
-Every row of ``signoff.csv`` is from the whole run from a clean checkout of
-commit 3a57a0b, and the excerpts in ``signoff/`` are taken from that run's
-reports.
+Every row of ``signoff.csv`` is from the closing run of commit 509ea4b,
+and the excerpts in ``signoff/`` are taken from that run's reports.

@@ -15,18 +15,18 @@ rxe_parser,bench_slice_bytes,32
 rxe_parser,bench_sweep_cycles,259
 rxe_parser,bench_write_bytes_per_cycle,128
 rxe_parser,bench_write_ratio,1
-rxe_parser,cell_area_um2,17723.6
+rxe_parser,cell_area_um2,18214.5
 rxe_parser,core_area_um2,30591.2
 rxe_parser,die_area_um2,31782.1
 rxe_parser,excepted_endpoints,0
 rxe_parser,exceptions,2
-rxe_parser,hold_slack_ns,0.005788
+rxe_parser,hold_slack_ns,0.009176
 rxe_parser,period_ns,0.714
-rxe_parser,power_mw,99.3186
-rxe_parser,setup_slack_ns,0.021036
-rxe_parser,synth_cells,88224
+rxe_parser,power_mw,100.939
+rxe_parser,setup_slack_ns,0.03315
+rxe_parser,synth_cells,88226
 rxe_parser,timed_endpoints,83184
-rxe_parser,wire_length_um,809083
+rxe_parser,wire_length_um,809717
 rxe_slice,bench_alarm_cycles,3
 rxe_slice,bench_case_hop_gap1,8
 rxe_slice,bench_case_hop_gap2,6
@@ -43,18 +43,18 @@ rxe_slice,bench_slice_bytes,32
 rxe_slice,bench_sweep_cycles,259
 rxe_slice,bench_write_bytes_per_cycle,128
 rxe_slice,bench_write_ratio,1
-rxe_slice,cell_area_um2,9582.33
+rxe_slice,cell_area_um2,10263.2
 rxe_slice,core_area_um2,23275
 rxe_slice,die_area_um2,23982.7
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,2
-rxe_slice,hold_slack_ns,0.000424
+rxe_slice,hold_slack_ns,0.014612
 rxe_slice,period_ns,0.714
-rxe_slice,power_mw,46.6703
-rxe_slice,setup_slack_ns,0.017443
-rxe_slice,synth_cells,44797
-rxe_slice,timed_endpoints,62170
-rxe_slice,wire_length_um,462351
+rxe_slice,power_mw,47.8589
+rxe_slice,setup_slack_ns,0.010658
+rxe_slice,synth_cells,45802
+rxe_slice,timed_endpoints,63186
+rxe_slice,wire_length_um,481578
 rxe_top,bench_alarm_cycles,3
 rxe_top,bench_case_hop_gap1,8
 rxe_top,bench_case_hop_gap2,6
@@ -64,6 +64,24 @@ rxe_top,bench_case_hop_gap5,10
 rxe_top,bench_case_hop_gap6,16
 rxe_top,bench_case_hop_gap7,187
 rxe_top,bench_case_s1_load_wait,2
+rxe_top,bench_cmd_ready_bound_back_to_back,2902
+rxe_top,bench_cmd_ready_bound_fence_ending,0
+rxe_top,bench_cmd_ready_bound_fence_holds,2901
+rxe_top,bench_cmd_ready_bound_fence_random,3027
+rxe_top,bench_cmd_ready_bound_fence_tickets,3315
+rxe_top,bench_cmd_ready_bound_lone_beat_b,0
+rxe_top,bench_cmd_ready_bound_other_slice,3141
+rxe_top,bench_cmd_ready_bound_other_slot,0
+rxe_top,bench_cmd_ready_bound_same_cycle,0
+rxe_top,bench_cmd_ready_low_back_to_back,1
+rxe_top,bench_cmd_ready_low_fence_ending,0
+rxe_top,bench_cmd_ready_low_fence_holds,1
+rxe_top,bench_cmd_ready_low_fence_random,16
+rxe_top,bench_cmd_ready_low_fence_tickets,388
+rxe_top,bench_cmd_ready_low_lone_beat_b,0
+rxe_top,bench_cmd_ready_low_other_slice,387
+rxe_top,bench_cmd_ready_low_other_slot,0
+rxe_top,bench_cmd_ready_low_same_cycle,0
 rxe_top,bench_cycles,2287
 rxe_top,bench_rx_bytes_per_cycle,128
 rxe_top,bench_segment_write_bytes_per_cycle,90.922
@@ -71,18 +89,19 @@ rxe_top,bench_slice_bytes,32
 rxe_top,bench_sweep_cycles,259
 rxe_top,bench_write_bytes_per_cycle,128
 rxe_top,bench_write_ratio,1
-rxe_top,cell_area_um2,14557.5
-rxe_top,core_area_um2,150866
+rxe_top,cell_area_um2,16399.2
+rxe_top,core_area_um2,183281
 rxe_top,die_area_um2,185152
 rxe_top,excepted_endpoints,196
 rxe_top,exceptions,8
-rxe_top,hold_slack_ns,0.009378
+rxe_top,hold_slack_ns,-0.001177
 rxe_top,max_delays_ns,0.714
 rxe_top,multicycles,13
+rxe_top,outline_aspect,1.2999
 rxe_top,period_ns,0.714
-rxe_top,power_mw,400.468
-rxe_top,setup_slack_ns,0.008038
-rxe_top,synth_cells,69550
-rxe_top,timed_endpoints,96098
-rxe_top,wire_length_um,1.27327e+06
+rxe_top,power_mw,416.834
+rxe_top,setup_slack_ns,-0.000439
+rxe_top,synth_cells,70834
+rxe_top,timed_endpoints,97614
+rxe_top,wire_length_um,1.36036e+06
 rxe_top,write_throughput_ratio,1

@@ -16,76 +16,84 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-`make signoff` was run whole from a clean checkout of commit 3a57a0b
-(2 hours 56 minutes, [record](runs/release_signoff.rst)): every level was
-synthesized, laid out to GDS and signed off in both modes, and the
-project's own checks ran. The partitions are signed off: `rxe_parser` and
-`rxe_slice` each have `SIGNOFF PASS`. The top has `SIGNOFF OPEN`: every
-check passes but one `tool:` item (port buffers), so it is **not signed
-off**. One of the project's own checks fails at the top: clock slew at TT,
-3 register clock pins at 60.06 ps against 60 ps on the flow's extraction,
-where sign-off's own extraction reads 58.3 ps and passes. All figures below
-come from that run unless the row says otherwise. Sign-off figures are from
-extracted parasitics; paths and power that touch the SRAMs rest on
-typical-only views and are estimates. RTL freeze is declared at commit
-b920974, and no RTL has changed since.
+`make signoff` was run whole from a clean checkout of commit 509ea4b
+([record](runs/closing_signoff.rst)): every level was synthesized, laid out
+to GDS and signed off in both modes, and the project's own checks ran on its build folder. All
+figures below come from that run unless the row says otherwise. Sign-off
+figures are from extracted parasitics; paths and power that touch the SRAMs
+rest on typical-only views and are estimates. The partitions are signed off (`SIGNOFF PASS` for `rxe_parser` and `rxe_slice`). The top is **not signed off**: its sign-off fails on two single ends of its slack check, 0.44 ps of setup on a command port path and 1.18 ps of hold at a gearbox SRAM write-data pin, and every other check of it passes.
+
+The RTL changed after the freeze of commit b920974, for the failing
+`late_load` testbench run: command loads are now ordered behind the payload
+accepted before them by fences in the gearbox streams, and a load waits for
+its slot's pending completion (design review, Command order against
+buffered payload). Bench, coverage, mutants and equivalence ran again at
+every level in this run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | within the limit at every level (CI on a clean checkout of commit 3a57a0b) | met |
-| setup at SS, routed (sign-off) | 0 ps | slice +17.4 ps, parser +21.0 ps, top +8.0 ps | met |
-| hold at FF, routed (sign-off) | 0 ps | slice +0.4 ps, parser +5.8 ps, top +9.4 ps | met |
-| whole sign-off run | SIGNOFF PASS | slice PASS, parser PASS, top OPEN (port buffers, a `tool:` row) | top open |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | within the limit at every level (CI on a clean checkout of commit 509ea4b) | met |
+| setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +33.2 ps, top -0.4 ps (one end) | top open |
+| hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +9.2 ps, top -1.2 ps (one end) | top open |
+| whole sign-off run | SIGNOFF PASS | slice PASS, parser PASS, top `SIGNOFF FAIL` (28 passed, slack failed) | top open |
 | router violations | none | 0 at every level | met |
 | write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
 | write throughput, segment runs | reported | 90.9 bytes per cycle over four slices | reported |
 | alarm to stall | at most 3 cycles | 3 cycles (alarm check) | met |
+| die outline | parser 32,700, slice 24,700, top 191,000 um², top height/width 1.295 to 1.305 | 31,782, 23,983 and 185,152 um², 1.2999 | met |
 | channels between partitions | at most 10 um | widest 4.43 um | met |
 | sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring free of cells and of M1 to M4 wiring | met |
-| clock slew at register pins | 60 ps at TT | sign-off: top 58.3 ps, partitions pass; own check: partitions pass, top 60.06 ps at 3 pins | top open (own check) |
-| SLVT share | at most 25% | parser 6.8%, slice 8.0%, top 9.3% (routed) | met |
-| static IR drop, core | 1.5% per level | slice and parser pass; top 1.38% `VDD`, 1.33% `VSS` | met |
+| clock slew at register pins | 60 ps at TT | own check: top 42.4 ps, parser 43.2 ps, slice 45.7 ps | met |
+| SLVT share | at most 25% | parser 10.0%, slice 6.5%, top 12.0% (routed) | met |
+| static IR drop, core | 1.5% per level | parser 1.07%, slice 1.13%, top 1.41% | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
-| coverage | 90% of lines and branches | passed in every level's sign-off (99.6 to 99.8% lines, 98.4 to 99.7% branches at freeze) | met |
-| mutants caught | 26 of 30, 14 of 20 control | passed at every level | met |
+| coverage | 90% of lines and branches | parser 99.8/98.3%, slice 99.8/99.7%, top 99.8/99.2% | met |
+| mutants caught | 26 of 30, 14 of 20 control | parser 27 and 18, slice 27 and 18, top 29 and 18 | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
-| flat timing across both levels | 0 ps | no setup or hold miss in either mode; worst crossing +19.9 ps setup, +7.8 ps hold | met |
-| cells | 310,000 planned | 336,962 after synthesis (parser 88,224, slices 4 x 44,797, top 69,550) | over the estimate |
+| flat timing across both levels | 0 ps | every boundary group positive (worst crossing +26.1 ps setup, +16.5 ps hold); the top's own command port paths read -5.8 ps (six ends in `u_command_dist.u_skid`, TNS -18.6 ps); hold met | open |
+| cells | 310,000 planned | 342,268 after synthesis (parser 88,226, slices 4 x 45,802, top 70,834) | over the estimate |
 
-`SLICE_BYTES` is 32, the top of its range. The slices come to 44,797 cells
-against 55,000 planned, the parser to 88,224 against 60,000 and the top to
-69,550 against 30,000 (sign-off's synthesized counts): the total is 9% over
-the plan while each level is far from its own estimate, and no function was
-cut or padded to move it.
+`SLICE_BYTES` is 32, the top of its range. The slices come to 45,802 cells
+against 55,000 planned, the parser to 88,226 against 60,000 and the top to
+70,834 against 30,000 (sign-off's synthesized counts): the total is
+10% over the plan while each level is far from its own estimate, and no
+function was cut or padded to move it.
 
-Closed: the interface, specification and review table, the protocol models,
-the RTL of every level, the testbench and its reference model, the sensor
-views, the constraints by mode with the partitions' rebudget, the floorplan,
-power grid, clock trees and routing of every level to GDS, the top's ECO
-stage after routing, the partitions' sign-off, the top's timing, slew and
-static drop in sign-off, flat timing, the scan shift and four-state netlist
-simulations, the other project's own checks and CI. The records are in
-[runs/](runs/README.rst): the [whole run](runs/release_signoff.rst) and the
-[top grid record](runs/top_grid.rst), which traces the `VSS` drop at the
-slices to the M7 strap and bump columns beside their tap line.
+Closed in this round: the command fences for late loads, a buffer at every
+offload-engine and AXI port of the top in columns beside the partitions
+with the partitions' die-pin budgets set again from flat timing, the top's
+clock slew, the parser's placed slack, the partitions' hold margin, CI
+through routing at every level with equivalence of the routed netlists and
+coverage ([CI record](runs/routed_ci.rst)), and the locked outline goals.
+`make handoff` writes every level's hand-off views and reads them back
+([draft record](runs/handoff.rst), on the layouts of commit 800ee29).
 
 Open, each listed in `signoff/pending` or in the run records:
 
-- Sign-off's port-buffer item at the top, whose 2,440 ports are the
-  partitions' own pins with their buffers inside (a `tool:` row; the
-  partitions' own port-buffer checks, which pass, stand in). It was tried
-  again on the new top with the same result.
-- The project's clock-slew check at the top: 3 clock pins of `g_gearbox[0]`
-  registers at 60.04 to 60.06 ps at TT against 60 ps (44.2 ps before the M7
-  pairs moved). All three hang on one leaf buffer behind a gearbox clock
-  gate, which drives 64 pins over 123 um of wire; no fix has landed.
-- Under write back-pressure a command load can overtake that command's last
-  beats, which still wait in the gearbox and the slice's input, and so
-  replace a command whose last beat was accepted 16 or more cycles before,
-  which the interface forbids. The testbench's `late_load` test shows it and
-  is run in CI as a listed miss. No fix has landed.
-
+- The late-load rule holds only while the command's last beat leaves the
+  parser within about 23 cycles. A beat that waits in a parser port stalled
+  by a slice's full gearbox, or behind a beat of many PDU headers, reaches
+  the gearbox behind the load's fence, and the load replaces the command.
+  The interface states the traffic under which the rule holds. Three
+  testbench runs outside it fail and are listed misses
+  (`late_load_full`, `late_load_shared`, `late_load_passes`); closing them
+  needs a parser output that marks the beats accepted before a load.
+- The flow's own final report of the top reads -0.26 ps of setup, where
+  the ECO's extraction read +1.3 ps and sign-off -0.4 ps (one end).
+- Mutant survivors that no port test sees are argued in the
+  [testbench plan](tb/README.rst); two at the top (the parser cache's
+  victim choice) change only the timing of `rxN_ready`, which the interface
+  does not bound, and have no case.
+- The top's two sign-off slack ends, listed in `signoff/pending`: the
+  setup end is one of the `cmd_data` paths that flat timing also reads
+  short, at the corner of `u_slice_0` where two trial layouts overflowed
+  at global route; the hold end is a gearbox SRAM pin with a typical-only
+  view. A trial of a higher ECO aim made setup worse and was not kept.
+- The RTL change redrew the slice's mutants, and two new survivors (the
+  resets of `spare_valid` and of the slot context's `recent`) have no case
+  or argument yet.
+- Release 1.0 and the hand-off record from the final layouts.
 ## Documents
 
 The [Hagenia-RXE specification](doc/index.rst) is the plan, with the
@@ -105,7 +113,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks on the placed layouts, and the known miss |
+| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks, and the listed misses (30 minutes) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
