@@ -6,9 +6,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The ports' budgets count from the register nearest the mean clock arrival, which the constraints pick
+# when read. Read before the extraction, they kept the pick of the global route's estimate, whose arrival
+# stood 11 ps before the extracted mean: the command inputs read +11.7 ps where sign-off read -0.44 ps.
+# So the constraints are read again on the extracted wires.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES) -for_timing
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
   return [list [worst_slack -max] [worst_slack -min]]
 }
 
@@ -33,10 +39,22 @@ proc eco_pins {block} {
 
 # Hold buffers that the repairs before routing put on paths that now miss setup, where the routed
 # layout leaves their hold far above zero (one gearbox path carried 28 ps of them with 74 ps of
-# hold slack and missed setup by 5 ps). Each is taken out while the hold slack at its output, less
-# 20 ps for it and for each one already taken from that path, stays above the margin.
+# hold slack and missed setup by 5 ps; a command input carried seven with 49 ps of hold slack).
+# Each is taken out while the hold slack at its output, less its own delay at the fast corner
+# and that of each one already taken from that path, each with 3 ps for the wire, stays above
+# the margin.
+proc eco_min_delay { name } {
+  set in [get_pins $name/A]
+  set out [get_pins $name/Y]
+  set delay 0.0
+  foreach edge { rise fall } {
+    set delay [expr { max($delay, [get_property $out arrival_min_$edge] - [get_property $in arrival_min_$edge]) }]
+  }
+  return [expr { $delay + 3.0 }]
+}
+
 proc eco_spare_hold_buffers { setup_margin hold_margin } {
-  set names {}
+  set delays [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $setup_margin] {
     set taken 0.0
     foreach point [get_property $path points] {
@@ -44,17 +62,22 @@ proc eco_spare_hold_buffers { setup_margin hold_margin } {
       if { [get_property $pin direction] != "output" } {
         continue
       }
-      if { [catch { get_full_name [get_cells -of_objects $pin] } name] \
-           || ![string match hold* $name] || $name in $names } {
+      if { [catch { get_full_name [get_cells -of_objects $pin] } name] || ![string match hold* $name] } {
         continue
       }
-      if { [get_property $pin slack_min] - $taken - 20.0 > $hold_margin } {
-        lappend names $name
-        set taken [expr { $taken + 20.0 }]
+      # one taken for an earlier path counts on this one too
+      if { [dict exists $delays $name] } {
+        set taken [expr { $taken + [dict get $delays $name] }]
+        continue
+      }
+      set delay [eco_min_delay $name]
+      if { [get_property $pin slack_min] - $taken - $delay > $hold_margin } {
+        dict set delays $name $delay
+        set taken [expr { $taken + $delay }]
       }
     }
   }
-  return $names
+  return [dict keys $delays]
 }
 
 # The port buffers stay out of the repairs, and an output port's low-Vt buffer can take 30 ps of the
@@ -90,7 +113,7 @@ if { $eco_setup < $::env(ECO_SETUP_MARGIN) } {
   puts "eco: worst setup slack $eco_setup"
 }
 puts "eco: extracted worst setup slack $eco_setup, worst hold slack $eco_hold"
-if { $eco_setup < $::env(ECO_SETUP_MARGIN) || $eco_hold < 0 } {
+if { $eco_setup < $::env(ECO_SETUP_MARGIN) || $eco_hold < $::env(ECO_HOLD_MARGIN) } {
   set before [eco_cells $eco_block]
   set before_pins [eco_pins $eco_block]
   global_route -start_incremental
@@ -102,8 +125,8 @@ if { $eco_setup < $::env(ECO_SETUP_MARGIN) || $eco_hold < 0 } {
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_cell_moves
   }
-  if { $eco_hold < 0 } {
-    repair_timing -hold -hold_margin 0
+  if { $eco_hold < $::env(ECO_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   # only new and changed cells move when placed again
   foreach inst [$eco_block getInsts] {

@@ -20,8 +20,9 @@ PNR_CTS_ARGS := -max_slew 70 -max_skew 30
 PNR_FLOW_VARS_rxe_top = PRE_FLOORPLAN_TCL=$(abspath tools/router_settings.tcl)
 # The top's ECO after detailed routing (tools/eco.tcl) times the router's extraction at once
 # (extract_parasitics -for_timing) and repairs with few cells (repair_timing -few_cells), so that
-# only the touched nets are routed again; it acts where an end misses setup by more than 5 ps.
-PNR_FLOW_VARS_rxe_top += POST_DETAIL_ROUTE_TCL=$(abspath tools/eco.tcl) ECO_SETUP_MARGIN=5 \
+# only the touched nets are routed again; it acts where an end has under 5 ps of setup or under 7 ps of
+# hold. Its extraction read an SRAM data pin's hold 4.6 ps above sign-off's (+3.4 against -1.2 ps).
+PNR_FLOW_VARS_rxe_top += POST_DETAIL_ROUTE_TCL=$(abspath tools/eco.tcl) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=7 \
   ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 # At the parser's placement the repair resized 26,008 cells for 11 failing ends, 4,561 of them up, and
