@@ -294,10 +294,10 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        (another connection), and A never completes. The interface's rule
        has no condition that excludes this traffic.
      - fails
-     - to add: slice 0 held 200 cycles on both AW and W, port 0 sends a
-       6 KB filler PDU for one slice-0 slot and then A's 512-byte PDU for
-       another, the load for A's slot 20 cycles after A's last beat is
-       accepted, A's ``GOOD`` completion required and listed as a miss
+     - ``late_load_full``: slice 0 held 200 cycles on both AW and W, port 0
+       sends a filler PDU for one slice-0 slot and then A's PDU for another,
+       the load for A's slot 20 cycles after A's last beat is accepted, A's
+       ``GOOD`` completion required; fails, a listed miss
    * - as above, with A on a slice that is not held
      - A's PDU for slice 2 is interleaved beat by beat on port 0 with the
        slice-0 filler. A's last beat waits in port 0 behind a slice-0 beat
@@ -305,7 +305,8 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        with nothing of A's tail in it. The limit is reached through any
        slice that shares the port.
      - fails
-     - to add: the round above with A on slice 2 and no holds on slice 2
+     - ``late_load_shared``: the round above with A on slice 2 and no holds
+       on slice 2; fails, a listed miss
    * - load behind beats of several passes on the same port, no
        back-pressure
      - A beat of eight 8-byte PDUs of another type needs eight header
@@ -314,9 +315,10 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        cycle later has Lp of about 40 cycles, more than the 23 that the
        fence delay allows. The design before this change fails the same way.
      - fails
-     - to add: port 0 sends one beat of eight 8-byte PDUs of another type,
-       then A's last beat, and the load follows 16 to 40 cycles later with
-       every AXI port ready, and A's ``GOOD`` completion required
+     - ``late_load_passes``: port 0 sends one beat of eight 8-byte PDUs of
+       another type, then A's last beat, and the load follows 16 to 40
+       cycles later with every AXI port ready, and A's ``GOOD`` completion
+       required; fails, a listed miss
    * - load to another slot of the same slice
      - The interface orders it only against payload for its own slot from
        C+16, which is behind the fence. It waits for the drain of the beats
@@ -325,9 +327,10 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        capture, so the stage check may look at entry 0 and delay the move
        by a cycle, which is harmless because the victim has drained.
      - holds
-     - to add: slot s of slice 0 has a PDU queued under a 200-cycle W hold,
-       slot t of slice 0 is loaded during the hold and its PDU follows on
-       port 1 from 16 cycles after beat B, and both complete ``GOOD``
+     - ``fences`` run (fence_order, first rounds): on each slice a PDU for
+       slot s queued under a 200-cycle W hold, slot t of the same slice
+       loaded 40 cycles into the hold and its PDU sent on the other port;
+       every word the message model expects is required
    * - load in the same cycle as the last beat
      - The beat enters the steering register at about C+11, after the
        ticket taken at C+10, so the load replaces the running A (no
@@ -338,8 +341,9 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        written, also allowed. Nothing is duplicated, and Y's write errors
        stay its own through ``generation``.
      - holds
-     - to add: beat B of Y and A's last beat accepted at offsets of -3 to
-       +3 cycles, A's completion optional, Y's ``GOOD`` completion required
+     - ``fences`` run (fence_order): beat B of Y and A's last beat accepted
+       at offsets of -3 to +3 cycles, without and with a W hold, A's
+       completion optional, Y's ``GOOD`` completion required
    * - load followed by beat B of another command, same slice
      - Fences enter the ticket queue in pin order, with tickets that never
        decrease, and the command path and the slice's beat and load
@@ -348,9 +352,9 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        between them lands in ``pending`` after the load register has taken
        its fields.
      - holds
-     - to add: A1, B1 (slot s) and A2, B2 (slot t, then slot s again) back
-       to back under a W hold, each command's PDU from 16 cycles after its
-       beat B
+     - ``fences`` run (fence_order): A1, B1 (slot s), A2, B2 (slot t) and
+       A3, B3 (slot s again) back to back behind a filler under a W hold,
+       each command's PDU from 16 cycles after its beat B
    * - load followed by beat B of another slice
      - Each gearbox has its own tickets. The second slice's fence can reach
        the head of its input while its load waits in the command path
@@ -359,9 +363,10 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        input then stops until the first slice takes its beat, which is
        correct but couples the slices.
      - holds
-     - to add: B1 to slice 0 held by a full gearbox, then A2, B2 to slice
-       1 with its PDU from 16 cycles after B2, where slice 1 completes and the
-       longest low time of ``cmd_ready`` is printed
+     - ``fences`` run (fence_order): beat B of slice 0 held by its full
+       gearbox, then A and B of slice 1, the second time behind eight lone
+       beats B of slice 0; slice 1 completes and the longest low time of
+       ``cmd_ready`` is printed
    * - lone beat B (``COMMAND_ERROR``)
      - ``cmd_data[125]`` makes a fence for it too, and the operation waits
        for its fence and for ``ending`` like a load. For a running command
@@ -369,9 +374,8 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        ended command it waits for the completion and then posts its word
        alone (``lone_idle``), which sets no ``ending`` bit.
      - holds
-     - to add: a lone beat B 20 cycles after A's last beat under a W hold
-       (A ``GOOD``, then the lone word), and one inside A's PDU
-       (``COMMAND_ERROR`` with the blocks written)
+     - ``fences`` run (fence_order): a lone beat B 20 cycles after A's last
+       beat under a W hold, and one inside A's PDU after two blocks
    * - beat A followed by another beat A
      - No fence is made and ``pending`` is overwritten, as before.
      - holds
@@ -384,9 +388,10 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        of one bit never meet. ``completion_load`` is raised for a marker
        whatever ``done_current`` is, so ``ending`` cannot stay set.
      - holds
-     - to add: case M7 (``OFFSET_ERROR`` and a reload with B delays of
-       200 to 300 cycles), and the same with SLVERR on the old burst, the
-       old command's ``WRITE_ERROR`` completion required
+     - ``fences`` run (fence_ending): the old command ended by
+       ``OFFSET_ERROR``, by ``OFFSET_ERROR`` after an SLVERR, or by its last
+       byte after an SLVERR, with B delays of 200 to 300 cycles and a
+       reload while it waits
    * - deadlock
      - Take the oldest beat B not yet taken by a lookup stage. Every beat
        ahead of it in the command path is a beat A, which always lands, so
@@ -397,9 +402,8 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        waits for B responses and the status queue. No wait leads back to
        the command path or a fence, so the oldest beat B always proceeds.
      - holds
-     - to add: 4,000 cycles of random loads, reloads, lone beats B and
-       traffic on all slices with random AW, W, B and ``sts_ready`` holds,
-       ending idle within the watchdog
+     - ``fences`` run (fence_random): random loads, reloads, lone beats B
+       and traffic under random holds, ending idle within the watchdog
    * - ticket queue depth of 8
      - A ticket exists only while its operation has not entered a lookup
        stage. At most six beats B of one slice are between the pins and
@@ -408,9 +412,10 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        steering register and the packing stage, so 7-bit counts cannot wrap
        past a ticket.
      - holds
-     - to add: six lone beats B for one slice back to back while its
-       gearbox is full, all six words required, with a simulation check
-       that ``ticket_count`` never exceeds 8 when ``fence`` is high
+     - ``fences`` run (fence_tickets): six lone beats B for slice 0 back to
+       back while its gearbox is full, in two rounds, every word required.
+       The bench reaches no signal inside the design, so the ticket count
+       itself is not checked; the depth rests on the argument
    * - low time of ``cmd_ready``
      - See below. The interface states 2,900 + H + R cycles for one
        slice, which has the right form. A beat B of another slice behind it in the command path

@@ -84,17 +84,17 @@ The top has more than twice the 30,000 cells of the first estimate, most of
 them in the gearboxes, so the strip is 81 um wide rather than 55 um. The
 parser has grown from 62,000 to 86,000 cells, and the slice from 41,000 to
 44,500, while their pipelines were deepened for timing. The sizes are redone in this way
-whenever a level's placed utilization leaves 58% by more than 2 points. The
+whenever a level's placed utilization leaves 58% by more than 2 points. Since
+this round the command fences and later timing work took the synthesized
+counts to 88,226 (parser), 45,802 (slice) and 70,834 (top); the placed
+utilization stayed within 2 points of 58% (parser 59.8%, slice 59.2% in the
+closing run), so the sizes were kept. The
 port buffer column west of the parser took its 1.728 um from the strip,
 which keeps the die and the slices' positions, and so the power straps and
 bumps laid out against them.
 
 Regions
 -------
-
-The regions below are those of the previous size round (die 369.684 x
-480.6 um). The floorplan script computes them from the die and the
-partitions' sizes, so they move with each round.
 
 .. list-table:: Regions of the top (origin at the die's south-west corner)
    :header-rows: 1
@@ -104,50 +104,59 @@ partitions' sizes, so they move with each round.
      - y (um)
      - contents
    * - die
-     - 0 to 369.684
-     - 0 to 480.6
+     - 0 to 377.406
+     - 0 to 490.59
      -
+   * - west column
+     - 0 to 3.024
+     - full height
+     - the port buffers of the offload-engine ports, each in the row of its
+       port pin and of the parser pin that it feeds
    * - ``u_parser``
-     - 1.296 to 66.366
-     - 1.152 to 479.592
+     - 3.024 to 68.094
+     - 1.152 to 489.582
      -
    * - top strip
-     - 68.526 to 149.04
+     - 70.254 to 149.04
      - full height
-     - steering stages and gearbox logic in its west 47.3 um, each gearbox's
+     - steering stages and gearbox logic in its west part, each gearbox's
        two 64x256 stacked against its east side beside their slice, command
        distribution at the north end
    * - ``u_slice_0``
-     - 151.2 to 364.986
-     - 368.064 to 476.334
+     - 151.2 to 372.708
+     - 373.056 to 481.326
      -
    * - ``u_slice_1``
-     - 151.2 to 364.986
-     - 255.552 to 363.822
+     - 151.2 to 372.708
+     - 260.544 to 368.814
      -
    * - sensor band
-     - 151.2 to 364.986
-     - 225.198 to 255.552
-     - sensor and its ring, and west of the ring the alarm and trim
-       registers, status merge and configuration unit; a soft placement
-       blockage east of the ring
+     - 151.2 to 372.708
+     - 230.19 to 260.544
+     - sensor (214.464 to 238.464, 236.295 to 254.295) and its 5 um ring,
+       and west of the ring the alarm and trim registers, status merge and
+       configuration unit; a soft placement blockage east of the ring
    * - ``u_slice_2``
-     - 151.2 to 364.986
-     - 116.928 to 225.198
+     - 151.2 to 372.708
+     - 121.92 to 230.19
      -
    * - ``u_slice_3``
-     - 151.2 to 364.986
-     - 4.224 to 112.494
+     - 151.2 to 372.708
+     - 9.216 to 117.486
      -
    * - east margin
-     - 364.986 to 369.684
+     - 372.708 to 377.406
      - full height
      - clock entry, east clock branch to the slices' clock pins, AXI reset
-       gates
+       gates, and the port buffers of the AXI ports in a column
+
+The floorplan script computes these from the die and the partitions' sizes,
+so they move with each size round; the figures are those of the closing
+layouts, read from the routed top's DEF.
 
 The channels are the gaps between facing partitions with no macro between
-them, the 4.24 um gap between ``u_slice_0`` and ``u_slice_1`` and the
-4.43 um gap between ``u_slice_2`` and ``u_slice_3``, within the 10 um
+them, the 4.242 um gap between ``u_slice_0`` and ``u_slice_1`` and the
+4.434 um gap between ``u_slice_2`` and ``u_slice_3``, within the 10 um
 limit. The 2.16 um gaps beside the strip carry the top's wires to the partitions' pins. The parser's
 input registers are the pin registers of the offload-engine ports, because
 no top wire crosses the parser but on M7 (vertical), so no top stage could

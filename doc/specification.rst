@@ -8,8 +8,9 @@ NVMe/TCP PDUs in it, checks their header and data digests, and writes
 H2CData payload to host memory through four 256-bit AXI4 write masters. A
 T10 protection field is inserted after each 512- or 4,096-byte block on the
 way. The block is built on ASAP7 for 1.4 GHz (714 ps) at the SS corner
-(0.63 V, 100 C). It has about 310,000 cells and 28 SRAMs, and it is
-implemented as a top level with five hardened partitions.
+(0.63 V, 100 C). It was planned at about 310,000 cells and synthesizes to
+342,268, with 28 SRAMs, and it is implemented as a top level with five
+hardened partitions.
 
 What is seen at the ports and in the registers is specified in the
 Hagenia-RXE interface, and the ports between the levels in Partition ports.
@@ -49,28 +50,33 @@ Levels and units
 
    * - level
      - instances
-     - planned cells
+     - cells, planned and synthesized
      - SRAMs
      - units
    * - ``rxe_top``
      - 1
-     - 30,000
+     - 30,000; 70,834
      - 8 x 64x256, sensor
      - ``rxe_gearbox`` (four, each with its input steering),
        ``rxe_command_dist``, ``rxe_status_merge``, ``rxe_config``,
        ``rxe_reset_sync``, ``rxe_sensor_if``
    * - ``rxe_parser``
      - 1 (``u_parser``)
-     - 60,000
+     - 60,000; 88,226
      - 4 x 256x64
      - two port pipelines, context caches, connection state banks, digest
        checks, gearbox credits
    * - ``rxe_slice``
      - 4 (``u_slice_0`` to ``u_slice_3``)
-     - 55,000 each
+     - 55,000; 45,802 each
      - 3 x 256x128, 1 x 256x64
      - command state, slot contexts, block rotator, guard and tags,
        protection field insertion, destination rotator, AXI write master
+
+The synthesized counts are sign-off's from the closing run, with
+``SLICE_BYTES`` at 32: 342,268 in all, 10% over the plan of about 310,000,
+while the parser and the top are well above their plans and the slices
+below. No function was cut or padded to move them.
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``rxe_sram_256x64``, ``rxe_sram_256x128``, ``rxe_sram_64x256``
