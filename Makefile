@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 EQUIV_WALL_S ?= 1800
 BUILD ?= build
 
-.PHONY: all synth floorplan place final equiv equiv-final early partition-views views model bench signoff ci clean clock-slew floorplan-final FORCE
+.PHONY: budget-table all synth floorplan place final equiv equiv-final early partition-views views model bench signoff ci clean clock-slew floorplan-final FORCE
 all: place
 
 # sources of each level, as its design file lists them
@@ -123,6 +123,11 @@ flat-timing:
 	  FLAT_VIEWS=$(FLAT_VIEWS) FLAT_DEF_rxe_top='$(FLAT_DEF_rxe_top)' \
 	  $(foreach level,$(LEVELS),FLAT_NETLIST_$(level)='$(FLAT_NETLIST_$(level))' FLAT_SPEF_$(level)='$(FLAT_SPEF_$(level))') \
 	  scripts/flat_timing.sh $(FLAT_DIR)
+
+# the final partition budgets beside flat timing's worst crossings, for the specification
+BUDGET_RUN ?= the flat timing run
+budget-table: $(FLAT_DIR)/flat_timing.rpt
+	$(PYTHON) scripts/budget_table.py constraints/budgets.tcl $< '$(BUDGET_RUN)' > doc/partition_budgets.rst
 
 # netlist simulations: a shift through every scan chain, and control outputs known after reset
 .PHONY: scan-sim xsim sim-selftest
