@@ -139,6 +139,35 @@ are the same extraction. Each Liberty view is written in a session of its own
 from the constraints without port drivers. ``readback.txt`` records the
 read-back and the checksum of every file.
 
+Sensor views
+------------
+
+``scripts/sensor_views.py`` writes the sensor's views into
+``views/sensor`` (``make views``), and ``make handoff`` copies them into the
+top's folder. They are written from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - figures
+   * - LEF
+     - 24 x 18 um; signal pins on the west edge on M5, from north to south
+       ``trim[3:0]``, ``clk``, ``alarm``, ``temp[9:0]``, 8 M6 tracks apart;
+       ``VDDQ`` and ``VSSQ`` as M6 stripes of 0.544 um across the body
+   * - Liberty (SS, TT, FF)
+     - clock-to-output of ``alarm`` and ``temp`` 95 ps and output
+       transition 30 ps at every corner; ``trim`` setup 45 ps and hold
+       15 ps to ``clk``; 2 fF on every pin; 20 fF load limit on the outputs;
+       1.5 mW from the quiet pair. The 95 ps, 45/15 ps, 2 fF and 1.5 mW are
+       the analog team's figures; the output transition and load limit are
+       the project's, since none were given
+   * - GDS abstract
+     - the outline and the LEF's pin shapes on M5 and M6, with their labels
+   * - behavioural model
+     - ``rxe_sensor_model.sv``: the alarm and temperature outputs driven
+       from the testbench's stimulus package, registered on ``clk``
+
 Open items
 ----------
 
