@@ -29,7 +29,8 @@ run() {
 
 case "$mode" in
   "")
-    run | tee /dev/stderr | grep -q "all checks passed"
+    # appending, since tee would otherwise truncate a log file that stderr is
+    run | tee -a /dev/stderr | grep -q "all checks passed"
     ;;
   --spoil)
     SPOIL=$4 run
