@@ -1,6 +1,62 @@
 Flat timing across both levels
 ==============================
 
+Closing run
+-----------
+
+``make flat-timing`` ran as one of the project's own checks of the closing
+sign-off run of commit 95880d4 (runs, closing sign-off record), on that
+run's routed layouts of every level, at 4 threads, in about two minutes.
+SRAM paths rest on typical-only views and are estimates.
+
+.. list-table:: Whole design, closing run
+   :header-rows: 1
+
+   * - mode
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - shift
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+
+No path misses in either mode. The top's own command port paths, which
+read -5.8 ps here in the closing run of commit 509ea4b, are met, since the
+top's ECO stage now reads the constraints again on its extracted wires. The
+worst crossing of each partition copy, mode func (ps)::
+
+  u_parser   in  setup      71.5  rx1_data[32] -> u_parser/u_input1.pin_data[32]$_DFF_P_/D
+  u_parser   out setup      43.0  u_parser/u_config.cfg_addr[6]$_DFFE_PP_/QN -> u_config.response_data[27]$_DFFE_PP_/D
+  u_slice_0  in  setup      38.6  axi0_wready -> u_slice_0/u_axi.axi_wdata[44]$_DFFE_PP_/D
+  u_slice_0  out setup      29.3  u_slice_0/u_axi.axi_wdata[105]$_DFFE_PP_/QN -> axi0_wdata[105]
+  u_slice_1  in  setup      37.9  axi1_wready -> u_slice_1/u_axi.axi_wdata[44]$_DFFE_PP_/D
+  u_slice_1  out setup      29.3  u_slice_1/u_input.in_ready$_SDFF_PP0_/QN -> g_gearbox[1].u_gearbox.head[498]$_DFFE_PP_/D
+  u_slice_2  in  setup      26.8  axi2_wready -> u_slice_2/u_axi.axi_wdata[44]$_DFFE_PP_/D
+  u_slice_2  out setup      55.1  u_slice_2/u_axi.axi_wdata[105]$_DFFE_PP_/QN -> axi2_wdata[105]
+  u_slice_3  in  setup      28.4  axi3_wready -> u_slice_3/u_axi.axi_wdata[44]$_DFFE_PP_/D
+  u_slice_3  out setup      53.1  u_slice_3/u_input.in_ready$_SDFF_PP0_/QN -> g_gearbox[3].u_gearbox.taken[6]$_SDFF_PP0_/D
+  u_parser   in  hold       26.9  rx0_bytes[4] -> u_parser/u_input0.pin_bytes[4]$_DFF_P_/D
+  u_parser   out hold       28.8  u_parser/u_output.pd0_data[502]$_DFF_P_/QN -> u_steer0.out_data[502]$_DFFE_PP_/D
+  u_slice_0  in  hold       16.6  axi0_wready -> u_slice_0/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_0  out hold       24.4  u_slice_0/u_status.sts_data[54]$_DFF_P_/QN -> u_status_merge.g_stage[0].word[36]$_DFFE_PP_/D
+  u_slice_1  in  hold       17.3  axi1_wready -> u_slice_1/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_1  out hold       29.0  u_slice_1/u_status.sts_data[49]$_DFF_P_/QN -> u_status_merge.g_stage[1].word[31]$_DFFE_PP_/D
+  u_slice_2  in  hold       23.8  axi2_wready -> u_slice_2/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_2  out hold       27.0  u_slice_2/u_command.cmd_ready$_SDFF_PP0_/QN -> u_command_dist.g_stage[2].taken$_SDFF_PP0_/D
+  u_slice_3  in  hold       21.8  axi3_wready -> u_slice_3/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_3  out hold       56.6  u_slice_3/u_axi.axi_wdata[11]$_DFFE_PP_/QN -> axi3_wdata[11]
+
+The final budgets beside each group's worst crossing, in both modes, are in
+the specification (Partition port budgets, Final budgets).
+
 Rerun after the rebudget
 ------------------------
 
