@@ -271,7 +271,7 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - n/a
-   * - `closing run <closing_signoff.rst>`_
+   * - `first closing run <first_closing_signoff.rst>`_
      - every level
      - ``make signoff`` from a clean checkout of commit 509ea4b, with the
        command fences (an RTL change after freeze) and the top's port
@@ -283,6 +283,27 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - cells 342,268 after synthesis
+   * - `closing run <closing_signoff.rst>`_
+     - every level
+     - ``make signoff`` from a clean checkout of commit 95880d4, with the
+       top's ECO reading its constraints again on the extracted wires:
+       SIGNOFF PASS at all three levels, every own check passed
+     - parser +33.2, slice +10.7, top +6.2
+     - 0
+     - +9.2, +14.6, +5.7 FF
+     - n/a
+     - 0
+     - cells 342,268 after synthesis
+   * - `hand-off <handoff.rst>`_
+     - every level
+     - ``make handoff`` on the closing run's layouts: every level's views
+       read back, PASS at every level
+     - parser +33.6, slice +12.0, top +3.2 (flow's extraction)
+     - 0
+     - +11.5, +15.9, +9.3 FF
+     - n/a
+     - n/a
+     - n/a
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
@@ -290,8 +311,8 @@ RTL freeze was declared at commit b920974. The RTL changed after it once,
 for the failing testbench run ``late_load``: command loads are ordered
 behind the payload accepted before them by fences in the gearbox streams,
 and a load waits for its slot's pending completion (design review, Command
-order against buffered payload). The closing run is the first whole run on
+order against buffered payload). The first closing run was the first whole run on
 that RTL.
 
-Every row of ``signoff.csv`` is from the closing run of commit 509ea4b,
+Every row of ``signoff.csv`` is from the closing run of commit 95880d4,
 and the excerpts in ``signoff/`` are taken from that run's reports.

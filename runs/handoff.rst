@@ -1,12 +1,13 @@
 Hand-off views and their read-back
 ==================================
 
-This record is a draft. Its figures come from a test of ``make handoff`` on
-the final layouts of commit 800ee29 (those of commit 3a57a0b's whole sign-off
-run, which the later commits left unchanged), at 2 threads, with the flow's
-outputs protected by ``make -o``. They are to be replaced by those of the
-closing run. The table below is written by ``scripts/handoff_table.py`` from
-``readback.txt``.
+``make handoff`` ran on the final layouts of the closing sign-off run of
+commit 95880d4 (runs, closing sign-off record), in that run's clean clone
+and build folder, at 2 threads, with the flow's outputs protected by
+``make -o`` and the hand-off folder set outside the build folder
+(``HANDOFF=``) while the top's sign-off ran beside it. This is not the
+release run, which is still to come. The table below is written by
+``scripts/handoff_table.py`` from ``readback.txt``.
 
 Method
 ------
@@ -52,145 +53,151 @@ Outcome
      - SS
      - 0
      - 0
-     - 18.481
-     - 15.012
+     - 33.608
+     - 19.340
      - same
    * - ``rxe_parser``
      - func
      - TT
      - 0
      - 0
-     - 104.237
-     - 11.249
+     - 113.722
+     - 15.944
      - same
    * - ``rxe_parser``
      - func
      - FF
      - 0
      - 0
-     - 149.115
-     - 5.186
+     - 153.931
+     - 11.510
      - same
    * - ``rxe_parser``
      - shift
      - SS
      - 0
      - 0
-     - 3740.033
-     - 15.012
+     - 3736.885
+     - 19.340
      - same
    * - ``rxe_parser``
      - shift
      - TT
      - 0
      - 0
-     - 3823.186
-     - 11.249
+     - 3820.625
+     - 15.944
      - same
    * - ``rxe_parser``
      - shift
      - FF
      - 0
      - 0
-     - 3868.525
-     - 5.186
+     - 3867.166
+     - 11.510
      - same
    * - ``rxe_slice``
      - func
      - SS
      - 0
      - 0
-     - 18.407
-     - 18.645
+     - 12.038
+     - 37.536
      - same
    * - ``rxe_slice``
      - func
      - TT
      - 0
      - 0
-     - 89.829
-     - 14.481
+     - 96.536
+     - 27.427
      - same
    * - ``rxe_slice``
      - func
      - FF
      - 0
      - 0
-     - 128.518
-     - 2.105
+     - 135.053
+     - 15.931
      - same
    * - ``rxe_slice``
      - shift
      - SS
      - 0
      - 0
-     - 3755.553
-     - 18.645
+     - 3731.690
+     - 37.536
      - same
    * - ``rxe_slice``
      - shift
      - TT
      - 0
      - 0
-     - 3833.317
-     - 14.481
+     - 3819.631
+     - 27.427
      - same
    * - ``rxe_slice``
      - shift
      - FF
      - 0
      - 0
-     - 3872.811
-     - 2.105
+     - 3864.986
+     - 15.931
      - same
    * - ``rxe_top``
      - func
      - SS
      - 0
      - 0
-     - 6.034
-     - 15.836
+     - 3.218
+     - 18.388
      - same
    * - ``rxe_top``
      - func
      - TT
      - 0
      - 0
-     - 114.398
-     - 12.131
+     - 102.191
+     - 13.775
      - same
    * - ``rxe_top``
      - func
      - FF
      - 0
      - 0
-     - 150.720
-     - 8.155
+     - 138.033
+     - 9.314
      - same
    * - ``rxe_top``
      - shift
      - SS
      - 0
      - 0
-     - 643.136
-     - 15.836
+     - 654.038
+     - 18.388
      - same
    * - ``rxe_top``
      - shift
      - TT
      - 0
      - 0
-     - 667.406
-     - 12.131
+     - 673.374
+     - 13.775
      - same
    * - ``rxe_top``
      - shift
      - FF
      - 0
      - 0
-     - 679.440
-     - 8.155
+     - 683.434
+     - 9.314
      - same
+
+``rxe_parser``: PASS.
+
+``rxe_slice``: PASS.
+
+``rxe_top``: PASS.
 
 Every level passed in both modes at SS, TT and FF. At the top, ``check_setup``
 reports the reset pin without an input delay and the reset synchronizer's
@@ -201,8 +208,9 @@ slice and the sensor with their shapes. The end of ``readback.txt``::
 
   rxe_top: There is 1 input port missing set_input_delay.
   rxe_top: There is 1 unconstrained endpoint.
-  gds: rxe_parser 1296819 shapes
-  gds: rxe_slice 718061 shapes
+  Documented and accepted: rxe_top:rst_n rxe_top:u_reset_sync.u_sync.first_stage$_DFF_P_/D (the asynchronous reset pin and the synchronizer's first stage)
+  gds: rxe_parser 1339068 shapes
+  gds: rxe_slice 773153 shapes
   gds: rxe_sensor 76 shapes
 
   Outcome
@@ -216,18 +224,16 @@ figure at TT raised by 5 ps, and the sensor's GDS in place of the slice's. It
 failed with 254 findings at SS, slack that differed at TT and a GDS whose top
 cell was ``rxe_sensor``.
 
-The slack is that of the flow's extraction, which every hand-off SPEF holds.
-Sign-off extracts on its own and read +8.0 ps of setup and +9.4 ps of hold at
-the top, against +6.0 ps and +8.2 ps here, and +0.4 ps of hold in the slice
-against +2.1 ps here.
+That fault test was made on an earlier test's folders (layouts of commit
+800ee29) and was not repeated on these.
 
-The test took 27 minutes at 2 threads: 6 for the parser's folder, 4 for the
-slice's, 8 for the top's and 9 for the read-back. Each SDC session reads the
-layout and measures the clock arrival in 1 to 2 minutes. The first test
-stopped at the top's constraints, whose exceptions met a recording wrapper
-that OpenSTA's own line lookup could not parse. The top's folder and the
-read-back were run again after the fix, and their times are those of the
-second test.
+The slack is that of the flow's extraction, which every hand-off SPEF holds.
+Sign-off extracts on its own: for the same layouts it read the figures in the
+closing sign-off record: setup at SS +6.2 ps at the top against +3.2 ps
+here, and hold at FF +5.7 ps (top), +9.2 ps (parser) and +14.6 ps (slice)
+against +9.3, +11.5 and +15.9 ps here.
+
+The run took 23 minutes at 2 threads, 9 of them for the read-back.
 
 Not checked
 -----------
@@ -237,3 +243,60 @@ SRAMs have no layout, so their GDS cells are empty. The sensor's GDS abstract
 carries its write time, so its checksum changes with every run. The timing
 model of the top leaves out the exceptions with ``-to`` (the scan outputs'
 multicycle in func), so it is tighter there than the constraints.
+
+Checksums
+---------
+
+The SHA-256 of every file, as ``readback.txt`` lists them::
+
+  79d27db8c4a3c50f88072d13f8f360c982a96697e8ee7fe07b455cc27664744c  rxe_parser/rxe_parser.gds
+  4cde5e385947971b78150252cef38a9f27e126747568bc7c6084fd86ec207c83  rxe_parser/rxe_parser.lef
+  c8f399bb55b671ba05250e5f0822ee329c2e459e9f4127cfbac338ef74d75b91  rxe_parser/rxe_parser.v
+  75cbb194b86174da949358da14402452c5792387b67408ffbd2e8adf084d7244  rxe_parser/rxe_parser_SS.lib
+  799ec76934df397abbe56b8165789d39e751363bf52d2be50eb44ee089cef802  rxe_parser/rxe_parser_SS.spef
+  b223353530e575435d8c4182f3d80bf1c1592ed195cc40ebcd1157f7a130af91  rxe_parser/rxe_parser_func_SS.sdc
+  f7aa61540041b96d77a4d61e779780ce0034ade0a668ee3ad4c1c7a19556690f  rxe_parser/rxe_parser_shift_SS.sdc
+  11476d780a9a738222d8238d43a7cabf9944b0c5c225404f5547633bf189a53c  rxe_parser/rxe_parser_TT.lib
+  799ec76934df397abbe56b8165789d39e751363bf52d2be50eb44ee089cef802  rxe_parser/rxe_parser_TT.spef
+  dc73c69f5e3da9666e2d0f918cf2449bc14416c0000833502d4e35802779b737  rxe_parser/rxe_parser_func_TT.sdc
+  27a0dd368a3c91ccc4f07fcb3fc8ccf0b8b3ede100a596355923418a657e0371  rxe_parser/rxe_parser_shift_TT.sdc
+  43adb2401c7b2381aac7d78fb958f7aca423e56efcfbe69709c11bc532288925  rxe_parser/rxe_parser_FF.lib
+  799ec76934df397abbe56b8165789d39e751363bf52d2be50eb44ee089cef802  rxe_parser/rxe_parser_FF.spef
+  8a1472bf310032e1e4805ff9d077f806e5489c498e8bb3f35a2748e4f632f017  rxe_parser/rxe_parser_func_FF.sdc
+  d3d451fe5e80c40ba77d3ae5d14db14b0cf5abff6a7cbb8e600612d29ac077d8  rxe_parser/rxe_parser_shift_FF.sdc
+  ae33cab863ba08daca0b420d1fb2d8ff5a363f13ce01f8c318db65d28cb88ae6  rxe_slice/rxe_slice.gds
+  42d9b1fd3483ecf31b1e9845c9aa088d1fda2a3982f7e376126fdcd2c2664201  rxe_slice/rxe_slice.lef
+  625d1373fe3795c77b6c9e112842db654709ede5fba7bd32b86090e6e0a1f728  rxe_slice/rxe_slice.v
+  1ee0bcbd538ffe4a636bddf1b5dbed67eb51b792d5fa33165ad27f54a66b766d  rxe_slice/rxe_slice_SS.lib
+  aaf5d50fd5e57854152f45824c65b5cf1ceb7878c6d050840a9d73d460e64301  rxe_slice/rxe_slice_SS.spef
+  ec190c3228e017a595e5bdbe8c31a9683e60c2fb34e448f7f7157a9594a4bbb8  rxe_slice/rxe_slice_func_SS.sdc
+  5363a0e90d122b50b9a009c2a5e34256b0eb87d5c803b522e68b870b0faef3dd  rxe_slice/rxe_slice_shift_SS.sdc
+  30a1c0767c4be2512a6b073bc24db78cb58e36e3ffccfff384d69e015c7dc1d3  rxe_slice/rxe_slice_TT.lib
+  aaf5d50fd5e57854152f45824c65b5cf1ceb7878c6d050840a9d73d460e64301  rxe_slice/rxe_slice_TT.spef
+  e3b6eda9b8ed006aa8e12fa33316efeba9ce146574bce1e9f9dc6f3719de0a2e  rxe_slice/rxe_slice_func_TT.sdc
+  5397786e65c7042500b3bd3f616d39852704e53014d73c150d53f282ddce7f30  rxe_slice/rxe_slice_shift_TT.sdc
+  607345edcde2127d8eefdfac13f95b1fefd43a655ba2a7b8235583f707b642f4  rxe_slice/rxe_slice_FF.lib
+  aaf5d50fd5e57854152f45824c65b5cf1ceb7878c6d050840a9d73d460e64301  rxe_slice/rxe_slice_FF.spef
+  b701337c679dabeed349324d68d38cf780b2c24ca3357caae81dd4f9d3955b9b  rxe_slice/rxe_slice_func_FF.sdc
+  88e4c2ee83f41bc6b99a634d7290528ddced72681d276a94c9dbf584277afca7  rxe_slice/rxe_slice_shift_FF.sdc
+  47b7fac5081f41a33958bee4263c36a8e55ae21203b2322197bab60aaa23c7a4  rxe_top/rxe_top.gds
+  f6f533465af2e2ab97efc97ac416006d2a0de4683bd3ff725c46f7cec9bc4d65  rxe_top/rxe_top.lef
+  03ffb9035e280712d4319cda21b48cf814e4298ca0fca31ce2ed5ad021b619ae  rxe_top/rxe_top.v
+  f3e7b45bda473e615f1a623028a74e84997025d28b3977b7bd15dd5026c3421b  rxe_top/rxe_top_SS.lib
+  45962398c153122e2d1a9f234a24f79c181efb0927a7e11ba09072f2d7b05a10  rxe_top/rxe_top_SS.spef
+  790b0a7c27beabab76e98d645bf60f622e24f9deec1febbcf20dd79a3d524502  rxe_top/rxe_top_func_SS.sdc
+  10d36fdfcf6a640ce7b0c04ce791040d2bd49424f23cff47899092d759f00b31  rxe_top/rxe_top_shift_SS.sdc
+  3e12e2412ea659c5fcfdd42b157f588b07556aec02b931d6522453a6a283d89c  rxe_top/rxe_top_TT.lib
+  45962398c153122e2d1a9f234a24f79c181efb0927a7e11ba09072f2d7b05a10  rxe_top/rxe_top_TT.spef
+  8c902fec6c2d708e6fef1c9c494abeda2676bac6018bddfd3aa16ae86f1ddae8  rxe_top/rxe_top_func_TT.sdc
+  58a42c51648c400e1788946d35fb08be524e50d3f3707bb906c452ca0c3e8a78  rxe_top/rxe_top_shift_TT.sdc
+  95a7b4a928c73dc80c6acc56430d2d0e8badc0b77e2be32182083432ac3c691b  rxe_top/rxe_top_FF.lib
+  45962398c153122e2d1a9f234a24f79c181efb0927a7e11ba09072f2d7b05a10  rxe_top/rxe_top_FF.spef
+  c0ec57fb6e7ea716f0bb0fbeeca7872c97af6c8feae2b6090dcc74e4d3b5f485  rxe_top/rxe_top_func_FF.sdc
+  5bc159894d1c6b2e4c3eeb31aa22873ef3d0d2e510a8200f852e97502e60581a  rxe_top/rxe_top_shift_FF.sdc
+  7fea7675954914a152989f6c052aee9b8b26e8500816a5111e4425104c01ba2c  rxe_top/sensor/rxe_sensor.lef
+  a1331f02e7b7221c0b3c532249936738b9196bdc41e62951133e409180db7049  rxe_top/sensor/rxe_sensor.gds
+  926791e0f3903290538ecafd96c2426374b2f2a01313aba2aa0d1150daec4f59  rxe_top/sensor/rxe_sensor_model.sv
+  0acb5c9bc751f4bc7d5ff891ff42c3360e55d7c874c070815a772d90a3ecdf84  rxe_top/sensor/rxe_sensor_SS.lib
+  a045f1010d659c944baba8a266cb5f56996b60c87d0d5b29e5becbecd1abffee  rxe_top/sensor/rxe_sensor_TT.lib
+  92ba29dddd987c412ed2b4e325eea6c7ea784ef7390dc4e4a2b3502f95c71368  rxe_top/sensor/rxe_sensor_FF.lib

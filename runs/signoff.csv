@@ -89,19 +89,19 @@ rxe_top,bench_slice_bytes,32
 rxe_top,bench_sweep_cycles,259
 rxe_top,bench_write_bytes_per_cycle,128
 rxe_top,bench_write_ratio,1
-rxe_top,cell_area_um2,16399.2
+rxe_top,cell_area_um2,16454.3
 rxe_top,core_area_um2,183281
 rxe_top,die_area_um2,185152
 rxe_top,excepted_endpoints,196
 rxe_top,exceptions,8
-rxe_top,hold_slack_ns,-0.001177
+rxe_top,hold_slack_ns,0.005718
 rxe_top,max_delays_ns,0.714
 rxe_top,multicycles,13
 rxe_top,outline_aspect,1.2999
 rxe_top,period_ns,0.714
-rxe_top,power_mw,416.834
-rxe_top,setup_slack_ns,-0.000439
+rxe_top,power_mw,416.87
+rxe_top,setup_slack_ns,0.006177
 rxe_top,synth_cells,70834
 rxe_top,timed_endpoints,97614
-rxe_top,wire_length_um,1.36036e+06
+rxe_top,wire_length_um,1.36124e+06
 rxe_top,write_throughput_ratio,1
