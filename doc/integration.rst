@@ -43,8 +43,11 @@ Clock and reset
 ``clk`` enters at the middle of the east edge and drives one tree per level.
 Each level's port delays count from the mean clock arrival at its own
 registers, and the port registers stand within a few picoseconds of that
-mean (port skew 8.7 ps at the top at SS). The hand-off constraints carry the
-arrival at each corner as numbers.
+mean (port skew 19.8 ps at the top, 10.9 ps in the parser and 19.7 ps in
+the slice, sign-off's figure). The hand-off constraints carry the arrival at
+each corner as numbers. The table gives the mean insertion delay of each
+level's registers, which is also that of its port registers within the port
+skew.
 
 .. list-table::
    :header-rows: 1
@@ -54,20 +57,20 @@ arrival at each corner as numbers.
      - TT (ps)
      - FF (ps)
    * - ``rxe_top``
-     - 380.1
-     - 305.7
-     - 267.2
+     - 412.1
+     - 333.5
+     - 293.3
    * - ``rxe_parser``
-     - 259.5
-     - 202.0
-     - 172.3
+     - 246.2
+     - 191.9
+     - 163.5
    * - ``rxe_slice``
-     - 212.8
-     - 160.8
-     - 133.8
+     - 211.3
+     - 159.2
+     - 132.3
 
-The figures are the mean register clock arrivals of the whole sign-off run
-of commit 3a57a0b. ``rst_n`` is asynchronous and must be held low for at least
+The figures are the mean register clock arrivals of the closing sign-off run
+of commit 95880d4, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
 8 cycles of a running ``clk``. No port accepts a transfer from the fifth
 rising edge after it falls until the 256-cycle clear sweep after its rise
 has ended.
@@ -89,17 +92,17 @@ mid-height: ``VDDQ`` at (215.464, 245.295) um and ``VSSQ`` at
      - power at TT (mW)
      - static drop
    * - ``rxe_parser``
-     - 99.3
-     - 0.84%
+     - 100.9
+     - 1.07%
    * - ``rxe_slice`` (each)
-     - 46.7
-     - 1.01%
+     - 47.9
+     - 1.13%
    * - ``rxe_top`` with all levels
-     - 400.5
-     - 1.38% ``VDD``, 1.33% ``VSS``
+     - 416.9
+     - 1.41% ``VDD``, 1.36% ``VSS``
 
-Power is that of the testbench's workload in the whole sign-off run of commit
-3a57a0b. The SRAMs and the sensor have typical-only views, so the power and
+Power is that of the testbench's workload in the closing sign-off run of
+commit 95880d4. The SRAMs and the sensor have typical-only views, so the power and
 drop figures are estimates.
 
 Measured figures
@@ -114,16 +117,16 @@ Measured figures
      - run
    * - keep-out clearance round the sensor
      - 5 um ring free of cells and of M1 to M4
-     - ring clear, nearest cell 5.02 um from the sensor
-     - floorplan check, whole sign-off run of commit 3a57a0b
+     - ring clear: "5.0 um ring free of cells and of M1 to M4"
+     - floorplan check, closing sign-off run of commit 95880d4
    * - quiet-rail static IR drop
      - 2%
      - 0.24% ``VDDQ``, 0.21% ``VSSQ`` (sign-off: 0.26%, 0.23%)
-     - quiet-rail check, whole sign-off run of commit 3a57a0b
+     - quiet-rail check, closing sign-off run of commit 95880d4
    * - alarm to stall
      - 3 cycles
      - 3 cycles
-     - testbench alarm run, whole sign-off run of commit 3a57a0b
+     - testbench alarm run, closing sign-off run of commit 95880d4
 
 Hand-off views
 --------------
@@ -171,7 +174,10 @@ top's folder. They are written from these figures:
 Open items
 ----------
 
-The top is not signed off. The open rows of ``signoff/pending`` are the
-top's clock-pin slew (60.06 ps on the flow's extraction against 60 ps), the
-top's port-buffer item, whose ports are the partitions' own pins, and the
-slice's late-load miss.
+Every level has ``SIGNOFF PASS`` in the closing run. Still listed in
+``signoff/pending``: three testbench runs in which a command load replaces
+its command while that command's last beat waits inside a parser port
+(traffic outside the interface's stated late-load rule), and the flow's
+own routed report of the top (-1.42 ps, where sign-off reads +6.2 ps).
+The views in the hand-off record are from the closing run's layouts; the
+release run is still to come.

@@ -135,36 +135,52 @@ capture edge, put 341 port registers up to 155 ps off the mean, and cost
 Measured figures
 ----------------
 
-The figures below are sign-off's, from the whole runs of the routed
-partitions (runs, first sign-off record): 44,617 synthesized cells in the
-slice and 88,210 in the parser. Latencies are at the register clock pins,
-midway between the early and late arrival, with 5% OCV and extracted wires.
-SRAM timing rests on typical-only models and is an estimate.
+The figures below are sign-off's, from the closing sign-off run of commit
+95880d4 (runs, closing sign-off record), except the clock pin slew, which is
+the project's clock slew check on the same layouts. Latencies are at the
+register clock pins, midway between the early and late arrival, with 5% OCV
+and extracted wires, each level timed alone from its own clock pin. SRAM
+timing rests on typical-only models and is an estimate.
 
-.. list-table:: Partition clock trees at sign-off
+.. list-table:: Clock trees at sign-off
    :header-rows: 1
 
    * - figure
      - ``rxe_slice``
      - ``rxe_parser``
+     - ``rxe_top``
    * - mean latency of the registers (SS)
-     - 203.9 ps
-     - 259.0 ps
+     - 211.3 ps
+     - 246.2 ps
+     - 412.1 ps
+   * - mean latency of the registers (TT, FF)
+     - 159.2 ps, 132.3 ps
+     - 191.9 ps, 163.5 ps
+     - 333.5 ps, 293.3 ps
    * - clock skew
-     - 32.7 ps
-     - 32.8 ps
+     - 33.7 ps
+     - 29.7 ps
+     - 46.1 ps
    * - registers on port paths, farthest from the mean (limit 35.7 ps)
-     - 19.4 ps
-     - 12.3 ps
+     - 19.7 ps
+     - 10.9 ps
+     - 19.8 ps
    * - slowest register clock pin at TT (limit 60 ps)
-     - 43.1 ps
-     - 48.4 ps
+     - 45.7 ps
+     - 43.2 ps
+     - 42.4 ps
    * - worst setup slack at SS
-     - +27.3 ps
-     - +8.4 ps
+     - +10.7 ps
+     - +33.2 ps
+     - +6.2 ps
    * - worst hold slack at FF
-     - +7.7 ps
-     - +6.7 ps
+     - +14.6 ps
+     - +9.2 ps
+     - +5.7 ps
+
+Inside the top's tree, pins that are no register clock pins read up to
+142.5 ps at TT (``clkbuf_6_2__f_clk/A``); neither the clock slew check nor
+sign-off judges them.
 
 The top's tree on the routed layout of commit d19dcee spans 166 to 446 ps
 at SS by the tree builder's count, and its registers lie 149.5 ps apart by
