@@ -1,6 +1,23 @@
 Routed CI
 =========
 
+CI on the closing design
+------------------------
+
+``bash .ci/run`` ran on a fresh clone of commit 59ed042 (the closing run's
+commit 95880d4 with documents, records and the floorplan check's logging
+fix on top) with an empty build folder and an empty ``HOME``, in 21 minutes
+37 seconds: 25 passed, 0 failed, and 4 open, the rows of
+``signoff/pending`` (``routed-rxe_top`` and the three late-load misses).
+The routed reports::
+
+  routed rxe_parser: 0 violations (0 in the report), all nets routed: yes, setup 34.7628 ps, hold 10.5593 ps
+  routed rxe_slice: 0 violations (0 in the report), all nets routed: yes, setup 11.6205 ps, hold 16.0561 ps
+  routed rxe_top: 0 violations (0 in the report), all nets routed: yes, setup -1.41669 ps, hold 9.31751 ps
+
+Placed slack read 0.00 ps WNS and TNS at every level against the -35.7 ps
+limit.
+
 CI now takes every level through detailed routing. The partitions are built
 side by side with four threads each, their final views follow, and the top
 is routed on them. Each level's checks then run one after another in the

@@ -16,26 +16,34 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-`make signoff` was run whole from a clean checkout of commit 509ea4b
+`make signoff` was run whole from a clean checkout of commit 95880d4
 ([record](runs/closing_signoff.rst)): every level was synthesized, laid out
-to GDS and signed off in both modes, and the project's own checks ran on its build folder. All
-figures below come from that run unless the row says otherwise. Sign-off
-figures are from extracted parasitics; paths and power that touch the SRAMs
-rest on typical-only views and are estimates. The partitions are signed off (`SIGNOFF PASS` for `rxe_parser` and `rxe_slice`). The top is **not signed off**: its sign-off fails on two single ends of its slack check, 0.44 ps of setup on a command port path and 1.18 ps of hold at a gearbox SRAM write-data pin, and every other check of it passes.
+to GDS and signed off in both modes, and then the project's own checks ran
+in sequence on its build folder. All figures below come from that run unless
+the row says otherwise. Sign-off figures are from extracted parasitics;
+paths and power that touch the SRAMs and the sensor rest on typical-only
+views and are estimates.
+
+**All three levels are signed off**: `SIGNOFF PASS` for `rxe_parser`,
+`rxe_slice` and `rxe_top`, and every one of the project's own checks passed.
+The design is not released: release 1.0 (the release bars, then
+`make handoff` from a clean clone) is still to run, and three testbench runs
+outside the interface's stated late-load traffic fail as listed misses (see
+Open below).
 
 The RTL changed after the freeze of commit b920974, for the failing
 `late_load` testbench run: command loads are now ordered behind the payload
 accepted before them by fences in the gearbox streams, and a load waits for
 its slot's pending completion (design review, Command order against
 buffered payload). Bench, coverage, mutants and equivalence ran again at
-every level in this run.
+every level on that RTL.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | within the limit at every level (CI on a clean checkout of commit 509ea4b) | met |
-| setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +33.2 ps, top -0.4 ps (one end) | top open |
-| hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +9.2 ps, top -1.2 ps (one end) | top open |
-| whole sign-off run | SIGNOFF PASS | slice PASS, parser PASS, top `SIGNOFF FAIL` (28 passed, slack failed) | top open |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (CI's placed-slack check, clean checkout of commit 59ed042) | met |
+| setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +33.2 ps, top +6.2 ps | met |
+| hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +9.2 ps, top +5.7 ps | met |
+| whole sign-off run | SIGNOFF PASS | `SIGNOFF PASS` at all three levels (28, 28 and 29 checks passed) | met |
 | router violations | none | 0 at every level | met |
 | write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
 | write throughput, segment runs | reported | 90.9 bytes per cycle over four slices | reported |
@@ -44,14 +52,15 @@ every level in this run.
 | channels between partitions | at most 10 um | widest 4.43 um | met |
 | sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring free of cells and of M1 to M4 wiring | met |
 | clock slew at register pins | 60 ps at TT | own check: top 42.4 ps, parser 43.2 ps, slice 45.7 ps | met |
-| SLVT share | at most 25% | parser 10.0%, slice 6.5%, top 12.0% (routed) | met |
-| static IR drop, core | 1.5% per level | parser 1.07%, slice 1.13%, top 1.41% | met |
+| SLVT share | at most 25% | parser 10.0%, slice 6.5%, top 11.9% (routed) | met |
+| static IR drop, core | 1.5% per level | parser 1.07%, slice 1.13%, top 1.41% `VDD`, 1.36% `VSS` | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
 | coverage | 90% of lines and branches | parser 99.8/98.3%, slice 99.8/99.7%, top 99.8/99.2% | met |
 | mutants caught | 26 of 30, 14 of 20 control | parser 27 and 18, slice 27 and 18, top 29 and 18 | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
-| flat timing across both levels | 0 ps | every boundary group positive (worst crossing +26.1 ps setup, +16.5 ps hold); the top's own command port paths read -5.8 ps (six ends in `u_command_dist.u_skid`, TNS -18.6 ps); hold met | open |
+| flat timing across both levels | 0 ps | no path misses in either mode; worst crossing +26.8 ps setup, +16.6 ps hold ([record](runs/flat_timing.rst)) | met |
+| power at TT, workload | reported | parser 100.9 mW, slice 47.9 mW, top with all levels 416.9 mW (estimate: typical-only SRAM and sensor views) | reported |
 | cells | 310,000 planned | 342,268 after synthesis (parser 88,226, slices 4 x 45,802, top 70,834) | over the estimate |
 
 `SLICE_BYTES` is 32, the top of its range. The slices come to 45,802 cells
@@ -60,14 +69,15 @@ against 55,000 planned, the parser to 88,226 against 60,000 and the top to
 10% over the plan while each level is far from its own estimate, and no
 function was cut or padded to move it.
 
-Closed in this round: the command fences for late loads, a buffer at every
-offload-engine and AXI port of the top in columns beside the partitions
-with the partitions' die-pin budgets set again from flat timing, the top's
-clock slew, the parser's placed slack, the partitions' hold margin, CI
-through routing at every level with equivalence of the routed netlists and
-coverage ([CI record](runs/routed_ci.rst)), and the locked outline goals.
-`make handoff` writes every level's hand-off views and reads them back
-([draft record](runs/handoff.rst), on the layouts of commit 800ee29).
+Closed in this round: the top's last setup and hold ends (its ECO stage now
+reads the constraints again on the extracted wires, so that the port
+budgets count from the extracted mean clock arrival, takes hold buffers off
+by their fast-corner delay and repairs hold to 7 ps), with it the top's
+command port paths in flat timing, the own checks inside the make target,
+the arguments for the slice's two new mutant survivors, and the hand-off
+views of the closing layouts ([hand-off record](runs/handoff.rst), every
+level read back and passed). The partition budgets beside flat timing's
+worst crossings are in the specification (Partition port budgets).
 
 Open, each listed in `signoff/pending` or in the run records:
 
@@ -79,21 +89,17 @@ Open, each listed in `signoff/pending` or in the run records:
   testbench runs outside it fail and are listed misses
   (`late_load_full`, `late_load_shared`, `late_load_passes`); closing them
   needs a parser output that marks the beats accepted before a load.
-- The flow's own final report of the top reads -0.26 ps of setup, where
-  the ECO's extraction read +1.3 ps and sign-off -0.4 ps (one end).
+- The flow's own final report of the top reads -1.42 ps of setup at an
+  output port (`routed-rxe_top`), where sign-off reads +6.2 ps; it reads the
+  parasitics once for both corners with the constraints as the route stage
+  wrote them.
 - Mutant survivors that no port test sees are argued in the
   [testbench plan](tb/README.rst); two at the top (the parser cache's
   victim choice) change only the timing of `rxN_ready`, which the interface
   does not bound, and have no case.
-- The top's two sign-off slack ends, listed in `signoff/pending`: the
-  setup end is one of the `cmd_data` paths that flat timing also reads
-  short, at the corner of `u_slice_0` where two trial layouts overflowed
-  at global route; the hold end is a gearbox SRAM pin with a typical-only
-  view. A trial of a higher ECO aim made setup worse and was not kept.
-- The RTL change redrew the slice's mutants, and two new survivors (the
-  resets of `spare_valid` and of the slot context's `recent`) have no case
-  or argument yet.
-- Release 1.0 and the hand-off record from the final layouts.
+- Release 1.0: the release run (`--release`, compared with the record of
+  this run) and `make handoff` from a clean clone of the release commit.
+
 ## Documents
 
 The [Hagenia-RXE specification](doc/index.rst) is the plan, with the
@@ -113,13 +119,14 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks, and the listed misses (30 minutes) |
+| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks, and the listed misses (22 minutes on commit 59ed042, [record](runs/routed_ci.rst)) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 | `make views` | the sensor's views from their generator |
 | `make signoff` | every level rebuilt to GDS, signed off whole with `--record`, then the project's own checks |
 | `make flat-timing`, `make scan-sim`, `make xsim` | flat timing, scan shift and four-state reset simulations of the final netlists |
+| `make budget-table` | the specification's table of final partition budgets beside flat timing's worst crossings, from `make flat-timing`'s report |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC from its final layout into `build/handoff/`, read back in the timer (`readback.txt`) |
 
 `build/` holds every result and is not committed; a stage is redone when the
