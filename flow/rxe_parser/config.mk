@@ -64,3 +64,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
 export ROUTE_SETUP_SHORTFALL = 30
 export ROUTE_HOLD_SHORTFALL = 10
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/final_report.tcl

@@ -83,3 +83,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route.tcl
 # routes, which routing and the repair after it are left to close.
 export ROUTE_SETUP_SHORTFALL = 40
 export ROUTE_HOLD_SHORTFALL = 10
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/final_report.tcl
