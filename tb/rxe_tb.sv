@@ -3235,21 +3235,145 @@ module rxe_tb;
     report_ready_low("late_load_passes");
   endtask
 
-  // Each fence test starts from a reset, which clears the reference model, so what the model still
+  // A miss leaves the queue head at least three cycles later than a hit. Six beats keep the pin register
+  // and the queue full behind a probe that misses, so its last beat is accepted that much later too.
+  localparam int PROBE_BEATS = 6;
+  localparam int MISS_MARGIN = 3;
+
+  int     cache_recent[$];
+  longint probe_hit_worst [2];
+  longint probe_miss_best [2];
+
+  // cycles from the first to the last accepted beat of a probe presented back to back on an idle port
+  task automatic cache_probe(int port, int conn, output longint span);
+    longint last;
+    drain(20, "cache order idle");
+    model::schedule_burst(port, conn, 64 * PROBE_BEATS, 64, 64);
+    last = rx_scheduled[port];
+    wait_accepted(port, last, 400, "cache order probe");
+    span = accepted_at(port, last) - accepted_at(port, last - PROBE_BEATS + 1);
+  endtask
+
+  // the port's connections in the order of use, most recent last, and the one evicted
+  function automatic int cache_use(int conn);
+    foreach (cache_recent[i]) begin
+      if (cache_recent[i] == conn) begin
+        cache_recent.delete(i);
+        break;
+      end
+    end
+    cache_recent.push_back(conn);
+    return cache_recent.size() > 4 ? cache_recent.pop_front() : -1;
+  endfunction
+
+  task automatic test_cache_order();
+    int cached[4];
+    int order[4];
+    int fresh;
+    int index;
+    int touched;
+    int victim;
+    longint spans[4];
+    longint miss_span;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    wait_idle(4000, "cache order start");
+    for (int port = 0; port < 2; port++) begin
+      probe_hit_worst[port] = 0;
+      probe_miss_best[port] = 1000;
+      for (int round = 0; round < 8; round++) begin
+        cache_recent.delete();
+
+        // five new connections, so the last open evicts the first
+        fresh = pick_conn();
+        for (int i = 0; i < 4; i++) begin
+          cached[i] = pick_conn();
+        end
+        model::open_connection(port, fresh, 1, 1);
+        void'(cache_use(fresh));
+        for (int i = 0; i < 4; i++) begin
+          model::open_connection(port, cached[i], 1, 1);
+          void'(cache_use(cached[i]));
+        end
+        index = new_command(round % 4, fresh, 1, 512, -1);
+        model::append_h2c(fresh, index, 0, 512, FAULT_NONE);
+        for (int i = 0; i < 4; i++) begin
+          index = new_command(i, cached[i], 1, 512, -1);
+          model::append_h2c(cached[i], index, 0, 512, FAULT_NONE);
+        end
+        drain(COMMAND_LEAD + 8, "cache order opens");
+
+        // first beats in an order rotated each round, then one or two touches
+        for (int i = 0; i < 4; i++) begin
+          order[i] = cached[(i + round) % 4];
+          model::schedule_burst(port, order[i], 64, 64, 64);
+          void'(cache_use(order[i]));
+        end
+        drain(8, "cache order fill");
+        for (int k = 0; k < (round < 4 ? 1 : 2); k++) begin
+          touched = order[(round + k) % 4];
+          model::schedule_burst(port, touched, 16, 16, 16);
+          void'(cache_use(touched));
+          drain(8, "cache order touch");
+        end
+
+        // the new connection misses and evicts the least recently used
+        model::schedule_burst(port, fresh, 64, 64, 64);
+        victim = cache_use(fresh);
+
+        // cached connections first, since a hit evicts nothing
+        for (int i = 0; i < 4; i++) begin
+          if (cached[i] != victim) begin
+            cache_probe(port, cached[i], spans[i]);
+          end
+        end
+        cache_probe(port, victim, miss_span);
+
+        phase_name = "cache order check";
+        for (int i = 0; i < 4; i++) begin
+          if (cached[i] == victim) begin
+            continue;
+          end
+          if (miss_span < spans[i] + MISS_MARGIN) begin
+            model::fail($sformatf("port %0d round %0d: %0d beats of cached connection %0d in %0d cycles, of evicted connection %0d in %0d",
+                                  port, round, PROBE_BEATS, cached[i], spans[i], victim, miss_span));
+          end
+          if (spans[i] > probe_hit_worst[port]) begin
+            probe_hit_worst[port] = spans[i];
+          end
+        end
+        if (miss_span < probe_miss_best[port]) begin
+          probe_miss_best[port] = miss_span;
+        end
+
+        // the rest of every PDU
+        model::schedule_burst(port, fresh, model::pending_bytes(fresh), 64, 64);
+        for (int i = 0; i < 4; i++) begin
+          model::schedule_burst(port, cached[i], model::pending_bytes(cached[i]), 64, 64);
+        end
+        wait_idle(4000, "cache order");
+      end
+      $display("FIGURE cache_hit_cycles_rx%0d %0d", port, probe_hit_worst[port]);
+      $display("FIGURE cache_miss_cycles_rx%0d %0d", port, probe_miss_best[port]);
+    end
+  endtask
+
+  // Each part of a run starts from a reset, which clears the reference model, so what the model still
   // expects is reported before the next one.
   task automatic test_fences();
     test_fence_holds();
-    next_fence_test();
+    next_part();
     test_fence_order();
-    next_fence_test();
+    next_part();
     test_fence_ending();
-    next_fence_test();
+    next_part();
     test_fence_random();
-    next_fence_test();
+    next_part();
     test_fence_tickets();
   endtask
 
-  task automatic next_fence_test();
+  task automatic next_part();
     model::drop_optional();
     model::report_missing();
     run_start = longint'(cycle);
@@ -3283,7 +3407,11 @@ module rxe_tb;
       "resets": test_resets();
       "alarm": test_alarm();
       "digests": test_digests();
-      "headers": test_headers();
+      "headers": begin
+        test_headers();
+        next_part();
+        test_cache_order();
+      end
       "tags", "tags_offsets": test_tags();
       "slots": test_slots();
       "backpressure": test_backpressure();
@@ -3298,6 +3426,7 @@ module rxe_tb;
       "late_load_full": test_late_load_full(0);
       "late_load_shared": test_late_load_full(1);
       "late_load_passes": test_late_load_passes();
+      "cache_order": test_cache_order();
       default: model::fail($sformatf("no test named %s", name));
     endcase
     finish_run();
