@@ -294,9 +294,21 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - cells 342,268 after synthesis
+   * - `release 1.0 <release_1_0.rst>`_
+     - every level
+     - ``make signoff`` with ``--release`` from a clean checkout of commit
+       25d24dc: SIGNOFF PASS at all three levels at the release bars, the
+       record check passed, every own check passed; layouts equal to the
+       closing run's
+     - parser +33.2, slice +10.7, top +6.2
+     - 0
+     - +9.2, +14.6, +5.7 FF
+     - n/a
+     - 0
+     - cells 342,268 after synthesis
    * - `hand-off <handoff.rst>`_
      - every level
-     - ``make handoff`` on the closing run's layouts: every level's views
+     - ``make handoff`` on the release run's layouts: every level's views
        read back, PASS at every level
      - parser +33.6, slice +12.0, top +3.2 (flow's extraction)
      - 0
@@ -314,5 +326,6 @@ and a load waits for its slot's pending completion (design review, Command
 order against buffered payload). The first closing run was the first whole run on
 that RTL.
 
-Every row of ``signoff.csv`` is from the closing run of commit 95880d4,
-and the excerpts in ``signoff/`` are taken from that run's reports.
+Every row of ``signoff.csv`` is from the closing run of commit 95880d4. The
+release run of commit 25d24dc was compared with it and matched, and the
+excerpts in ``signoff/`` are taken from the release run's reports.

@@ -7,7 +7,9 @@ Closing run
 ``make flat-timing`` ran as one of the project's own checks of the closing
 sign-off run of commit 95880d4 (runs, closing sign-off record), on that
 run's routed layouts of every level, at 4 threads, in about two minutes.
-SRAM paths rest on typical-only views and are estimates.
+SRAM paths rest on typical-only views and are estimates. The release run of
+commit 25d24dc (runs, release 1.0 record) ran it again on the same layouts,
+and its report equals this one figure for figure; only the run times differ.
 
 .. list-table:: Whole design, closing run
    :header-rows: 1
