@@ -69,8 +69,7 @@ skew.
      - 159.2
      - 132.3
 
-The figures are the mean register clock arrivals of the closing sign-off run
-of commit 95880d4, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
+The figures are the mean register clock arrivals of the release sign-off run of commit 25d24dc, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
 8 cycles of a running ``clk``. No port accepts a transfer from the fifth
 rising edge after it falls until the 256-cycle clear sweep after its rise
 has ended.
@@ -101,8 +100,7 @@ mid-height: ``VDDQ`` at (215.464, 245.295) um and ``VSSQ`` at
      - 416.9
      - 1.41% ``VDD``, 1.36% ``VSS``
 
-Power is that of the testbench's workload in the closing sign-off run of
-commit 95880d4. The SRAMs and the sensor have typical-only views, so the power and
+Power is that of the testbench's workload in the release sign-off run of commit 25d24dc. The SRAMs and the sensor have typical-only views, so the power and
 drop figures are estimates.
 
 Measured figures
@@ -118,15 +116,15 @@ Measured figures
    * - keep-out clearance round the sensor
      - 5 um ring free of cells and of M1 to M4
      - ring clear: "5.0 um ring free of cells and of M1 to M4"
-     - floorplan check, closing sign-off run of commit 95880d4
+     - floorplan check, release sign-off run of commit 25d24dc
    * - quiet-rail static IR drop
      - 2%
      - 0.24% ``VDDQ``, 0.21% ``VSSQ`` (sign-off: 0.26%, 0.23%)
-     - quiet-rail check, closing sign-off run of commit 95880d4
+     - quiet-rail check, release sign-off run of commit 25d24dc
    * - alarm to stall
      - 3 cycles
      - 3 cycles
-     - testbench alarm run, closing sign-off run of commit 95880d4
+     - testbench alarm run, release sign-off run of commit 25d24dc
 
 Hand-off views
 --------------

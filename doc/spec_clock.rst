@@ -135,8 +135,8 @@ capture edge, put 341 port registers up to 155 ps off the mean, and cost
 Measured figures
 ----------------
 
-The figures below are sign-off's, from the closing sign-off run of commit
-95880d4 (runs, closing sign-off record), except the clock pin slew, which is
+The figures below are sign-off's, from the release sign-off run of commit
+25d24dc (runs, release 1.0 record), except the clock pin slew, which is
 the project's clock slew check on the same layouts. Latencies are at the
 register clock pins, midway between the early and late arrival, with 5% OCV
 and extracted wires, each level timed alone from its own clock pin. SRAM

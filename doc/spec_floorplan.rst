@@ -88,7 +88,7 @@ whenever a level's placed utilization leaves 58% by more than 2 points. Since
 this round the command fences and later timing work took the synthesized
 counts to 88,226 (parser), 45,802 (slice) and 70,834 (top); the placed
 utilization stayed within 2 points of 58% (parser 59.8%, slice 59.2% in the
-closing run), so the sizes were kept. The
+release run), so the sizes were kept. The
 port buffer column west of the parser took its 1.728 um from the strip,
 which keeps the die and the slices' positions, and so the power straps and
 bumps laid out against them.
@@ -151,8 +151,8 @@ Regions
        gates, and the port buffers of the AXI ports in a column
 
 The floorplan script computes these from the die and the partitions' sizes,
-so they move with each size round; the figures are those of the closing
-layouts, read from the routed top's DEF.
+so they move with each size round; the figures are those of the release
+run's layouts, read from the routed top's DEF.
 
 The channels are the gaps between facing partitions with no macro between
 them, the 4.242 um gap between ``u_slice_0`` and ``u_slice_1`` and the
@@ -441,7 +441,7 @@ top's layout, so they follow the straps when the floorplan moves.
 
 Sign-off's drop check on the routed top, with the partitions' own power,
 gives 1.41% on ``VDD`` and 1.36% on ``VSS`` against the top's 1.5% share
-(closing sign-off run of commit 95880d4; 1.38% and 1.33% in the whole run of
+(release sign-off run of commit 25d24dc; 1.38% and 1.33% in the whole run of
 commit 3a57a0b, at ``u_slice_0`` and ``u_slice_2``). It was
 2.92% and 4.07% on the grid with M8 and M9 at 21.6 um and one fed strap a
 pad, and 1.36% and 2.21% before the M7 pairs stood astride the slices' tap

@@ -73,7 +73,7 @@ Levels and units
      - command state, slot contexts, block rotator, guard and tags,
        protection field insertion, destination rotator, AXI write master
 
-The synthesized counts are sign-off's from the closing run, with
+The synthesized counts are sign-off's from the release run of commit 25d24dc, with
 ``SLICE_BYTES`` at 32: 342,268 in all, 10% over the plan of about 310,000,
 while the parser and the top are well above their plans and the slices
 below. No function was cut or padded to move them.
@@ -919,7 +919,7 @@ Final budgets
 
 The table below gives each partition port group's time inside and delay
 outside in mode func, as the constraints set them, beside flat timing's worst
-crossing of that group in the closing sign-off run (runs, flat timing
+crossing of that group in the release sign-off run (runs, flat timing
 record), with the top's port buffers in: setup at SS and hold at FF, in both
 modes, in the worst copy of the partition. Every crossing is positive. The
 scan groups are left out: they take 1 ns outside in shift and carry nothing
