@@ -172,10 +172,9 @@ top's folder. They are written from these figures:
 Open items
 ----------
 
-Every level has ``SIGNOFF PASS`` in the closing run. Still listed in
-``signoff/pending``: three testbench runs in which a command load replaces
-its command while that command's last beat waits inside a parser port
-(traffic outside the interface's stated late-load rule), and the flow's
-own routed report of the top (-1.42 ps, where sign-off reads +6.2 ps).
-The views in the hand-off record are from the closing run's layouts; the
-release run is still to come.
+Every level has ``SIGNOFF PASS`` at the release bars in the release run of
+commit 25d24dc, which is release 1.0. Still listed in ``signoff/pending``:
+three testbench runs in which a command load replaces its command while
+that command's last beat waits inside a parser port (traffic outside the
+interface's stated late-load rule). The views in the hand-off record are
+from the release run's layouts.

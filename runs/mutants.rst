@@ -153,3 +153,28 @@ commit b920974 and the testbench of commit ef2b04b, then gave:
 The top's survivor 22 is now caught. The runs of the slice and the parser
 were not finished in this round, so their figures still stand as in the
 second round.
+
+Cache order check
+-----------------
+
+The testbench of commit 441f23a checks the parser cache's replacement order
+at the pins, at the end of the ``headers`` run (testbench plan, Cache order
+check). Sign-off's bench and mutants checks of the top, run alone on that
+commit with the release run's build folder, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+   * - ``rxe_top``
+     - 29 of 30 (2 proved equivalent)
+     - 20 of 20 (1 proved equivalent)
+     - 0
+
+Survivors 92 (``touch`` stuck at 1) and 108 (the victim's rank compare
+stuck at 0) are caught by ``headers``. Survivor 0, the write-error clear at
+completion, stays argued in the testbench plan. Before the check was added
+the same sample gave 29 of 30 and 18 of 20 in the release run.

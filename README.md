@@ -16,20 +16,24 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-`make signoff` was run whole from a clean checkout of commit 95880d4
-([record](runs/closing_signoff.rst)): every level was synthesized, laid out
-to GDS and signed off in both modes, and then the project's own checks ran
-in sequence on its build folder. All figures below come from that run unless
-the row says otherwise. Sign-off figures are from extracted parasitics;
-paths and power that touch the SRAMs and the sensor rest on typical-only
-views and are estimates.
+**Release 1.0 is commit 25d24dc.** `make signoff` with the release bars
+(`--release`: nothing may stand open, and the main figures must lie within
+2% of the [record](runs/signoff.csv)) was run whole from a clean clone of it
+with an empty build folder ([record](runs/release_1_0.rst)): every level was
+synthesized, laid out to GDS and signed off in both modes, and then the
+project's own checks ran in sequence on its build folder. `make handoff`
+then built and read back every level's views in the same clone
+([hand-off record](runs/handoff.rst)). All figures below come from that run
+unless the row says otherwise. Sign-off figures are from extracted
+parasitics; paths and power that touch the SRAMs and the sensor rest on
+typical-only views and are estimates.
 
-**All three levels are signed off**: `SIGNOFF PASS` for `rxe_parser`,
-`rxe_slice` and `rxe_top`, and every one of the project's own checks passed.
-The design is not released: release 1.0 (the release bars, then
-`make handoff` from a clean clone) is still to run, and three testbench runs
-outside the interface's stated late-load traffic fail as listed misses (see
-Open below).
+**All three levels are signed off at the release bars**: `SIGNOFF PASS` for
+`rxe_parser`, `rxe_slice` and `rxe_top` with `--release`, the record check
+passed at each, and every one of the project's own checks passed. Three
+testbench runs outside the interface's stated late-load traffic still fail
+as listed misses (see Open below); they are the project's own runs, outside
+sign-off's run list.
 
 The RTL changed after the freeze of commit b920974, for the failing
 `late_load` testbench run: command loads are now ordered behind the payload
@@ -43,7 +47,7 @@ every level on that RTL.
 | core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (CI's placed-slack check, clean checkout of commit 59ed042) | met |
 | setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +33.2 ps, top +6.2 ps | met |
 | hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +9.2 ps, top +5.7 ps | met |
-| whole sign-off run | SIGNOFF PASS | `SIGNOFF PASS` at all three levels (28, 28 and 29 checks passed) | met |
+| whole sign-off run at the release bars | SIGNOFF PASS with `--release`, figures within 2% of the record | `SIGNOFF PASS` at all three levels (29, 29 and 30 checks passed), record check passed at each | met |
 | router violations | none | 0 at every level | met |
 | write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
 | write throughput, segment runs | reported | 90.9 bytes per cycle over four slices | reported |
@@ -56,7 +60,7 @@ every level on that RTL.
 | static IR drop, core | 1.5% per level | parser 1.07%, slice 1.13%, top 1.41% `VDD`, 1.36% `VSS` | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
 | coverage | 90% of lines and branches | parser 99.8/98.3%, slice 99.8/99.7%, top 99.8/99.2% | met |
-| mutants caught | 26 of 30, 14 of 20 control | parser 27 and 18, slice 27 and 18, top 29 and 18 | met |
+| mutants caught | 26 of 30, 14 of 20 control | parser 27 and 18, slice 27 and 18, top 29 and 18 (top 29 and 20 with the testbench of commit 441f23a, sign-off mutants check alone) | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
 | flat timing across both levels | 0 ps | no path misses in either mode; worst crossing +26.8 ps setup, +16.6 ps hold ([record](runs/flat_timing.rst)) | met |
@@ -69,15 +73,15 @@ against 55,000 planned, the parser to 88,226 against 60,000 and the top to
 10% over the plan while each level is far from its own estimate, and no
 function was cut or padded to move it.
 
-Closed in this round: the top's last setup and hold ends (its ECO stage now
-reads the constraints again on the extracted wires, so that the port
-budgets count from the extracted mean clock arrival, takes hold buffers off
-by their fast-corner delay and repairs hold to 7 ps), with it the top's
-command port paths in flat timing, the own checks inside the make target,
-the arguments for the slice's two new mutant survivors, and the hand-off
-views of the closing layouts ([hand-off record](runs/handoff.rst), every
-level read back and passed). The partition budgets beside flat timing's
-worst crossings are in the specification (Partition port budgets).
+Closed in this round: release 1.0 itself (the release run and its
+hand-off views), and the flow's own finish report of the top, which now
+reads the extracted wires for each corner and the constraints again on
+them, so that CI's routed check of the top reads +2.40 ps of setup where it
+read -1.42 ps (the layouts did not change). After the release, commit
+441f23a added the cache order check to the testbench (at the end of the
+`headers` run), which catches the top's mutant survivors 92 and 108, the
+parser cache's victim choice, in sign-off's mutants check (20 of 20
+control mutants); the RTL and the layouts are those of the release.
 
 Open, each listed in `signoff/pending` or in the run records:
 
@@ -89,16 +93,14 @@ Open, each listed in `signoff/pending` or in the run records:
   testbench runs outside it fail and are listed misses
   (`late_load_full`, `late_load_shared`, `late_load_passes`); closing them
   needs a parser output that marks the beats accepted before a load.
-- The flow's own final report of the top reads -1.42 ps of setup at an
-  output port (`routed-rxe_top`), where sign-off reads +6.2 ps; it reads the
-  parasitics once for both corners with the constraints as the route stage
-  wrote them.
 - Mutant survivors that no port test sees are argued in the
-  [testbench plan](tb/README.rst); two at the top (the parser cache's
-  victim choice) change only the timing of `rxN_ready`, which the interface
-  does not bound, and have no case.
-- Release 1.0: the release run (`--release`, compared with the record of
-  this run) and `make handoff` from a clean clone of the release commit.
+  [testbench plan](tb/README.rst).
+- 26,134 of the top's 113,871 placed cells are hold buffers, 11,318 of them
+  only on shift paths into scan inputs, and the ECO stage's hold repair
+  reached 997 ends where it reported 33; neither was diagnosed further
+  ([release record](runs/release_1_0.rst)).
+- Interior pins of the top's clock tree read up to 142.5 ps at TT; only
+  register clock pins are judged (42.4 ps against 60 ps).
 
 ## Documents
 
