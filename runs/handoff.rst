@@ -1,13 +1,10 @@
 Hand-off views and their read-back
 ==================================
 
-``make handoff`` ran on the final layouts of the closing sign-off run of
-commit 95880d4 (runs, closing sign-off record), in that run's clean clone
-and build folder, at 2 threads, with the flow's outputs protected by
-``make -o`` and the hand-off folder set outside the build folder
-(``HANDOFF=``) while the top's sign-off ran beside it. This is not the
-release run, which is still to come. The table below is written by
-``scripts/handoff_table.py`` from ``readback.txt``.
+``make handoff`` ran after the release run of commit 25d24dc (runs, release
+1.0 record), in that run's clean clone and build folder, at 2 threads, on
+the release run's final layouts, into ``build/handoff``. The table below is
+written by ``scripts/handoff_table.py`` from ``readback.txt``.
 
 Method
 ------
@@ -224,16 +221,27 @@ figure at TT raised by 5 ps, and the sensor's GDS in place of the slice's. It
 failed with 254 findings at SS, slack that differed at TT and a GDS whose top
 cell was ``rxe_sensor``.
 
-That fault test was made on an earlier test's folders (layouts of commit
-800ee29) and was not repeated on these.
+The fault test was repeated on a copy of the release run's slice folder with
+the same three faults, read back alone (``READBACK_LEVELS=rxe_slice``). It
+ended with exit status 1::
+
+  rxe_slice  func  SS          254           0     12.038        0.000     37.536        0.000 same
+  rxe_slice  func  TT            0           0     96.536        0.000     27.427        0.000 differ
+  rxe_slice: There are 125 unconstrained endpoints.
+  rxe_slice: There are 129 input ports missing set_input_delay.
+  gds: top cells rxe_sensor, not rxe_slice
+    rxe_slice FAIL 2 sessions with warnings, unannotated nets or other slack, GDS check failed
 
 The slack is that of the flow's extraction, which every hand-off SPEF holds.
 Sign-off extracts on its own: for the same layouts it read the figures in the
-closing sign-off record: setup at SS +6.2 ps at the top against +3.2 ps
+release 1.0 record: setup at SS +6.2 ps at the top against +3.2 ps
 here, and hold at FF +5.7 ps (top), +9.2 ps (parser) and +14.6 ps (slice)
 against +9.3, +11.5 and +15.9 ps here.
 
-The run took 23 minutes at 2 threads, 9 of them for the read-back.
+The run took 25 minutes at 2 threads, 10 of them for the read-back. Every
+file but the GDS files has the checksum of the closing run's hand-off of
+the same layouts, and the GDS files differ only in the dates of their
+records.
 
 Not checked
 -----------
@@ -249,7 +257,7 @@ Checksums
 
 The SHA-256 of every file, as ``readback.txt`` lists them::
 
-  79d27db8c4a3c50f88072d13f8f360c982a96697e8ee7fe07b455cc27664744c  rxe_parser/rxe_parser.gds
+  43552a071c4951785ac163aed75a9c4b5992d3c8680a619870e34a5c55b504d1  rxe_parser/rxe_parser.gds
   4cde5e385947971b78150252cef38a9f27e126747568bc7c6084fd86ec207c83  rxe_parser/rxe_parser.lef
   c8f399bb55b671ba05250e5f0822ee329c2e459e9f4127cfbac338ef74d75b91  rxe_parser/rxe_parser.v
   75cbb194b86174da949358da14402452c5792387b67408ffbd2e8adf084d7244  rxe_parser/rxe_parser_SS.lib
@@ -264,7 +272,7 @@ The SHA-256 of every file, as ``readback.txt`` lists them::
   799ec76934df397abbe56b8165789d39e751363bf52d2be50eb44ee089cef802  rxe_parser/rxe_parser_FF.spef
   8a1472bf310032e1e4805ff9d077f806e5489c498e8bb3f35a2748e4f632f017  rxe_parser/rxe_parser_func_FF.sdc
   d3d451fe5e80c40ba77d3ae5d14db14b0cf5abff6a7cbb8e600612d29ac077d8  rxe_parser/rxe_parser_shift_FF.sdc
-  ae33cab863ba08daca0b420d1fb2d8ff5a363f13ce01f8c318db65d28cb88ae6  rxe_slice/rxe_slice.gds
+  56d7ea58e7872dbeedbc17a63c7b075a2e32088e027d21eeb31fbc8faffe0e5c  rxe_slice/rxe_slice.gds
   42d9b1fd3483ecf31b1e9845c9aa088d1fda2a3982f7e376126fdcd2c2664201  rxe_slice/rxe_slice.lef
   625d1373fe3795c77b6c9e112842db654709ede5fba7bd32b86090e6e0a1f728  rxe_slice/rxe_slice.v
   1ee0bcbd538ffe4a636bddf1b5dbed67eb51b792d5fa33165ad27f54a66b766d  rxe_slice/rxe_slice_SS.lib
@@ -279,7 +287,7 @@ The SHA-256 of every file, as ``readback.txt`` lists them::
   aaf5d50fd5e57854152f45824c65b5cf1ceb7878c6d050840a9d73d460e64301  rxe_slice/rxe_slice_FF.spef
   b701337c679dabeed349324d68d38cf780b2c24ca3357caae81dd4f9d3955b9b  rxe_slice/rxe_slice_func_FF.sdc
   88e4c2ee83f41bc6b99a634d7290528ddced72681d276a94c9dbf584277afca7  rxe_slice/rxe_slice_shift_FF.sdc
-  47b7fac5081f41a33958bee4263c36a8e55ae21203b2322197bab60aaa23c7a4  rxe_top/rxe_top.gds
+  716324b1f0a2fe8bb834a042883626dc763d5d6942301ff4ce60d6e5bfe100d7  rxe_top/rxe_top.gds
   f6f533465af2e2ab97efc97ac416006d2a0de4683bd3ff725c46f7cec9bc4d65  rxe_top/rxe_top.lef
   03ffb9035e280712d4319cda21b48cf814e4298ca0fca31ce2ed5ad021b619ae  rxe_top/rxe_top.v
   f3e7b45bda473e615f1a623028a74e84997025d28b3977b7bd15dd5026c3421b  rxe_top/rxe_top_SS.lib
@@ -295,7 +303,7 @@ The SHA-256 of every file, as ``readback.txt`` lists them::
   c0ec57fb6e7ea716f0bb0fbeeca7872c97af6c8feae2b6090dcc74e4d3b5f485  rxe_top/rxe_top_func_FF.sdc
   5bc159894d1c6b2e4c3eeb31aa22873ef3d0d2e510a8200f852e97502e60581a  rxe_top/rxe_top_shift_FF.sdc
   7fea7675954914a152989f6c052aee9b8b26e8500816a5111e4425104c01ba2c  rxe_top/sensor/rxe_sensor.lef
-  a1331f02e7b7221c0b3c532249936738b9196bdc41e62951133e409180db7049  rxe_top/sensor/rxe_sensor.gds
+  700fe5564ebfd64df70decb6e0ac5528577797045fd75e86913f93bcfc32c2b5  rxe_top/sensor/rxe_sensor.gds
   926791e0f3903290538ecafd96c2426374b2f2a01313aba2aa0d1150daec4f59  rxe_top/sensor/rxe_sensor_model.sv
   0acb5c9bc751f4bc7d5ff891ff42c3360e55d7c874c070815a772d90a3ecdf84  rxe_top/sensor/rxe_sensor_SS.lib
   a045f1010d659c944baba8a266cb5f56996b60c87d0d5b29e5becbecd1abffee  rxe_top/sensor/rxe_sensor_TT.lib
