@@ -1,6 +1,25 @@
 Routed CI
 =========
 
+CI after release 1.0
+--------------------
+
+``bash .ci/run`` ran on a fresh clone of commit 18ac385 (release 1.0 of
+commit 25d24dc with the cache order check in the testbench, documents and
+records on top) with an empty build folder and an empty ``HOME``, in 21
+minutes 11 seconds: 26 passed, 0 failed, and 3 open, the three late-load
+misses of ``signoff/pending``. The top's routed check, which the finish
+report's per-corner reading now lets pass, is among the passed. The routed
+reports::
+
+  routed rxe_parser: 0 violations (0 in the report), all nets routed: yes, setup 33.6992 ps, hold 11.4324 ps
+  routed rxe_slice: 0 violations (0 in the report), all nets routed: yes, setup 10.995 ps, hold 15.779 ps
+  routed rxe_top: 0 violations (0 in the report), all nets routed: yes, setup 2.39507 ps, hold 9.31751 ps
+
+Placed slack read 0.00 ps WNS and TNS at every level against the -35.7 ps
+limit. Sign-off's mutants check of the top caught 29 of 30 and 20 of 20
+control mutants; the parser and the slice caught 27 and 18 each.
+
 CI on the closing design
 ------------------------
 
