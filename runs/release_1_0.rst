@@ -159,11 +159,15 @@ What stays open or unchecked
 - 26,134 of the top's 113,871 placed cells (fill, decap and tap left out)
   are hold buffers. Of them, 11,318 drive only paths that end at a scan
   flop's ``SI`` pin, since the flow times shift paths with ``scan_en``
-  free. The ECO stage's repair reported 33 ends under its 7 ps hold margin
-  and then added 1,030 hold buffers (the highest-numbered ones in the
-  netlist) in front of 997 ends, 889 of them ``SI`` pins, and resized 487
-  cells. Why it reached so many more ends than it reported was not
-  diagnosed.
+  free. The ECO stage's hold repair added 1,030 of them (the highest-numbered
+  ones in the netlist) in front of 997 ends, 889 of them ``SI`` pins, and
+  resized 487 cells. A top trial with the same inputs and the repair
+  reported step by step showed why: 33 ends were under the stage's 7 ps
+  margin and 274 under 11 ps before the repair, and it went on after the
+  worst end had passed 7 ps (8.3 ps at its seventh step, with 62 buffers)
+  until one end was left under 11 ps. The buffers past that step were
+  spent above the margin. Stopping the repair at the margin, or buffering
+  the few ends by hand, is left for a later layout.
 - Interior pins of the top's clock tree read up to 142.5 ps at TT
   (``clkbuf_6_2__f_clk/A``); neither the project's clock-slew check nor
   sign-off judges pins other than register clock pins, and the SDC sets no

@@ -98,8 +98,10 @@ Open, each listed in `signoff/pending` or in the run records:
 - Mutant survivors that no port test sees are argued in the
   [testbench plan](tb/README.rst).
 - 26,134 of the top's 113,871 placed cells are hold buffers, 11,318 of them
-  only on shift paths into scan inputs, and the ECO stage's hold repair
-  reached 997 ends where it reported 33; neither was diagnosed further
+  only on shift paths into scan inputs. The ECO stage's hold repair had 33
+  ends under its 7 ps margin but went on until nearly every end was over
+  11 ps, with 1,030 buffers where the worst end had passed the margin
+  after 62
   ([release record](runs/release_1_0.rst)).
 - Interior pins of the top's clock tree read up to 142.5 ps at TT; only
   register clock pins are judged (42.4 ps against 60 ps).
