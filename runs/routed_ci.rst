@@ -4,7 +4,7 @@ Routed CI
 CI after release 1.0
 --------------------
 
-``bash .ci/run`` ran on a fresh clone of commit 18ac385 (release 1.0 of
+``bash .ci/run`` ran on a fresh clone of commit 5f27000 (release 1.0 of
 commit 25d24dc with the cache order check in the testbench, documents and
 records on top) with an empty build folder and an empty ``HOME``, in 21
 minutes 11 seconds: 26 passed, 0 failed, and 3 open, the three late-load
@@ -18,7 +18,8 @@ reports::
 
 Placed slack read 0.00 ps WNS and TNS at every level against the -35.7 ps
 limit. Sign-off's mutants check of the top caught 29 of 30 and 20 of 20
-control mutants; the parser and the slice caught 27 and 18 each.
+control mutants; the parser and the slice caught 27 and 18 each. The
+commits after 5f27000 change documents and records only.
 
 CI on the closing design
 ------------------------

@@ -33,7 +33,7 @@ typical-only views and are estimates.
 passed at each, and every one of the project's own checks passed. Three
 testbench runs outside the interface's stated late-load traffic still fail
 as listed misses (see Open below); they are the project's own runs, outside
-sign-off's run list. CI (`bash .ci/run`) on a clean clone of commit 18ac385,
+sign-off's run list. CI (`bash .ci/run`) on a clean clone of commit 5f27000,
 the release with the later testbench commit and records on top, gave
 26 passed, 0 failed and the same 3 open.
 
@@ -46,7 +46,7 @@ every level on that RTL.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (CI's placed-slack check, clean checkout of commit 18ac385) | met |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (CI's placed-slack check, clean checkout of commit 5f27000) | met |
 | setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +33.2 ps, top +6.2 ps | met |
 | hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +9.2 ps, top +5.7 ps | met |
 | whole sign-off run at the release bars | SIGNOFF PASS with `--release`, figures within 2% of the record | `SIGNOFF PASS` at all three levels (29, 29 and 30 checks passed), record check passed at each | met |
@@ -125,7 +125,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks, and the listed misses (21 minutes on commit 18ac385, [record](runs/routed_ci.rst)) |
+| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks, and the listed misses (21 minutes on commit 5f27000, [record](runs/routed_ci.rst)) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
