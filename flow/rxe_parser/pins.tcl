@@ -25,12 +25,12 @@ foreach port {0 1} from [list [expr { $height - 1.0 }] [expr { $middle - $block_
       [port_names pd${port}_bytes*] [port_names pd${port}_data*]]
 }
 
-# configuration requests and credits beside the bank block, nearest the configuration unit
+# configuration requests, credits and load marks beside the bank block, nearest the configuration unit
 place_edge_pins east [expr { $middle + $block_half + 15.0 }] [expr { $middle + $block_half + 1.0 }] M4 \
   [concat cfg_valid cfg_ready cfg_write [port_names cfg_tag*] [port_names cfg_addr*] \
     [port_names cfg_wdata*]]
 place_edge_pins east [expr { $middle - $block_half - 1.0 }] [expr { $middle - $block_half - 15.0 }] M4 \
-  [concat [port_names crd_return*] [port_names cfg_event0*] [port_names cfg_event1*]]
+  [concat [port_names crd_return*] [port_names cfg_event0*] [port_names cfg_event1*] load_mark load_fence]
 
 # clock, reset and alarm stall, where the top's trunk meets the strip
 place_edge_pins east [expr { $middle + $block_half + 1.0 }] [expr { $middle + $block_half + 6.0 }] M6 \

@@ -40,6 +40,9 @@ module rxe_parser (
 
   input  logic [3:0]   crd_return,
 
+  input  logic         load_mark,
+  output logic         load_fence,
+
   output logic         cfg_valid,
   input  logic         cfg_ready,
   output logic         cfg_write,
@@ -111,6 +114,8 @@ module rxe_parser (
   logic [9:0]   pin1_conn;
   logic         pin0_late;
   logic         pin1_late;
+  logic [4:0]   arrived0;
+  logic [4:0]   arrived1;
 
   rxe_parser_input #(
     .SECOND (1'b0)
@@ -149,6 +154,7 @@ module rxe_parser (
     .other_pin_stay   (pin1_stay),
     .other_pin_conn   (pin1_conn),
     .other_pin_late   (pin1_late),
+    .arrived          (arrived0),
     .pop              (head0_pop)
   );
 
@@ -189,6 +195,7 @@ module rxe_parser (
     .other_pin_stay   (pin0_stay),
     .other_pin_conn   (pin0_conn),
     .other_pin_late   (pin0_late),
+    .arrived          (arrived1),
     .pop              (head1_pop)
   );
 
@@ -217,6 +224,8 @@ module rxe_parser (
   logic [9:0]   beat_tag [2];
   logic [9:0]   beat_conn [2];
   logic [1:0]   beat_verdict [2];
+  logic [4:0]   beat_number [2];
+  logic [4:0]   oldest [2];
   logic [1:0]   beat_space;
   logic [1:0]   request_push;
   logic [56:0]  request [2];
@@ -271,11 +280,13 @@ module rxe_parser (
     .beat_tag         (beat_tag[0]),
     .beat_conn        (beat_conn[0]),
     .beat_verdict     (beat_verdict[0]),
+    .beat_number      (beat_number[0]),
     .beat_space       (beat_space[0]),
     .request_push     (request_push[0]),
     .request          (request[0]),
     .request_space    (request_space[0]),
-    .events           (events[0])
+    .events           (events[0]),
+    .oldest           (oldest[0])
   );
 
   rxe_parser_port u_port1 (
@@ -326,11 +337,13 @@ module rxe_parser (
     .beat_tag         (beat_tag[1]),
     .beat_conn        (beat_conn[1]),
     .beat_verdict     (beat_verdict[1]),
+    .beat_number      (beat_number[1]),
     .beat_space       (beat_space[1]),
     .request_push     (request_push[1]),
     .request          (request[1]),
     .request_space    (request_space[1]),
-    .events           (events[1])
+    .events           (events[1]),
+    .oldest           (oldest[1])
   );
 
   // connection state banks
@@ -366,6 +379,7 @@ module rxe_parser (
     .beat0_tag     (beat_tag[0]),
     .beat0_conn    (beat_conn[0]),
     .beat0_verdict (beat_verdict[0]),
+    .beat0_number  (beat_number[0]),
     .beat0_space   (beat_space[0]),
     .beat1_push    (beat_push[1]),
     .beat1_kind    (beat_kind[1]),
@@ -374,7 +388,14 @@ module rxe_parser (
     .beat1_tag     (beat_tag[1]),
     .beat1_conn    (beat_conn[1]),
     .beat1_verdict (beat_verdict[1]),
+    .beat1_number  (beat_number[1]),
     .beat1_space   (beat_space[1]),
+    .load_mark     (load_mark),
+    .arrived0      (arrived0),
+    .arrived1      (arrived1),
+    .port0_oldest  (oldest[0]),
+    .port1_oldest  (oldest[1]),
+    .load_fence    (load_fence),
     .pd0_valid     (pd0_valid),
     .pd0_kind      (pd0_kind),
     .pd0_data      (pd0_data),

@@ -32,6 +32,7 @@ module rxe_parser_input #(
   output logic         pin_stay,
   output logic [9:0]   pin_conn,
   output logic         pin_late,
+  output logic [4:0]   arrived,
   input  logic         other_pin_stay,
   input  logic [9:0]   other_pin_conn,
   input  logic         other_pin_late,
@@ -106,6 +107,15 @@ module rxe_parser_input #(
       pin_open <= rx_ready;
       pin_held <= pin_valid && !push;
       pin_wait <= wait_next;
+    end
+  end
+
+  // beats that have reached the pin register, which numbers them for the load marks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= '0;
+    end else if (pin_seen && pin_open) begin
+      arrived <= arrived + 5'd1;
     end
   end
 

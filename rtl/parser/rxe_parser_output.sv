@@ -12,6 +12,7 @@ module rxe_parser_output (
   input  logic [9:0]   beat0_tag,
   input  logic [9:0]   beat0_conn,
   input  logic [1:0]   beat0_verdict,
+  input  logic [4:0]   beat0_number,
   output logic         beat0_space,
 
   input  logic         beat1_push,
@@ -21,7 +22,15 @@ module rxe_parser_output (
   input  logic [9:0]   beat1_tag,
   input  logic [9:0]   beat1_conn,
   input  logic [1:0]   beat1_verdict,
+  input  logic [4:0]   beat1_number,
   output logic         beat1_space,
+
+  input  logic         load_mark,
+  input  logic [4:0]   arrived0,
+  input  logic [4:0]   arrived1,
+  input  logic [4:0]   port0_oldest,
+  input  logic [4:0]   port1_oldest,
+  output logic         load_fence,
 
   output logic         pd0_valid,
   output logic [1:0]   pd0_kind,
@@ -53,10 +62,19 @@ module rxe_parser_output (
   logic [1:0]       issue;
   logic [1:0]       space;
   logic [1:0]       head_slice [2];
+  logic [4:0]       number_in [2];
+  logic [4:0]       head_number [2];
+  logic [4:0]       port_oldest [2];
+  logic [4:0]       oldest [2];
+  logic [1:0]       hold;
 
   assign entry_in[0] = {beat0_kind, beat0_data, beat0_bytes, beat0_tag, beat0_conn, beat0_verdict};
   assign entry_in[1] = {beat1_kind, beat1_data, beat1_bytes, beat1_tag, beat1_conn, beat1_verdict};
   assign push = {beat1_push, beat0_push};
+  assign number_in[0] = beat0_number;
+  assign number_in[1] = beat1_number;
+  assign port_oldest[0] = port0_oldest;
+  assign port_oldest[1] = port1_oldest;
   assign beat0_space = space[0];
   assign beat1_space = space[1];
 
@@ -70,6 +88,7 @@ module rxe_parser_output (
     logic       grant_pointer;
     logic       write_pointer;
     logic [WIDTH-1:0] slot [2];
+    logic [4:0]       slot_number [2];
 
     assign slot_push[0] = push[p] && !write_pointer;
     assign slot_push[1] = push[p] && write_pointer;
@@ -108,17 +127,97 @@ module rxe_parser_output (
         .gated_clk   (slot_clock)
       );
 
+      logic [4:0] number_held;
+
       always_ff @(posedge slot_clock) begin
         slot_held <= entry_in[p];
+        number_held <= number_in[p];
       end
 
       assign slot[i] = slot_held;
+      assign slot_number[i] = number_held;
     end
 
     // the grant reads its own copy of the pointer, away from the wide head mux
     assign head_valid[p] = slot_valid[grant_pointer];
     assign head_slice[p] = grant_pointer ? slot[1][21:20] : slot[0][21:20];
     assign head[p] = slot[read_pointer];
+    assign head_number[p] = grant_pointer ? slot_number[1] : slot_number[0];
+
+    // the queue is older than anything still in the port
+    assign oldest[p] = head_valid[p] ? head_number[p] : port_oldest[p];
+  end
+
+  // load marks
+  // A mark holds the number of the next beat to arrive at each input port. It is taken from the
+  // pin rather than a register, so that a beat accepted in the same cycle as the load at the
+  // top's pins is behind it. A beat numbered at
+  // or past the oldest mark's number waits at its queue head, and the mark leaves once both
+  // ports hold nothing older. The fence goes out in a cycle in which neither stream carries a
+  // beat, so the top can place it between the beats of the two sides. A port holds fewer than
+  // 16 beats, so five bits of number compare without ambiguity.
+  localparam int MARKS = 4;
+
+  logic [4:0] mark_number [MARKS][2];
+  logic [1:0] mark_write;
+  logic [1:0] mark_read;
+  logic [2:0] mark_count;
+  logic [4:0] mark_head [2];
+  logic       mark_pending;
+  logic       mark_leave;
+  logic [1:0] mark_done;
+  logic [1:0] mark_passed;
+
+  assign mark_pending = (mark_count != '0);
+  assign mark_leave = mark_pending && (&mark_done);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      hold[p] = mark_pending && !(5'(head_number[p] - mark_head[p]) >= 5'd16);
+      mark_passed[p] = !(5'(oldest[p] - mark_head[p]) >= 5'd16);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_write <= '0;
+      mark_read <= '0;
+      mark_count <= '0;
+      mark_done <= '0;
+      load_fence <= 1'b0;
+    end else begin
+      if (load_mark) begin
+        mark_write <= mark_write + 2'd1;
+      end
+      if (mark_leave) begin
+        mark_read <= mark_read + 2'd1;
+      end
+      if (load_mark && !mark_leave) begin
+        mark_count <= mark_count + 3'd1;
+      end else if (!load_mark && mark_leave) begin
+        mark_count <= mark_count - 3'd1;
+      end
+      mark_done <= mark_passed & {2{mark_pending && !mark_leave}};
+      load_fence <= mark_leave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_mark) begin
+      mark_number[mark_write][0] <= arrived0;
+      mark_number[mark_write][1] <= arrived1;
+    end
+  end
+
+  // the oldest mark is kept in a register of its own, off the queue's read select
+  always_ff @(posedge clk) begin
+    if (mark_count == '0 || (mark_leave && mark_count == 3'd1)) begin
+      mark_head[0] <= arrived0;
+      mark_head[1] <= arrived1;
+    end else if (mark_leave) begin
+      mark_head[0] <= mark_number[mark_read + 2'd1][0];
+      mark_head[1] <= mark_number[mark_read + 2'd1][1];
+    end
   end
 
   logic [6:0] credit [4];
@@ -141,8 +240,8 @@ module rxe_parser_output (
   end
 
   // grant, never both streams to one slice in a cycle
-  assign ready0 = head_valid[0] && has_credit[head_slice[0]];
-  assign ready1 = head_valid[1] && has_credit[head_slice[1]];
+  assign ready0 = head_valid[0] && !hold[0] && has_credit[head_slice[0]];
+  assign ready1 = head_valid[1] && !hold[1] && has_credit[head_slice[1]];
   assign conflict = ready0 && ready1 && head_slice[0] == head_slice[1];
   assign issue[0] = ready0 && !(conflict && favor1);
   assign issue[1] = ready1 && !(conflict && !favor1);

@@ -51,13 +51,16 @@ module rxe_parser_port (
   output logic [9:0]   beat_tag,
   output logic [9:0]   beat_conn,
   output logic [1:0]   beat_verdict,
+  output logic [4:0]   beat_number,
   input  logic         beat_space,
 
   output logic         request_push,
   output logic [56:0]  request,
   input  logic         request_space,
 
-  output logic [6:0]   events
+  output logic [6:0]   events,
+
+  output logic [4:0]   oldest
 );
 
   import rxe_pkg::*;
@@ -1345,6 +1348,62 @@ module rxe_parser_port (
   always_ff @(posedge k_clock) begin
     k_aligned <= d2_aligned;
   end
+
+  // beat numbers
+  // Every stage carries the number of the input beat it came from, so that a load mark can tell
+  // when the beats that arrived before it have left the port. The stages are in order, so the
+  // oldest beat is the first valid one from stage k back to the input queue, whose head number
+  // is the pop count.
+  logic [4:0] popped;
+  logic [4:0] b_number;
+  logic [4:0] d1_number;
+  logic [4:0] w_number;
+  logic [4:0] d2_number;
+  logic [4:0] k_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= '0;
+    end else if (head_pop) begin
+      popped <= popped + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_load) begin
+      b_number <= popped;
+    end
+    if (d1_load) begin
+      d1_number <= b_number;
+    end
+    if (w_load) begin
+      w_number <= d1_number;
+    end
+    if (d2_load) begin
+      d2_number <= w_number;
+    end
+    if (k_load) begin
+      k_number <= d2_number;
+    end
+  end
+
+  always_comb begin
+    if (k_valid) begin
+      oldest = k_number;
+    end else if (d2_valid) begin
+      oldest = d2_number;
+    end else if (w_valid) begin
+      oldest = w_number;
+    end else if (d1_valid) begin
+      oldest = d1_number;
+    end else if (b_valid) begin
+      oldest = b_number;
+    end else begin
+      oldest = popped;
+    end
+  end
+
+  assign beat_number = k_number;
 
   // peer service
   logic [3:0] peer_match;

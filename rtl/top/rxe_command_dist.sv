@@ -10,6 +10,8 @@ module rxe_command_dist
   output logic [SLICE_COUNT-1:0]      slice_valid,
   input  logic [SLICE_COUNT-1:0]      slice_ready,
   output logic [SLICE_COUNT-1:0][127:0] slice_data,
+  output logic                        load_mark,
+  input  logic                        load_fence,
   output logic [SLICE_COUNT-1:0]      fence
 );
 
@@ -21,13 +23,14 @@ module rxe_command_dist
   logic [SLICE_COUNT-1:0]      has_credit;
   logic [SLICE_COUNT-1:0]      deliver;
   logic [SLICE_COUNT-1:0]      returned;
+  logic                        mark_room;
 
   rxe_pin_skid #(
     .WIDTH (128)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (sweep_done),
+    .enable    (sweep_done & mark_room),
     .pin_valid (cmd_valid),
     .pin_ready (cmd_ready),
     .pin_word  (cmd_data),
@@ -36,36 +39,63 @@ module rxe_command_dist
     .out_word  (head_data)
   );
 
-  // fence requests
-  // Every beat B places a fence in its slice's gearbox stream a fixed time after its transfer at
-  // the pins, however long it then waits for its slice. The delay gives the parser room to pass
-  // on the beats accepted before it.
-  localparam int FENCE_STAGES = 9;
+  // load marks and fences
+  // Beat B of every load sends a mark into the parser, which answers with load_fence once every
+  // beat that reached its input ports before the mark has left it. The answers come in mark
+  // order, so the slice of each outstanding mark waits in a queue here. The parser holds four
+  // marks, and the pins stop taking commands while three or more are outstanding, since one more
+  // may transfer in the cycle that cmd_ready falls.
+  localparam int MARKS = 4;
 
-  logic [FENCE_STAGES-1:0] fence_valid;
-  logic [1:0]              fence_slice [FENCE_STAGES];
+  logic                    mark_now;
+  logic                    fence_arrived;
+  logic [2:0]              marks_out;
+  logic [1:0]              mark_slice [MARKS];
+  logic [1:0]              mark_write;
+  logic [1:0]              mark_read;
+
+  assign mark_now = cmd_valid & cmd_ready & cmd_data[125];
+  assign mark_room = (marks_out <= 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fence_valid <= '0;
+      load_mark <= 1'b0;
+      fence_arrived <= 1'b0;
+      marks_out <= '0;
+      mark_write <= '0;
+      mark_read <= '0;
     end else begin
-      fence_valid <= {fence_valid[FENCE_STAGES-2:0], cmd_valid & cmd_ready & cmd_data[125]};
+      load_mark <= mark_now;
+      fence_arrived <= load_fence;
+      if (mark_now) begin
+        mark_write <= mark_write + 2'd1;
+      end
+      if (fence_arrived) begin
+        mark_read <= mark_read + 2'd1;
+      end
+      if (mark_now & ~fence_arrived) begin
+        marks_out <= marks_out + 3'd1;
+      end else if (~mark_now & fence_arrived) begin
+        marks_out <= marks_out - 3'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    fence_slice[0] <= cmd_data[127:126];
-    for (int stage = 1; stage < FENCE_STAGES; stage++) begin
-      fence_slice[stage] <= fence_slice[stage-1];
+    if (mark_now) begin
+      mark_slice[mark_write] <= cmd_data[127:126];
     end
   end
 
+  // The fence reaches its gearbox with the delay of a beat that leaves the parser together with
+  // load_fence. Neither stream carries one in that cycle, so the ticket counts every beat that
+  // left before the fence and none after.
   for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : g_fence
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fence[slice] <= 1'b0;
       end else begin
-        fence[slice] <= fence_valid[FENCE_STAGES-1] & (fence_slice[FENCE_STAGES-1] == 2'(slice));
+        fence[slice] <= fence_arrived & (mark_slice[mark_read] == 2'(slice));
       end
     end
   end

@@ -202,6 +202,8 @@ module rxe_top
   logic [9:0]   pd1_conn;
   logic [1:0]   pd1_verdict;
   logic [3:0]   credit;
+  logic         load_mark;
+  logic         load_fence;
   logic         cfg_valid;
   logic         cfg_ready;
   logic         cfg_write;
@@ -247,6 +249,8 @@ module rxe_top
     .pd1_conn    (pd1_conn),
     .pd1_verdict (pd1_verdict),
     .crd_return  (credit),
+    .load_mark   (load_mark),
+    .load_fence  (load_fence),
     .cfg_valid   (cfg_valid),
     .cfg_ready   (cfg_ready),
     .cfg_write   (cfg_write),
@@ -380,6 +384,8 @@ module rxe_top
     .slice_valid (slice_cmd_valid),
     .slice_ready (slice_cmd_ready),
     .slice_data  (slice_cmd_data),
+    .load_mark   (load_mark),
+    .load_fence  (load_fence),
     .fence       (fence)
   );
 

@@ -18,6 +18,7 @@ module tb;
   logic       pd0_valid;
   logic       pd1_valid;
   logic       cfg_valid;
+  logic       load_fence;
 
   always #(PERIOD_NS / 2) clk = ~clk;
 
@@ -58,6 +59,8 @@ module tb;
     .pd1_conn    (),
     .pd1_verdict (),
     .crd_return  ('0),
+    .load_mark   (1'b0),
+    .load_fence,
     .cfg_valid,
     .cfg_ready   (1'b1),
     .cfg_write   (),
@@ -77,12 +80,12 @@ module tb;
   assign scan_in = '0;
 
   reset_watch #(
-    .WIDTH (5),
-    .NAMES ("rx0_ready rx1_ready pd0_valid pd1_valid cfg_valid")
+    .WIDTH (6),
+    .NAMES ("rx0_ready rx1_ready pd0_valid pd1_valid cfg_valid load_fence")
   ) test (
     .clk,
     .rst_n,
-    .control ({rx0_ready, rx1_ready, pd0_valid, pd1_valid, cfg_valid})
+    .control ({rx0_ready, rx1_ready, pd0_valid, pd1_valid, cfg_valid, load_fence})
   );
 `endif
 
