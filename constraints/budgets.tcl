@@ -24,7 +24,7 @@ set partition_ports {
   rxe_parser pd     278 {} {pd?_*}
   rxe_parser credit 278 {crd_return*} {}
   rxe_parser cfg    278 {cfg_ready} {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_tag* cfg_event?*}
-  rxe_parser load   278 {load_mark} {load_fence}
+  rxe_parser load   278 {load_mark load_slice*} {load_fence}
   rxe_parser stall  278 {stall} {}
   rxe_parser reset  278 {rst_n} {}
   rxe_slice  in     278 {in_valid in_kind* in_data* in_bytes* in_slot* in_conn* in_verdict*} {in_ready}

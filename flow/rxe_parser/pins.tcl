@@ -30,7 +30,7 @@ place_edge_pins east [expr { $middle + $block_half + 15.0 }] [expr { $middle + $
   [concat cfg_valid cfg_ready cfg_write [port_names cfg_tag*] [port_names cfg_addr*] \
     [port_names cfg_wdata*]]
 place_edge_pins east [expr { $middle - $block_half - 1.0 }] [expr { $middle - $block_half - 15.0 }] M4 \
-  [concat [port_names crd_return*] [port_names cfg_event0*] [port_names cfg_event1*] load_mark load_fence]
+  [concat [port_names crd_return*] [port_names cfg_event0*] [port_names cfg_event1*] load_mark [port_names load_slice*] load_fence]
 
 # clock, reset and alarm stall, where the top's trunk meets the strip
 place_edge_pins east [expr { $middle + $block_half + 1.0 }] [expr { $middle + $block_half + 6.0 }] M6 \

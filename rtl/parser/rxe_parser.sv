@@ -41,6 +41,7 @@ module rxe_parser (
   input  logic [3:0]   crd_return,
 
   input  logic         load_mark,
+  input  logic [1:0]   load_slice,
   output logic         load_fence,
 
   output logic         cfg_valid,
@@ -68,6 +69,7 @@ module rxe_parser (
   logic stall_held;
   logic sweep_done;
   logic accept;
+  logic [1:0] number_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +126,7 @@ module rxe_parser (
     .rst_n            (unit_rst_n[0]),
     .port_rst_n       (rst_n),
     .scan_en          (scan_en),
-    .enable           (accept),
+    .enable           (accept && number_room[0]),
     .rx_valid         (rx0_valid),
     .rx_ready         (rx0_ready),
     .rx_data          (rx0_data),
@@ -165,7 +167,7 @@ module rxe_parser (
     .rst_n            (unit_rst_n[1]),
     .port_rst_n       (rst_n),
     .scan_en          (scan_en),
-    .enable           (accept),
+    .enable           (accept && number_room[1]),
     .rx_valid         (rx1_valid),
     .rx_ready         (rx1_ready),
     .rx_data          (rx1_data),
@@ -391,11 +393,13 @@ module rxe_parser (
     .beat1_number  (beat_number[1]),
     .beat1_space   (beat_space[1]),
     .load_mark     (load_mark),
+    .load_slice    (load_slice),
     .arrived0      (arrived0),
     .arrived1      (arrived1),
     .port0_oldest  (oldest[0]),
     .port1_oldest  (oldest[1]),
     .load_fence    (load_fence),
+    .number_room   (number_room),
     .pd0_valid     (pd0_valid),
     .pd0_kind      (pd0_kind),
     .pd0_data      (pd0_data),

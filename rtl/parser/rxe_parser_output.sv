@@ -26,11 +26,13 @@ module rxe_parser_output (
   output logic         beat1_space,
 
   input  logic         load_mark,
+  input  logic [1:0]   load_slice,
   input  logic [4:0]   arrived0,
   input  logic [4:0]   arrived1,
   input  logic [4:0]   port0_oldest,
   input  logic [4:0]   port1_oldest,
   output logic         load_fence,
+  output logic [1:0]   number_room,
 
   output logic         pd0_valid,
   output logic [1:0]   pd0_kind,
@@ -66,6 +68,7 @@ module rxe_parser_output (
   logic [4:0]       head_number [2];
   logic [4:0]       port_oldest [2];
   logic [4:0]       oldest [2];
+  logic [4:0]       arrived [2];
   logic [1:0]       hold;
 
   assign entry_in[0] = {beat0_kind, beat0_data, beat0_bytes, beat0_tag, beat0_conn, beat0_verdict};
@@ -75,6 +78,8 @@ module rxe_parser_output (
   assign number_in[1] = beat1_number;
   assign port_oldest[0] = port0_oldest;
   assign port_oldest[1] = port1_oldest;
+  assign arrived[0] = arrived0;
+  assign arrived[1] = arrived1;
   assign beat0_space = space[0];
   assign beat1_space = space[1];
 
@@ -151,11 +156,10 @@ module rxe_parser_output (
   // load marks
   // A mark holds the number of the next beat to arrive at each input port. It is taken from the
   // pin rather than a register, so that a beat accepted in the same cycle as the load at the
-  // top's pins is behind it. A beat numbered at
-  // or past the oldest mark's number waits at its queue head, and the mark leaves once both
-  // ports hold nothing older. The fence goes out in a cycle in which neither stream carries a
-  // beat, so the top can place it between the beats of the two sides. A port holds fewer than
-  // 16 beats, so five bits of number compare without ambiguity.
+  // top's pins is behind it. A later beat for the mark's slice waits at its queue head, and so
+  // does every later beat while a second mark waits, since it may be later than that one too.
+  // The oldest mark leaves once neither port holds an older beat, and the fence goes out in a
+  // cycle in which no beat for its slice leaves.
   localparam int MARKS = 4;
 
   logic [4:0] mark_number [MARKS][2];
@@ -163,6 +167,10 @@ module rxe_parser_output (
   logic [1:0] mark_read;
   logic [2:0] mark_count;
   logic [4:0] mark_head [2];
+  logic [1:0] mark_slice [MARKS];
+  logic [1:0] mark_head_slice;
+  logic [1:0] after_mark;
+  logic [4:0] spread [2];
   logic       mark_pending;
   logic       mark_leave;
   logic [1:0] mark_done;
@@ -173,8 +181,10 @@ module rxe_parser_output (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      hold[p] = mark_pending && !(5'(head_number[p] - mark_head[p]) >= 5'd16);
+      after_mark[p] = !(5'(head_number[p] - mark_head[p]) >= 5'd16);
+      hold[p] = mark_pending && after_mark[p] && (head_slice[p] == mark_head_slice || mark_count != 3'd1);
       mark_passed[p] = !(5'(oldest[p] - mark_head[p]) >= 5'd16);
+      spread[p] = 5'(arrived[p] - oldest[p]);
     end
   end
 
@@ -206,6 +216,7 @@ module rxe_parser_output (
     if (load_mark) begin
       mark_number[mark_write][0] <= arrived0;
       mark_number[mark_write][1] <= arrived1;
+      mark_slice[mark_write] <= load_slice;
     end
   end
 
@@ -214,9 +225,26 @@ module rxe_parser_output (
     if (mark_count == '0 || (mark_leave && mark_count == 3'd1)) begin
       mark_head[0] <= arrived0;
       mark_head[1] <= arrived1;
+      mark_head_slice <= load_slice;
     end else if (mark_leave) begin
       mark_head[0] <= mark_number[mark_read + 2'd1][0];
       mark_head[1] <= mark_number[mark_read + 2'd1][1];
+      mark_head_slice <= mark_slice[mark_read + 2'd1];
+    end
+  end
+
+  // number range
+  // A beat that leaves no output beat can leave a port while an older one still waits, so the
+  // numbers in a port are not bounded by what it holds. An input port stops taking beats while
+  // its numbers span 12 or more. Its ready follows this register by a cycle, and a beat reaches
+  // the count two cycles after its transfer, so the span stays below 16.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      number_room <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        number_room[p] <= (spread[p] < 5'd12);
+      end
     end
   end
 

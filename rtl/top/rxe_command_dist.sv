@@ -11,6 +11,7 @@ module rxe_command_dist
   input  logic [SLICE_COUNT-1:0]      slice_ready,
   output logic [SLICE_COUNT-1:0][127:0] slice_data,
   output logic                        load_mark,
+  output logic [1:0]                  load_slice,
   input  logic                        load_fence,
   output logic [SLICE_COUNT-1:0]      fence
 );
@@ -82,6 +83,7 @@ module rxe_command_dist
   end
 
   always_ff @(posedge clk) begin
+    load_slice <= cmd_data[127:126];
     if (mark_now) begin
       mark_slice[mark_write] <= cmd_data[127:126];
     end

@@ -203,6 +203,7 @@ module rxe_top
   logic [1:0]   pd1_verdict;
   logic [3:0]   credit;
   logic         load_mark;
+  logic [1:0]   load_slice;
   logic         load_fence;
   logic         cfg_valid;
   logic         cfg_ready;
@@ -250,6 +251,7 @@ module rxe_top
     .pd1_verdict (pd1_verdict),
     .crd_return  (credit),
     .load_mark   (load_mark),
+    .load_slice  (load_slice),
     .load_fence  (load_fence),
     .cfg_valid   (cfg_valid),
     .cfg_ready   (cfg_ready),
@@ -385,6 +387,7 @@ module rxe_top
     .slice_ready (slice_cmd_ready),
     .slice_data  (slice_cmd_data),
     .load_mark   (load_mark),
+    .load_slice  (load_slice),
     .load_fence  (load_fence),
     .fence       (fence)
   );

@@ -60,6 +60,7 @@ module tb;
     .pd1_verdict (),
     .crd_return  ('0),
     .load_mark   (1'b0),
+    .load_slice  ('0),
     .load_fence,
     .cfg_valid,
     .cfg_ready   (1'b1),
