@@ -312,34 +312,35 @@ beat of a command's last PDU was accepted at an input port does not replace
 that command, which completes as usual. A load accepted earlier may replace
 it, and the replaced command's completion is then optional.
 
-The first rule holds under any back-pressure. The second holds as long as
-the parser passes the command's last beat on within about 23 cycles. The
-parser stalls an input port as a whole while the beat at the head of that
-port's output queue is for a slice whose buffer of 64 parser beats is full,
-which happens when payload for that slice arrives faster than the slice
-writes it. A beat of several passes also delays the beats behind it on its
-port, by four cycles for each PDU header in it and one for each other
-section boundary. The second rule therefore holds when both of these
-conditions are met:
+Both rules hold under any back-pressure. A load is ordered against the input
+streams when its beat B is accepted: every beat accepted at either input port
+before that cycle is passed on to the slices ahead of the load, and every beat
+accepted in that cycle or later behind it. A load therefore waits until both
+ports have passed on every beat accepted before it, whatever its slice, and
+the payload for the load's slice accepted after it waits in the parser until
+then. Payload for other slices goes on while one load waits, and waits as well
+while two or more wait. The command port takes at most one more command beat
+after a beat B that leaves three loads waiting in this way, and none after
+that while three or more wait.
 
-* From 40 cycles before the command's last beat is accepted until 40 cycles
-  after, the port of that beat accepts no beat for a slice that has more
-  than 32 beats of payload accepted at the input ports and not yet written,
-  counting one more beat for every PDU that starts in them.
-* The command's last beat and the two beats accepted before it on its port
-  hold at most three PDU headers in all.
+An input port also stops taking beats once 11 beats have been accepted after
+the oldest beat that it still holds. It takes at most three more before
+``rx_ready`` falls, and ``rx_ready`` stays low until fewer than 11 are left
+behind that beat. A port holds at most ten beats, so this is seen only when a
+beat waits for its slice's buffer while later beats pass through without
+payload (configuration requests, PDUs of other types, beats of closed
+connections and dropped beats).
 
 Every beat B waits in its slice until the payload of that slice accepted
 before it has been taken, and a load also waits for a completion as stated
 above. ``cmd_ready`` can therefore be low for up to 2,900 + H + R cycles at a
-time for a beat B of one slice. H is the number of cycles in that time in
-which that slice is held by its ``awready``, ``wready`` or ``sts_ready`` or
-by the alarm, and R is the fabric's B response latency for that slice's
-outstanding bursts. A beat B of another slice behind it in the command path
-waits as long, and its own time counts from then. The host must take status
-words without waiting for ``cmd_ready``, because a load that waits for a
-completion keeps ``cmd_ready`` low until that completion's status word has
-been taken.
+time. H is the number of cycles in that time in which any slice is held by
+its ``awready``, ``wready`` or ``sts_ready`` or by the alarm, and R is the
+fabric's B response latency for the outstanding bursts of the slice of the
+waiting beat B. A beat B behind it in the command path waits as long, and its
+own time counts from then. The host must take status words without waiting
+for ``cmd_ready``, because a load that waits for a completion keeps
+``cmd_ready`` low until that completion's status word has been taken.
 
 Payload and protection information
 ----------------------------------

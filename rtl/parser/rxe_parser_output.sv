@@ -156,35 +156,43 @@ module rxe_parser_output (
   // load marks
   // A mark holds the number of the next beat to arrive at each input port. It is taken from the
   // pin rather than a register, so that a beat accepted in the same cycle as the load at the
-  // top's pins is behind it. A later beat for the mark's slice waits at its queue head, and so
-  // does every later beat while a second mark waits, since it may be later than that one too.
-  // The oldest mark leaves once neither port holds an older beat, and the fence goes out in a
-  // cycle in which no beat for its slice leaves.
+  // top's pins is behind it. A queue head that is later than a waiting mark of its own slice
+  // waits. The oldest mark leaves once neither port holds an older beat, and the fence goes out
+  // in a cycle in which no beat for its slice leaves.
+  // A port's done flag for a mark stays set once it is set. Until then the port holds a beat older
+  // than the mark, which bounds the span of its numbers, but after that its numbers may run on
+  // past the mark's by any amount.
   localparam int MARKS = 4;
 
   logic [4:0] mark_number [MARKS][2];
+  logic [1:0] mark_slice [MARKS];
+  logic [MARKS-1:0] mark_valid;
+  logic [1:0] mark_done [MARKS];
+  logic [1:0] mark_passed [MARKS];
   logic [1:0] mark_write;
   logic [1:0] mark_read;
   logic [2:0] mark_count;
-  logic [4:0] mark_head [2];
-  logic [1:0] mark_slice [MARKS];
-  logic [1:0] mark_head_slice;
-  logic [1:0] after_mark;
+  logic [1:0] head_done;
+  logic [1:0] after_mark [MARKS];
   logic [4:0] spread [2];
   logic       mark_pending;
   logic       mark_leave;
-  logic [1:0] mark_done;
-  logic [1:0] mark_passed;
 
   assign mark_pending = (mark_count != '0);
-  assign mark_leave = mark_pending && (&mark_done);
+  assign head_done = mark_done[mark_read];
+  assign mark_leave = mark_pending && (&head_done);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      after_mark[p] = !(5'(head_number[p] - mark_head[p]) >= 5'd16);
-      hold[p] = mark_pending && after_mark[p] && (head_slice[p] == mark_head_slice || mark_count != 3'd1);
-      mark_passed[p] = !(5'(oldest[p] - mark_head[p]) >= 5'd16);
       spread[p] = 5'(arrived[p] - oldest[p]);
+      hold[p] = 1'b0;
+      for (int e = 0; e < MARKS; e++) begin
+        mark_passed[e][p] = !(5'(oldest[p] - mark_number[e][p]) >= 5'd16);
+        after_mark[e][p] = mark_done[e][p] || !(5'(head_number[p] - mark_number[e][p]) >= 5'd16);
+        if (mark_valid[e] && after_mark[e][p] && head_slice[p] == mark_slice[e]) begin
+          hold[p] = 1'b1;
+        end
+      end
     end
   end
 
@@ -193,8 +201,11 @@ module rxe_parser_output (
       mark_write <= '0;
       mark_read <= '0;
       mark_count <= '0;
-      mark_done <= '0;
+      mark_valid <= '0;
       load_fence <= 1'b0;
+      for (int e = 0; e < MARKS; e++) begin
+        mark_done[e] <= '0;
+      end
     end else begin
       if (load_mark) begin
         mark_write <= mark_write + 2'd1;
@@ -207,7 +218,17 @@ module rxe_parser_output (
       end else if (!load_mark && mark_leave) begin
         mark_count <= mark_count - 3'd1;
       end
-      mark_done <= mark_passed & {2{mark_pending && !mark_leave}};
+      for (int e = 0; e < MARKS; e++) begin
+        if (load_mark && mark_write == 2'(e)) begin
+          mark_valid[e] <= 1'b1;
+          mark_done[e] <= '0;
+        end else if (mark_leave && mark_read == 2'(e)) begin
+          mark_valid[e] <= 1'b0;
+          mark_done[e] <= '0;
+        end else begin
+          mark_done[e] <= mark_done[e] | (mark_passed[e] & {2{mark_valid[e]}});
+        end
+      end
       load_fence <= mark_leave;
     end
   end
@@ -217,19 +238,6 @@ module rxe_parser_output (
       mark_number[mark_write][0] <= arrived0;
       mark_number[mark_write][1] <= arrived1;
       mark_slice[mark_write] <= load_slice;
-    end
-  end
-
-  // the oldest mark is kept in a register of its own, off the queue's read select
-  always_ff @(posedge clk) begin
-    if (mark_count == '0 || (mark_leave && mark_count == 3'd1)) begin
-      mark_head[0] <= arrived0;
-      mark_head[1] <= arrived1;
-      mark_head_slice <= load_slice;
-    end else if (mark_leave) begin
-      mark_head[0] <= mark_number[mark_read + 2'd1][0];
-      mark_head[1] <= mark_number[mark_read + 2'd1][1];
-      mark_head_slice <= mark_slice[mark_read + 2'd1];
     end
   end
 
