@@ -2661,6 +2661,47 @@ module rxe_tb;
     ready_low_limit = 0;
   endfunction
 
+  // rx_ready low stretches and command beat handshakes
+  longint rx_low [2];
+  longint rx_low_worst [2];
+  longint command_cycles[$];
+  longint rx0_low_cycles[$];
+  bit     rx0_trace;
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      rx_low[p] = 0;
+      rx_low_worst[p] = 0;
+    end
+    rx0_trace = 0;
+  end
+
+  always @(posedge clk) begin
+    if (judge && rst_n) begin
+      rx_low[0] = rx0_ready === 1'b0 ? rx_low[0] + 1 : 0;
+      rx_low[1] = rx1_ready === 1'b0 ? rx_low[1] + 1 : 0;
+      for (int p = 0; p < 2; p++) begin
+        if (rx_low[p] > rx_low_worst[p]) begin
+          rx_low_worst[p] = rx_low[p];
+        end
+      end
+      if (cmd_valid && cmd_ready) begin
+        command_cycles.push_back(longint'(cycle));
+      end
+    end else begin
+      rx_low[0] = 0;
+      rx_low[1] = 0;
+    end
+    if (judge && rst_n && rx0_trace && rx0_ready === 1'b0) begin
+      rx0_low_cycles.push_back(longint'(cycle));
+    end
+  end
+
+  function automatic void clear_rx_low();
+    rx_low_worst[0] = 0;
+    rx_low_worst[1] = 0;
+  endfunction
+
   function automatic void hold_axi(int slice, bit aw, bit w);
     aw_ready_percent[slice] = aw ? 0 : 100;
     w_ready_percent[slice] = w ? 0 : 100;
@@ -3094,8 +3135,7 @@ module rxe_tb;
     report_ready_low("fence_tickets");
   endtask
 
-  // Misses. A beat still inside the parser ten cycles after the load's beat B is not ahead of the
-  // fence. A full gearbox stops the whole parser port, and a beat of several PDUs delays the next one.
+  // late loads behind a full gearbox and behind other PDUs
 
   // Slice 0 is held for 200 cycles while port 0 sends a filler of slice 0 and A's PDU behind it
   // for slice 0, or interleaved with the filler's last nine beats for slice 2. A first round counts
@@ -3233,6 +3273,458 @@ module rxe_tb;
       wait_idle(4000, "passes");
     end
     report_ready_low("late_load_passes");
+  endtask
+
+  // loads against skipped beats, long holds and traffic
+  longint release_at;
+
+  // beats that port 0 takes while a slice fed an 8 KB filler is held on AW and W for 200 cycles
+  task automatic count_held_beats(int slice, output longint taken);
+    int conn_u;
+    int filler;
+    longint first;
+    longint hold_start;
+    conn_u = pick_conn();
+    model::open_connection(0, conn_u, 0, 0);
+    filler = new_command(slice, conn_u, 16, 512, -1);
+    model::append_h2c(conn_u, filler, 0, 8192, FAULT_NONE);
+    wait_cycles(COMMAND_LEAD + 8);
+    hold_axi(slice, 1, 1);
+    hold_start = longint'(cycle);
+    first = rx_accepted[0];
+    model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+    wait_until(hold_start + 200);
+    taken = rx_accepted[0] - first;
+    $display("port 0 took %0d beats with slice %0d held", taken, slice);
+    hold_axi(slice, 0, 0);
+    wait_idle(6000, "held beat count");
+  endtask
+
+  task automatic release_after(int slice, longint at);
+    wait_until(at);
+    release_at = longint'(cycle);
+    hold_axi(slice, 0, 0);
+  endtask
+
+  function automatic bit completion_due(int index);
+    int key;
+    key = command_key(index);
+    foreach (expected_completion[key][i]) begin
+      if (expected_completion[key][i].command == index && !expected_completion[key][i].optional) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the load must come at least 16 cycles after the old command's last beat
+  function automatic void check_lateness(string what, int index, longint last);
+    note_lateness(what, index, last);
+    if (commands[index].accept_cycle - last < 16) begin
+      model::fail($sformatf("%s: bench sent the load only %0d cycles after the old command's last beat", what,
+                            commands[index].accept_cycle - last));
+    end
+  endfunction
+
+  // The filler is swept so that in some rounds A's last beat waits at the head of port 0 for slice
+  // 2's buffer while the beats of the CapsuleCmd PDU behind it leave the port without payload.
+  task automatic test_skipped_beats_ahead();
+    int conn_u;
+    int conn_a;
+    int conn_o;
+    int conn_y;
+    int filler;
+    int blocks;
+    int ahead;
+    int skip;
+    int sent;
+    int old;
+    int fresh;
+    int stopped;
+    longint taken;
+    longint last;
+    longint passed;
+    longint resumed;
+    longint hold_start;
+    longint low_worst;
+    longint eleventh;
+    longint fall;
+    longint rise;
+    longint next_low;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    count_held_beats(2, taken);
+    stopped = 0;
+    low_worst = 0;
+    for (int round = 0; round < 16; round++) begin
+      conn_u = pick_conn();
+      conn_a = pick_conn();
+      conn_o = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(0, conn_u, 0, 0);
+      model::open_connection(0, conn_a, 0, 1);
+      model::open_connection(0, conn_o, 0, 0);
+      model::open_connection(1, conn_y, 1, 1);
+      ahead = int'(taken) - 26 + round / 2;
+      skip = 16 + round;
+      blocks = ahead * 64 / 512 + 2;
+      filler = new_command(2, conn_u, blocks, 512, -1);
+      sent = ahead * 64 - 24;
+      model::append_h2c(conn_u, filler, 0, sent, FAULT_NONE);
+      old = new_command(2, conn_a, 1, 512, -1);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      model::append_other(conn_o, 8'h04, 32'(64 * skip));
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(2, 1, 1);
+      hold_start = longint'(cycle);
+      clear_rx_low();
+      rx0_low_cycles.delete();
+      rx0_trace = 1;
+      model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+      model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 64, 64);
+      last = rx_scheduled[0];
+      model::schedule_burst(0, conn_o, model::pending_bytes(conn_o), 64, 64);
+      fork
+        release_after(2, hold_start + 200);
+      join_none
+      wait_accepted(0, last, 2000, "skipped beats ahead");
+      wait_until(accepted_at(0, last) + 16 + 6 * (round % 3));
+      fresh = model::create_command(2, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_command(fresh, 2000, "skipped beats ahead");
+      check_lateness("skipped beats ahead", fresh, accepted_at(0, last));
+      wait_until(hold_start + 201);
+      phase_name = "skipped beats ahead";
+      passed = 0;
+      while (last + passed < rx_accepted[0] && accepted_at(0, last + passed + 1) <= release_at) begin
+        passed++;
+      end
+      if (passed < longint'(skip)) begin
+        wait_accepted(0, last + passed + 1, 2000, "skipped beats ahead");
+        resumed = accepted_at(0, last + passed + 1) - release_at;
+      end else begin
+        resumed = 0;
+      end
+      $display("skipped beats ahead: A's last beat %0d cycles into the hold, %0d of %0d skipped beats taken before the release and the next %0d cycles after it, rx0_ready low for %0d cycles",
+               accepted_at(0, last) - hold_start, passed, skip, resumed, rx_low_worst[0]);
+
+      // A port that stops with skipped beats left holds a beat of slice 2 at or before A's last beat
+      // until the release. At least as many beats as were taken after A's last beat therefore lie
+      // behind its oldest beat, so it may take at most 14 of them before the release, and from the
+      // 11th on rx0_ready must stay low once it falls.
+      if (accepted_at(0, last) < hold_start + 200 && passed > 0 && passed < longint'(skip)) begin
+        stopped++;
+        if (passed > 14) begin
+          model::fail($sformatf("skipped beats ahead: port 0 took %0d beats after A's last beat while it held a beat of slice 2",
+                                passed));
+        end
+        if (passed >= 11) begin
+          eleventh = accepted_at(0, last + 11);
+          fall = -1;
+          rise = -1;
+          next_low = 0;
+          foreach (rx0_low_cycles[i]) begin
+            if (rx0_low_cycles[i] > eleventh && rx0_low_cycles[i] <= release_at) begin
+              if (fall < 0) begin
+                fall = rx0_low_cycles[i];
+              end else if (rise < 0 && rx0_low_cycles[i] != next_low) begin
+                rise = next_low;
+              end
+              next_low = rx0_low_cycles[i] + 1;
+            end
+          end
+          if (fall >= 0 && rise < 0 && next_low <= release_at) begin
+            rise = next_low;
+          end
+          if (fall < 0) begin
+            model::fail($sformatf("skipped beats ahead: rx0_ready stayed high from the 11th beat after A's last beat at cycle %0d to the release at %0d",
+                                  eleventh, release_at));
+          end else if (rise >= 0) begin
+            model::fail($sformatf("skipped beats ahead: rx0_ready fell at cycle %0d after 11 beats behind A's last beat and rose at %0d, before the release at %0d",
+                                  fall, rise, release_at));
+          end
+        end
+      end
+      rx0_trace = 0;
+      if (rx_low_worst[0] > low_worst) begin
+        low_worst = rx_low_worst[0];
+      end
+      model::append_h2c(conn_u, filler, sent, blocks * 512 - sent, FAULT_NONE);
+      model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+      wait_idle(6000, "skipped beats ahead");
+    end
+    if (stopped == 0) begin
+      model::fail("skipped beats ahead: in no round did port 0 stop with skipped beats behind A's last beat");
+    end
+    $display("FIGURE skipped_ahead_rounds_stopped %0d", stopped);
+    $display("FIGURE skipped_ahead_rx0_ready_low %0d", low_worst);
+    report_ready_low("skipped_ahead");
+  endtask
+
+  // A's last beat for slice 2 waits behind a beat of the held slice 0 while port 1 takes 28 to 31
+  // skipped beats after Y's load and then Y's PDU
+  task automatic test_skipped_beats_behind();
+    int conn_u;
+    int conn_a;
+    int conn_o;
+    int conn_y;
+    int filler;
+    int blocks;
+    int ahead;
+    int skip;
+    int sent;
+    int old;
+    int fresh;
+    int waited;
+    int conns[$];
+    longint taken;
+    longint last;
+    longint hold_start;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    count_held_beats(0, taken);
+    waited = 0;
+    for (int round = 0; round < 8; round++) begin
+      conn_u = pick_conn();
+      conn_a = pick_conn();
+      conn_o = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(0, conn_u, 0, 0);
+      model::open_connection(0, conn_a, 0, 1);
+      model::open_connection(1, conn_o, 0, 0);
+      model::open_connection(1, conn_y, 1, 1);
+      ahead = int'(taken) - 14 + round;
+      skip = 28 + round % 4;
+      blocks = (ahead + 9) * 64 / 512 + 2;
+      filler = new_command(0, conn_u, blocks, 512, -1);
+      sent = (ahead + 9) * 64 - 24;
+      model::append_h2c(conn_u, filler, 0, sent, FAULT_NONE);
+      old = new_command(2, conn_a, 1, 512, -1);
+      model::append_h2c(conn_a, old, 0, 512, FAULT_NONE);
+      model::append_other(conn_o, 8'h04, 32'(64 * skip));
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(0, 1, 1);
+      hold_start = longint'(cycle);
+      model::schedule_burst(0, conn_u, ahead * 64, 64, 64);
+      conns = '{conn_u, conn_a};
+      model::schedule_port(0, conns, ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      last = rx_scheduled[0];
+      fork
+        release_after(0, hold_start + 240);
+      join_none
+      wait_accepted(0, last, 2000, "skipped beats behind");
+      wait_until(accepted_at(0, last) + 16 + 4 * (round % 2));
+      fresh = model::create_command(2, commands[old].slot, conn_y, 1, 512, -1, 1, 1, 1);
+      model::issue_command(fresh);
+      wait_command(fresh, 2000, "skipped beats behind");
+      model::schedule_burst(1, conn_o, model::pending_bytes(conn_o), 64, 64);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(1, conn_y, model::pending_bytes(conn_y), 64, 64);
+      check_lateness("skipped beats behind", fresh, accepted_at(0, last));
+      wait_accepted(1, rx_scheduled[1] - 8, 2000, "skipped beats behind");
+      $display("skipped beats behind: A's last beat %0d and Y's first beat %0d cycles into a hold of 240, %0d skipped beats",
+               accepted_at(0, last) - hold_start, accepted_at(1, rx_scheduled[1] - 8) - hold_start, skip);
+      wait_until(hold_start + 240);
+      phase_name = "skipped beats behind";
+      if (completion_due(old)) begin
+        waited++;
+        $display("skipped beats behind: A's completion still due at the release");
+      end else begin
+        $display("skipped beats behind: A's completion posted before the release");
+      end
+      wait_cycles(1);
+      model::append_h2c(conn_u, filler, sent, blocks * 512 - sent, FAULT_NONE);
+      model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+      wait_idle(6000, "skipped beats behind");
+    end
+    if (waited == 0) begin
+      model::fail("skipped beats behind: A completed before the release in every round");
+    end
+    $display("FIGURE skipped_behind_rounds_waited %0d", waited);
+    report_ready_low("skipped_behind");
+  endtask
+
+  // slice 0 held on AW while slice 1 is loaded and fed on both ports
+  localparam int LONG_HOLD = 6000;
+
+  task automatic test_long_hold_other_slice();
+    int conn_0;
+    int conn_1;
+    int conn_2;
+    int conn;
+    int port;
+    int index;
+    int conns[$];
+    longint hold_start;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int p = 0; p < 4; p++) begin
+      b_delay_min[p] = 40;
+      b_delay_max[p] = 40;
+    end
+    conn_0 = pick_conn();
+    conn_1 = pick_conn();
+    conn_2 = pick_conn();
+    model::open_connection(0, conn_0, 1, 1);
+    model::open_connection(0, conn_1, 0, 1);
+    model::open_connection(1, conn_2, 1, 0);
+    index = new_command(0, conn_0, 32, 512, -1);
+    model::append_command(conn_0, index, 1024, 4096);
+    index = new_command(1, conn_1, 8, 512, -1);
+    model::append_command(conn_1, index, 256, 2048);
+    wait_cycles(COMMAND_LEAD + 8);
+    hold_axi(0, 1, 0);
+    hold_start = longint'(cycle);
+    clear_rx_low();
+    conns = '{conn_0, conn_1};
+    model::schedule_port(0, conns, ORDER_ROUND_ROBIN, 64, 256, 16, 64);
+    for (int k = 0; k < 9; k++) begin
+      wait_until(hold_start + 200 + 600 * k);
+      port = k % 3 == 2 ? 0 : 1;
+      conn = port == 0 ? conn_1 : conn_2;
+      index = new_command(1, conn, 1 + k % 4, 512, -1);
+      model::append_command(conn, index, 256, 2048);
+      model::schedule_burst(port, conn, model::pending_bytes(conn), 16, 64);
+    end
+    wait_until(hold_start + LONG_HOLD);
+    hold_axi(0, 0, 0);
+    wait_idle(30000, "long hold");
+    for (int p = 0; p < 4; p++) begin
+      b_delay_min[p] = 0;
+      b_delay_max[p] = 0;
+    end
+    $display("FIGURE long_hold_rx0_ready_low %0d", rx_low_worst[0]);
+    $display("FIGURE long_hold_rx1_ready_low %0d", rx_low_worst[1]);
+    report_ready_low("long_hold");
+  endtask
+
+  // workload connections, each round's loads sent while the last round streams
+  task automatic test_loads_in_traffic();
+    int conns[4];
+    int port_conns[$];
+    int index;
+    longint total;
+    int rounds;
+    rounds = 12;
+    start_run(10);
+    for (int s = 0; s < 4; s++) begin
+      conns[s] = pick_conn();
+      model::open_connection(s / 2, conns[s], 1, 1);
+    end
+    wait_sweep();
+    run_start = longint'(cycle);
+    wait_idle(4000, "loads in traffic start");
+    total = longint'(rounds) * 4 * 8 * 520;
+    set_window(total);
+    for (int round = 0; round < rounds; round++) begin
+      while (rx_queue[0].size() > 66 || rx_queue[1].size() > 66) begin
+        @(posedge clk);
+      end
+      for (int s = 0; s < 4; s++) begin
+        index = model::create_command(s, pick_slot(s), conns[s], 8, 512, 0, 1, 1, 1);
+        model::issue_command(index);
+        model::append_h2c(conns[s], index, 0, 4096, FAULT_NONE);
+      end
+      for (int port = 0; port < 2; port++) begin
+        port_conns = {conns[2 * port], conns[2 * port + 1]};
+        model::schedule_port(port, port_conns, ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      end
+    end
+    wait_idle(20000, "loads in traffic");
+    report_window("load_traffic_write_bytes_per_cycle");
+    $display("FIGURE load_traffic_write_ratio %0.4f", real'(measure_high_seen - measure_low_seen) /
+             real'(window_cycles) / real'(4 * SLICE_BYTES));
+    report_ready_low("load_traffic");
+  endtask
+
+  // five loads of slices 1 to 3 back to back while port 0 waits for slice 0's buffer
+  task automatic test_four_loads_waiting();
+    int conn_u;
+    int filler;
+    int slice;
+    int taken_while_waiting;
+    int conns[5];
+    int loads[5];
+    longint hold_start;
+    longint release_cycle;
+    longint low;
+    longint second_taken;
+    longint port_last;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int round = 0; round < 2; round++) begin
+      conn_u = pick_conn();
+      model::open_connection(0, conn_u, 0, 0);
+      filler = new_command(0, conn_u, 16, 512, -1);
+      model::append_h2c(conn_u, filler, 0, 8192, FAULT_NONE);
+      for (int i = 0; i < 5; i++) begin
+        conns[i] = pick_conn();
+        model::open_connection(1, conns[i], round, 1);
+      end
+      wait_cycles(COMMAND_LEAD + 8);
+      hold_axi(0, 1, round == 0);
+      hold_start = longint'(cycle);
+      model::schedule_burst(0, conn_u, model::pending_bytes(conn_u), 64, 64);
+      wait_cycles(150);
+      command_cycles.delete();
+      for (int i = 0; i < 5; i++) begin
+        slice = 1 + (i + round) % 3;
+        loads[i] = new_command(slice, conns[i], 1 + i % 2, 512, -1);
+        model::append_h2c(conns[i], loads[i], 0, 512 * (1 + i % 2), FAULT_NONE);
+        model::schedule_burst(1, conns[i], model::pending_bytes(conns[i]), 64, 64);
+      end
+      wait_command(loads[2], 200, "four loads");
+      phase_name = "four loads";
+      low = 0;
+      while (longint'(cycle) < hold_start + 400) begin
+        @(posedge clk);
+        low += longint'(cmd_ready === 1'b0);
+      end
+      release_cycle = longint'(cycle);
+      hold_axi(0, 0, 0);
+
+      // The bench cannot see when a load stops waiting. Port 0 is checked to take no beat from before
+      // the first beat B to the release, so it holds beats of slice 0 accepted before every load, and
+      // each load counts as waiting from its beat B to the release. Later command beats are not judged.
+      port_last = accepted_at(0, rx_accepted[0]);
+      if (port_last >= commands[loads[0]].accept_cycle || rx_queue[0].size() == 0) begin
+        model::fail($sformatf("four loads: port 0 did not stay stopped from the first beat B at cycle %0d to the release, last beat at %0d",
+                              commands[loads[0]].accept_cycle, port_last));
+      end
+
+      // one more command beat after the third beat B, then none to the release
+      taken_while_waiting = 0;
+      second_taken = -1;
+      foreach (command_cycles[i]) begin
+        if (command_cycles[i] > commands[loads[2]].accept_cycle && command_cycles[i] < release_cycle) begin
+          taken_while_waiting++;
+          if (taken_while_waiting == 2) begin
+            second_taken = command_cycles[i];
+          end
+        end
+      end
+      $display("four loads: third beat B at hold + %0d, %0d command beats taken after it before the release at hold + %0d, cmd_ready low %0d cycles of them",
+               commands[loads[2]].accept_cycle - hold_start, taken_while_waiting, release_cycle - hold_start, low);
+      if (taken_while_waiting > 1) begin
+        model::fail($sformatf("four loads: %0d command beats taken while three loads waited, the second at cycle %0d, beat B of the third at %0d",
+                              taken_while_waiting, second_taken, commands[loads[2]].accept_cycle));
+      end
+      if (low == 0) begin
+        model::fail("four loads: cmd_ready stayed high while three loads waited");
+      end
+      wait_idle(6000, "four loads");
+      for (int i = 3; i < 5; i++) begin
+        $display("four loads: load %0d of slice %0d accepted %0d cycles after the release", i + 1,
+                 commands[loads[i]].slice, commands[loads[i]].accept_cycle - release_cycle);
+      end
+    end
+    report_ready_low("four_loads");
   endtask
 
   // A miss leaves the queue head at least three cycles later than a hit. Six beats keep the pin register
@@ -3416,7 +3908,25 @@ module rxe_tb;
       "slots": test_slots();
       "backpressure": test_backpressure();
       "config": test_config();
-      "late_load": test_late_load();
+      "late_load": begin
+        test_late_load();
+        next_part();
+        test_late_load_full(0);
+        next_part();
+        test_late_load_full(1);
+        next_part();
+        test_late_load_passes();
+        next_part();
+        test_long_hold_other_slice();
+        next_part();
+        test_loads_in_traffic();
+        next_part();
+        test_skipped_beats_ahead();
+        next_part();
+        test_four_loads_waiting();
+        next_part();
+        test_skipped_beats_behind();
+      end
       "fence_holds": test_fence_holds();
       "fence_order": test_fence_order();
       "fence_ending": test_fence_ending();
@@ -3426,6 +3936,11 @@ module rxe_tb;
       "late_load_full": test_late_load_full(0);
       "late_load_shared": test_late_load_full(1);
       "late_load_passes": test_late_load_passes();
+      "skipped_beats_ahead": test_skipped_beats_ahead();
+      "skipped_beats_behind": test_skipped_beats_behind();
+      "long_hold_other_slice": test_long_hold_other_slice();
+      "loads_in_traffic": test_loads_in_traffic();
+      "four_loads_waiting": test_four_loads_waiting();
       "cache_order": test_cache_order();
       default: model::fail($sformatf("no test named %s", name));
     endcase
