@@ -489,3 +489,122 @@ stated apart from the completion wait only. The pairing of operation and
 fence beat is listed under what the model leaves out. Rule 1 of the
 message model no longer says that a load into a slot whose command has
 completed never waits, because every beat B now waits for its fence.
+
+Load marks through the parser
+-----------------------------
+
+The fence of the change above is placed a fixed time after beat B, and a
+beat accepted before the load that is still inside a parser port at that
+time reaches the gearbox behind it. The change under review moves the
+decision into the parser. The command path sends ``load_mark`` and
+``load_slice`` to the parser in the cycle after beat B is accepted and keeps
+the slice of each outstanding mark in a queue of four. Each parser port
+numbers its beats as they reach the pin register and carries the number
+through the input queue, the beat register, the pass stages and the output
+queue. A mark records the next number of each port. A later beat for the
+mark's slice waits at the head of its output queue (every later beat does
+while two or more marks wait), and once neither port holds a beat older than
+the mark, the mark leaves and ``load_fence`` goes out in a cycle in which no
+beat for that slice leaves. The top places the fence in the gearbox of the
+oldest outstanding slice with the delay of a beat (parser output register,
+fence register, gearbox fence register), so the ticket counts exactly the
+beats that left the parser before it. The command pins stop while three
+marks are outstanding. The review worked the cases below through the plan
+and the RTL by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 40
+
+   * - case
+     - argument
+     - verdict
+     - test
+   * - load under held ``awready`` and ``wready`` with traffic that fills
+       the gearbox, command on the held slice or on another slice of the
+       stalled port
+     - The mark waits for A's last beat wherever it waits in the port, and
+       payload of Y for the slice accepted from C on waits at the output
+       queue head until the mark leaves.
+     - holds
+     - ``late_load_full`` and ``late_load_shared`` (parts of the
+       ``late_load`` run), A's ``GOOD`` completion required
+   * - load behind a beat of eight PDU headers
+     - The passes of a beat keep its number, so the mark waits for the last
+       pass whatever the latency.
+     - holds
+     - ``late_load_passes``
+   * - load in the same cycle as the last beat
+     - A beat accepted before the cycle of beat B is ahead and one accepted
+       in that cycle or later is behind. A beat's payload and verdict
+       passes share its number and are never split by the fence.
+     - holds
+     - ``fences`` run (fence_order, offsets -3 to +3)
+   * - load to another slot of the same slice, load followed by beat B of
+       the same or another slice
+     - Marks leave in order and the top pairs each with the oldest slice in
+       its queue, so the n-th operation of a slice still meets the n-th
+       fence. A head that is later than the oldest mark but for another
+       slice may be later than a second mark too, so it waits while two or
+       more marks are outstanding.
+     - holds
+     - ``fences`` run (fence_order, fence_random)
+   * - deadlock
+     - Only beats later than the oldest mark wait, and every wait of an
+       earlier beat is on an even earlier beat: credits, the order of a
+       connection across ports (a later beat of the connection stays in its
+       input slots), the cache hand-over between ports, and the slice's own
+       fence and ``ending`` rules, which see no fence of a mark that has not
+       left.
+     - holds
+     - ``fences`` run (fence_random) and ``four_loads_waiting`` (part of
+       the ``late_load`` run)
+   * - beats that leave no output beat (PDUs of another type, closed
+       connections, configuration requests, bad beats) while an older beat
+       waits for credit
+     - Such beats leave the port while the older beat stays, so the span of
+       numbers in a port grows without bound, and with 5-bit numbers the
+       compare reverses after 16 of them. The fence then overtakes A's
+       verdict, or Y's payload passes ahead of its own fence. Fixed: an
+       input port stops taking beats while its numbers span 12 or more.
+       The ready follows the span by three cycles, so the span stays below
+       16.
+     - failed, fixed
+     - ``skipped_beats_ahead`` and ``skipped_beats_behind`` (parts of the
+       ``late_load`` run)
+   * - low time of ``cmd_ready``
+     - A mark waits for every earlier beat of both ports, whatever its
+       slice, so a load for a slice that is never held waits out a hold of
+       any slice whose payload came before it, and later command beats
+       back up behind its operation. The interface's bound now counts the
+       held cycles of every slice.
+     - failed, fixed in the interface
+     - ``long_hold_other_slice`` (part of the ``late_load`` run): slice 0
+       held 6,000 cycles, loads for slice 1, the longest low time against
+       the bound
+   * - cost of a load
+     - Each load costs the ports at least two output cycles for beats of
+       its slice. Holding every later beat, as first planned, would cost
+       every slice that much and stop both ports behind any credit stall.
+       Holding only beats of the mark's slice while one mark waits limits
+       the cost to that slice.
+     - holds, cost measured
+     - ``loads_in_traffic`` (part of the ``late_load`` run) prints the
+       write ratio with loads issued during traffic
+   * - outstanding marks
+     - The command path counts a mark in the cycle its beat B is accepted
+       and releases it a cycle after ``load_fence``, the parser counts it a
+       cycle later and releases it a cycle earlier, so the parser never
+       holds more than the four that the pins allow.
+     - holds
+     - ``four_loads_waiting``: five loads back to back behind a credit
+       stall, ``cmd_ready`` low while three wait, every command completed
+
+The numbers are five bits wide. A port holds at most ten beats (the pin
+register, two input slots, the beat register, four pass stages and two
+output queue entries), which is also the largest span of numbers when no
+beat leaves early. The alignment of the fence has no margin on the late
+side, so a register added between ``load_fence`` and the gearbox's fence
+input, such as one at a partition boundary, would count the first later
+beat of the slice into the ticket. The top's section of the specification
+states the register count.

@@ -2,7 +2,7 @@ Integration note
 ================
 
 Hagenia-RXE is one hard block of 377.406 x 490.59 um on ASAP7, clocked at
-714 ps. It holds the parser (``u_parser``, 65.07 x 488.43 um) on its west
+714 ps. It holds the parser (``u_parser``, 66.15 x 488.43 um) on its west
 edge, four slices (``u_slice_0`` to ``u_slice_3``, 221.508 x 108.27 um) on
 its east side, a column of eight SRAMs of its own between them, and the
 thermal sensor ``u_sensor`` between the second and the third slice.

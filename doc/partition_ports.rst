@@ -60,6 +60,20 @@ rxe_parser
      - in
      - 4
      - one pulse for each gearbox entry freed, bit N for gearbox N
+   * - ``load_mark``
+     - in
+     - 1
+     - a load's beat B was accepted at the command pins in the cycle before
+   * - ``load_slice``
+     - in
+     - 2
+     - the slice of that load, read with ``load_mark``
+   * - ``load_fence``
+     - out
+     - 1
+     - the oldest outstanding mark has left: every beat accepted before it
+       has left on ``pd0`` or ``pd1``, and no beat for its slice leaves in
+       this cycle
    * - ``cfg_valid``
      - out
      - 1

@@ -49,7 +49,7 @@ for a 256x64, 1,404.48 um² for a 256x128 and 1,556.10 um² for a 64x256.
      - 2,809.0
      - 18,056
      - 31,131
-     - 65.07 x 488.43
+     - 66.15 x 488.43
    * - ``rxe_top``
      - 69,399
      - about 18,500
@@ -63,17 +63,17 @@ Widths are a whole number of 0.054 um sites and heights a whole number of
 0.27 um rows, each with 1.08 um between the die edge and the core. The sizes
 follow from the outline and the strip:
 
-- The die width is 3.024 (west edge and port buffer column) + 65.07
-  (parser) + 2 x 2.16 (channels beside the strip) + 78.786 (strip) + 221.508
+- The die width is 3.024 (west edge and port buffer column) + 66.15
+  (parser) + 2 x 2.16 (channels beside the strip) + 77.706 (strip) + 221.508
   (slice) + 4.698 (east margin with its port buffer column), 377.406 um, and
   the height is 1.3 times that, 490.59 um.
 - The die height holds four slices, the band, two channels between slices
   and a margin of about 9.2 um at the north and south edges, where the
   command and status logic sits: 4 x 108.27 + 30.24 + 2 x 4.32 + 2 x 9.18 =
   490.59 um.
-- The parser spans the die height less 1.08 um at each end, 488.43 um, and
-  keeps its width of 65.07 um. It placed at 59.5% on the previous height of
-  478.44 um, so it comes to 58.3%.
+- The parser spans the die height less 1.08 um at each end, 488.43 um. Its
+  width of 65.07 um placed it at 59.8% until the load marks took it to 60.2%,
+  so it was widened by 20 sites to 66.15 um, where it places at 59.3%.
 - The strip holds the eight 64x256 (12,449 um²) and the top's cells at about
   62% density over the die height less the margins, which the 81 um width
   still covers after the gearboxes shrank.
@@ -88,7 +88,9 @@ whenever a level's placed utilization leaves 58% by more than 2 points. Since
 this round the command fences and later timing work took the synthesized
 counts to 88,226 (parser), 45,802 (slice) and 70,834 (top); the placed
 utilization stayed within 2 points of 58% (parser 59.8%, slice 59.2% in the
-release run), so the sizes were kept. The
+release run), so the sizes were kept. The load marks then took the parser to
+89,001 cells and 60.2%, and its 1.08 um of extra width came from the strip,
+which keeps the die and the slices' positions. The
 port buffer column west of the parser took its 1.728 um from the strip,
 which keeps the die and the slices' positions, and so the power straps and
 bumps laid out against them.

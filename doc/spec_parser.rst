@@ -347,6 +347,40 @@ gives one back. When the heads of both queues name one slice, one of them
 issues, alternating between the ports on each such conflict. Offset and
 verdict beats take credits as payload beats do.
 
+Load marks
+----------
+
+The top sends ``load_mark`` with ``load_slice`` in the cycle after a load's
+beat B was accepted at its pins, and the parser answers with ``load_fence``
+once every beat that either port accepted before that beat B has left on
+``pdN`` or left the port without an output beat.
+
+Each port numbers its beats, five bits wide, as they reach its pin register
+(``arrived``), and a beat's number goes with it through the input slots
+(the pop count gives the head's number), the beat register, stages D1, W,
+D2 and K, and the output queue. Every pass of a beat carries its number, and
+the stages keep their order, so the oldest beat in a port is the first valid
+one from the output queue's head back to K, D2, W, D1 and the beat register,
+or the head of the input slots.
+
+A mark records ``arrived`` of both ports, taken straight from the pin, in a
+queue of four. The oldest mark is kept in a register of its own. While it
+waits, a queue head numbered at or past it does not issue if it names the
+mark's slice, and no such head issues while two or more marks wait. A port
+is done when its oldest beat is numbered at or past the mark, and the mark
+leaves once both ports are done. ``load_fence`` is high for one cycle after
+that, in a cycle in which no beat for the mark's slice leaves. The done flags
+are cleared by the edge at which a mark leaves, so the next mark is judged on
+its own numbers.
+
+A beat that leaves no output beat (a configuration request, a PDU of another
+type, a beat of a closed connection or a bad beat) can leave while an older
+beat still waits in the output queue, so the numbers in a port can span more
+than the ten beats that it holds. Each port's ``rx_ready`` falls while its
+numbers span 12 or more. The span is registered and the ready follows it by
+a cycle, and a beat reaches ``arrived`` two cycles after its transfer, so
+the span never reaches 16 and the five-bit compares hold.
+
 Configuration
 -------------
 

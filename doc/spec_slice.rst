@@ -395,8 +395,10 @@ the packing stage), and an entry becomes at most three beats, so at most
 A beat costs at most 12 cycles in the lookup stage when every beat misses
 (detection, a victim drain of seven stages, write, read, capture and the
 move) and 2 more in the destination stage for a tail, so the beats ahead
-take at most 2,870 cycles. The fence's delay and path, the skid and the
-credit return add about 30 cycles. With H the cycles in which the slice is
+take at most 2,870 cycles. The fence's path, the parser's latency, the skid
+and the credit return add about 30 cycles. The fence also waits for the
+beats of every slice that the parser accepted before the beat B, which wait
+only while their own slice is held. With H the cycles in which any slice is
 held by its AXI ports, its status port or the alarm, and R the B response
 latency of the bursts that an ending slot waits for, ``cmd_ready`` is low
 for at most 2,900 + H + R cycles at a time.

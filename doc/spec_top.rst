@@ -137,7 +137,8 @@ Fences
 A fence marks the place of a command's beat B in the gearbox stream of its
 slice, so that the slice orders the command behind the payload accepted
 before it (see the slice's Command order). The command distribution sends
-``fence`` ten cycles after the transfer of the beat B at the pins. The
+``fence`` when the parser has passed on every beat accepted before the beat
+B (see Load marks below). The
 gearbox counts the entries that reach its second steering register
 (``entered``) and those that the packing stage takes (``taken``), seven bits
 each, and ``fence`` stores ``entered``, with the entry in the register at
@@ -155,12 +156,14 @@ beats B of one slice stand between the pins and the slice's lookup stage
 and its load register), so the queue never overflows. Entries in flight are
 at most 67, so seven-bit counts never wrap past a ticket.
 
-A payload beat accepted at an input port at cycle a reaches the second
-steering register at a + Lp + 2, where Lp is the parser's latency, and the
-fence of a beat B accepted at cycle C counts the entries there at C + 10. A
-beat accepted 16 or more cycles before the beat B is therefore ahead of the
-fence while Lp is at most 24, and payload accepted 16 or more cycles after it
-is always behind.
+A beat that leaves the parser at cycle t (``pdN_valid``) is in the first
+steering register at t + 1 and in the second at t + 2. A ``load_fence`` of
+the parser at cycle t passes one register in the command distribution and
+reaches the gearbox as ``fence`` at t + 2, so its ticket counts every entry
+that left the parser up to cycle t. No beat for the fence's slice leaves the
+parser in that cycle, and the beats after it are not counted. The alignment
+has no margin on the late side: a register added on this path, for example
+at a partition boundary, would count the next beat of the slice.
 
 SRAM access and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,12 +232,23 @@ An entry that holds no beat loads the head in every cycle, so neither the
 deliver bit from the pin stage nor the slice's ``cmd_ready`` reaches the word
 registers, and the entry to be read drives ``cmd_data``.
 
-Each beat B also starts a fence request. A register at the pins takes the
-transfer of a beat B with its slice bits, and the request passes a delay
-line of nine stages and a decode register before it reaches the gearbox of
-its slice as a one-cycle ``fence`` pulse, ten cycles after the transfer.
-The request is timed from the pins, so a beat B that waits in the command
-path does not move its fence.
+Load marks
+~~~~~~~~~~
+
+Each beat B also sends a mark to the parser. A register at the pins takes
+the transfer of a beat B as ``load_mark`` with its slice bits as
+``load_slice``, and the slice is written into a queue of four. The parser
+answers each mark in order with ``load_fence`` once neither of its ports
+holds a beat accepted before the beat B (Parser, Load marks). The answer is
+registered beside the pins (``fence_arrived``), and in the next cycle the
+gearbox of the slice at the head of the queue gets a one-cycle ``fence``
+pulse and the head leaves. The mark is taken at the pins, so a beat B that
+waits in the command path does not move its fence.
+
+The pin stage counts the marks that have not been answered, from the cycle of
+their transfer to the cycle after ``load_fence``. The skid's ready falls while
+three or more are outstanding, and a fourth beat B can still transfer in the
+cycle in which it falls, so the parser never holds more than its four marks.
 
 The slice's ``cmd_ready`` reaches only the registers beside the slice, so the
 pin stage works from two credits for each slice. A copy takes a credit, and the credit
@@ -258,8 +272,9 @@ offered.
    * - registers
      - placed
    * - ``u_command_dist.u_skid``, ``u_command_dist.credit``,
-       ``u_command_dist.fence_valid``, ``u_command_dist.fence_slice``,
-       ``u_command_dist.fence``
+       ``u_command_dist.load_mark``, ``u_command_dist.load_slice``,
+       ``u_command_dist.marks_out``, ``u_command_dist.mark_slice``,
+       ``u_command_dist.fence_arrived``, ``u_command_dist.fence``
      - at the ``cmd_`` pins
    * - ``u_command_dist.g_stage[N]`` (``full``, ``held``, ``taken``,
        ``write_entry``, ``read_entry``, ``entry``)

@@ -828,6 +828,12 @@ to the far slices) gets a register stage of the top beside the slice.
      -
      - 0
    * - ``rxe_parser``
+     - ``load_mark``, ``load_slice``, ``load_fence``
+     - command distribution
+     - 416
+     - 416
+     - 0
+   * - ``rxe_parser``
      - ``cfg_*``, ``cfg_event0``, ``cfg_event1``
      - ``rxe_config``
      - 416

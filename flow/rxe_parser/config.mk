@@ -25,8 +25,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
 
 # floorplan
-export DIE_AREA ?= 0 0 65.07 488.43
-export CORE_AREA ?= 1.08 1.08 63.99 487.35
+export DIE_AREA ?= 0 0 66.15 488.43
+export CORE_AREA ?= 1.08 1.08 65.07 487.35
 export FOOTPRINT_TCL = $(FLOW_LEVEL)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
