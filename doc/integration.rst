@@ -57,19 +57,19 @@ skew.
      - TT (ps)
      - FF (ps)
    * - ``rxe_top``
-     - 412.1
-     - 333.5
-     - 293.3
+     - 386.1
+     - 311.7
+     - 272.9
    * - ``rxe_parser``
-     - 246.2
-     - 191.9
-     - 163.5
+     - 255.1
+     - 199.9
+     - 170.8
    * - ``rxe_slice``
      - 211.3
      - 159.2
      - 132.3
 
-The figures are the mean register clock arrivals of the release sign-off run of commit 25d24dc, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
+The figures are the mean register clock arrivals of the record sign-off run of commit aa199df, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
 8 cycles of a running ``clk``. No port accepts a transfer from the fifth
 rising edge after it falls until the 256-cycle clear sweep after its rise
 has ended.
@@ -91,16 +91,16 @@ mid-height: ``VDDQ`` at (215.464, 245.295) um and ``VSSQ`` at
      - power at TT (mW)
      - static drop
    * - ``rxe_parser``
-     - 100.9
-     - 1.07%
+     - 101.1
+     - 0.86%
    * - ``rxe_slice`` (each)
-     - 47.9
+     - 47.8
      - 1.13%
    * - ``rxe_top`` with all levels
-     - 416.9
+     - 414.0
      - 1.41% ``VDD``, 1.36% ``VSS``
 
-Power is that of the testbench's workload in the release sign-off run of commit 25d24dc. The SRAMs and the sensor have typical-only views, so the power and
+Power is that of the testbench's workload in the record sign-off run of commit aa199df. The SRAMs and the sensor have typical-only views, so the power and
 drop figures are estimates.
 
 Measured figures
@@ -116,15 +116,15 @@ Measured figures
    * - keep-out clearance round the sensor
      - 5 um ring free of cells and of M1 to M4
      - ring clear: "5.0 um ring free of cells and of M1 to M4"
-     - floorplan check, release sign-off run of commit 25d24dc
+     - floorplan check, record sign-off run of commit aa199df
    * - quiet-rail static IR drop
      - 2%
      - 0.24% ``VDDQ``, 0.21% ``VSSQ`` (sign-off: 0.26%, 0.23%)
-     - quiet-rail check, release sign-off run of commit 25d24dc
+     - quiet-rail check, record sign-off run of commit aa199df
    * - alarm to stall
      - 3 cycles
      - 3 cycles
-     - testbench alarm run, release sign-off run of commit 25d24dc
+     - testbench alarm run, record sign-off run of commit aa199df
 
 Hand-off views
 --------------
@@ -172,9 +172,9 @@ top's folder. They are written from these figures:
 Open items
 ----------
 
-Every level has ``SIGNOFF PASS`` at the release bars in the release run of
-commit 25d24dc, which is release 1.0. Still listed in ``signoff/pending``:
-three testbench runs in which a command load replaces its command while
-that command's last beat waits inside a parser port (traffic outside the
-interface's stated late-load rule). The views in the hand-off record are
-from the release run's layouts.
+Every level has ``SIGNOFF PASS`` in the record sign-off run of commit
+aa199df, which orders command loads through the parser (load marks), and
+``signoff/pending`` is empty. Release 1.0 (commit 25d24dc) passed the
+release bars before that change, and the views in the hand-off record are
+from its layouts. No release run or hand-off has been made of the load
+marks design.

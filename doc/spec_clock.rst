@@ -135,8 +135,8 @@ capture edge, put 341 port registers up to 155 ps off the mean, and cost
 Measured figures
 ----------------
 
-The figures below are sign-off's, from the release sign-off run of commit
-25d24dc (runs, release 1.0 record), except the clock pin slew, which is
+The figures below are sign-off's, from the record sign-off run of commit
+aa199df (runs, load marks record), except the clock pin slew, which is
 the project's clock slew check on the same layouts. Latencies are at the
 register clock pins, midway between the early and late arrival, with 5% OCV
 and extracted wires, each level timed alone from its own clock pin. SRAM
@@ -151,36 +151,37 @@ timing rests on typical-only models and is an estimate.
      - ``rxe_top``
    * - mean latency of the registers (SS)
      - 211.3 ps
-     - 246.2 ps
-     - 412.1 ps
+     - 255.1 ps
+     - 386.1 ps
    * - mean latency of the registers (TT, FF)
      - 159.2 ps, 132.3 ps
-     - 191.9 ps, 163.5 ps
-     - 333.5 ps, 293.3 ps
+     - 199.9 ps, 170.8 ps
+     - 311.7 ps, 272.9 ps
    * - clock skew
      - 33.7 ps
-     - 29.7 ps
-     - 46.1 ps
+     - 35.6 ps
+     - 40.2 ps
    * - registers on port paths, farthest from the mean (limit 35.7 ps)
      - 19.7 ps
-     - 10.9 ps
-     - 19.8 ps
+     - 14.9 ps
+     - 16.9 ps
    * - slowest register clock pin at TT (limit 60 ps)
      - 45.7 ps
-     - 43.2 ps
-     - 42.4 ps
+     - 48.3 ps
+     - 34.7 ps
    * - worst setup slack at SS
      - +10.7 ps
-     - +33.2 ps
-     - +6.2 ps
+     - +29.0 ps
+     - +10.3 ps
    * - worst hold slack at FF
      - +14.6 ps
-     - +9.2 ps
-     - +5.7 ps
+     - +8.8 ps
+     - +6.1 ps
 
-Inside the top's tree, pins that are no register clock pins read up to
-142.5 ps at TT (``clkbuf_6_2__f_clk/A``); neither the clock slew check nor
-sign-off judges them.
+Inside the trees, pins that are no register clock pins read up to 93.8 ps
+(parser, ``clkbuf_1_1__f_clk/A``), 79.1 ps (slice) and 93.1 ps (top,
+``clkbuf_7_0_0_clk/A``) at TT; neither the clock slew check nor sign-off
+judges them.
 
 The top's tree on the routed layout of commit d19dcee spans 166 to 446 ps
 at SS by the tree builder's count, and its registers lie 149.5 ps apart by

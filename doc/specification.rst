@@ -55,14 +55,14 @@ Levels and units
      - units
    * - ``rxe_top``
      - 1
-     - 30,000; 70,834
+     - 30,000; 70,820
      - 8 x 64x256, sensor
      - ``rxe_gearbox`` (four, each with its input steering),
        ``rxe_command_dist``, ``rxe_status_merge``, ``rxe_config``,
        ``rxe_reset_sync``, ``rxe_sensor_if``
    * - ``rxe_parser``
      - 1 (``u_parser``)
-     - 60,000; 88,226
+     - 60,000; 88,997
      - 4 x 256x64
      - two port pipelines, context caches, connection state banks, digest
        checks, gearbox credits
@@ -73,8 +73,8 @@ Levels and units
      - command state, slot contexts, block rotator, guard and tags,
        protection field insertion, destination rotator, AXI write master
 
-The synthesized counts are sign-off's from the release run of commit 25d24dc, with
-``SLICE_BYTES`` at 32: 342,268 in all, 10% over the plan of about 310,000,
+The synthesized counts are sign-off's from the record run of commit aa199df, with
+``SLICE_BYTES`` at 32: 343,025 in all, 11% over the plan of about 310,000,
 while the parser and the top are well above their plans and the slices
 below. No function was cut or padded to move them.
 

@@ -316,6 +316,17 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - n/a
      - n/a
+   * - `load marks <load_marks.rst>`_
+     - every level
+     - ``make signoff`` from a clean clone of commit aa199df, the parser
+       widened to 66.15 um: SIGNOFF PASS at all three levels,
+       ``signoff/pending`` empty, every own check passed
+     - parser +29.0, slice +10.7, top +10.3
+     - 0
+     - +8.8, +14.6, +6.1 FF
+     - n/a
+     - 0
+     - cells 343,025 after synthesis
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
@@ -325,7 +336,12 @@ behind the payload accepted before them by fences in the gearbox streams,
 and a load waits for its slot's pending completion (design review, Command
 order against buffered payload). The first closing run was the first whole run on
 that RTL.
+It changed a second time for the three late-load runs that the fences
+missed: the parser now carries a mark of each load through its ports and
+answers when every beat accepted before the load has left it (design review,
+Load marks through the parser). The load marks run was the first whole run
+on that RTL.
 
-Every row of ``signoff.csv`` is from the closing run of commit 95880d4. The
-release run of commit 25d24dc was compared with it and matched, and the
-excerpts in ``signoff/`` are taken from the release run's reports.
+Every row of ``signoff.csv`` and the excerpts in ``signoff/`` are from the
+load marks run of commit aa199df. Release 1.0 of commit 25d24dc was compared
+with the closing run of commit 95880d4 and matched it.

@@ -1,6 +1,61 @@
 Flat timing across both levels
 ==============================
 
+Load marks run
+--------------
+
+``make flat-timing`` ran as one of the project's own checks of the record
+run of commit aa199df (runs, load marks record), on that run's routed
+layouts of every level, at 4 threads. The parser there is 66.15 um wide and
+has the load mark pins (``load_mark``, ``load_slice``, ``load_fence``).
+SRAM paths rest on typical-only views and are estimates.
+
+.. list-table:: Whole design, load marks run
+   :header-rows: 1
+
+   * - mode
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - shift
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+
+No path misses in either mode. The worst crossing of each partition copy,
+mode func (ps)::
+
+  u_parser   in  setup      85.7  rx1_valid -> u_parser/u_input1.pin_seen$_SDFF_PP0_/D
+  u_parser   out setup      51.9  u_parser/u_config.cfg_addr[14]$_DFFE_PP_/QN -> u_config.response_data[21]$_DFFE_PP_/D
+  u_slice_0  in  setup      37.5  axi0_wready -> u_slice_0/u_axi.axi_wdata[44]$_DFFE_PP_/D
+  u_slice_0  out setup      40.5  u_slice_0/u_axi.axi_wdata[105]$_DFFE_PP_/QN -> axi0_wdata[105]
+  u_slice_1  in  setup      38.1  axi1_wready -> u_slice_1/u_axi.axi_wdata[44]$_DFFE_PP_/D
+  u_slice_1  out setup      39.7  u_slice_1/u_axi.axi_wdata[105]$_DFFE_PP_/QN -> axi1_wdata[105]
+  u_slice_2  in  setup      37.4  axi2_wready -> u_slice_2/u_axi.axi_wdata[44]$_DFFE_PP_/D
+  u_slice_2  out setup      40.5  u_slice_2/u_axi.axi_wdata[105]$_DFFE_PP_/QN -> axi2_wdata[105]
+  u_slice_3  in  setup      28.1  u_command_dist.g_stage[3].read_entry$_SDFFE_PP0P_/QN -> u_slice_3/u_command.beat[74]$_DFF_P_/D
+  u_slice_3  out setup      41.0  u_slice_3/u_axi.axi_wdata[105]$_DFFE_PP_/QN -> axi3_wdata[105]
+  u_parser   in  hold       23.5  rx0_conn[0] -> u_parser/u_input0.pin_conn[0]$_DFF_P_/D
+  u_parser   out hold       27.6  u_parser/u_output.pd1_conn[1]$_DFF_P_/QN -> u_steer1.out_conn[1]$_DFFE_PP_/D
+  u_slice_0  in  hold       24.2  axi0_wready -> u_slice_0/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_0  out hold       32.1  u_slice_0/u_axi.axi_wdata[74]$_DFFE_PP_/QN -> axi0_wdata[74]
+  u_slice_1  in  hold       23.4  axi1_wready -> u_slice_1/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_1  out hold       28.8  u_slice_1/u_status.sts_data[63]$_DFF_P_/QN -> u_status_merge.g_stage[1].word[41]$_DFFE_PP_/D
+  u_slice_2  in  hold       24.2  axi2_wready -> u_slice_2/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_2  out hold       38.8  u_slice_2/u_axi.axi_wdata[74]$_DFFE_PP_/QN -> axi2_wdata[74]
+  u_slice_3  in  hold       24.6  axi3_wready -> u_slice_3/u_axi.axi_wdata[64]$_DFFE_PP_/D
+  u_slice_3  out hold       56.3  u_slice_3/u_axi.axi_wdata[74]$_DFFE_PP_/QN -> axi3_wdata[74]
+
+The parser's load group reads +159.2 ps setup and +133.9 ps hold on its
+inputs and +294.1 ps and +85.1 ps on its output in the assembled design.
+
 Closing run
 -----------
 

@@ -178,3 +178,18 @@ Survivors 92 (``touch`` stuck at 1) and 108 (the victim's rank compare
 stuck at 0) are caught by ``headers``. Survivor 0, the write-error clear at
 completion, stays argued in the testbench plan. Before the check was added
 the same sample gave 29 of 30 and 18 of 20 in the release run.
+
+Load marks run
+--------------
+
+The sign-off run of commit aa199df, with the load marks in the parser and
+the new parts of the ``late_load`` run, caught 28 of 30 and 17 of 20 at the
+parser, 27 and 18 at the slice, and 29 and 20 at the top. The top's only
+survivor is the slice write master's clear of the write-error bit, argued in
+the testbench plan. At the parser, the clock gate's test enable, the own
+write-back forward and the frame's ``data_type`` are survivors of earlier
+runs with their arguments. The reset of the load marks' done flags is new
+and equivalent (testbench plan, Mutants without a port test). A bit of the
+pass-result select ``frame_picked`` stuck at 1 survived here as it did in
+the release run (there as number 101); the check does not name the bit,
+and it has neither a case nor an argument.

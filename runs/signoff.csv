@@ -1,5 +1,9 @@
 name,figure,value
 rxe_parser,bench_alarm_cycles,3
+rxe_parser,bench_cache_hit_cycles_rx0,5
+rxe_parser,bench_cache_hit_cycles_rx1,5
+rxe_parser,bench_cache_miss_cycles_rx0,9
+rxe_parser,bench_cache_miss_cycles_rx1,9
 rxe_parser,bench_case_hop_gap1,8
 rxe_parser,bench_case_hop_gap2,6
 rxe_parser,bench_case_hop_gap3,5
@@ -8,26 +12,30 @@ rxe_parser,bench_case_hop_gap5,10
 rxe_parser,bench_case_hop_gap6,16
 rxe_parser,bench_case_hop_gap7,187
 rxe_parser,bench_case_s1_load_wait,2
-rxe_parser,bench_cycles,2287
+rxe_parser,bench_cycles,2289
 rxe_parser,bench_rx_bytes_per_cycle,128
-rxe_parser,bench_segment_write_bytes_per_cycle,90.922
+rxe_parser,bench_segment_write_bytes_per_cycle,91.444
 rxe_parser,bench_slice_bytes,32
 rxe_parser,bench_sweep_cycles,259
 rxe_parser,bench_write_bytes_per_cycle,128
 rxe_parser,bench_write_ratio,1
-rxe_parser,cell_area_um2,18214.5
-rxe_parser,core_area_um2,30591.2
-rxe_parser,die_area_um2,31782.1
+rxe_parser,cell_area_um2,18343.8
+rxe_parser,core_area_um2,31116.4
+rxe_parser,die_area_um2,32309.6
 rxe_parser,excepted_endpoints,0
 rxe_parser,exceptions,2
-rxe_parser,hold_slack_ns,0.009176
+rxe_parser,hold_slack_ns,0.008755
 rxe_parser,period_ns,0.714
-rxe_parser,power_mw,100.939
-rxe_parser,setup_slack_ns,0.03315
-rxe_parser,synth_cells,88226
-rxe_parser,timed_endpoints,83184
-rxe_parser,wire_length_um,809717
+rxe_parser,power_mw,101.114
+rxe_parser,setup_slack_ns,0.028966
+rxe_parser,synth_cells,88997
+rxe_parser,timed_endpoints,83826
+rxe_parser,wire_length_um,816504
 rxe_slice,bench_alarm_cycles,3
+rxe_slice,bench_cache_hit_cycles_rx0,5
+rxe_slice,bench_cache_hit_cycles_rx1,5
+rxe_slice,bench_cache_miss_cycles_rx0,9
+rxe_slice,bench_cache_miss_cycles_rx1,9
 rxe_slice,bench_case_hop_gap1,8
 rxe_slice,bench_case_hop_gap2,6
 rxe_slice,bench_case_hop_gap3,5
@@ -36,9 +44,9 @@ rxe_slice,bench_case_hop_gap5,10
 rxe_slice,bench_case_hop_gap6,16
 rxe_slice,bench_case_hop_gap7,187
 rxe_slice,bench_case_s1_load_wait,2
-rxe_slice,bench_cycles,2287
+rxe_slice,bench_cycles,2289
 rxe_slice,bench_rx_bytes_per_cycle,128
-rxe_slice,bench_segment_write_bytes_per_cycle,90.922
+rxe_slice,bench_segment_write_bytes_per_cycle,91.444
 rxe_slice,bench_slice_bytes,32
 rxe_slice,bench_sweep_cycles,259
 rxe_slice,bench_write_bytes_per_cycle,128
@@ -50,12 +58,16 @@ rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,2
 rxe_slice,hold_slack_ns,0.014612
 rxe_slice,period_ns,0.714
-rxe_slice,power_mw,47.8589
+rxe_slice,power_mw,47.8407
 rxe_slice,setup_slack_ns,0.010658
 rxe_slice,synth_cells,45802
 rxe_slice,timed_endpoints,63186
 rxe_slice,wire_length_um,481578
 rxe_top,bench_alarm_cycles,3
+rxe_top,bench_cache_hit_cycles_rx0,5
+rxe_top,bench_cache_hit_cycles_rx1,5
+rxe_top,bench_cache_miss_cycles_rx0,9
+rxe_top,bench_cache_miss_cycles_rx1,9
 rxe_top,bench_case_hop_gap1,8
 rxe_top,bench_case_hop_gap2,6
 rxe_top,bench_case_hop_gap3,5
@@ -67,41 +79,64 @@ rxe_top,bench_case_s1_load_wait,2
 rxe_top,bench_cmd_ready_bound_back_to_back,2902
 rxe_top,bench_cmd_ready_bound_fence_ending,0
 rxe_top,bench_cmd_ready_bound_fence_holds,2901
-rxe_top,bench_cmd_ready_bound_fence_random,3027
-rxe_top,bench_cmd_ready_bound_fence_tickets,3315
+rxe_top,bench_cmd_ready_bound_fence_random,3058
+rxe_top,bench_cmd_ready_bound_fence_tickets,3319
+rxe_top,bench_cmd_ready_bound_four_loads,3144
+rxe_top,bench_cmd_ready_bound_late_load_full,2901
+rxe_top,bench_cmd_ready_bound_late_load_passes,0
+rxe_top,bench_cmd_ready_bound_late_load_shared,0
+rxe_top,bench_cmd_ready_bound_load_traffic,2901
 rxe_top,bench_cmd_ready_bound_lone_beat_b,0
-rxe_top,bench_cmd_ready_bound_other_slice,3141
+rxe_top,bench_cmd_ready_bound_long_hold,7538
+rxe_top,bench_cmd_ready_bound_other_slice,3147
 rxe_top,bench_cmd_ready_bound_other_slot,0
 rxe_top,bench_cmd_ready_bound_same_cycle,0
+rxe_top,bench_cmd_ready_bound_skipped_ahead,2901
+rxe_top,bench_cmd_ready_bound_skipped_behind,0
 rxe_top,bench_cmd_ready_low_back_to_back,1
 rxe_top,bench_cmd_ready_low_fence_ending,0
-rxe_top,bench_cmd_ready_low_fence_holds,1
-rxe_top,bench_cmd_ready_low_fence_random,16
-rxe_top,bench_cmd_ready_low_fence_tickets,388
+rxe_top,bench_cmd_ready_low_fence_holds,6
+rxe_top,bench_cmd_ready_low_fence_random,67
+rxe_top,bench_cmd_ready_low_fence_tickets,278
+rxe_top,bench_cmd_ready_low_four_loads,275
+rxe_top,bench_cmd_ready_low_late_load_full,6
+rxe_top,bench_cmd_ready_low_late_load_passes,0
+rxe_top,bench_cmd_ready_low_late_load_shared,0
+rxe_top,bench_cmd_ready_low_load_traffic,7
 rxe_top,bench_cmd_ready_low_lone_beat_b,0
-rxe_top,bench_cmd_ready_low_other_slice,387
+rxe_top,bench_cmd_ready_low_long_hold,4610
+rxe_top,bench_cmd_ready_low_other_slice,278
 rxe_top,bench_cmd_ready_low_other_slot,0
 rxe_top,bench_cmd_ready_low_same_cycle,0
-rxe_top,bench_cycles,2287
+rxe_top,bench_cmd_ready_low_skipped_ahead,1
+rxe_top,bench_cmd_ready_low_skipped_behind,0
+rxe_top,bench_cycles,2289
+rxe_top,bench_load_traffic_write_bytes_per_cycle,106.539
+rxe_top,bench_load_traffic_write_ratio,0.8323
+rxe_top,bench_long_hold_rx0_ready_low,5806
+rxe_top,bench_long_hold_rx1_ready_low,5807
 rxe_top,bench_rx_bytes_per_cycle,128
-rxe_top,bench_segment_write_bytes_per_cycle,90.922
+rxe_top,bench_segment_write_bytes_per_cycle,91.444
+rxe_top,bench_skipped_ahead_rounds_stopped,10
+rxe_top,bench_skipped_ahead_rx0_ready_low,98
+rxe_top,bench_skipped_behind_rounds_waited,6
 rxe_top,bench_slice_bytes,32
 rxe_top,bench_sweep_cycles,259
 rxe_top,bench_write_bytes_per_cycle,128
 rxe_top,bench_write_ratio,1
-rxe_top,cell_area_um2,16454.3
+rxe_top,cell_area_um2,15412.1
 rxe_top,core_area_um2,183281
 rxe_top,die_area_um2,185152
 rxe_top,excepted_endpoints,196
 rxe_top,exceptions,8
-rxe_top,hold_slack_ns,0.005718
+rxe_top,hold_slack_ns,0.006055
 rxe_top,max_delays_ns,0.714
 rxe_top,multicycles,13
 rxe_top,outline_aspect,1.2999
 rxe_top,period_ns,0.714
-rxe_top,power_mw,416.87
-rxe_top,setup_slack_ns,0.006177
-rxe_top,synth_cells,70834
-rxe_top,timed_endpoints,97614
-rxe_top,wire_length_um,1.36124e+06
+rxe_top,power_mw,413.972
+rxe_top,setup_slack_ns,0.010308
+rxe_top,synth_cells,70820
+rxe_top,timed_endpoints,97588
+rxe_top,wire_length_um,1.32939e+06
 rxe_top,write_throughput_ratio,1

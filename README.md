@@ -16,95 +16,94 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-**Release 1.0 is commit 25d24dc.** `make signoff` with the release bars
-(`--release`: nothing may stand open, and the main figures must lie within
-2% of the [record](runs/signoff.csv)) was run whole from a clean clone of it
-with an empty build folder ([record](runs/release_1_0.rst)): every level was
-synthesized, laid out to GDS and signed off in both modes, and then the
-project's own checks ran in sequence on its build folder. `make handoff`
-then built and read back every level's views in the same clone
-([hand-off record](runs/handoff.rst)). All figures below come from that run
-unless the row says otherwise. Sign-off figures are from extracted
-parasitics; paths and power that touch the SRAMs and the sensor rest on
-typical-only views and are estimates.
+**The design is signed off at commit aa199df.** `make signoff` was run
+whole from a clean clone of it with an empty build folder
+([record](runs/load_marks.rst)): every level was synthesized, laid out to
+GDS and signed off in both modes, then the project's own checks ran on its
+build folder. It gave `SIGNOFF PASS` for `rxe_parser`, `rxe_slice` and
+`rxe_top`, every own check passed, and `signoff/pending` is empty. All
+figures below come from that run unless the row says otherwise. Sign-off
+figures are from extracted parasitics; paths and power that touch the SRAMs
+and the sensor rest on typical-only views and are estimates.
 
-**All three levels are signed off at the release bars**: `SIGNOFF PASS` for
-`rxe_parser`, `rxe_slice` and `rxe_top` with `--release`, the record check
-passed at each, and every one of the project's own checks passed. Three
-testbench runs outside the interface's stated late-load traffic still fail
-as listed misses (see Open below); they are the project's own runs, outside
-sign-off's run list. CI (`bash .ci/run`) on a clean clone of commit 5f27000,
-the release with the later testbench commit and records on top, gave
-26 passed, 0 failed and the same 3 open.
+**Release 1.0 is commit 25d24dc**, the design before the load marks, which
+passed the release bars (`--release`) and was handed off
+([release record](runs/release_1_0.rst), [hand-off record](runs/handoff.rst)).
+No release run or hand-off has been made of commit aa199df yet.
 
-The RTL changed after the freeze of commit b920974, for the failing
-`late_load` testbench run: command loads are now ordered behind the payload
-accepted before them by fences in the gearbox streams, and a load waits for
-its slot's pending completion (design review, Command order against
-buffered payload). Bench, coverage, mutants and equivalence ran again at
-every level on that RTL.
+The RTL changed twice after the freeze of commit b920974, each time for
+failing testbench runs of the interface's late-load rule. The first change
+placed a fence for each load in its gearbox stream a fixed time after the
+load (design review, Command order against buffered payload). That missed
+loads whose command's last beat still waited inside a parser port, so the
+parser now carries a mark of each load through its ports and answers when
+every beat accepted before the load has left it (design review, Load marks
+through the parser). Bench, coverage, mutants and equivalence ran again at
+every level on the new RTL, in the sign-off run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (CI's placed-slack check, clean checkout of commit 5f27000) | met |
-| setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +33.2 ps, top +6.2 ps | met |
-| hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +9.2 ps, top +5.7 ps | met |
-| whole sign-off run at the release bars | SIGNOFF PASS with `--release`, figures within 2% of the record | `SIGNOFF PASS` at all three levels (29, 29 and 30 checks passed), record check passed at each | met |
+| setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +29.0 ps, top +10.3 ps | met |
+| hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +8.8 ps, top +6.1 ps | met |
+| whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at all three levels (28, 28 and 29 checks passed), every own check passed | met |
 | router violations | none | 0 at every level | met |
+| late-load rule (interface, Commands) | a load 16 or more cycles after a command's last beat never replaces it, under any back-pressure | the `late_load` run and its eight parts pass | met in RTL |
 | write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
-| write throughput, segment runs | reported | 90.9 bytes per cycle over four slices | reported |
+| write throughput, loads during traffic | reported | 0.8323 of 4 x SLICE_BYTES (0.8690 with release 1.0's RTL) | reported |
+| write throughput, segment runs | reported | 91.4 bytes per cycle over four slices | reported |
 | alarm to stall | at most 3 cycles | 3 cycles (alarm check) | met |
-| die outline | parser 32,700, slice 24,700, top 191,000 um², top height/width 1.295 to 1.305 | 31,782, 23,983 and 185,152 um², 1.2999 | met |
+| die outline | parser 32,700, slice 24,700, top 191,000 um², top height/width 1.295 to 1.305 | 32,310, 23,983 and 185,152 um², 1.2999 | met |
 | channels between partitions | at most 10 um | widest 4.43 um | met |
 | sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring free of cells and of M1 to M4 wiring | met |
-| clock slew at register pins | 60 ps at TT | own check: top 42.4 ps, parser 43.2 ps, slice 45.7 ps | met |
-| SLVT share | at most 25% | parser 10.0%, slice 6.5%, top 11.9% (routed) | met |
-| static IR drop, core | 1.5% per level | parser 1.07%, slice 1.13%, top 1.41% `VDD`, 1.36% `VSS` | met |
+| placed utilization of the partitions | 58%, resized beyond 2 points | parser 59.3% (widened to 66.15 um), slice 59.2% | met |
+| clock slew at register pins | 60 ps at TT | own check: top 34.7 ps, parser 48.3 ps, slice 45.7 ps | met |
+| SLVT share | at most 25% | parser 7.3%, slice 6.5%, top 11.4% (routed) | met |
+| static IR drop, core | 1.5% per level | parser 0.86%, slice 1.13%, top 1.41% `VDD`, 1.36% `VSS` | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
-| coverage | 90% of lines and branches | parser 99.8/98.3%, slice 99.8/99.7%, top 99.8/99.2% | met |
-| mutants caught | 26 of 30, 14 of 20 control | parser 27 and 18, slice 27 and 18, top 29 and 18 (top 29 and 20 with the testbench of commit 441f23a, sign-off mutants check alone) | met |
+| coverage | 90% of lines and branches | parser 99.8/98.5%, slice 99.8/99.7%, top 99.8/99.2% | met |
+| mutants caught | 26 of 30, 14 of 20 control | parser 28 and 17, slice 27 and 18, top 29 and 20 | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
-| flat timing across both levels | 0 ps | no path misses in either mode; worst crossing +26.8 ps setup, +16.6 ps hold ([record](runs/flat_timing.rst)) | met |
-| power at TT, workload | reported | parser 100.9 mW, slice 47.9 mW, top with all levels 416.9 mW (estimate: typical-only SRAM and sensor views) | reported |
-| cells | 310,000 planned | 342,268 after synthesis (parser 88,226, slices 4 x 45,802, top 70,834) | over the estimate |
+| flat timing across both levels | 0 ps | no path misses in either mode; worst crossing +28.1 ps setup, +23.4 ps hold ([record](runs/flat_timing.rst)) | met |
+| power at TT, workload | reported | parser 101.1 mW, slice 47.8 mW, top with all levels 414.0 mW (estimate: typical-only SRAM and sensor views) | reported |
+| cells | 310,000 planned | 343,025 after synthesis (parser 88,997, slices 4 x 45,802, top 70,820) | over the estimate |
 
 `SLICE_BYTES` is 32, the top of its range. The slices come to 45,802 cells
-against 55,000 planned, the parser to 88,226 against 60,000 and the top to
-70,834 against 30,000 (sign-off's synthesized counts): the total is
-10% over the plan while each level is far from its own estimate, and no
+against 55,000 planned, the parser to 88,997 against 60,000 and the top to
+70,820 against 30,000 (sign-off's synthesized counts): the total is
+11% over the plan while each level is far from its own estimate, and no
 function was cut or padded to move it.
 
-Closed in this round: release 1.0 itself (the release run and its
-hand-off views), and the flow's own finish report of the top, which now
-reads the extracted wires for each corner and the constraints again on
-them, so that CI's routed check of the top reads +2.40 ps of setup where it
-read -1.42 ps (the layouts did not change). After the release, commit
-441f23a added the cache order check to the testbench (at the end of the
-`headers` run), which catches the top's mutant survivors 92 and 108, the
-parser cache's victim choice, in sign-off's mutants check (20 of 20
-control mutants); the RTL and the layouts are those of the release.
+Closed in this round: the three late-load rows of `signoff/pending`
+(`late_load_full`, `late_load_shared`, `late_load_passes`). Each port of
+the parser numbers its beats, a load's mark waits until neither port holds
+an earlier beat, and the fence goes into the gearbox stream at that point.
+The review of the change found that beats leaving the parser without
+payload could wrap the 5-bit beat numbers and that the interface's
+`cmd_ready` bound no longer held; the testbench's new parts found a third
+fault (a port's numbers running past a waiting mark). All three were fixed
+before the sign-off run ([record](runs/load_marks.rst)). The parser grew to
+60.2% placed and was widened by 20 sites.
 
-Open, each listed in `signoff/pending` or in the run records:
+Open, each written down in the run records or the testbench plan:
 
-- The late-load rule holds only while the command's last beat leaves the
-  parser within about 23 cycles. A beat that waits in a parser port stalled
-  by a slice's full gearbox, or behind a beat of many PDU headers, reaches
-  the gearbox behind the load's fence, and the load replaces the command.
-  The interface states the traffic under which the rule holds. Three
-  testbench runs outside it fail and are listed misses
-  (`late_load_full`, `late_load_shared`, `late_load_passes`); closing them
-  needs a parser output that marks the beats accepted before a load.
-- Mutant survivors that no port test sees are argued in the
+- A waiting load holds the later payload of its slice at the parser's
+  output until both ports have passed on the beats before it, so a credit
+  stall of one slice also delays the other port's payload for a slice with
+  a waiting load, and loads sent during traffic cost about 4% of write
+  throughput against release 1.0's RTL (0.8323 against 0.8690 in
+  `loads_in_traffic`).
+- One mutant survivor of the parser, a bit of the pass-result select
+  stuck at 1, has neither a case nor an argument, because the check does
+  not name the bit. The others are argued in the
   [testbench plan](tb/README.rst).
-- 26,134 of the top's 113,871 placed cells are hold buffers, 11,318 of them
-  only on shift paths into scan inputs. The ECO stage's hold repair had 33
-  ends under its 7 ps margin but went on until nearly every end was over
-  11 ps, with 1,030 buffers where the worst end had passed the margin
-  after 62
+- The top holds 12,737 hold buffers of 100,096 placed cells (26,134 of
+  113,871 in release 1.0). The split by scan paths and the ECO stage's
+  overshoot past its margin were measured on the release layout only
   ([release record](runs/release_1_0.rst)).
-- Interior pins of the top's clock tree read up to 142.5 ps at TT; only
-  register clock pins are judged (42.4 ps against 60 ps).
+- Interior pins of the clock trees read up to 93.8 ps at TT; only register
+  clock pins are judged (48.3 ps worst against 60 ps).
+- No release run (`--release`) or hand-off of commit aa199df.
 
 ## Documents
 
@@ -125,7 +124,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks, and the listed misses (21 minutes on commit 5f27000, [record](runs/routed_ci.rst)) |
+| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (CI_TIME, [record](runs/routed_ci.rst)) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
