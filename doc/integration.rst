@@ -175,6 +175,6 @@ Open items
 Every level has ``SIGNOFF PASS`` in the record sign-off run of commit
 aa199df, which orders command loads through the parser (load marks), and
 ``signoff/pending`` is empty. Release 1.0 (commit 25d24dc) passed the
-release bars before that change, and the views in the hand-off record are
-from its layouts. No release run or hand-off has been made of the load
-marks design.
+release bars before that change. The hand-off record gives the views of
+both; those of commit aa199df were read back and passed at every level. No
+release run has been made of the load marks design.

@@ -1,13 +1,249 @@
 Hand-off views and their read-back
 ==================================
 
+Load marks design
+-----------------
+
+``make handoff`` ran after the load marks sign-off run of commit aa199df
+(runs, load marks record), in that run's clean clone and build folder, at 2
+threads, on its final layouts, into ``build/handoff``, in 21 minutes while
+CI ran beside it. The method is the one described under Release 1.0 below.
+The table is written by ``scripts/handoff_table.py`` from ``readback.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - findings
+     - unannotated nets
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - same as the constraints
+   * - ``rxe_parser``
+     - func
+     - SS
+     - 0
+     - 0
+     - 24.968
+     - 20.591
+     - same
+   * - ``rxe_parser``
+     - func
+     - TT
+     - 0
+     - 0
+     - 106.324
+     - 17.179
+     - same
+   * - ``rxe_parser``
+     - func
+     - FF
+     - 0
+     - 0
+     - 145.746
+     - 9.137
+     - same
+   * - ``rxe_parser``
+     - shift
+     - SS
+     - 0
+     - 0
+     - 3742.965
+     - 20.591
+     - same
+   * - ``rxe_parser``
+     - shift
+     - TT
+     - 0
+     - 0
+     - 3824.945
+     - 17.179
+     - same
+   * - ``rxe_parser``
+     - shift
+     - FF
+     - 0
+     - 0
+     - 3869.369
+     - 9.137
+     - same
+   * - ``rxe_slice``
+     - func
+     - SS
+     - 0
+     - 0
+     - 12.038
+     - 37.536
+     - same
+   * - ``rxe_slice``
+     - func
+     - TT
+     - 0
+     - 0
+     - 96.536
+     - 27.427
+     - same
+   * - ``rxe_slice``
+     - func
+     - FF
+     - 0
+     - 0
+     - 135.053
+     - 15.931
+     - same
+   * - ``rxe_slice``
+     - shift
+     - SS
+     - 0
+     - 0
+     - 3731.690
+     - 37.536
+     - same
+   * - ``rxe_slice``
+     - shift
+     - TT
+     - 0
+     - 0
+     - 3819.631
+     - 27.427
+     - same
+   * - ``rxe_slice``
+     - shift
+     - FF
+     - 0
+     - 0
+     - 3864.986
+     - 15.931
+     - same
+   * - ``rxe_top``
+     - func
+     - SS
+     - 0
+     - 0
+     - 10.974
+     - 29.355
+     - same
+   * - ``rxe_top``
+     - func
+     - TT
+     - 0
+     - 0
+     - 110.408
+     - 17.191
+     - same
+   * - ``rxe_top``
+     - func
+     - FF
+     - 0
+     - 0
+     - 146.721
+     - 7.607
+     - same
+   * - ``rxe_top``
+     - shift
+     - SS
+     - 0
+     - 0
+     - 651.125
+     - 29.355
+     - same
+   * - ``rxe_top``
+     - shift
+     - TT
+     - 0
+     - 0
+     - 669.476
+     - 17.191
+     - same
+   * - ``rxe_top``
+     - shift
+     - FF
+     - 0
+     - 0
+     - 682.404
+     - 7.607
+     - same
+
+``rxe_parser``: PASS.
+
+``rxe_slice``: PASS.
+
+``rxe_top``: PASS.
+
+Every level passed in both modes at SS, TT and FF, with the same two
+accepted findings at the top (the asynchronous reset pin and the reset
+synchronizer's first stage). The slack is that of the flow's extraction;
+sign-off read +10.3 ps setup at SS and +6.1 ps hold at FF at the top for the
+same layouts. The fault test was not repeated on these views. The slice's
+views have the checksums of release 1.0's, since its layout did not change,
+except the GDS, whose records carry their write date (not compared record
+by record this time).
+The SHA-256 of every file, as ``readback.txt`` lists them::
+
+  1ac2583c5994c6739fea196278c1bf4b5482d5584a1426acbfc0e0d4cd3534ad  rxe_parser/rxe_parser.gds
+  93db85bf1ff07677618ccf6ed59e7cd0ab84bd2c277ece216e4584e707ebf243  rxe_parser/rxe_parser.lef
+  bea9e333533b799dad7b0e6b317a61151ad563bb484dff4b98b1db7ec060e10e  rxe_parser/rxe_parser.v
+  eea407f3c4162e005a81cd124e32620e8c886390cd5babcfe6d3cb0afa379567  rxe_parser/rxe_parser_SS.lib
+  0e2db85acf825894c8cf50745ed4e8dac67cb6082b9a5ccd8a7c2ed5e286225f  rxe_parser/rxe_parser_SS.spef
+  ccd3a70d52ea0a077134d2f7aaf0ac550e483ce6be9d7d842754523c0d1519ba  rxe_parser/rxe_parser_func_SS.sdc
+  5cb26c495f756bdfca0722aea5abd14079e329698251ea6a1032ce160f284e07  rxe_parser/rxe_parser_shift_SS.sdc
+  e18d415f62d915737117a66fe1e8c9e6233b6d8c6ca01a499afd86f1f5e2f788  rxe_parser/rxe_parser_TT.lib
+  0e2db85acf825894c8cf50745ed4e8dac67cb6082b9a5ccd8a7c2ed5e286225f  rxe_parser/rxe_parser_TT.spef
+  bcbebae92252b6087a58e2fbddbc0034b97526a62fb44b3cf93b99807e5b60aa  rxe_parser/rxe_parser_func_TT.sdc
+  f6d7b9dbf885624b2c8f1dbdfccf68e092e2def65bffaedce891751d2f22944d  rxe_parser/rxe_parser_shift_TT.sdc
+  ded1ad509b74cc98c42b2bddd7d0d2df2df4c5e4e9a07cb646f4044fa483915d  rxe_parser/rxe_parser_FF.lib
+  0e2db85acf825894c8cf50745ed4e8dac67cb6082b9a5ccd8a7c2ed5e286225f  rxe_parser/rxe_parser_FF.spef
+  e4aa455557cda2ff2e9ef8b885dc7976d3095c0eac0d4162c21af1796f62bd71  rxe_parser/rxe_parser_func_FF.sdc
+  11d221d133e7860d78a1e92399f354332b9f67bce4d976367df720a651be3f93  rxe_parser/rxe_parser_shift_FF.sdc
+  8a0d44a2b484c605706021f1a8731f021c887fa9f1c00c6b3dbd5ab1406ec491  rxe_slice/rxe_slice.gds
+  42d9b1fd3483ecf31b1e9845c9aa088d1fda2a3982f7e376126fdcd2c2664201  rxe_slice/rxe_slice.lef
+  625d1373fe3795c77b6c9e112842db654709ede5fba7bd32b86090e6e0a1f728  rxe_slice/rxe_slice.v
+  1ee0bcbd538ffe4a636bddf1b5dbed67eb51b792d5fa33165ad27f54a66b766d  rxe_slice/rxe_slice_SS.lib
+  aaf5d50fd5e57854152f45824c65b5cf1ceb7878c6d050840a9d73d460e64301  rxe_slice/rxe_slice_SS.spef
+  ec190c3228e017a595e5bdbe8c31a9683e60c2fb34e448f7f7157a9594a4bbb8  rxe_slice/rxe_slice_func_SS.sdc
+  5363a0e90d122b50b9a009c2a5e34256b0eb87d5c803b522e68b870b0faef3dd  rxe_slice/rxe_slice_shift_SS.sdc
+  30a1c0767c4be2512a6b073bc24db78cb58e36e3ffccfff384d69e015c7dc1d3  rxe_slice/rxe_slice_TT.lib
+  aaf5d50fd5e57854152f45824c65b5cf1ceb7878c6d050840a9d73d460e64301  rxe_slice/rxe_slice_TT.spef
+  e3b6eda9b8ed006aa8e12fa33316efeba9ce146574bce1e9f9dc6f3719de0a2e  rxe_slice/rxe_slice_func_TT.sdc
+  5397786e65c7042500b3bd3f616d39852704e53014d73c150d53f282ddce7f30  rxe_slice/rxe_slice_shift_TT.sdc
+  607345edcde2127d8eefdfac13f95b1fefd43a655ba2a7b8235583f707b642f4  rxe_slice/rxe_slice_FF.lib
+  aaf5d50fd5e57854152f45824c65b5cf1ceb7878c6d050840a9d73d460e64301  rxe_slice/rxe_slice_FF.spef
+  b701337c679dabeed349324d68d38cf780b2c24ca3357caae81dd4f9d3955b9b  rxe_slice/rxe_slice_func_FF.sdc
+  88e4c2ee83f41bc6b99a634d7290528ddced72681d276a94c9dbf584277afca7  rxe_slice/rxe_slice_shift_FF.sdc
+  9e350d1c1c06c50c311fd56d9260027ff9a69978711aefeb3692828ec7cc4378  rxe_top/rxe_top.gds
+  f897beb0263d7288a84344f8e0974e23d0b65dd83867ede634f7599afc6eca33  rxe_top/rxe_top.lef
+  e5e86e420c260d883305e1ca427957ae1ee3447e541f2fc667e3782e0d256a93  rxe_top/rxe_top.v
+  5efa23a69089cb5fbefb87f491191c19d7ecf41286d888b1af91e24cd4dd651a  rxe_top/rxe_top_SS.lib
+  65f1cb51daf1da101d28df4d64c3a1c76ae1af1d0bdef07f51ed027eb7cbfd8b  rxe_top/rxe_top_SS.spef
+  a311606f37140186aa2fe0b436f75e370ca104ae851cfe95d2fd269a70d471d5  rxe_top/rxe_top_func_SS.sdc
+  f7069a52eedd98d5c48d295740da7fde4e4ca8bbade04fb27f6eec6ab1b1e99b  rxe_top/rxe_top_shift_SS.sdc
+  f39ae939cc16d51cdaec107587819124dfabc67d1f21c38cfe870d5aa41f2378  rxe_top/rxe_top_TT.lib
+  65f1cb51daf1da101d28df4d64c3a1c76ae1af1d0bdef07f51ed027eb7cbfd8b  rxe_top/rxe_top_TT.spef
+  28d605e51d7dc522f434e10ab4c99fcd174ec41c2217acebe08a1e4637ff1624  rxe_top/rxe_top_func_TT.sdc
+  26e2499a6784e8bb11a54a97baa8d5b9071e895fe7b3fde64cd31b63b96e8f9a  rxe_top/rxe_top_shift_TT.sdc
+  995f4857132bd7d54617e8ba9581ffdb0ccefbf8186fdf29dfa23f24798572e3  rxe_top/rxe_top_FF.lib
+  65f1cb51daf1da101d28df4d64c3a1c76ae1af1d0bdef07f51ed027eb7cbfd8b  rxe_top/rxe_top_FF.spef
+  c622d1b0877656676f6379c42e5bd058228cb3a6edc8f5228b4ff381cf74de38  rxe_top/rxe_top_func_FF.sdc
+  dba0af0f09c8cac7413ca2152122170c1ac1811169f6429bd1315e4f1d776680  rxe_top/rxe_top_shift_FF.sdc
+  7fea7675954914a152989f6c052aee9b8b26e8500816a5111e4425104c01ba2c  rxe_top/sensor/rxe_sensor.lef
+  cd269defe28ccf9d525277cc7b34f26e65a5790e187cacca8a3a6d09a33412ea  rxe_top/sensor/rxe_sensor.gds
+  926791e0f3903290538ecafd96c2426374b2f2a01313aba2aa0d1150daec4f59  rxe_top/sensor/rxe_sensor_model.sv
+  0acb5c9bc751f4bc7d5ff891ff42c3360e55d7c874c070815a772d90a3ecdf84  rxe_top/sensor/rxe_sensor_SS.lib
+  a045f1010d659c944baba8a266cb5f56996b60c87d0d5b29e5becbecd1abffee  rxe_top/sensor/rxe_sensor_TT.lib
+  92ba29dddd987c412ed2b4e325eea6c7ea784ef7390dc4e4a2b3502f95c71368  rxe_top/sensor/rxe_sensor_FF.lib
+
+Release 1.0
+-----------
+
 ``make handoff`` ran after the release run of commit 25d24dc (runs, release
 1.0 record), in that run's clean clone and build folder, at 2 threads, on
 the release run's final layouts, into ``build/handoff``. The table below is
 written by ``scripts/handoff_table.py`` from ``readback.txt``.
 
 Method
-------
+~~~~~~
 
 ``make handoff`` writes each level's views from its final layout into one
 folder a level, then reads every level back into OpenSTA, one mode and
@@ -32,7 +268,7 @@ in the slice at SS). The timer sessions read a copy of the sequential
 libraries without that condition, as sign-off does.
 
 Outcome
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +480,7 @@ the same layouts, and the GDS files differ only in the dates of their
 records.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The LEF abstracts are not read back beyond their use by the top's views. The
 SRAMs have no layout, so their GDS cells are empty. The sensor's GDS abstract
@@ -253,7 +489,7 @@ model of the top leaves out the exceptions with ``-to`` (the scan outputs'
 multicycle in func), so it is tighter there than the constraints.
 
 Checksums
----------
+~~~~~~~~~
 
 The SHA-256 of every file, as ``readback.txt`` lists them::
 

@@ -169,9 +169,10 @@ is signed off by this run.
 What stays open or unchecked
 ----------------------------
 
-- No ``--release`` run and no ``make handoff`` were made of commit aa199df;
-  release 1.0 (commit 25d24dc) stays the last release, without the load
-  marks.
+- No ``--release`` run was made of commit aa199df; release 1.0 (commit
+  25d24dc) stays the last release, without the load marks. ``make handoff``
+  ran on this run's layouts and read back PASS at every level (hand-off
+  record), without a repeat of its fault test.
 - Sign-off's mutants check left survivors that the testbench plan argues,
   and one that it does not: a bit of the parser's pass-result select
   (``frame_picked``) stuck at 1, for which the check names no bit. The new

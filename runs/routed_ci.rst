@@ -1,6 +1,26 @@
 Routed CI
 =========
 
+CI on the load marks design
+---------------------------
+
+``bash .ci/run`` ran on a fresh clone of commit 5ed547b (the load marks run's
+commit aa199df with its records on top) with an empty build folder and an
+empty ``HOME``, in 16 minutes 32 seconds, while ``make handoff`` ran at 2
+threads beside it: 26 passed, 0 failed and none open, since
+``signoff/pending`` is empty. The three late-load runs are no longer run
+apart; they are parts of the ``late_load`` run of the bench check. The
+routed reports::
+
+  routed rxe_parser: 0 violations (0 in the report), all nets routed: yes, setup 24.895 ps, hold 9.88287 ps
+  routed rxe_slice: 0 violations (0 in the report), all nets routed: yes, setup 10.995 ps, hold 15.779 ps
+  routed rxe_top: 0 violations (0 in the report), all nets routed: yes, setup 10.6386 ps, hold 7.59966 ps
+
+Placed slack read 0.00 ps WNS and TNS at the parser and the slice, and
+-20.29 ps WNS and -35.92 ps TNS at the top, against the -35.7 ps limit on
+WNS. Sign-off's mutants check caught 28 of 30 and 17 of 20 at the parser, 27
+and 18 at the slice, and 29 and 20 at the top, as in the sign-off run.
+
 CI after release 1.0
 --------------------
 

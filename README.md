@@ -26,10 +26,15 @@ figures below come from that run unless the row says otherwise. Sign-off
 figures are from extracted parasitics; paths and power that touch the SRAMs
 and the sensor rest on typical-only views and are estimates.
 
+CI (`bash .ci/run`) on a clean clone of commit 5ed547b, which adds these
+records to aa199df, gave 26 passed, 0 failed and none open.
+
 **Release 1.0 is commit 25d24dc**, the design before the load marks, which
 passed the release bars (`--release`) and was handed off
 ([release record](runs/release_1_0.rst), [hand-off record](runs/handoff.rst)).
-No release run or hand-off has been made of commit aa199df yet.
+No release run (`--release`) has been made of commit aa199df; `make handoff`
+was run on its sign-off layouts and read back PASS at every level in both
+modes ([hand-off record](runs/handoff.rst)).
 
 The RTL changed twice after the freeze of commit b920974, each time for
 failing testbench runs of the interface's late-load rule. The first change
@@ -43,6 +48,7 @@ every level on the new RTL, in the sign-off run.
 
 | target | limit | measured | state |
 |---|---|---|---|
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at the partitions, -20.3 ps at the top (CI's placed-slack check, clean clone of commit 5ed547b) | met |
 | setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +29.0 ps, top +10.3 ps | met |
 | hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +8.8 ps, top +6.1 ps | met |
 | whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at all three levels (28, 28 and 29 checks passed), every own check passed | met |
@@ -103,7 +109,8 @@ Open, each written down in the run records or the testbench plan:
   ([release record](runs/release_1_0.rst)).
 - Interior pins of the clock trees read up to 93.8 ps at TT; only register
   clock pins are judged (48.3 ps worst against 60 ps).
-- No release run (`--release`) or hand-off of commit aa199df.
+- No release run (`--release`) of commit aa199df; the release bars were
+  last met by release 1.0.
 
 ## Documents
 
@@ -124,7 +131,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (CI_TIME, [record](runs/routed_ci.rst)) |
+| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (17 minutes on commit 5ed547b, [record](runs/routed_ci.rst)) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
