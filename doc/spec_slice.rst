@@ -368,8 +368,8 @@ Command order
 -------------
 
 Every beat B is matched with a fence beat (``in_kind`` 3) that the gearbox
-of the slice places behind the payload that reached it before the beat B
-(see the top level's Fences). The lookup stage takes a command operation
+of the slice places behind the payload that the input ports accepted before
+the beat B (see the top level's Fences and Load marks). The lookup stage takes a command operation
 only together with its fence beat, which goes no further, and a fence beat
 at the head of the input waits for its operation. Both streams are in
 order, so the n-th command operation of a slice always meets its n-th fence,
