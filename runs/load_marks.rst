@@ -78,6 +78,12 @@ synthesis (88,226 before) and placed at 60.2% at its width of 65.07 um, so it
 was widened by 20 sites to 66.15 um, where it places at 59.3%. The strip
 gave up the 1.08 um, and the top's outline did not change.
 
+The message model's rules do not change: it already requires that a load
+after a command's last PDU never replaces it, which the marks now keep in
+the RTL. The slot context model has no fence, as before. ``make model`` ran
+on commit 26bcfc5 and passed (command life 7,915,614 states in 86 s,
+parser state 37,083 in 45 s, slice context 680,510 in 58 s).
+
 Testbench
 ---------
 
