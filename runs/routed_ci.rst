@@ -20,6 +20,9 @@ Placed slack read 0.00 ps WNS and TNS at the parser and the slice, and
 -20.29 ps WNS and -35.92 ps TNS at the top, against the -35.7 ps limit on
 WNS. Sign-off's mutants check caught 28 of 30 and 17 of 20 at the parser, 27
 and 18 at the slice, and 29 and 20 at the top, as in the sign-off run.
+CI ran again on a fresh clone of commit 54c8e2b, which adds only records and
+documents, with the same outcome (26 passed, 0 failed, none open) in 16
+minutes 24 seconds.
 
 CI after release 1.0
 --------------------
