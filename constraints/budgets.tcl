@@ -3,6 +3,11 @@ set clock_period [dict create func 714 shift 5000]
 set setup_uncertainty 20
 set hold_uncertainty 8
 
+# Clock paths are held to 70 ps, about a tenth of the period, in both modes and at
+# every corner. Chip integration times the block with these constraints, so the
+# limit stands here and not only in the tree builder's settings.
+set clock_path_slew 70
+
 # port drive and load
 set port_driver BUFx4_ASAP7_75t_L
 set port_load 4

@@ -8,6 +8,7 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period [dict get $clock_period $sdc_mode] [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+set_max_transition -clock_path $clock_path_slew [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -219,8 +219,10 @@ Clock slew check
 ``scripts/check_clock_slew.sh LEVEL DEF SPEF`` reads a routed layout with
 its extracted parasitics at SS, TT and FF in the func and shift modes. It
 walks from the clock pin through buffers, inverters and clock gates to the
-register and SRAM clock pins, and reads the slew at every pin on the way.
-Where the SDC sets a clock-path transition, every pin is held to it at every
-corner. Otherwise the register and SRAM clock pins are held to 60 ps at TT.
-The check fails on a pin over the limit, on a missing input and on a report
-that gives no result.
+clock pins of registers, SRAMs, the sensor and the partitions, and reads the
+slew at every pin on the way. Every pin is held to the SDC's clock-path
+transition (70 ps) at every corner, and the register clock pins are also
+held to 60 ps at TT. The check fails on a pin over its limit, on constraints
+without a clock-path transition, on a missing input and on a report that
+gives no result. ``make signoff`` runs it on every level's final layout, and
+each report lists every pin with its slew (``build/LEVEL/clock_slew``).

@@ -445,8 +445,16 @@ command and status registers and the parser's clock pin. A second branch runs
 north and south in the east margin to the slices' clock pins, which are on
 their east edges at mid-height. The tree reaches each partition's clock pin
 early by that partition's insertion delay, so that registers at all levels
-are clocked together. The trees of all levels are built to the SDC's
-clock-path slew limit at SS and are measured at each corner and mode.
+are clocked together.
+
+Every level's constraints limit the transition on clock paths to 70 ps in
+both modes, about a tenth of the period. Chip integration times the block
+with the hand-off constraints, so the limit is written there rather than
+kept as a setting of the tree builder. A slow clock edge costs the period
+twice, in clock-to-output that grows with the edge and in OCV on a longer
+insertion. The trees are built to meet the limit at SS at every pin (Clock
+Trees), and the limit is measured at SS, TT and FF in both modes.
+Register clock pins are also held to 60 ps at TT, which sign-off requires.
 
 The balanced latency is set by the registers farthest from the clock pin.
 At about 43 ps per 100 um of tree at SS (300 ps for 700 um in finding R8 of

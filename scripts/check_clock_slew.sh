@@ -2,7 +2,7 @@
 # usage: scripts/check_clock_slew.sh LEVEL DEF SPEF [REPORT_DIR]
 # Reads the slew at every pin of the clock tree of a routed layout at SS, TT and FF in the func and
 # shift modes. Exits 0 when no pin is over the limit, 1 when one is, and 2 when an input or a report
-# is missing. CHECK_LIMIT (ps) replaces the limit for every pin at every corner.
+# is missing. CHECK_LIMIT (ps) replaces the limits for every pin at every corner.
 set -u
 level=${1:?level}
 def=${2:?def}
@@ -14,7 +14,7 @@ openroad=${OPENROAD:-openroad}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 
-# sign-off's clock-pin limit at the typical corner, where the SDC sets none
+# sign-off's limit at register clock pins at the typical corner
 typical_limit=60
 
 lefs="$platform/lef/asap7_tech_1x_201209.lef"
@@ -60,7 +60,7 @@ done
 [ $missing = 0 ] || exit 2
 
 mkdir -p "$out"
-rm -f "$out"/*.rpt "$out"/*.log
+rm -f "$out"/*
 # the three corners side by side, each mode in turn
 pids=()
 for corner in SS:slow TT:typical FF:fast; do

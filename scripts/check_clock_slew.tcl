@@ -25,18 +25,16 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# Without an SDC limit, sign-off's own limit holds at register clock pins at the typical corner.
+# Every pin of the tree is held to the SDC's limit at every corner, and register clock pins also to
+# sign-off's own limit at the typical corner. CHECK_LIMIT replaces both.
 set limit $::clock_path_limit
-set register_pins_only 0
-if { $limit == "" } {
-  if { $::env(CHECK_CORNER) == "TT" } {
-    set limit $::env(CHECK_TYPICAL_LIMIT)
-    set register_pins_only 1
-  }
+set sink_limit ""
+if { $::env(CHECK_CORNER) == "TT" } {
+  set sink_limit $::env(CHECK_TYPICAL_LIMIT)
 }
 if { [info exists ::env(CHECK_LIMIT)] && $::env(CHECK_LIMIT) != "" } {
   set limit $::env(CHECK_LIMIT)
-  set register_pins_only 0
+  set sink_limit ""
 }
 
 # pins of the tree, from each clock source through buffers, inverters and gates to the sinks
@@ -80,31 +78,37 @@ while { [llength $front] } {
 }
 
 set report [open $::env(CHECK_REPORT) w]
+set listing [open $::env(CHECK_REPORT).pins w]
 set worst 0
 set worst_pin ""
 set worst_sink 0
 set over 0
-set checked 0
 foreach entry $pins {
   lassign $entry pin sink
   set slew [get_property $pin slew_max]
+  set name [get_full_name $pin]
+  puts $listing "$name [format %.1f $slew] [expr { $sink ? "sink" : "tree" }]"
   if { $slew > $worst } {
     set worst $slew
-    set worst_pin [get_full_name $pin]
+    set worst_pin $name
   }
   if { $sink && $slew > $worst_sink } {
     set worst_sink $slew
   }
-  if { $limit == "" || ($register_pins_only && !$sink) } {
-    continue
-  }
-  incr checked
-  if { $slew > $limit } {
+  if { $limit != "" && $slew > $limit } {
     incr over
-    puts $report "over [get_full_name $pin] $slew"
+    puts $report "over $name $slew"
+  } elseif { $sink && $sink_limit != "" && $slew > $sink_limit } {
+    incr over
+    puts $report "over $name $slew (register clock pin at the typical corner)"
   }
 }
+close $listing
 set sinks [llength [lsearch -all -index 1 $pins 1]]
-puts $report "pins [llength $pins] sinks $sinks checked $checked limit [expr { $limit == "" ? "none" : $limit }] worst $worst at $worst_pin, at sinks $worst_sink"
-puts $report "result [expr { $over || !$sinks ? "FAIL" : "PASS" }] $over over"
+puts $report "pins [llength $pins] sinks $sinks limit [expr { $limit == "" ? "none" : $limit }]\
+  at sinks [expr { $sink_limit == "" ? "the same" : $sink_limit }] worst $worst at $worst_pin, at sinks $worst_sink"
+if { $limit == "" } {
+  puts $report "no clock-path transition limit in the constraints"
+}
+puts $report "result [expr { $over || !$sinks || $limit == "" ? "FAIL" : "PASS" }] $over over"
 close $report
