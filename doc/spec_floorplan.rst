@@ -69,7 +69,7 @@ follow from the outline and the strip:
   the height is 1.3 times that, 490.59 um.
 - The die height holds four slices, the band, two channels between slices
   and a margin of about 9.2 um at the north and south edges, where the
-  command and status logic sits: 4 x 108.27 + 30.24 + 2 x 4.32 + 2 x 9.18 =
+  command and status logic sits over the strip: 4 x 108.27 + 30.24 + 2 x 4.32 + 2 x 9.18 =
   490.59 um.
 - The parser spans the die height less 1.08 um at each end, 488.43 um. Its
   width of 65.07 um placed it at 59.8% until the load marks took it to 60.2%,
@@ -331,6 +331,15 @@ apart, so each row holds one buffer at most. An earlier placement that let
 the flow buffer these ports put 1,281 port buffers and 3,500 repair buffers
 into the east margin and overflowed it (2,530 of 4,246 overflowed tracks
 there), which the fixed places avoid.
+
+The margins north of ``u_slice_0`` and south of ``u_slice_3`` have no rows
+east of the strip. The placer had put slice 0's command stage into the
+margin over the slice, and its outputs turned back west into the corner and
+down the 2.16 um channel between the gearbox SRAMs and the slice to the
+slice's command pins. That corner overflowed at global route in most
+layouts (216 of about 300 overflowed gcells there, GRT-0116 in two of four
+trial layouts of the clock-path limit change). Without rows the margins
+keep their tracks for wires, and the command stages stay in the strip.
 
 The band east of the ring has a soft placement blockage, and the top's cells
 are placed at 70% density, against 62% in the partitions, so that the strip

@@ -47,7 +47,10 @@ export TNS_END_PERCENT = 100
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/rxe_parser.sdc
 export CTS_SRAM_MASTERS = fakeram_256x64
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) \
+# The tree builder aims its slew at register clock pins alone, and left trunk and gated-branch nets
+# of up to 250 um with 85 to 100 ps on their far pins at SS, so no clock wire runs longer than this.
+export CTS_BUF_DISTANCE = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) $(PNR_CTS_ARGS) \
   -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export POST_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -63,7 +63,11 @@ export CTS_BLOCK_MOST = 12
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts_prepare.tcl
 # Leaves behind the gearbox clock gates spread over 120 um at the default cluster size, which took their clock
 # pins to the 60 ps slew limit at TT.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets $(PNR_CTS_ARGS) \
+# The tree builder aims its slew at register clock pins alone. Its own spacing left two trunk nets
+# of 236 um at 92 and 98 ps on their far pins at SS, so no clock wire runs longer than this. At
+# 80 um a leaf net behind a gearbox gate still read 70.8 ps.
+export CTS_BUF_DISTANCE = 60
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) $(PNR_CTS_ARGS) \
   -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export POST_CTS_TCL = $(FLOW_COMMON)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

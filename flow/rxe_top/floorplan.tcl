@@ -139,6 +139,43 @@ set band_east [odb::dbBlockage_create $block [lindex $ring_box 2] \
   [expr { round($band_north * $dbu) }]]
 $band_east setSoft
 
+# margins and channels east of the strip
+# The placer put a slice's command stage into the margin over slice 0 or into the channel over slice 1,
+# and the stage's outputs then turned back west and down the channel beside the gearbox SRAMs to the
+# slice's pins. Those corners overflowed at global route or left 537 ps edges on the command pins, so
+# rows are cut out of the margins and channels east of the strip, which keep their tracks for wires.
+# The band keeps its rows for the clock entry.
+set margin_west [expr { round(($slice_x - $strip_channel) * $dbu) }]
+set margin_east [expr { round($slice_x * $dbu) + [[[lindex $slices 0] getMaster] getWidth] }]
+set band_rows [list [expr { round($band_south * $dbu) }] [expr { round($band_north * $dbu) }]]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { ([$box yMin] >= [lindex $band_rows 0] && [$box yMax] <= [lindex $band_rows 1]) ||
+       [$box xMax] <= $margin_west || [$box xMin] >= $margin_east } {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_west [$box xMin]
+  set row_east [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr { ($margin_west - $row_west) / $site_width }]
+  if { $west_sites > 0 } {
+    odb::dbRow_create $block ${name}_west $site $row_west $y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_start [expr { $row_west + (($margin_east - $row_west + $site_width - 1) / $site_width) * $site_width }]
+  set east_sites [expr { ($row_east - $east_start) / $site_width }]
+  if { $east_sites > 0 } {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+  }
+  incr cut
+}
+puts "floorplan: $cut rows cut east of the strip"
+
 foreach inst [concat $parser $slices $gearbox_rams $sensor] {
   $inst setPlacementStatus FIRM
 }
