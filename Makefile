@@ -56,9 +56,10 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 	grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$*/synth_results.txt
 
 # The flow starts from the synthesized netlist. Make is kept from redoing synthesis with -o, and a new
-# netlist or flow setting empties the flow's folder.
+# netlist or flow setting empties the flow's folder. The flow's own make runs serially, because some of
+# its files are written as side effects of other targets, and under -j it asks for them too early.
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$*/config.mk) \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$*/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/$*/orfs) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' $(PNR_FLOW_VARS_$*) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' PARTITION_VIEWS=$(abspath $(BUILD)/views) SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$*/synth.v) \
   -o $(abspath $(call orfs_results,$*))/1_2_yosys.v -o $(abspath $(call orfs_results,$*))/1_2_yosys.sdc
