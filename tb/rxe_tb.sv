@@ -1515,6 +1515,37 @@ module rxe_tb;
     end
   endtask
 
+  // P8: the headers of P7 naming an idle slot, or a slot whose command belongs to another connection
+  task automatic bad_tag_cases();
+    int idle_conns[8];
+    int other_conns[8];
+    int owner_conns[8];
+    int owner_commands[8];
+    int index;
+    int port_conns[$];
+    for (int i = 0; i < 8; i++) begin
+      idle_conns[i] = pick_conn();
+      other_conns[i] = pick_conn();
+      owner_conns[i] = pick_conn();
+      model::open_connection(i % 2, idle_conns[i], 1, i / 4);
+      model::open_connection(i % 2, other_conns[i], 1, i / 4);
+      model::open_connection(1 - i % 2, owner_conns[i], 0, 1);
+      index = model::create_command(i / 2, pick_slot(i / 2), idle_conns[i], 1, 512, -1, 0, 0, 0);
+      model::append_bad_header(idle_conns[i], index, 0, 512, FAULT_TTAG_HDGST);
+      owner_commands[i] = new_command(i / 2, owner_conns[i], 1, 512, -1);
+      model::append_bad_header(other_conns[i], owner_commands[i], 0, 512, FAULT_TTAG_HDGST);
+      port_conns = {idle_conns[i], other_conns[i]};
+      model::schedule_port(i % 2, port_conns, ORDER_RANDOM, 1, 64, 1, 64);
+    end
+    wait_idle(20000, "case P8 headers");
+
+    for (int i = 0; i < 8; i++) begin
+      model::append_h2c(owner_conns[i], owner_commands[i], 0, 512, FAULT_NONE);
+      model::schedule_burst(1 - i % 2, owner_conns[i], model::pending_bytes(owner_conns[i]), 1, 64);
+    end
+    wait_idle(20000, "case P8 commands");
+  endtask
+
   // sustained workload: each port alternates beat by beat between connections of two slices
   task automatic test_workload(int commands_per_slice, int pdu_bytes, int burst);
     int conns[4];
@@ -1807,6 +1838,7 @@ module rxe_tb;
       model::schedule_burst(i % 2, tag_conns[i], model::pending_bytes(tag_conns[i]), 1, 64);
     end
     wait_idle(20000, "case P7 commands");
+    bad_tag_cases();
 
     // a failed header with beats of its own and of another connection right behind it
     for (int round = 0; round < 16; round++) begin
