@@ -41,6 +41,10 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the middle of the east edge and drives one tree per level.
+The hand-off constraints of every level limit the transition on clock paths
+to 70 ps in both modes (``set_max_transition -clock_path``), and every pin of
+every tree meets it at SS, TT and FF. A clock that chip integration brings
+to ``clk`` must meet the same limit at the pin.
 Each level's port delays count from the mean clock arrival at its own
 registers, and the port registers stand within a few picoseconds of that
 mean (port skew 19.8 ps at the top, 10.9 ps in the parser and 19.7 ps in

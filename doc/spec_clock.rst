@@ -17,6 +17,8 @@ and M6 (M7 at the top), and the leaf nets on the signal layers.
      - BUFx12f, BUFx16f and BUFx24 in SLVT
    * - slew aim at register clock pins
      - 70 ps at SS
+   * - longest wire between two cells of the tree
+     - 60 um
    * - skew limit
      - 30 ps
    * - non-default rule
@@ -30,9 +32,15 @@ latency that every port budget carries. In the slice they gave 211 to
 tree builder picks from all thresholds, on the same placement. The clock
 buffers are about 1% of the cells, well inside the SLVT share.
 
-The slew aim of 70 ps at SS keeps the register clock pins under 60 ps at
-TT, which sign-off requires. The SDCs set no clock-path transition, so the
-SS aim is not itself a limit.
+The constraints limit every clock path to 70 ps (Clocking). The tree
+builder aims its slew at register clock pins only, and with its own spacing
+it left trunk and gated-branch nets of up to 250 um whose far pins read 85
+to 100 ps at SS (parser ``clkbuf_1_1__f_clk/A`` 99.8 ps, slice
+``clkbuf_leaf_0__015780_/A`` 85.1 ps, top ``clkbuf_7_0_0_clk/A`` 97.5 ps,
+layouts of commit aa199df). No wire of the tree now runs longer than 60 um
+between two of its cells. At 80 um a leaf net behind a gearbox clock gate
+at the top still read 70.8 ps. The shorter spacing adds buffers and levels,
+and the top's latency rises by about 30 ps.
 
 Structure
 ---------
