@@ -123,10 +123,11 @@ top-level testbench unless the row says otherwise.
        (BUFx12f 42 to 65 ps, BUFx4f 55 to 87 ps), and the limit holds at
        every corner and mode.
      - medium
-     - Trees are built to the SDC's clock-path slew limit at SS and measured
-       at every corner and mode.
-     - clock-slew check on each final layout, failing ``make signoff`` where
-       a pin is over
+     - Every level's constraints limit clock paths to 70 ps. Trees are built
+       to it at SS, with no tree wire longer than 60 um, and measured at
+       every corner and mode.
+     - clock-slew check on every pin of each final tree, failing
+       ``make signoff`` where a pin is over
    * - R11
      - The parser's ceiling of 120,000 cells is above the 110,000 that one
        sign-off level holds, a rough count reaches 80,000 before repair, and
