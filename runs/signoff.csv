@@ -19,18 +19,18 @@ rxe_parser,bench_slice_bytes,32
 rxe_parser,bench_sweep_cycles,259
 rxe_parser,bench_write_bytes_per_cycle,128
 rxe_parser,bench_write_ratio,1
-rxe_parser,cell_area_um2,18343.8
+rxe_parser,cell_area_um2,18502.5
 rxe_parser,core_area_um2,31116.4
 rxe_parser,die_area_um2,32309.6
 rxe_parser,excepted_endpoints,0
 rxe_parser,exceptions,2
-rxe_parser,hold_slack_ns,0.008755
+rxe_parser,hold_slack_ns,0.005253
 rxe_parser,period_ns,0.714
-rxe_parser,power_mw,101.114
-rxe_parser,setup_slack_ns,0.028966
+rxe_parser,power_mw,103.363
+rxe_parser,setup_slack_ns,0.034791
 rxe_parser,synth_cells,88997
 rxe_parser,timed_endpoints,83826
-rxe_parser,wire_length_um,816504
+rxe_parser,wire_length_um,823736
 rxe_slice,bench_alarm_cycles,3
 rxe_slice,bench_cache_hit_cycles_rx0,5
 rxe_slice,bench_cache_hit_cycles_rx1,5
@@ -51,18 +51,18 @@ rxe_slice,bench_slice_bytes,32
 rxe_slice,bench_sweep_cycles,259
 rxe_slice,bench_write_bytes_per_cycle,128
 rxe_slice,bench_write_ratio,1
-rxe_slice,cell_area_um2,10263.2
+rxe_slice,cell_area_um2,10254.8
 rxe_slice,core_area_um2,23275
 rxe_slice,die_area_um2,23982.7
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,2
-rxe_slice,hold_slack_ns,0.014612
+rxe_slice,hold_slack_ns,0.007584
 rxe_slice,period_ns,0.714
-rxe_slice,power_mw,47.8407
-rxe_slice,setup_slack_ns,0.010658
+rxe_slice,power_mw,47.8934
+rxe_slice,setup_slack_ns,0.010753
 rxe_slice,synth_cells,45802
 rxe_slice,timed_endpoints,63186
-rxe_slice,wire_length_um,481578
+rxe_slice,wire_length_um,476851
 rxe_top,bench_alarm_cycles,3
 rxe_top,bench_cache_hit_cycles_rx0,5
 rxe_top,bench_cache_hit_cycles_rx1,5
@@ -124,19 +124,19 @@ rxe_top,bench_slice_bytes,32
 rxe_top,bench_sweep_cycles,259
 rxe_top,bench_write_bytes_per_cycle,128
 rxe_top,bench_write_ratio,1
-rxe_top,cell_area_um2,15412.1
+rxe_top,cell_area_um2,15049.3
 rxe_top,core_area_um2,183281
 rxe_top,die_area_um2,185152
 rxe_top,excepted_endpoints,196
 rxe_top,exceptions,8
-rxe_top,hold_slack_ns,0.006055
+rxe_top,hold_slack_ns,0.007268
 rxe_top,max_delays_ns,0.714
 rxe_top,multicycles,13
 rxe_top,outline_aspect,1.2999
 rxe_top,period_ns,0.714
-rxe_top,power_mw,413.972
-rxe_top,setup_slack_ns,0.010308
-rxe_top,synth_cells,70820
+rxe_top,power_mw,412.165
+rxe_top,setup_slack_ns,0.019972
+rxe_top,synth_cells,70771
 rxe_top,timed_endpoints,97588
-rxe_top,wire_length_um,1.32939e+06
+rxe_top,wire_length_um,1.30902e+06
 rxe_top,write_throughput_ratio,1
