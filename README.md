@@ -16,41 +16,51 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-**The design is signed off at commit aa199df.** `make signoff` was run
-whole from a clean clone of it with an empty build folder
-([record](runs/load_marks.rst)): every level was synthesized, laid out to
+**The design is signed off at commit c8c3ab5.** `make -j 3 signoff
+SIGNOFF_ARGS="--record -j 10"` was run whole from a clean clone of it with
+an empty build folder and an empty home folder
+([record](runs/release_1_1.rst)): every level was synthesized, laid out to
 GDS and signed off in both modes, then the project's own checks ran on its
 build folder. It gave `SIGNOFF PASS` for `rxe_parser`, `rxe_slice` and
-`rxe_top`, every own check passed, and `signoff/pending` is empty. All
-figures below come from that run unless the row says otherwise. Sign-off
-figures are from extracted parasitics; paths and power that touch the SRAMs
-and the sensor rest on typical-only views and are estimates.
-
-CI (`bash .ci/run`) on a clean clone of commit 5ed547b, which adds these
-records to aa199df, gave 26 passed, 0 failed and none open.
+`rxe_top`, every own check passed, make ended with exit 0 after 2 hours 2
+minutes, and `signoff/pending` is empty. All figures below come from that
+run unless the row says otherwise. Sign-off figures are from extracted
+parasitics; paths and power that touch the SRAMs and the sensor rest on
+typical-only views and are estimates.
 
 **Release 1.0 is commit 25d24dc**, the design before the load marks, which
 passed the release bars (`--release`) and was handed off
 ([release record](runs/release_1_0.rst), [hand-off record](runs/handoff.rst)).
-No release run (`--release`) has been made of commit aa199df; `make handoff`
-was run on its sign-off layouts and read back PASS at every level in both
-modes ([hand-off record](runs/handoff.rst)).
+Release 1.1 is not made yet: its `--release` run, `make handoff` and the tag
+`release-1.1` follow on the records of commit c8c3ab5.
 
-The RTL changed twice after the freeze of commit b920974, each time for
-failing testbench runs of the interface's late-load rule. The first change
-placed a fence for each load in its gearbox stream a fixed time after the
-load (design review, Command order against buffered payload). That missed
-loads whose command's last beat still waited inside a parser port, so the
-parser now carries a mark of each load through its ports and answers when
-every beat accepted before the load has left it (design review, Load marks
-through the parser). Bench, coverage, mutants and equivalence ran again at
-every level on the new RTL, in the sign-off run.
+Changed since release 1.0:
+
+- Load marks. The parser carries a mark of each load through its ports
+  and answers when every beat accepted before the load has left it, which
+  closed the three late-load misses of release 1.0 (design review, Load
+  marks through the parser; [record](runs/load_marks.rst)). The RTL
+  changed twice after the freeze of commit b920974 for these runs, and
+  bench, coverage, mutants and equivalence ran again at every level.
+- Clock-path limit. Every level's constraints limit the transition on
+  clock paths to 70 ps in both modes, so the hand-off constraints carry it
+  to chip integration. The trees keep every wire between two of their
+  cells under 60 um, and the clock slew check holds every pin of every tree
+  to 70 ps at SS, TT and FF. On the layouts of commit aa199df the check
+  failed at every level (99.8, 85.1 and 97.5 ps at SS). The rebuilt top
+  trees moved the command stages into the margins and channels over the
+  slices, so the top's floorplan now has no rows there
+  ([record](runs/clock_path_limit.rst)).
+- The last parser mutant survivor (`frame_picked` stuck at 1) is caught by
+  the new testbench case P8.
+- The layout flows run serially inside a parallel make, so `make -j 3
+  signoff` works (see Building).
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at the partitions, -20.3 ps at the top (CI's placed-slack check, clean clone of commit 5ed547b) | met |
-| setup at SS, routed (sign-off) | 0 ps | slice +10.7 ps, parser +29.0 ps, top +10.3 ps | met |
-| hold at FF, routed (sign-off) | 0 ps | slice +14.6 ps, parser +8.8 ps, top +6.1 ps | met |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (placed-slack check on the run's placements) | met |
+| setup at SS, routed (sign-off) | 0 ps | slice +10.8 ps, parser +34.8 ps, top +20.0 ps | met |
+| hold at FF, routed (sign-off) | 0 ps | slice +7.6 ps, parser +5.3 ps, top +7.3 ps | met |
 | whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at all three levels (28, 28 and 29 checks passed), every own check passed | met |
 | router violations | none | 0 at every level | met |
 | late-load rule (interface, Commands) | a load 16 or more cycles after a command's last beat never replaces it, under any back-pressure | the `late_load` run and its eight parts pass | met in RTL |
@@ -61,35 +71,25 @@ every level on the new RTL, in the sign-off run.
 | die outline | parser 32,700, slice 24,700, top 191,000 um², top height/width 1.295 to 1.305 | 32,310, 23,983 and 185,152 um², 1.2999 | met |
 | channels between partitions | at most 10 um | widest 4.43 um | met |
 | sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring free of cells and of M1 to M4 wiring | met |
-| placed utilization of the partitions | 58%, resized beyond 2 points | parser 59.3% (widened to 66.15 um), slice 59.2% | met |
-| clock slew at register pins | 60 ps at TT | own check: top 34.7 ps, parser 48.3 ps, slice 45.7 ps | met |
-| SLVT share | at most 25% | parser 7.3%, slice 6.5%, top 11.4% (routed) | met |
-| static IR drop, core | 1.5% per level | parser 0.86%, slice 1.13%, top 1.41% `VDD`, 1.36% `VSS` | met |
+| placed utilization of the partitions | 58%, resized beyond 2 points | parser 59.3% (widened to 66.15 um), slice 59.1% | met |
+| clock-path transition, every tree pin | 70 ps at SS, TT and FF, both modes | own check at SS: parser 55.2 ps, slice 63.6 ps, top 60.3 ps | met |
+| clock slew at register pins | 60 ps at TT | own check: parser 40.5 ps, slice 43.9 ps, top 40.4 ps | met |
+| SLVT share | at most 25% | parser 10.0%, slice 6.1%, top 10.0% (routed) | met |
+| static IR drop, core | 1.5% per level | parser 0.96%, slice 0.98%, top 1.42% `VDD`, 1.36% `VSS` | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
 | coverage | 90% of lines and branches | parser 99.8/98.5%, slice 99.8/99.7%, top 99.8/99.2% | met |
-| mutants caught | 26 of 30, 14 of 20 control | parser 28 and 17, slice 27 and 18, top 29 and 20 | met |
+| mutants caught | 26 of 30, 14 of 20 control | parser 28 and 18, slice 27 and 18, top 29 and 20 | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
-| flat timing across both levels | 0 ps | no path misses in either mode; worst crossing +28.1 ps setup, +23.4 ps hold ([record](runs/flat_timing.rst)) | met |
-| power at TT, workload | reported | parser 101.1 mW, slice 47.8 mW, top with all levels 414.0 mW (estimate: typical-only SRAM and sensor views) | reported |
-| cells | 310,000 planned | 343,025 after synthesis (parser 88,997, slices 4 x 45,802, top 70,820) | over the estimate |
+| flat timing across both levels | 0 ps | no path misses in either mode; worst crossing +22.3 ps setup, +8.7 ps hold ([budgets](doc/partition_budgets.rst)) | met |
+| power at TT, workload | reported | parser 103.4 mW, slice 47.9 mW, top with all levels 412.2 mW (estimate: typical-only SRAM and sensor views) | reported |
+| cells | 310,000 planned | 342,976 after synthesis (parser 88,997, slices 4 x 45,802, top 70,771) | over the estimate |
 
 `SLICE_BYTES` is 32, the top of its range. The slices come to 45,802 cells
 against 55,000 planned, the parser to 88,997 against 60,000 and the top to
-70,820 against 30,000 (sign-off's synthesized counts): the total is
+70,771 against 30,000 (sign-off's synthesized counts): the total is
 11% over the plan while each level is far from its own estimate, and no
 function was cut or padded to move it.
-
-Closed in this round: the three late-load rows of `signoff/pending`
-(`late_load_full`, `late_load_shared`, `late_load_passes`). Each port of
-the parser numbers its beats, a load's mark waits until neither port holds
-an earlier beat, and the fence goes into the gearbox stream at that point.
-The review of the change found that beats leaving the parser without
-payload could wrap the 5-bit beat numbers and that the interface's
-`cmd_ready` bound no longer held; the testbench's new parts found a third
-fault (a port's numbers running past a waiting mark). All three were fixed
-before the sign-off run ([record](runs/load_marks.rst)). The parser grew to
-60.2% placed and was widened by 20 sites.
 
 Open, each written down in the run records or the testbench plan:
 
@@ -99,17 +99,20 @@ Open, each written down in the run records or the testbench plan:
   a waiting load, and loads sent during traffic cost about 4% of write
   throughput against release 1.0's RTL (0.8323 against 0.8690 in
   `loads_in_traffic`).
-- One mutant survivor of the parser, a bit of the pass-result select
-  stuck at 1, has neither a case nor an argument, because the check does
-  not name the bit. The others are argued in the
-  [testbench plan](tb/README.rst).
-- The top holds 12,737 hold buffers of 100,096 placed cells (26,134 of
-  113,871 in release 1.0). The split by scan paths and the ECO stage's
-  overshoot past its margin were measured on the release layout only
-  ([release record](runs/release_1_0.rst)).
-- Interior pins of the clock trees read up to 93.8 ps at TT; only register
-  clock pins are judged (48.3 ps worst against 60 ps).
-- No release run (`--release`) of commit aa199df; the release bars were
+- The testbench accepts, without requiring it, an abort verdict after a
+  header with a good TTAG that fails in the beat that carried its DATAO,
+  because the interface does not state when that abort is due. Aborts that
+  the design might send there wrongly go unseen. The parser's surviving
+  mutants are argued in the [testbench plan](tb/README.rst).
+- The top holds 8,838 hold buffers of 96,093 placed cells (12,737 of
+  100,096 at commit aa199df), most of them on scan `SI` paths. They are the
+  next work after release 1.1.
+- Flat timing's worst hold crossing fell from +23.4 to +8.7 ps (slice 1's
+  `axi1_wready`), and three boundary groups now take a few ps more than
+  their budget outside (slice `in` outputs -2.4 ps of setup, `sts` outputs
+  -8.2 ps and `axi` inputs -0.2 ps of hold against the partition alone),
+  all still positive flat. The budgets were left as they are.
+- No release run (`--release`) of commit c8c3ab5 yet; the release bars were
   last met by release 1.0.
 
 ## Documents
@@ -143,3 +146,9 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 
 `build/` holds every result and is not committed; a stage is redone when the
 content of its inputs changes.
+
+`make -j 3 signoff` is supported and was the record run of commit c8c3ab5:
+the parser and slice layouts run side by side with `THREADS` (4) cores each,
+every layout flow runs its own steps in order, and the own checks run their
+levels side by side. Sign-off itself runs one level at a time; give it cores
+with `SIGNOFF_ARGS="-j 10"`. Higher `-j` was not tried.
