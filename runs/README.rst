@@ -327,6 +327,28 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - cells 343,025 after synthesis
+   * - `clock-path limit <clock_path_limit.rst>`_
+     - rxe_top
+     - trial layouts of the clock-path limit: trees at 60, 80 and 100 um
+       spacing and the tree builder's own, with and without rows east of
+       the strip; kept: 60 um, margins and channels without rows
+     - -188.7 to +5.0 (flow's final report at +5.0)
+     - 0
+     - +5.2 (flow's report)
+     - GRT-0116 in two trials, none in the kept one
+     - 0
+     - 986 clock buffers
+   * - `release 1.1, record run <release_1_1.rst>`_
+     - every level
+     - ``make -j 3 signoff`` with ``--record`` from a clean clone of commit
+       c8c3ab5: SIGNOFF PASS at all three levels, ``signoff/pending``
+       empty, every own check passed, the clock-path check among them
+     - parser +34.8, slice +10.8, top +20.0
+     - 0
+     - +5.3, +7.6, +7.3 FF
+     - n/a
+     - 0
+     - cells 342,976 after synthesis
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
@@ -343,5 +365,5 @@ Load marks through the parser). The load marks run was the first whole run
 on that RTL.
 
 Every row of ``signoff.csv`` and the excerpts in ``signoff/`` are from the
-load marks run of commit aa199df. Release 1.0 of commit 25d24dc was compared
+record run of commit c8c3ab5 (release 1.1 record). Release 1.0 of commit 25d24dc was compared
 with the closing run of commit 95880d4 and matched it.

@@ -193,3 +193,15 @@ and equivalent (testbench plan, Mutants without a port test). A bit of the
 pass-result select ``frame_picked`` stuck at 1 survived here as it did in
 the release run (there as number 101); the check does not name the bit,
 and it has neither a case nor an argument.
+
+Release 1.1 record run
+----------------------
+
+The record run of commit c8c3ab5 drew the same sample. It caught 28 of 30
+and 18 of 20 at the parser, 27 and 18 at the slice, and 29 and 20 at the
+top. Mutant 105 of the parser (``frame_picked`` stuck at 1) forces bit 11
+of port 0's pass result, ``f_abort_on_fail``, and testbench case P8 in the
+``digests`` run now catches it. The survivors are those of the load marks
+run with their arguments: the clock gate's test enable and the own
+write-back forward (all), and the reset of the load marks' done flags and
+the frame's ``data_type`` (control).
