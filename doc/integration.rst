@@ -47,7 +47,7 @@ every tree meets it at SS, TT and FF. A clock that chip integration brings
 to ``clk`` must meet the same limit at the pin.
 Each level's port delays count from the mean clock arrival at its own
 registers, and the port registers stand within a few picoseconds of that
-mean (port skew 19.8 ps at the top, 10.9 ps in the parser and 19.7 ps in
+mean (port skew 25.3 ps at the top, 10.0 ps in the parser and 10.6 ps in
 the slice, sign-off's figure). The hand-off constraints carry the arrival at
 each corner as numbers. The table gives the mean insertion delay of each
 level's registers, which is also that of its port registers within the port
@@ -61,19 +61,19 @@ skew.
      - TT (ps)
      - FF (ps)
    * - ``rxe_top``
-     - 386.1
-     - 311.7
-     - 272.9
+     - 413.3
+     - 325.5
+     - 279.3
    * - ``rxe_parser``
-     - 255.1
-     - 199.9
-     - 170.8
+     - 256.8
+     - 200.6
+     - 171.2
    * - ``rxe_slice``
-     - 211.3
-     - 159.2
-     - 132.3
+     - 239.0
+     - 183.1
+     - 153.3
 
-The figures are the mean register clock arrivals of the record sign-off run of commit aa199df, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
+The figures are the mean register clock arrivals of the record sign-off run of commit c8c3ab5, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
 8 cycles of a running ``clk``. No port accepts a transfer from the fifth
 rising edge after it falls until the 256-cycle clear sweep after its rise
 has ended.
@@ -95,16 +95,16 @@ mid-height: ``VDDQ`` at (215.464, 245.295) um and ``VSSQ`` at
      - power at TT (mW)
      - static drop
    * - ``rxe_parser``
-     - 101.1
-     - 0.86%
+     - 103.4
+     - 0.96%
    * - ``rxe_slice`` (each)
-     - 47.8
-     - 1.13%
+     - 47.9
+     - 0.98%
    * - ``rxe_top`` with all levels
-     - 414.0
-     - 1.41% ``VDD``, 1.36% ``VSS``
+     - 412.2
+     - 1.42% ``VDD``, 1.36% ``VSS``
 
-Power is that of the testbench's workload in the record sign-off run of commit aa199df. The SRAMs and the sensor have typical-only views, so the power and
+Power is that of the testbench's workload in the record sign-off run of commit c8c3ab5. The SRAMs and the sensor have typical-only views, so the power and
 drop figures are estimates.
 
 Measured figures
@@ -120,15 +120,15 @@ Measured figures
    * - keep-out clearance round the sensor
      - 5 um ring free of cells and of M1 to M4
      - ring clear: "5.0 um ring free of cells and of M1 to M4"
-     - floorplan check, record sign-off run of commit aa199df
+     - floorplan check, record sign-off run of commit c8c3ab5
    * - quiet-rail static IR drop
      - 2%
      - 0.24% ``VDDQ``, 0.21% ``VSSQ`` (sign-off: 0.26%, 0.23%)
-     - quiet-rail check, record sign-off run of commit aa199df
+     - quiet-rail check, record sign-off run of commit c8c3ab5
    * - alarm to stall
      - 3 cycles
      - 3 cycles
-     - testbench alarm run, record sign-off run of commit aa199df
+     - testbench alarm run, record sign-off run of commit c8c3ab5
 
 Hand-off views
 --------------
@@ -177,8 +177,7 @@ Open items
 ----------
 
 Every level has ``SIGNOFF PASS`` in the record sign-off run of commit
-aa199df, which orders command loads through the parser (load marks), and
-``signoff/pending`` is empty. Release 1.0 (commit 25d24dc) passed the
-release bars before that change. The hand-off record gives the views of
-both; those of commit aa199df were read back and passed at every level. No
-release run has been made of the load marks design.
+c8c3ab5, which orders command loads through the parser (load marks) and
+limits clock paths to 70 ps, and ``signoff/pending`` is empty. Release 1.0
+(commit 25d24dc) passed the release bars before those changes. No release
+run has been made of commit c8c3ab5 yet.

@@ -57,20 +57,20 @@ Structure
    * - ``rxe_slice``
      - east edge, mid-height
      - 15,076 registers, 4 SRAMs
-     - 470
-     - 7
+     - 508
+     - 10
      - one buffer for each SRAM
    * - ``rxe_parser``
      - east edge, above the bank block
      - 20,049 registers, 4 SRAMs
-     - 557
-     - 8
+     - 705
+     - 11
      - one buffer for each SRAM
    * - ``rxe_top``
      - east edge, mid-height
      - 20,621 sinks, the five partition clock pins among them
-     - 643 (trial)
-     - 12
+     - 986
+     - 18
      - one buffer for each SRAM
 
 Clock gates sit in the tree as the tree builder places them, and the
@@ -144,7 +144,7 @@ Measured figures
 ----------------
 
 The figures below are sign-off's, from the record sign-off run of commit
-aa199df (runs, load marks record), except the clock pin slew, which is
+c8c3ab5 (runs, release 1.1 record), except the clock pin slew, which is
 the project's clock slew check on the same layouts. Latencies are at the
 register clock pins, midway between the early and late arrival, with 5% OCV
 and extracted wires, each level timed alone from its own clock pin. SRAM
@@ -158,38 +158,44 @@ timing rests on typical-only models and is an estimate.
      - ``rxe_parser``
      - ``rxe_top``
    * - mean latency of the registers (SS)
-     - 211.3 ps
-     - 255.1 ps
-     - 386.1 ps
+     - 239.0 ps
+     - 256.8 ps
+     - 413.3 ps
    * - mean latency of the registers (TT, FF)
-     - 159.2 ps, 132.3 ps
-     - 199.9 ps, 170.8 ps
-     - 311.7 ps, 272.9 ps
+     - 183.1 ps, 153.3 ps
+     - 200.6 ps, 171.2 ps
+     - 325.5 ps, 279.3 ps
    * - clock skew
-     - 33.7 ps
-     - 35.6 ps
-     - 40.2 ps
+     - 31.6 ps
+     - 24.4 ps
+     - 60.8 ps
    * - registers on port paths, farthest from the mean (limit 35.7 ps)
-     - 19.7 ps
-     - 14.9 ps
-     - 16.9 ps
+     - 10.6 ps
+     - 10.0 ps
+     - 25.3 ps
+   * - slowest pin of the tree at SS (limit 70 ps)
+     - 63.6 ps
+     - 55.2 ps
+     - 60.3 ps
    * - slowest register clock pin at TT (limit 60 ps)
-     - 45.7 ps
-     - 48.3 ps
-     - 34.7 ps
+     - 43.9 ps
+     - 40.5 ps
+     - 40.4 ps
+   * - clock power at TT, workload
+     - 6.81 mW
+     - 12.68 mW
+     - 13.26 mW
    * - worst setup slack at SS
-     - +10.7 ps
-     - +29.0 ps
-     - +10.3 ps
+     - +10.8 ps
+     - +34.8 ps
+     - +20.0 ps
    * - worst hold slack at FF
-     - +14.6 ps
-     - +8.8 ps
-     - +6.1 ps
+     - +7.6 ps
+     - +5.3 ps
+     - +7.3 ps
 
-Inside the trees, pins that are no register clock pins read up to 93.8 ps
-(parser, ``clkbuf_1_1__f_clk/A``), 79.1 ps (slice) and 93.1 ps (top,
-``clkbuf_7_0_0_clk/A``) at TT; neither the clock slew check nor sign-off
-judges them.
+Every pin of the trees is held to the clock-path limit at SS, TT and FF.
+The slowest at TT are 52.9 ps (slice), 44.5 ps (parser) and 52.4 ps (top).
 
 The top's tree on the routed layout of commit d19dcee spans 166 to 446 ps
 at SS by the tree builder's count, and its registers lie 149.5 ps apart by

@@ -451,8 +451,8 @@ length, as it does through the pad's vias. The points are generated from the
 top's layout, so they follow the straps when the floorplan moves.
 
 Sign-off's drop check on the routed top, with the partitions' own power,
-gives 1.41% on ``VDD`` and 1.36% on ``VSS`` against the top's 1.5% share
-(record sign-off run of commit aa199df, as in release 1.0; 1.38% and 1.33% in the whole run of
+gives 1.42% on ``VDD`` and 1.36% on ``VSS`` against the top's 1.5% share
+(record sign-off run of commit c8c3ab5; 1.41% and 1.36% in release 1.0, 1.38% and 1.33% in the whole run of
 commit 3a57a0b, at ``u_slice_0`` and ``u_slice_2``). It was
 2.92% and 4.07% on the grid with M8 and M9 at 21.6 um and one fed strap a
 pad, and 1.36% and 2.21% before the M7 pairs stood astride the slices' tap

@@ -55,7 +55,7 @@ Levels and units
      - units
    * - ``rxe_top``
      - 1
-     - 30,000; 70,820
+     - 30,000; 70,771
      - 8 x 64x256, sensor
      - ``rxe_gearbox`` (four, each with its input steering),
        ``rxe_command_dist``, ``rxe_status_merge``, ``rxe_config``,
@@ -73,8 +73,8 @@ Levels and units
      - command state, slot contexts, block rotator, guard and tags,
        protection field insertion, destination rotator, AXI write master
 
-The synthesized counts are sign-off's from the record run of commit aa199df, with
-``SLICE_BYTES`` at 32: 343,025 in all, 11% over the plan of about 310,000,
+The synthesized counts are sign-off's from the record run of commit c8c3ab5, with
+``SLICE_BYTES`` at 32: 342,976 in all, 11% over the plan of about 310,000,
 while the parser and the top are well above their plans and the slices
 below. No function was cut or padded to move them.
 
