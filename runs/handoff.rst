@@ -1,6 +1,236 @@
 Hand-off views and their read-back
 ==================================
 
+Clock-path limit design
+-----------------------
+
+``make handoff`` ran after the record run of commit c8c3ab5 (runs, release
+1.1 record), in that run's clean clone and build folder, at 2 threads, on
+its final layouts, into ``build/handoff``, in 22 minutes while CI ran beside
+it. The method is the one described under Release 1.0 below. Every level's
+hand-off constraints carry ``set_max_transition -clock_path 70`` in both
+modes at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - findings
+     - unannotated nets
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - same as the constraints
+   * - ``rxe_parser``
+     - func
+     - SS
+     - 0
+     - 0
+     - 32.148
+     - 22.291
+     - same
+   * - ``rxe_parser``
+     - func
+     - TT
+     - 0
+     - 0
+     - 105.463
+     - 11.846
+     - same
+   * - ``rxe_parser``
+     - func
+     - FF
+     - 0
+     - 0
+     - 141.340
+     - 3.136
+     - same
+   * - ``rxe_parser``
+     - shift
+     - SS
+     - 0
+     - 0
+     - 3747.893
+     - 22.291
+     - same
+   * - ``rxe_parser``
+     - shift
+     - TT
+     - 0
+     - 0
+     - 3821.711
+     - 11.846
+     - same
+   * - ``rxe_parser``
+     - shift
+     - FF
+     - 0
+     - 0
+     - 3860.579
+     - 3.136
+     - same
+   * - ``rxe_slice``
+     - func
+     - SS
+     - 0
+     - 0
+     - 13.416
+     - 41.901
+     - same
+   * - ``rxe_slice``
+     - func
+     - TT
+     - 0
+     - 0
+     - 85.031
+     - 23.980
+     - same
+   * - ``rxe_slice``
+     - func
+     - FF
+     - 0
+     - 0
+     - 127.616
+     - 9.312
+     - same
+   * - ``rxe_slice``
+     - shift
+     - SS
+     - 0
+     - 0
+     - 3736.115
+     - 41.901
+     - same
+   * - ``rxe_slice``
+     - shift
+     - TT
+     - 0
+     - 0
+     - 3816.871
+     - 23.980
+     - same
+   * - ``rxe_slice``
+     - shift
+     - FF
+     - 0
+     - 0
+     - 3861.192
+     - 9.312
+     - same
+   * - ``rxe_top``
+     - func
+     - SS
+     - 0
+     - 0
+     - 11.105
+     - 26.041
+     - same
+   * - ``rxe_top``
+     - func
+     - TT
+     - 0
+     - 0
+     - 112.735
+     - 14.972
+     - same
+   * - ``rxe_top``
+     - func
+     - FF
+     - 0
+     - 0
+     - 158.320
+     - 4.530
+     - same
+   * - ``rxe_top``
+     - shift
+     - SS
+     - 0
+     - 0
+     - 642.926
+     - 26.041
+     - same
+   * - ``rxe_top``
+     - shift
+     - TT
+     - 0
+     - 0
+     - 666.887
+     - 14.972
+     - same
+   * - ``rxe_top``
+     - shift
+     - FF
+     - 0
+     - 0
+     - 678.630
+     - 4.530
+     - same
+
+``rxe_parser``: PASS.
+
+``rxe_slice``: PASS.
+
+``rxe_top``: PASS.
+
+Every level passed in both modes at SS, TT and FF, with the same two
+accepted findings at the top. The slack is that of the flow's extraction;
+sign-off read +20.0 ps setup at SS and +7.3 ps hold at FF at the top for the
+same layouts. The fault test was not repeated on these views. The SHA-256
+of every file, as ``readback.txt`` lists them::
+
+  a383b7daab6284c8d897142ab504e806cdbc1e7655c1cd245fb3a8ab0ab5b567  rxe_parser/rxe_parser.gds
+  93db85bf1ff07677618ccf6ed59e7cd0ab84bd2c277ece216e4584e707ebf243  rxe_parser/rxe_parser.lef
+  48df62fd5bd3c7a5a18aedb902a67cfb800f32956f7128f94729560e35d66adf  rxe_parser/rxe_parser.v
+  b96d7e89769f5e54f32dc188c23db0367c311a10a8450a7d3408857f32b079bd  rxe_parser/rxe_parser_SS.lib
+  a3be4539cef00511a8f3fce1fb46ff56a73ae6544985be9b8a1233b397622a3b  rxe_parser/rxe_parser_SS.spef
+  e0b3b25c0a2a6adee13bc93329876907b2c56a9595c98f9912e0ba1e41f1308d  rxe_parser/rxe_parser_func_SS.sdc
+  a0858fa241d4bd37b565731ddc1eb6a21a5618c24040a62d17e60da58d052c0f  rxe_parser/rxe_parser_shift_SS.sdc
+  baefc609d6c4317379467ba4c689e8124d35044dbc2dceb3175ee4b2b0bd14f0  rxe_parser/rxe_parser_TT.lib
+  a3be4539cef00511a8f3fce1fb46ff56a73ae6544985be9b8a1233b397622a3b  rxe_parser/rxe_parser_TT.spef
+  bc285ccd445f55de9499fb42641b8c373b15d8458eb3a281a7f16b4b12992c60  rxe_parser/rxe_parser_func_TT.sdc
+  349082edc8c5aa155d49d31a7c30b56aa97983650337297cc5ad64cbc24aa45d  rxe_parser/rxe_parser_shift_TT.sdc
+  f3edaf350ca910dc31c0a772109c1818b13130c783e941aad6cb5b234e0d2586  rxe_parser/rxe_parser_FF.lib
+  a3be4539cef00511a8f3fce1fb46ff56a73ae6544985be9b8a1233b397622a3b  rxe_parser/rxe_parser_FF.spef
+  7f83dc55d5aa80e3967ec0dcbf46f9716dc5cf74202df373b9057814148f6b13  rxe_parser/rxe_parser_func_FF.sdc
+  2c238d0c2341f0ce7e034328623df6c55f0209f2bf5758e0500a63a59a8d271c  rxe_parser/rxe_parser_shift_FF.sdc
+  d0e3e1de6546250068d231b4912111de80911c4591d05cd378271508dbbe3ce9  rxe_slice/rxe_slice.gds
+  42d9b1fd3483ecf31b1e9845c9aa088d1fda2a3982f7e376126fdcd2c2664201  rxe_slice/rxe_slice.lef
+  bebb4cc8d7b23ed977f1dc5b3c2a271339ea0b2a1a76b1ecfeac2623c056e304  rxe_slice/rxe_slice.v
+  b664a718c5787b2ac63c2c058b871f5e260959ceaec8be866cd7bf5678d95130  rxe_slice/rxe_slice_SS.lib
+  35633062b85533bdfa9c5fa3259f6741a70e57ddd6b84ce3497346a98f5dbd94  rxe_slice/rxe_slice_SS.spef
+  7c719676387951455d05444e7c7924868b34cbcb6893dbaf43f1dfd427065afc  rxe_slice/rxe_slice_func_SS.sdc
+  371d37206fe06285f54c0b06d214f2594290c49a842988eeb68769ffe6004960  rxe_slice/rxe_slice_shift_SS.sdc
+  7d9e7c4cc69651a53a45c72e3bd3fa33001fe6c1e3934bacd8f92eee56042bba  rxe_slice/rxe_slice_TT.lib
+  35633062b85533bdfa9c5fa3259f6741a70e57ddd6b84ce3497346a98f5dbd94  rxe_slice/rxe_slice_TT.spef
+  39c28870116256c721285111acd577d2af9531e8cc87e3e05b45f2b9081092b9  rxe_slice/rxe_slice_func_TT.sdc
+  8bc417191d778282dcdd642ef5b3c59bbbb6d87a1302d0f7df010d26d2caa1fd  rxe_slice/rxe_slice_shift_TT.sdc
+  cca96cf5103c7efcbb714e3dc73c9a33c2cfc23eaaa638c710b475cd271a0d46  rxe_slice/rxe_slice_FF.lib
+  35633062b85533bdfa9c5fa3259f6741a70e57ddd6b84ce3497346a98f5dbd94  rxe_slice/rxe_slice_FF.spef
+  b788b8a6f4487d6fea05961f6619f48ce2102f89744a007dd32176c4afd6b952  rxe_slice/rxe_slice_func_FF.sdc
+  1f4165e794c40d11e0f9ee20977923e90091128143f2a5ce8a78ba9732d28a99  rxe_slice/rxe_slice_shift_FF.sdc
+  40f47e8eb7e17419861e1771ab430013ebcab8f7c8ca78747b9b47ded5d346ef  rxe_top/rxe_top.gds
+  e418d57d05dc958e17e9b89cc6d2c084cb1953e7df3a2a3d1e85a7d519b8c65f  rxe_top/rxe_top.lef
+  4c1956f8e1469dc2bd4da2d7be0519f2be37ad595beb9fc6ad9ec41594669749  rxe_top/rxe_top.v
+  3edd0b85b2bc44734fdc06e624fdfbc65c8fc79acf94653c21c406c5f2b8fde9  rxe_top/rxe_top_SS.lib
+  1c95429f3b7e593806be02ca1de30a4da1bac7d81a1d2d8fd7374c94feba085b  rxe_top/rxe_top_SS.spef
+  5e2c37a8dbd7025e45f4ea3e4f120e100bad24614b9261b37a5862cd0013d2ac  rxe_top/rxe_top_func_SS.sdc
+  b09b6ce9c302191a0d2ff79e6eb1b11af4fcd3a63533ccc1d8436c071c2a48d3  rxe_top/rxe_top_shift_SS.sdc
+  a295bedc76a9ac997a5b22efa1e1b2b3454e63e8a2f9912e791923cc116df106  rxe_top/rxe_top_TT.lib
+  1c95429f3b7e593806be02ca1de30a4da1bac7d81a1d2d8fd7374c94feba085b  rxe_top/rxe_top_TT.spef
+  bc4d6c3c4c334a98fc06828eeac01f1b434be2d16c683e18cfa0354ac0ab9e04  rxe_top/rxe_top_func_TT.sdc
+  2cbcdd05cf2090634022f1a33c2feeac2842d5c22365ddfc895f20f0c016ba80  rxe_top/rxe_top_shift_TT.sdc
+  cf5bfeeb4595235ee5fc1a82c2716c500908296cebe6ce9fb0154b88e1b7ecd6  rxe_top/rxe_top_FF.lib
+  1c95429f3b7e593806be02ca1de30a4da1bac7d81a1d2d8fd7374c94feba085b  rxe_top/rxe_top_FF.spef
+  7efcc9d78ed6d5672f451c52a4c1767cf02dca8b5b6549f844153c8300e2bed4  rxe_top/rxe_top_func_FF.sdc
+  569df18e9441686958c485f45245a4724bac86559057199dcb1cd65e382ef71c  rxe_top/rxe_top_shift_FF.sdc
+  7fea7675954914a152989f6c052aee9b8b26e8500816a5111e4425104c01ba2c  rxe_top/sensor/rxe_sensor.lef
+  a697ace4c70142ab6f630009551824bcee52ca3eb4d35f75a45a19a6009a000c  rxe_top/sensor/rxe_sensor.gds
+  926791e0f3903290538ecafd96c2426374b2f2a01313aba2aa0d1150daec4f59  rxe_top/sensor/rxe_sensor_model.sv
+  0acb5c9bc751f4bc7d5ff891ff42c3360e55d7c874c070815a772d90a3ecdf84  rxe_top/sensor/rxe_sensor_SS.lib
+  a045f1010d659c944baba8a266cb5f56996b60c87d0d5b29e5becbecd1abffee  rxe_top/sensor/rxe_sensor_TT.lib
+  92ba29dddd987c412ed2b4e325eea6c7ea784ef7390dc4e4a2b3502f95c71368  rxe_top/sensor/rxe_sensor_FF.lib
+
 Load marks design
 -----------------
 

@@ -174,5 +174,9 @@ What failed or went unchecked
   with a good TTAG that fails in the beat of its DATAO are accepted by the
   testbench without being required (testbench plan), so a wrong abort
   there would go unseen.
-- The hand-off views were read back on this run's layouts (hand-off
-  record). The read-back's fault test was not repeated on them.
+- ``make handoff`` on this run's layouts read back PASS at every level in
+  both modes at SS, TT and FF (hand-off record), and its constraints carry
+  the clock-path limit. The read-back's fault test was not repeated on
+  these views.
+- CI on a fresh clone of commit e02e53a (these records on c8c3ab5): 26
+  passed, 0 failed, none open, 17 minutes 41 seconds (routed CI record).

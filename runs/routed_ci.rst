@@ -1,6 +1,22 @@
 Routed CI
 =========
 
+CI on the clock-path limit design
+---------------------------------
+
+``bash .ci/run`` ran on a fresh clone of commit e02e53a (the record run's
+commit c8c3ab5 with its records on top) with an empty build folder and an
+empty ``HOME``, in 17 minutes 41 seconds, while ``make handoff`` ran at 2
+threads beside it: 26 passed, 0 failed and none open. The routed reports::
+
+  routed rxe_parser: 0 violations (0 in the report), all nets routed: yes, setup 32.0023 ps, hold 3.39107 ps
+  routed rxe_slice: 0 violations (0 in the report), all nets routed: yes, setup 13.3215 ps, hold 9.00642 ps
+  routed rxe_top: 0 violations (0 in the report), all nets routed: yes, setup 4.98913 ps, hold 5.17227 ps
+
+Placed slack read 0.00 ps WNS and TNS at every level, the top included (it
+read -20.29 ps before the rows east of the strip were cut). The layouts are
+the record run's, byte for byte.
+
 CI on the load marks design
 ---------------------------
 

@@ -31,8 +31,12 @@ typical-only views and are estimates.
 **Release 1.0 is commit 25d24dc**, the design before the load marks, which
 passed the release bars (`--release`) and was handed off
 ([release record](runs/release_1_0.rst), [hand-off record](runs/handoff.rst)).
-Release 1.1 is not made yet: its `--release` run, `make handoff` and the tag
-`release-1.1` follow on the records of commit c8c3ab5.
+CI (`bash .ci/run`) on a clean clone of commit e02e53a, which adds the
+records to c8c3ab5, gave 26 passed, 0 failed and none open, and `make
+handoff` on the record run's layouts read back PASS at every level in both
+modes ([hand-off record](runs/handoff.rst)). Release 1.1 is not made yet:
+its `--release` run from a clean clone of the release commit, `make
+handoff` in that clone and the tag `release-1.1` are still to come.
 
 Changed since release 1.0:
 
@@ -134,7 +138,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (17 minutes on commit 5ed547b, [record](runs/routed_ci.rst)) |
+| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (18 minutes on commit e02e53a: 26 passed, 0 failed, none open, [record](runs/routed_ci.rst)) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
