@@ -51,10 +51,11 @@ Changed since release 1.0:
   to chip integration. The trees keep every wire between two of their
   cells under 60 um, and the clock slew check holds every pin of every tree
   to 70 ps at SS, TT and FF. On the layouts of commit aa199df the check
-  failed at every level (99.8, 85.1 and 97.5 ps at SS). The rebuilt top
-  trees moved the command stages into the margins and channels over the
-  slices, so the top's floorplan now has no rows there
-  ([record](runs/clock_path_limit.rst)).
+  failed at every level (99.8, 85.1 and 97.5 ps at SS). In the top
+  layouts that followed, the placer put command stages into the margins
+  and channels over the slices, and their wires back to the slices'
+  command pins overflowed or missed setup, so the top's floorplan now has
+  no rows there ([record](runs/clock_path_limit.rst)).
 - The last parser mutant survivor (`frame_picked` stuck at 1) is caught by
   the new testbench case P8.
 - The layout flows run serially inside a parallel make, so `make -j 3
