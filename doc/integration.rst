@@ -176,8 +176,10 @@ top's folder. They are written from these figures:
 Open items
 ----------
 
-Every level has ``SIGNOFF PASS`` in the record sign-off run of commit
-c8c3ab5, which orders command loads through the parser (load marks) and
-limits clock paths to 70 ps, and ``signoff/pending`` is empty. Release 1.0
-(commit 25d24dc) passed the release bars before those changes. No release
-run has been made of commit c8c3ab5 yet.
+Every level has ``SIGNOFF PASS`` at the release bars in the release run of
+release 1.1 (commit c075c47, tag ``release-1.1``), which orders command loads
+through the parser (load marks) and limits clock paths to 70 ps, and
+``signoff/pending`` is empty. The figures of this note come from the record
+run of commit c8c3ab5, which differs in documents and records only and gave
+the same layouts. Release 1.0 (commit 25d24dc) is the design before those
+changes.

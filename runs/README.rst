@@ -349,6 +349,29 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - cells 342,976 after synthesis
+   * - `release 1.1 <release_1_1.rst>`_
+     - every level
+     - ``make -j 3 signoff`` with ``--release`` from a clean clone of
+       commit c075c47: SIGNOFF PASS at all three levels at the release bars,
+       the record check passed, every own check passed; layouts equal to the
+       record run's byte for byte
+     - parser +34.8, slice +10.8, top +20.0
+     - 0
+     - +5.3, +7.6, +7.3 FF
+     - n/a
+     - 0
+     - cells 342,976 after synthesis
+   * - `hand-off, release 1.1 <handoff.rst>`_
+     - every level
+     - ``make handoff`` in the release run's clone on its layouts: every
+       level's views read back, PASS at every level; fault test on the
+       slice's views failed as it must
+     - parser +32.1, slice +13.4, top +11.1 (flow's extraction)
+     - 0
+     - +3.1, +9.3, +4.5 FF
+     - n/a
+     - n/a
+     - n/a
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
@@ -364,6 +387,8 @@ answers when every beat accepted before the load has left it (design review,
 Load marks through the parser). The load marks run was the first whole run
 on that RTL.
 
-Every row of ``signoff.csv`` and the excerpts in ``signoff/`` are from the
-record run of commit c8c3ab5 (release 1.1 record). Release 1.0 of commit 25d24dc was compared
-with the closing run of commit 95880d4 and matched it.
+Every row of ``signoff.csv`` is from the record run of commit c8c3ab5
+(release 1.1 record). The excerpts in ``signoff/`` are from the release run
+of commit c075c47, which was compared with that record and matched it.
+Release 1.0 of commit 25d24dc was compared with the closing run of commit
+95880d4 and matched it.

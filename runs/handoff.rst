@@ -1,6 +1,69 @@
 Hand-off views and their read-back
 ==================================
 
+Release 1.1
+-----------
+
+``make handoff THREADS=2`` ran after the release run of commit c075c47
+(runs, release 1.1), in that run's clean clone and build folder, on its final
+layouts, into ``build/handoff``, in 18 minutes 46 seconds, 7 of them for the
+read-back. It ended with exit status 0. The method is the one described under
+Release 1.0 below. Every level's hand-off constraints carry
+``set_max_transition -clock_path 70`` in both modes at each corner.
+
+Every level passed in both modes at SS, TT and FF, with the same two
+accepted findings at the top (the asynchronous reset pin and the reset
+synchronizer's first stage). The table of ``readback.txt``, slack in ps of
+the flow's extraction (sign-off read +20.0 ps setup at SS and +7.3 ps hold at
+FF at the top for the same layouts)::
+
+  level      mode  corner findings unannotated  setup WNS    setup TNS   hold WNS     hold TNS constraints
+  rxe_parser func  SS            0           0     32.148        0.000     22.291        0.000 same
+  rxe_parser func  TT            0           0    105.463        0.000     11.846        0.000 same
+  rxe_parser func  FF            0           0    141.340        0.000      3.136        0.000 same
+  rxe_parser shift SS            0           0   3747.893        0.000     22.291        0.000 same
+  rxe_parser shift TT            0           0   3821.711        0.000     11.846        0.000 same
+  rxe_parser shift FF            0           0   3860.579        0.000      3.136        0.000 same
+  rxe_slice  func  SS            0           0     13.416        0.000     41.901        0.000 same
+  rxe_slice  func  TT            0           0     85.031        0.000     23.980        0.000 same
+  rxe_slice  func  FF            0           0    127.616        0.000      9.312        0.000 same
+  rxe_slice  shift SS            0           0   3736.115        0.000     41.901        0.000 same
+  rxe_slice  shift TT            0           0   3816.871        0.000     23.980        0.000 same
+  rxe_slice  shift FF            0           0   3861.192        0.000      9.312        0.000 same
+  rxe_top    func  SS            0           0     11.105        0.000     26.041        0.000 same
+  rxe_top    func  TT            0           0    112.735        0.000     14.972        0.000 same
+  rxe_top    func  FF            0           0    158.320        0.000      4.530        0.000 same
+  rxe_top    shift SS            0           0    642.926        0.000     26.041        0.000 same
+  rxe_top    shift TT            0           0    666.887        0.000     14.972        0.000 same
+  rxe_top    shift FF            0           0    678.630        0.000      4.530        0.000 same
+
+The read-back's figures and every file's SHA-256 equal those of the
+clock-path limit design's hand-off below, made from the record run's
+layouts, except the four GDS files, whose records carry their write date
+(not compared record by record). Their SHA-256 in this hand-off::
+
+  dadcff9316d0a351c2c51c9a13578430595e02db69a37bc1337fd47a2e5c1b16  rxe_parser/rxe_parser.gds
+  8f3400fdfa0d2f7b277072dc1caba4c741195ffce114fe2ceb3827def99c256a  rxe_slice/rxe_slice.gds
+  9a4b00453e5a92623bff4363871f1ca2a68f40d07e56d604ad1a925532658cb6  rxe_top/rxe_top.gds
+  80bbe3c92b23848da1ec3cdf7effde0b34574f0be1170d01c9cfa02fa58baa2c  rxe_top/sensor/rxe_sensor.gds
+
+The fault test was repeated on a copy of this hand-off's slice folder and its
+figures, with the three faults of Release 1.0 below: the command ports'
+delays taken out of the func SDC at SS, the project's setup figure at TT
+raised by 5 ps, and the sensor's GDS in place of the slice's. Read back
+alone (``READBACK_LEVELS=rxe_slice``) it ended with exit status 1::
+
+  rxe_slice  func  SS          256           0     13.416        0.000     41.901        0.000 same
+  rxe_slice  func  TT            0           0     85.031        0.000     23.980        0.000 differ
+  rxe_slice: There are 126 unconstrained endpoints.
+  rxe_slice: There are 129 input ports missing set_input_delay.
+  rxe_slice: There is 1 output port missing set_output_delay.
+  gds: top cells rxe_sensor, not rxe_slice
+    rxe_slice FAIL 2 sessions with warnings, unannotated nets or other slack, GDS check failed
+
+This time both the input and the output delays of the command ports were
+taken out, so the findings are 256 against 254 in Release 1.0's test.
+
 Clock-path limit design
 -----------------------
 

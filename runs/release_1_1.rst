@@ -1,12 +1,56 @@
 Release 1.1
 ===========
 
-Release 1.1 is the load marks design (load marks record) with a clock-path
-transition limit in every level's constraints (clock-path limit record), the
-last parser mutant survivor caught by testbench case P8, and a make that runs
-under ``-j``. This record holds the record run of commit
-c8c3ab5. The release run (``--release``) of the release commit, its
-``make handoff`` and the tag ``release-1.1`` have not been made yet.
+Release 1.1 is commit c075c47: the load marks design (load marks record)
+with a clock-path transition limit in every level's constraints (clock-path
+limit record), the last parser mutant survivor caught by testbench case P8,
+and a make that runs under ``-j``. It is tagged ``release-1.1``. This record
+holds the record run of commit c8c3ab5, which wrote runs/signoff.csv, and the
+release run of commit c075c47, which was compared with it. Commit c075c47
+differs from c8c3ab5 in documents and records only.
+
+Release run
+-----------
+
+``make -j 3 signoff SIGNOFF_ARGS="--release -j 10"`` ran on a fresh clone of
+commit c075c47, with an empty build folder and an empty home folder, on this
+machine (15 cores, 47 GB). Under ``--release`` no item may stand open, and
+each level's figures are compared with the record in runs/signoff.csv. It
+started at 00:25 and ended 2 hours 9 minutes later with exit status 0:
+synthesis, the three layouts and the partitions' views 11 minutes, sign-off
+of the parser 32, the slice 14 and the top 62, and the own checks 11. Flows
+ran at 4 threads (``THREADS``, pinned) and sign-off at 10.
+
+.. code-block:: text
+
+   SIGNOFF PASS rxe_parser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   rxe_parser  PASS  record       34 of 34 items passed
+   rxe_slice   PASS  record       34 of 34 items passed
+   rxe_top     PASS  record       79 of 79 items passed
+   rxe_top     PASS  levels       2 of 2 items passed
+   rxe_top     PASS  goals        4 of 4 items passed
+
+**Every level is signed off at the release bars**, the record check passed at
+each, and every one of the project's own checks passed, the clock-path check
+among them. The final DEF of every level is equal byte for byte to the record
+run's, and every figure of the three sign-off reports equals the record run's
+except the RTL simulation's run time (11.7, 9.4 and 15.7 s against 9.1, 9.2
+and 13.1 s). The own checks read the same figures as in the record run (tables
+below). The excerpts in runs/signoff/ are now from this run.
+
+``make handoff THREADS=2`` then ran in the same clone on the same layouts
+(hand-off record, Release 1.1): every level's views read back PASS in both
+modes at SS, TT and FF, in 18 minutes 46 seconds, with exit status 0, and
+the hand-off constraints carry the clock-path limit. Its figures and
+checksums equal those of the hand-off made from the record run's layouts,
+except the GDS files' write dates. The read-back's fault test was repeated
+on a copy of this hand-off's slice folder and failed as it must (exit status
+1 on missing port delays, a changed setup figure and a wrong GDS).
+
+The release commit is tagged ``release-1.1``.
 
 Record run
 ----------
@@ -28,8 +72,8 @@ equal byte for byte to the trial layouts of the clock-path limit record.
    SIGNOFF PASS rxe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The record check is not applicable in a ``--record`` run, which writes
-runs/signoff.csv instead. Report excerpts for each level are in
-runs/signoff/. Paths and power that touch the SRAMs and the sensor rest on
+runs/signoff.csv instead. Report excerpts for each level, from the release
+run, are in runs/signoff/. Paths and power that touch the SRAMs and the sensor rest on
 typical-only views and are estimates.
 
 .. list-table:: Sign-off, commit aa199df against commit c8c3ab5
@@ -174,9 +218,9 @@ What failed or went unchecked
   with a good TTAG that fails in the beat of its DATAO are accepted by the
   testbench without being required (testbench plan), so a wrong abort
   there would go unseen.
-- ``make handoff`` on this run's layouts read back PASS at every level in
-  both modes at SS, TT and FF (hand-off record), and its constraints carry
-  the clock-path limit. The read-back's fault test was not repeated on
-  these views.
+- ``make handoff`` on the record run's layouts and again in the release
+  run's clone read back PASS at every level in both modes at SS, TT and FF
+  (hand-off record). The fault test was repeated on the release hand-off's
+  slice views only; the parser's and the top's were not spoiled.
 - CI on a fresh clone of commit e02e53a (these records on c8c3ab5): 26
   passed, 0 failed, none open, 17 minutes 41 seconds (routed CI record).

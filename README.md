@@ -16,29 +16,32 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-**The design is signed off at commit c8c3ab5.** `make -j 3 signoff
-SIGNOFF_ARGS="--record -j 10"` was run whole from a clean clone of it with
-an empty build folder and an empty home folder
-([record](runs/release_1_1.rst)): every level was synthesized, laid out to
-GDS and signed off in both modes, then the project's own checks ran on its
-build folder. It gave `SIGNOFF PASS` for `rxe_parser`, `rxe_slice` and
-`rxe_top`, every own check passed, make ended with exit 0 after 2 hours 2
-minutes, and `signoff/pending` is empty. All figures below come from that
-run unless the row says otherwise. Sign-off figures are from extracted
-parasitics; paths and power that touch the SRAMs and the sensor rest on
-typical-only views and are estimates.
+**Release 1.1 is commit c075c47** (tag `release-1.1`), signed off at the
+release bars. `make -j 3 signoff SIGNOFF_ARGS="--release -j 10"` was run
+whole from a clean clone of it with an empty build folder and an empty home
+folder ([release record](runs/release_1_1.rst)): every level was
+synthesized, laid out to GDS and signed off in both modes, each level's
+figures were compared with the record in `runs/signoff.csv`, then the
+project's own checks ran on its build folder. It gave `SIGNOFF PASS` for
+`rxe_parser`, `rxe_slice` and `rxe_top` with the record check passing at
+each, every own check passed, make ended with exit 0 after 2 hours 9
+minutes, and `signoff/pending` is empty. `make handoff` in the same clone then wrote
+every level's hand-off views and read them back: PASS at every level in both
+modes at SS, TT and FF, in 19 minutes ([hand-off record](runs/handoff.rst)).
 
-**Release 1.0 is commit 25d24dc**, the design before the load marks, which
-passed the release bars (`--release`) and was handed off
-([release record](runs/release_1_0.rst), [hand-off record](runs/handoff.rst)).
-CI (`bash .ci/run`) on a clean clone of commit e02e53a, which adds the
-records to c8c3ab5, gave 26 passed, 0 failed and none open, and `make
-handoff` on the record run's layouts read back PASS at every level in both
-modes ([hand-off record](runs/handoff.rst)). Release 1.1 is not made yet:
-its `--release` run from a clean clone of the release commit, `make
-handoff` in that clone and the tag `release-1.1` are still to come.
+The record was written by the same command with `--record` on commit
+c8c3ab5, which differs from c075c47 in documents and records only; the two
+runs gave the same layouts byte for byte and the same sign-off figures. All
+figures below come from those runs unless the row says otherwise. Sign-off
+figures are from extracted parasitics; paths and power that touch the SRAMs
+and the sensor rest on typical-only views and are estimates.
 
-Changed since release 1.0:
+Release 1.0 is commit 25d24dc, the design before the load marks
+([release record](runs/release_1_0.rst)). CI (`bash .ci/run`) on a clean
+clone of commit e02e53a, which adds the records to c8c3ab5, gave 26 passed,
+0 failed and none open.
+
+Changed since release 1.0, each closed in release 1.1:
 
 - Load marks. The parser carries a mark of each load through its ports
   and answers when every beat accepted before the load has left it, which
@@ -66,7 +69,7 @@ Changed since release 1.0:
 | core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (placed-slack check on the run's placements) | met |
 | setup at SS, routed (sign-off) | 0 ps | slice +10.8 ps, parser +34.8 ps, top +20.0 ps | met |
 | hold at FF, routed (sign-off) | 0 ps | slice +7.6 ps, parser +5.3 ps, top +7.3 ps | met |
-| whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at all three levels (28, 28 and 29 checks passed), every own check passed | met |
+| whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at all three levels with `--release` (29, 29 and 30 checks passed, the record check among them), every own check passed | met |
 | router violations | none | 0 at every level | met |
 | late-load rule (interface, Commands) | a load 16 or more cycles after a command's last beat never replaces it, under any back-pressure | the `late_load` run and its eight parts pass | met in RTL |
 | write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
@@ -117,8 +120,6 @@ Open, each written down in the run records or the testbench plan:
   their budget outside (slice `in` outputs -2.4 ps of setup, `sts` outputs
   -8.2 ps and `axi` inputs -0.2 ps of hold against the partition alone),
   all still positive flat. The budgets were left as they are.
-- No release run (`--release`) of commit c8c3ab5 yet; the release bars were
-  last met by release 1.0.
 
 ## Documents
 
