@@ -223,4 +223,6 @@ What failed or went unchecked
   (hand-off record). The fault test was repeated on the release hand-off's
   slice views only; the parser's and the top's were not spoiled.
 - CI on a fresh clone of commit e02e53a (these records on c8c3ab5): 26
-  passed, 0 failed, none open, 17 minutes 41 seconds (routed CI record).
+  passed, 0 failed, none open, 17 minutes 41 seconds; on a fresh clone of
+  commit fe868fa (the release records on c075c47): 26 passed, 0 failed,
+  none open, 15 minutes 46 seconds (routed CI record).

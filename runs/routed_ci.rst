@@ -1,6 +1,18 @@
 Routed CI
 =========
 
+CI on release 1.1
+-----------------
+
+``bash .ci/run`` ran on a fresh clone of commit fe868fa (release 1.1, commit
+c075c47, with the release records on top) with an empty build folder and an
+empty ``HOME``, in 15 minutes 46 seconds: 26 passed, 0 failed and none open.
+The routed reports equal those of the clock-path limit design below::
+
+  routed rxe_parser: 0 violations (0 in the report), all nets routed: yes, setup 32.0023 ps, hold 3.39107 ps
+  routed rxe_slice: 0 violations (0 in the report), all nets routed: yes, setup 13.3215 ps, hold 9.00642 ps
+  routed rxe_top: 0 violations (0 in the report), all nets routed: yes, setup 4.98913 ps, hold 5.17227 ps
+
 CI on the clock-path limit design
 ---------------------------------
 

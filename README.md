@@ -36,10 +36,10 @@ figures below come from those runs unless the row says otherwise. Sign-off
 figures are from extracted parasitics; paths and power that touch the SRAMs
 and the sensor rest on typical-only views and are estimates.
 
-Release 1.0 is commit 25d24dc, the design before the load marks
-([release record](runs/release_1_0.rst)). CI (`bash .ci/run`) on a clean
-clone of commit e02e53a, which adds the records to c8c3ab5, gave 26 passed,
-0 failed and none open.
+CI (`bash .ci/run`) on a clean clone of commit fe868fa, which adds the
+release records to c075c47, gave 26 passed, 0 failed and none open in 16
+minutes ([CI record](runs/routed_ci.rst)). Release 1.0 is commit 25d24dc,
+the design before the load marks ([release record](runs/release_1_0.rst)).
 
 Changed since release 1.0, each closed in release 1.1:
 
