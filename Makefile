@@ -8,6 +8,9 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_HOME ?= /opt/orfs/flow
 EQUIV_WALL_S ?= 1800
 BUILD ?= build
+# 1 regroups each scan chain of a level by clock leaf once the tree is built (flow/common/scan_leaf_order.tcl).
+# Off in the released layouts; a trial setting until a whole run signs it off.
+SCAN_LEAF_ORDER ?= 0
 
 .PHONY: budget-table all synth floorplan place final equiv equiv-final early partition-views views model bench signoff ci clean clock-slew floorplan-final FORCE
 all: place
@@ -60,14 +63,14 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 # its files are written as side effects of other targets, and under -j it asks for them too early.
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$*/config.mk) \
-  WORK_HOME=$(abspath $(BUILD)/$*/orfs) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' $(PNR_FLOW_VARS_$*) \
+  WORK_HOME=$(abspath $(BUILD)/$*/orfs) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' SCAN_LEAF_ORDER=$(SCAN_LEAF_ORDER) $(PNR_FLOW_VARS_$*) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' PARTITION_VIEWS=$(abspath $(BUILD)/views) SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$*/synth.v) \
   -o $(abspath $(call orfs_results,$*))/1_2_yosys.v -o $(abspath $(call orfs_results,$*))/1_2_yosys.sdc
 
 $(BUILD)/%/flow.hash: $(BUILD)/%/synth.v FORCE
 	@scripts/stamp $@ $(BUILD)/$*/synth.v $(wildcard flow/$*/* flow/common/*) tools/router_settings.tcl tools/eco.tcl constraints/$*.sdc \
 	  constraints/budgets.tcl $(if $(filter rxe_top,$*),$(wildcard $(BUILD)/views/*.lef $(BUILD)/views/*.lib)) -- $(PNR_VERSION) $(DONT_USE_CELLS) \
-	  $(PNR_FLOW_VARS_$*)
+	  $(PNR_FLOW_VARS_$*) SCAN_LEAF_ORDER=$(SCAN_LEAF_ORDER)
 
 $(BUILD)/%/orfs/start: $(BUILD)/%/flow.hash
 	rm -rf $(BUILD)/$*/orfs

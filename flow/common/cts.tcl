@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 
+# scan chains regrouped by clock leaf, where the level asks for it
+if { [info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER) } {
+  source $::env(FLOW_COMMON)/scan_leaf_order.tcl
+}
+
 proc clocked { inst } {
   expr { [$inst findITerm CLK] != "NULL" }
 }
