@@ -372,6 +372,18 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - n/a
      - n/a
+   * - `top hold buffers <top_hold_buffers.rst>`_
+     - rxe_top
+     - where the release top's hold buffers sit (study script), and a trial
+       top with the scan chains in clock-leaf order (``SCAN_LEAF_ORDER=1``)
+       and the release's partitions: SIGNOFF PASS at the top, own top checks
+       pass; not released
+     - +19.0 (release +20.0)
+     - 0
+     - +7.9 FF (release +7.3)
+     - n/a
+     - 0
+     - hold buffers 5,151 against 8,838
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 

@@ -113,8 +113,15 @@ Open, each written down in the run records or the testbench plan:
   the design might send there wrongly go unseen. The parser's surviving
   mutants are argued in the [testbench plan](tb/README.rst).
 - The top holds 8,838 hold buffers of 96,093 placed cells (12,737 of
-  100,096 at commit aa199df), most of them on scan `SI` paths. They are the
-  next work after release 1.1.
+  100,096 at commit aa199df). Half of them (4,444) sit on scan-in paths,
+  almost all between registers on different clock leaves, because the chains
+  are stitched before the clock tree exists. A flow setting that regroups
+  each chain by clock leaf after the tree is built (`SCAN_LEAF_ORDER=1`,
+  off on main) took a trial top to 5,151 with `SIGNOFF PASS` at the top
+  ([record](runs/top_hold_buffers.rst)); it needs a whole run before a
+  release. The buffers behind the gearbox registers' functional paths, and
+  those that the routed extraction shows to be more than their path needs,
+  are not worked yet.
 - Flat timing's worst hold crossing fell from +23.4 to +8.7 ps (slice 1's
   `axi1_wready`), and three boundary groups now take a few ps more than
   their budget outside (slice `in` outputs -2.4 ps of setup, `sts` outputs
@@ -149,6 +156,8 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | `make flat-timing`, `make scan-sim`, `make xsim` | flat timing, scan shift and four-state reset simulations of the final netlists |
 | `make budget-table` | the specification's table of final partition budgets beside flat timing's worst crossings, from `make flat-timing`'s report |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC from its final layout into `build/handoff/`, read back in the timer (`readback.txt`) |
+| `SCAN_LEAF_ORDER=1` | with any layout target, each scan chain is regrouped by clock leaf once the clock tree is built (a trial setting, 0 in every release; [record](runs/top_hold_buffers.rst)) |
+| `scripts/hold_study.sh LEVEL DEF SPEF` | where a routed layout's hold buffers sit and which clock leaves their scan paths join (a study, not a check) |
 
 `build/` holds every result and is not committed; a stage is redone when the
 content of its inputs changes.
