@@ -1,6 +1,16 @@
 Routed CI
 =========
 
+CI with the clock-leaf order setting off
+----------------------------------------
+
+``bash .ci/run`` ran on a fresh clone of commit c9a9074, which adds the flow
+setting ``SCAN_LEAF_ORDER`` (0 by default) and the hold study to release
+1.1, with an empty build folder and an empty ``HOME``, in 15 minutes 44
+seconds: 26 passed, 0 failed and none open. The routed reports equal those
+below, and the final DEF of every level equals the release run's byte for
+byte, so the setting at 0 leaves the layouts as they were.
+
 CI on release 1.1
 -----------------
 

@@ -61,7 +61,9 @@ tree is built and before any timing repair. It traces each chain from its
 length and ports, and regroups the flops by clock leaf: the leaves keep the
 order in which the stitch first reached them and the flops of one leaf their
 stitch order. Buffers and inverters left without a load are taken out. It
-runs where ``SCAN_LEAF_ORDER=1``.
+runs where ``SCAN_LEAF_ORDER=1``. At 0, the default, CI on a fresh clone of
+commit c9a9074 gave final DEFs equal byte for byte to release 1.1's (routed
+CI record).
 
 The trial ran in the release run's clean clone, on its synthesized netlist
 and its partition views: ``make final-rxe_top THREADS=4 SCAN_LEAF_ORDER=1``,

@@ -38,7 +38,10 @@ and the sensor rest on typical-only views and are estimates.
 
 CI (`bash .ci/run`) on a clean clone of commit fe868fa, which adds the
 release records to c075c47, gave 26 passed, 0 failed and none open in 16
-minutes ([CI record](runs/routed_ci.rst)). Release 1.0 is commit 25d24dc,
+minutes ([CI record](runs/routed_ci.rst)). Later commits add a flow setting
+that is off by default (`SCAN_LEAF_ORDER`), a study script and records; CI
+on a clean clone of commit c9a9074 gave 26 passed, 0 failed, and final
+layouts equal to the release's byte for byte. Release 1.0 is commit 25d24dc,
 the design before the load marks ([release record](runs/release_1_0.rst)).
 
 Changed since release 1.0, each closed in release 1.1:
