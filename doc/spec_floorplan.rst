@@ -493,6 +493,13 @@ level are stitched into eight chains by location:
 - SI takes the previous flop's QN, so each stage inverts. ``scan_out[i]``
   takes the last flop's QN in place of its constant.
 
+A trial setting, off in every release (``SCAN_LEAF_ORDER=1``), regroups each
+chain by clock leaf once the clock tree is built: the chain keeps its flops
+and ports, and the flops of one leaf follow each other, so that a scan path
+seldom joins two leaves. On the top it took the hold buffers from 8,838 to
+5,151 in a trial layout (hold buffer record); it is not yet part of a
+signed-off release.
+
 ``scan_en`` reaches about 13,000 to 22,000 SE pins at each level and gets
 its buffer tree from the placement's repair.
 
