@@ -227,3 +227,25 @@ done
 } > "$report.tmp"
 mv "$report.tmp" "$report"
 cat "$report"
+
+# verdict: the assembled design must meet setup at SS and hold at FF in both modes
+failed=0
+for mode in func shift; do
+  for corner in SS FF; do
+    result=$out/${mode}_${corner}_rxe_top.txt
+    wns=$(awk '$1 == "design" && $3 == "wns" { print $4 }' "$result")
+    if ! [[ $wns =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
+      echo "flat timing: no whole-design WNS in $result"
+      exit 2
+    fi
+    if awk -v wns="$wns" 'BEGIN { exit !(wns < 0) }'; then
+      echo "flat timing: $mode $([ $corner = SS ] && echo setup || echo hold) at $corner misses by $wns ps"
+      failed=1
+    fi
+  done
+done
+if [ $failed = 1 ]; then
+  echo "flat timing: FAIL"
+  exit 1
+fi
+echo "flat timing: PASS"
