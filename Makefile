@@ -254,7 +254,7 @@ checks-selftest: $(foreach level,$(LEVELS),selftest-slvt-$(level))
 selftest-slvt-%:
 	PARTITION_VIEWS=$(abspath $(BUILD)/views) scripts/check_slvt.sh $* $(call layout_def,$*) --selftest $(BUILD)/$*/slvt_selftest
 
-# partition views for the top, one corner a session, from the placed or the final layout
+# partition views for the top, one corner a session, from the placed layout's estimate or the final layout's extraction
 VIEW_LAYOUT ?= placed
 view_db = $(call orfs_results,$(1))/$(if $(filter final,$(or $(2),$(VIEW_LAYOUT))),6_final,3_place).odb
 partition-views: $(foreach level,$(PARTITIONS),views-$(level))
@@ -268,7 +268,7 @@ $(BUILD)/views/%.$(VIEW_LAYOUT).done: $(BUILD)/%/$(VIEW_LAYOUT).def
 	  env VIEW_DB=$(call view_db,$*) VIEW_LEF=$(BUILD)/views/$*.lef VIEW_SDC=constraints/$*.sdc \
 	    FLOW_COMMON=flow/common PLATFORM_DIR=$(PLATFORM_DIR) VIEW_NAME=$*_$$name \
 	    VIEW_LIBS="$$(echo '$(libs_$*)' | sed "s/_SS_/_$${corner#*:}_/g")" VIEW_LIB=$(BUILD)/views/$*_$$name.lib \
-	    $(if $(filter final,$(VIEW_LAYOUT)),VIEW_PROPAGATED=1) \
+	    $(if $(filter final,$(VIEW_LAYOUT)),VIEW_PROPAGATED=1 VIEW_SPEF=$(BUILD)/$*/final.spef) \
 	    $(PNR_EXE) -exit flow/common/views.tcl > $(BUILD)/views/$*_$$name.log 2>&1 || exit 1; \
 	done
 	$(if $(filter final,$(VIEW_LAYOUT)),cp $(BUILD)/$*/final.gds $(BUILD)/views/$*.gds)

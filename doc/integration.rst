@@ -76,7 +76,10 @@ skew.
 The figures are the mean register clock arrivals of the record sign-off run of commit c8c3ab5, each level timed alone from its own clock pin. ``rst_n`` is asynchronous and must be held low for at least
 8 cycles of a running ``clk``. No port accepts a transfer from the fifth
 rising edge after it falls until the 256-cycle clear sweep after its rise
-has ended.
+has ended. The ``awvalid`` and ``wvalid`` pins of the AXI ports are gated
+with ``rst_n`` itself and are low from one clock period after its fall. That
+path, from the north ``rst_n`` pin to the east pins, is bounded by a one-period
+maximum delay in the hand-off constraints.
 
 Power
 -----
@@ -141,7 +144,8 @@ the sensor's views from their generator. The SRAMs have no layout, so their
 GDS cells are empty and their LEF abstracts stand in for them. The kit's
 extraction rules hold one process corner, so the three SPEF files of a level
 are the same extraction. Each Liberty view is written in a session of its own
-from the constraints without port drivers. ``readback.txt`` records the
+from the constraints without port drivers, on that extraction of the routed
+layout. ``readback.txt`` records the
 read-back and the checksum of every file.
 
 Sensor views

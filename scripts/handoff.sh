@@ -84,7 +84,7 @@ for corner in SS:slow TT:typical FF:fast; do
   lef=
   [ "${corner%:*}" = SS ] && lef="VIEW_LEF=$out/$level.lef"
   env VIEW_DB="$VIEW_DB" $lef VIEW_SDC="$root/constraints/$level.sdc" FLOW_COMMON="$root/flow/common" \
-    PLATFORM_DIR="$platform" VIEW_NAME="${level}_${corner#*:}" VIEW_PROPAGATED=1 \
+    PLATFORM_DIR="$platform" VIEW_NAME="${level}_${corner#*:}" VIEW_PROPAGATED=1 VIEW_SPEF="$build/$level/final.spef" \
     VIEW_LIBS="$(libraries "${corner%:*}" "${corner#*:}" | tr '\n' ' ')" VIEW_LIB="$out/${level}_${corner%:*}.lib" \
     "${VIEW_EXE:?VIEW_EXE names the program that writes the views}" -exit "$root/flow/common/views.tcl" \
     > "$logs/views_${corner%:*}.log" 2>&1

@@ -16,6 +16,10 @@ if { [info exists ::env(VIEW_LIB)] } {
   if { [info exists ::env(VIEW_PROPAGATED)] } {
     set_propagated_clock [all_clocks]
   }
-  estimate_parasitics -placement
+  if { [info exists ::env(VIEW_SPEF)] } {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
 }
