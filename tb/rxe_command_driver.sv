@@ -15,21 +15,12 @@ module rxe_command_driver (
 
   always @(posedge clk) begin
     bit busy;
-    command_beat_t beat;
     if (!rst_n) begin
       valid <= 1'b0;
     end else begin
       busy = valid;
       if (valid && ready) begin
-        beat = command_queue.pop_front();
-        if (beat.last && beat.command >= 0) begin
-          model::load_command(beat.command);
-          commands[beat.command].accepted = 1;
-          commands[beat.command].accept_cycle = longint'(cycle);
-        end
-        if (beat.end_key >= 0) begin
-          model::lone_beat_b(beat.end_key, int'(beat.data[17:8]));
-        end
+        model::take_command_beat();
         busy = 0;
       end
       if (!busy) begin

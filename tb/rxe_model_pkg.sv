@@ -152,6 +152,7 @@ package rxe_model_pkg;
   int rx_gap_percent[2];
   command_beat_t command_queue[$];
   int command_gap_percent;
+  longint command_taken;
 
   // bench-side ready policies
   int status_ready_percent;
@@ -189,8 +190,9 @@ package rxe_model_pkg;
   longint conn_datao_beat[CONN_COUNT];
   longint beat_serial;
   int conn_pdu_state[CONN_COUNT];
-  int conn_pdu_reason[CONN_COUNT];
   int conn_pdu_command[CONN_COUNT];
+  int conn_judged_command[CONN_COUNT];
+  int conn_judged_offset[CONN_COUNT];
   bit conn_pdu_last[CONN_COUNT];
 
   // slice model per slot
@@ -363,6 +365,7 @@ package rxe_model_pkg;
     rx_gap_percent[0] = 0;
     rx_gap_percent[1] = 0;
     command_gap_percent = 0;
+    command_taken = -1;
     status_ready_percent = 100;
     for (int p = 0; p < 4; p++) begin
       aw_ready_percent[p] = 100;
@@ -609,11 +612,35 @@ package rxe_model_pkg;
     int key;
     c = commands[index];
     key = c.slice * 256 + c.slot;
+    for (int conn = 0; conn < CONN_COUNT; conn++) begin
+      if (conn_pdu_key[conn] == key && conn_pdu_state[conn] != PDU_NONE) begin
+        conn_pdu_state[conn] = PDU_REJECTED;
+      end
+    end
     slot_command[key] = index;
     slot_offset[key] = 0;
     slot_digest[key] = 0;
     if (c.write_error) begin
       expect_completion(key, index, c.conn, 1 << CODE_WRITE_ERROR, 0, c.block_count, 0);
+    end
+  endfunction
+
+  // The input drivers apply a command beat of their own edge before their beats, because the design
+  // places every input beat accepted in the cycle of a beat B behind its load.
+  function automatic void take_command_beat();
+    command_beat_t beat;
+    if (command_taken == longint'(cycle)) begin
+      return;
+    end
+    command_taken = longint'(cycle);
+    beat = command_queue.pop_front();
+    if (beat.last && beat.command >= 0) begin
+      load_command(beat.command);
+      commands[beat.command].accepted = 1;
+      commands[beat.command].accept_cycle = longint'(cycle);
+    end
+    if (beat.end_key >= 0) begin
+      lone_beat_b(beat.end_key, int'(beat.data[17:8]));
     end
   endfunction
 
@@ -636,24 +663,42 @@ package rxe_model_pkg;
     end
   endfunction
 
+  // the slot as the beat with the first DATAO byte finds it, which is where the slice judges the PDU
+  function automatic void judge_pdu(int conn, int slice, int slot);
+    int key;
+    key = slice * 256 + slot;
+    conn_judged_command[conn] = slot_command[key];
+    conn_judged_offset[conn] = slot_offset[key];
+  endfunction
+
+  function automatic int reject_reason(int key, int conn);
+    int index;
+    index = slot_command[key];
+    return index >= 0 && commands[index].conn != conn ? REJECT_CONN_MISMATCH : REJECT_SLOT_IDLE;
+  endfunction
+
   function automatic void slice_begin(int conn, int slice, int slot, int unsigned offset);
     int key;
     int index;
+    int blocks;
     key = slice * 256 + slot;
+    index = conn_judged_command[conn];
     if (trace) begin
-      $display("model cycle %0d conn %0d begin slice %0d slot %0d datao %0d command %0d offset %0d", cycle, conn,
-               slice, slot, offset, slot_command[key], slot_offset[key]);
+      $display("model cycle %0d conn %0d begin slice %0d slot %0d datao %0d command %0d judged %0d offset %0d", cycle,
+               conn, slice, slot, offset, slot_command[key], index, slot_offset[key]);
     end
     conn_pdu_key[conn] = key;
     conn_pdu_last[conn] = 0;
-    index = slot_command[key];
     conn_pdu_command[conn] = index;
-    if (index < 0) begin
+    if (index < 0 || commands[index].conn != conn) begin
       conn_pdu_state[conn] = PDU_REJECTED;
-      conn_pdu_reason[conn] = REJECT_SLOT_IDLE;
-    end else if (commands[index].conn != conn) begin
-      conn_pdu_state[conn] = PDU_REJECTED;
-      conn_pdu_reason[conn] = REJECT_CONN_MISMATCH;
+    end else if (index != slot_command[key]) begin
+      // the command that took the PDU has ended or been replaced since its DATAO beat
+      blocks = conn_judged_offset[conn] / commands[index].block_size;
+      if (offset != conn_judged_offset[conn] && !commands[index].write_error) begin
+        expect_completion(key, index, conn, 1 << CODE_OFFSET_ERROR, blocks, blocks, 1);
+      end
+      conn_pdu_state[conn] = slot_command[key] < 0 ? PDU_LOST : PDU_REJECTED;
     end else if (commands[index].write_error) begin
       conn_pdu_state[conn] = PDU_DOOMED;
     end else if (offset != slot_offset[key]) begin
@@ -725,7 +770,7 @@ package rxe_model_pkg;
         end
       end
       PDU_REJECTED: begin
-        expect_reject(key, conn, conn_pdu_reason[conn], 0);
+        expect_reject(key, conn, reject_reason(key, conn), 0);
       end
       PDU_LOST, PDU_DOOMED: begin
         expect_reject(key, conn, REJECT_SLOT_IDLE, 1);
@@ -846,6 +891,7 @@ package rxe_model_pkg;
         conn_count[conn]++;
         if (conn_count[conn] == 13) begin
           conn_datao_beat[conn] = beat_serial;
+          judge_pdu(conn, int'(conn_header[conn][11][1:0]), int'(conn_header[conn][10]));
         end
         if (conn_header[conn][0] != PDU_H2C_DATA && conn_count[conn] == 8) begin
           conn_count[conn] = 0;
@@ -950,8 +996,10 @@ package rxe_model_pkg;
       REG_CONN_CTRL: begin
         if (conn_open[conn] && (conn_phase[conn] == PHASE_DATA || conn_phase[conn] == PHASE_DIGEST)) begin
           if (value[0]) begin
-            if (conn_pdu_state[conn] == PDU_ACCEPTED || conn_pdu_state[conn] == PDU_REJECTED) begin
+            if (conn_pdu_state[conn] == PDU_ACCEPTED) begin
               slice_optional_abort(conn, conn_pdu_key[conn] / 256, conn_pdu_key[conn] % 256);
+            end else if (conn_pdu_state[conn] == PDU_REJECTED) begin
+              expect_reject(conn_pdu_key[conn], conn, reject_reason(conn_pdu_key[conn], conn), 1);
             end
             conn_pdu_state[conn] = PDU_NONE;
           end else begin
@@ -1451,14 +1499,17 @@ package rxe_model_pkg;
           fail($sformatf("reject %016x has bits set outside its fields", word));
         end
         found = 0;
-        for (int i = 0; i < expected_reject[key].size(); i++) begin
-          if (expected_reject[key][i].conn == conn && expected_reject[key][i].reason == code) begin
+        for (int i = 0; i < 2 * expected_reject[key].size() && !found; i++) begin
+          reject_t entry;
+          int position;
+          position = i % expected_reject[key].size();
+          entry = expected_reject[key][position];
+          if (entry.optional == (i >= expected_reject[key].size()) && entry.conn == conn && entry.reason == code) begin
             found = 1;
-            if (!expected_reject[key][i].optional) begin
+            if (!entry.optional) begin
               required_pending--;
             end
-            expected_reject[key].delete(i);
-            break;
+            expected_reject[key].delete(position);
           end
         end
         if (!found) begin
@@ -1579,6 +1630,10 @@ package rxe_model_pkg;
 
     static function automatic void load_command(int index);
       rxe_model_pkg::load_command(index);
+    endfunction
+
+    static function automatic void take_command_beat();
+      rxe_model_pkg::take_command_beat();
     endfunction
 
     static function automatic void parse_beat(rx_beat_t beat);

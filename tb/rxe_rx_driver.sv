@@ -10,6 +10,7 @@ module rxe_rx_driver #(
   output logic [9:0]   conn,
   output logic         cfg,
   input  logic         other_fire,
+  input  logic         command_fire,
   input  longint       other_count,
   output longint       accepted_count
 );
@@ -69,6 +70,9 @@ module rxe_rx_driver #(
     end else begin
       busy = valid;
       if (valid && ready) begin
+        if (command_fire) begin
+          model::take_command_beat();
+        end
         beat = rx_queue[PORT][0];
         if (beat.gate_port >= 0 && beat.hop_delay >= 0) begin
           hop_gaps[gap_index(longint'(cycle) - rx_accept_ring[beat.gate_port][(beat.gate_count - 1) % 64])]++;

@@ -157,6 +157,7 @@ module rxe_tb;
     .conn  (rx0_conn),
     .cfg   (rx0_cfg),
     .other_fire (rx1_valid && rx1_ready),
+    .command_fire (cmd_valid && cmd_ready),
     .other_count (rx_count[1]),
     .accepted_count (rx_count[0])
   );
@@ -171,6 +172,7 @@ module rxe_tb;
     .conn  (rx1_conn),
     .cfg   (rx1_cfg),
     .other_fire (rx0_valid && rx0_ready),
+    .command_fire (cmd_valid && cmd_ready),
     .other_count (rx_count[0]),
     .accepted_count (rx_count[1])
   );
@@ -947,7 +949,6 @@ module rxe_tb;
       old = new_command(slice, conn_a, 16, 512, -1);
       commands[old].completion_optional = 1;
       model::append_h2c(conn_a, old, 0, 8192, FAULT_NONE);
-      key = command_key(old);
       wait_cycles(COMMAND_LEAD + 8);
       mark = rx_scheduled[port];
       model::schedule_burst(port, conn_a, model::pending_bytes(conn_a), 64, 64);
@@ -962,8 +963,6 @@ module rxe_tb;
         model::fail($sformatf("case S1: load of slot %0d presented at cycle %0d waited until A's stream ended (cycle %0d)",
                               commands[old].slot, presented, commands[fresh].accept_cycle));
       end
-      model::expect_reject(key, conn_a, REJECT_SLOT_IDLE, 1);
-      model::expect_reject(key, conn_a, REJECT_CONN_MISMATCH, 1);
       drain(20, "case S1");
       model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
       model::schedule_burst(port, conn_y, model::pending_bytes(conn_y), 64, 64);
@@ -2194,7 +2193,6 @@ module rxe_tb;
     int slot;
     int other[2];
     int port_conns[2][$];
-    int key;
     int conn_x;
     int conn_y;
     start_run(10);
@@ -2270,8 +2268,6 @@ module rxe_tb;
     model::append_h2c(conn_x, first, 0, 4096, FAULT_NONE);
     commands[first].completion_optional = 1;
     model::schedule_burst(0, conn_x, model::pending_bytes(conn_x), 64, 64);
-    key = command_key(first);
-    model::expect_reject(key, conn_x, REJECT_CONN_MISMATCH, 1);
     wait_cycles(model::random_range(STREAM_TEST, 20, 60));
     second = model::create_command(3, commands[first].slot, conn_y, 2, 512, -1, 1, 1, 1);
     model::issue_command(second);
