@@ -335,6 +335,39 @@ module rxe_tb;
     end
   end
 
+  // awvalid and wvalid low at every edge with rst_n low, from the first, as ARESETn requires
+  int reset_edges;
+  int reset_valid_edges;
+  int reset_valid_first;
+
+  initial begin
+    reset_edges = 0;
+    reset_valid_edges = 0;
+    reset_valid_first = 0;
+  end
+
+  always @(posedge clk) begin
+    bit high;
+    if (!rst_n) begin
+      reset_edges++;
+      high = 0;
+      for (int p = 0; p < 4; p++) begin
+        high |= awvalid[p] !== 1'b0 || wvalid[p] !== 1'b0;
+      end
+      if (high && reset_valid_edges == 0) begin
+        reset_valid_first = reset_edges;
+      end
+      reset_valid_edges += int'(high);
+    end else begin
+      if (reset_valid_edges > 0) begin
+        model::fail($sformatf("awvalid or wvalid high at %0d of the %0d edges with rst_n low, the first at edge %0d",
+                              reset_valid_edges, reset_edges, reset_valid_first));
+      end
+      reset_edges = 0;
+      reset_valid_edges = 0;
+    end
+  end
+
   // control outputs known once the reset has acted
   always @(posedge clk) begin
     if (judge) begin
@@ -524,6 +557,10 @@ module rxe_tb;
 
   task automatic reset_pulse(int length);
     @(negedge clk);
+    reset_now(length);
+  endtask
+
+  task automatic reset_now(int length);
     rst_n = 1'b0;
     model::reset_model();
     for (int i = 0; i < CONN_COUNT; i++) begin
@@ -1061,6 +1098,86 @@ module rxe_tb;
     end
   endtask
 
+  // A PDU of a running or ended command is still open when its slot is loaded for another connection,
+  // and a third connection's PDU for the slot follows the load
+  task automatic replaced_pdu_cases();
+    int slice;
+    int slot;
+    int conn_c;
+    int conn_d;
+    int conn_e;
+    int old;
+    int fresh;
+    int stray;
+    longint mark;
+
+    // in the second round X's PDU has a wrong DATAO, so X has ended with OFFSET_ERROR before the load
+    for (int round = 0; round < 2; round++) begin
+      slice = 1 + round;
+      slot = pick_slot(slice);
+      conn_c = pick_conn();
+      conn_d = pick_conn();
+      conn_e = pick_conn();
+      model::open_connection(0, conn_c, 0, 0);
+      model::open_connection(0, conn_d, 0, 0);
+      model::open_connection(1, conn_e, 0, 0);
+      old = model::create_command(slice, slot, conn_c, 2, 512, -1, 1, 1, 1);
+      model::issue_command(old);
+      fresh = model::create_command(slice, slot, conn_d, 1, 512, -1, 1, 1, 1);
+      model::push_command_beat(model::command_beat_a(commands[fresh]), -1, 0);
+      stray = model::create_command(slice, slot, conn_e, 3, 512, -1, 1, 1, 1);
+      model::append_h2c(conn_c, old, round == 0 ? 0 : 512, 900, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+      model::schedule_burst(0, conn_c, 224, 64, 64);
+      mark = rx_scheduled[0];
+      wait_accepted(0, mark, 400, "replaced PDU");
+      wait_cycles(12);
+      commands[fresh].issued = 1;
+      model::push_command_beat(model::command_beat_b(slice, slot, conn_d), fresh, 1);
+      wait_command(fresh, 400, "replaced PDU");
+      model::append_h2c(conn_e, stray, 1024, 41, FAULT_NONE);
+      model::schedule_burst(1, conn_e, 65, 64, 64);
+      wait_cycles(8);
+      model::schedule_burst(0, conn_c, model::pending_bytes(conn_c), 64, 64);
+      wait_idle(4000, "replaced PDU");
+      model::append_h2c(conn_d, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(0, conn_d, model::pending_bytes(conn_d), 64, 64);
+      wait_idle(4000, "replaced PDU new command");
+    end
+  endtask
+
+  // A PDU whose DATAO beat finds its slot idle has its verdict after the load for its own connection.
+  // The load comes after the first 128 bytes of the PDU, then inside its header after DATAL.
+  task automatic early_header_cases();
+    int slice;
+    int slot;
+    int conn_c;
+    int fresh;
+    longint mark;
+    for (int round = 0; round < 2; round++) begin
+      slice = 1;
+      slot = pick_slot(slice);
+      conn_c = pick_conn();
+      model::open_connection(0, conn_c, 0, 0);
+      fresh = model::create_command(slice, slot, conn_c, 2, 512, -1, 1, 1, 1);
+      model::push_command_beat(model::command_beat_a(commands[fresh]), -1, 0);
+      model::append_h2c(conn_c, fresh, 0, 600, FAULT_NONE);
+      wait_idle(2000, "early PDU start");
+      model::schedule_burst(0, conn_c, round == 0 ? 128 : 20, 64, 64);
+      mark = rx_scheduled[0];
+      wait_accepted(0, mark, 400, "early PDU");
+      wait_cycles(2);
+      commands[fresh].issued = 1;
+      model::push_command_beat(model::command_beat_b(slice, slot, conn_c), fresh, 1);
+      wait_command(fresh, 400, "early PDU");
+      model::schedule_burst(0, conn_c, model::pending_bytes(conn_c), 64, 64);
+      wait_cycles(8);
+      model::append_h2c(conn_c, fresh, 0, 1024, FAULT_NONE);
+      model::schedule_burst(0, conn_c, model::pending_bytes(conn_c), 64, 64);
+      wait_idle(4000, "early PDU");
+    end
+  endtask
+
   // A's whole PDU is accepted behind a filler of the same slice while the slice's W channel is held,
   // and A's slot is loaded for Y 20 cycles after A's last beat was accepted, so A must still complete.
   task automatic test_late_load();
@@ -1214,6 +1331,64 @@ module rxe_tb;
         model::schedule_burst(slice % 2, errors[i], model::pending_bytes(errors[i]), 64, 64);
       end
       wait_idle(4000, "case M7");
+    end
+  endtask
+
+  // On slice n, a slot loaded n + 1 times for another connection while the SLVERR responses of its
+  // first command are held for 1,500 cycles. Only the last command gets data, and it must complete GOOD.
+  task automatic reload_behind_errors();
+    int conns[4];
+    int first[4];
+    int last[4];
+    int waited;
+    for (int slice = 0; slice < 4; slice++) begin
+      conns[slice] = pick_conn();
+      model::open_connection(slice % 2, conns[slice], 0, 0);
+      first[slice] = model::create_command(slice, pick_slot(slice), conns[slice], 6, 512,
+                                           32 * model::random_range(STREAM_TEST, 0, 120), 1, 1, 1);
+      commands[first[slice]].write_error = 1;
+      commands[first[slice]].completion_optional = 1;
+      model::issue_command(first[slice]);
+      model::append_h2c(conns[slice], first[slice], 0, 2560, FAULT_NONE);
+      b_delay_min[slice] = 1499;
+      b_delay_max[slice] = 1499;
+    end
+    wait_cycles(COMMAND_LEAD + 8);
+    for (int slice = 0; slice < 4; slice++) begin
+      model::schedule_burst(slice % 2, conns[slice], model::pending_bytes(conns[slice]), 64, 64);
+    end
+
+    // every full beat of the five blocks written, the last partial beat parked
+    phase_name = "reloads behind errors";
+    waited = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      while (commands[first[slice]].written_count < 2592 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (waited >= 2000) begin
+      model::fail("reloads behind errors: the first commands' blocks not written");
+    end
+    wait_cycles(8);
+    for (int slice = 0; slice < 4; slice++) begin
+      conns[slice] = pick_conn();
+      model::open_connection(slice % 2, conns[slice], 0, 0);
+      for (int load = 0; load <= slice; load++) begin
+        last[slice] = model::create_command(slice, commands[first[slice]].slot, conns[slice], 2, 512, -1, 1, 1, 1);
+        model::issue_command(last[slice]);
+      end
+      model::append_h2c(conns[slice], last[slice], 0, 1024, FAULT_NONE);
+      model::schedule_burst(slice % 2, conns[slice], model::pending_bytes(conns[slice]), 64, 64);
+    end
+    wait_idle(8000, "reloads behind errors");
+    for (int slice = 0; slice < 4; slice++) begin
+      if (commands[first[slice]].bursts_open != 0) begin
+        model::fail($sformatf("reloads behind errors: %0d B responses of command %0d still open",
+                              commands[first[slice]].bursts_open, first[slice]));
+      end
+      b_delay_min[slice] = 0;
+      b_delay_max[slice] = 0;
     end
   endtask
 
@@ -1514,6 +1689,23 @@ module rxe_tb;
     end
   endtask
 
+  // PDUs of another type longer than 65,535 bytes, each followed by an H2CData PDU of its connection
+  task automatic long_other_cases();
+    int conn;
+    int index;
+    for (int port = 0; port < 2; port++) begin
+      conn = pick_conn();
+      model::open_connection(port, conn, 0, 0);
+      index = new_command(2 * port + 1, conn, 1, 512, -1);
+      model::append_other(conn, 8'h04, port == 0 ? 32'd65536 : 32'd140000);
+      model::append_h2c(conn, index, 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn, model::pending_bytes(conn), 64, 64);
+    end
+    drain(40, "long other PDUs");
+    model::read_counters(0);
+    wait_idle(8000, "long other PDUs");
+  endtask
+
   // P8: the headers of P7 naming an idle slot, or a slot whose command belongs to another connection
   task automatic bad_tag_cases();
     int idle_conns[8];
@@ -1661,6 +1853,34 @@ module rxe_tb;
       end
       mixed_traffic(2, 2, 4, 100, 1500, 0);
     end
+
+    // six resets that fall while some slice has awvalid or wvalid high, AXI ready in 70% of cycles
+    for (int round = 0; round < 6; round++) begin
+      wait_sweep();
+      phase_name = "resets with valids high";
+      for (int p = 0; p < 4; p++) begin
+        aw_ready_percent[p] = 70;
+        w_ready_percent[p] = 70;
+        b_delay_max[p] = 0;
+      end
+      rx_gap_percent[0] = 0;
+      rx_gap_percent[1] = 0;
+      mixed_traffic(2, 2, 4, 100, 1500, 0);
+      wait_cycles(model::random_range(STREAM_TEST, 40, 400));
+      for (int waited = 0; waited < 3000; waited++) begin
+        @(negedge clk);
+        if (awvalid[0] || awvalid[1] || awvalid[2] || awvalid[3] || wvalid[0] || wvalid[1] || wvalid[2] ||
+            wvalid[3]) begin
+          break;
+        end
+      end
+      reset_now(8);
+    end
+    for (int p = 0; p < 4; p++) begin
+      aw_ready_percent[p] = 100;
+      w_ready_percent[p] = 100;
+    end
+    mixed_traffic(2, 2, 4, 100, 1500, 0);
     wait_idle(60000, "resets");
     model::read_counters(1);
     wait_idle(2000, "resets counters");
@@ -1906,6 +2126,7 @@ module rxe_tb;
     model::schedule_burst(0, conn_a, model::pending_bytes(conn_a), 1, 64);
     wait_idle(20000, "closed beats");
     digest_cases();
+    long_other_cases();
 
     // enough connection errors and other PDUs to set bit 4 and bit 5 of their counters
     for (int i = 0; i < 36; i++) begin
@@ -1944,6 +2165,7 @@ module rxe_tb;
     start_run(10);
     wait_sweep();
     run_start = longint'(cycle);
+    early_header_cases();
 
     // a header split at every byte with another connection in between
     for (int p = 0; p < 2; p++) begin
@@ -2146,6 +2368,7 @@ module rxe_tb;
     end
     wait_idle(20000, "reloaded slot");
     tag_cases();
+    reload_behind_errors();
     error_sweep();
     reload_sweep();
     burst_shape();
@@ -2203,6 +2426,7 @@ module rxe_tb;
     end
     wait_sweep();
     run_start = longint'(cycle);
+    replaced_pdu_cases();
 
     // every slice switches slot at random offsets inside its blocks
     for (int i = 0; i < 8; i++) begin
@@ -2368,6 +2592,7 @@ module rxe_tb;
       aw_ready_percent[p] = 100;
     end
     wait_idle(8000, "short bursts");
+    held_port_cases();
     model::read_counters(0);
     wait_idle(4000, "backpressure counters");
   endtask
@@ -2729,6 +2954,77 @@ module rxe_tb;
     rx_low_worst[0] = 0;
     rx_low_worst[1] = 0;
   endfunction
+
+  // One port holds a beat for slice A, whose AW and W are held, while the other port gets a PDU of
+  // another connection for slice B. In the first round a load for a third slice waits behind the held
+  // beats as well. Slice B's PDU must be taken at once and complete during the hold.
+  task automatic held_port_cases();
+    int held_port;
+    int open_port;
+    int slice_a;
+    int slice_b;
+    int conn_f;
+    int conn_p;
+    int filler;
+    int waiting;
+    int key;
+    longint mark;
+    longint offered;
+    for (int round = 0; round < 2; round++) begin
+      held_port = 1 - round;
+      open_port = round;
+      slice_a = 2 - 2 * round;
+      slice_b = 1 + 2 * round;
+      conn_f = pick_conn();
+      conn_p = pick_conn();
+      model::open_connection(held_port, conn_f, 0, 0);
+      model::open_connection(open_port, conn_p, 0, 0);
+      filler = new_command(slice_a, conn_f, 80, 512, 0);
+      for (int k = 0; k < 10; k++) begin
+        model::append_h2c(conn_f, filler, 4096 * k, 4096, FAULT_NONE);
+      end
+      waiting = new_command(slice_b, conn_p, 1, 512, -1);
+      key = command_key(waiting);
+      wait_idle(2000, "held port start");
+      hold_axi(slice_a, 1, 1);
+      model::schedule_burst(held_port, conn_f, model::pending_bytes(conn_f), 64, 64);
+      phase_name = "held port";
+      for (int waited = 0; waited < 4000 && rx_low[held_port] < 50; waited++) begin
+        @(posedge clk);
+      end
+      if (rx_low[held_port] < 50) begin
+        $display("note: held port round %0d found rx%0d_ready still high", round, held_port);
+      end
+      if (round == 0) begin
+        void'(new_command(0, pick_conn(), 1, 512, -1));
+      end
+      wait_cycles(50);
+      mark = rx_scheduled[open_port];
+      model::append_h2c(conn_p, waiting, 0, 512, FAULT_NONE);
+      model::schedule_burst(open_port, conn_p, model::pending_bytes(conn_p), 64, 64);
+      offered = longint'(cycle);
+      while (rx_accepted[open_port] < rx_scheduled[open_port] && longint'(cycle) - offered < 100) begin
+        @(posedge clk);
+      end
+      if (rx_accepted[open_port] < rx_scheduled[open_port]) begin
+        model::fail($sformatf("held port: rx%0d took %0d of %0d beats for slice %0d in 100 cycles while rx%0d holds slice %0d",
+                              open_port, rx_accepted[open_port] - mark, rx_scheduled[open_port] - mark, slice_b,
+                              held_port, slice_a));
+      end
+
+      // the command's completion is expected from its last beat on, and must arrive during the hold
+      while ((rx_accepted[open_port] < rx_scheduled[open_port] || expected_completion[key].size() > 0) &&
+             longint'(cycle) - offered < 600) begin
+        @(posedge clk);
+      end
+      if (rx_accepted[open_port] < rx_scheduled[open_port] || expected_completion[key].size() > 0) begin
+        model::fail($sformatf("held port: slice %0d's command not complete 600 cycles into the hold of slice %0d",
+                              slice_b, slice_a));
+      end
+      hold_axi(slice_a, 0, 0);
+      wait_idle(20000, "held port");
+    end
+  endtask
 
   function automatic void hold_axi(int slice, bit aw, bit w);
     aw_ready_percent[slice] = aw ? 0 : 100;
