@@ -1738,7 +1738,7 @@ module rxe_tb;
   endtask
 
   // sustained workload: each port alternates beat by beat between connections of two slices
-  task automatic test_workload(int commands_per_slice, int pdu_bytes, int burst);
+  task automatic test_workload(int commands_per_slice, int pdu_bytes, int burst, bit digests, string prefix);
     int conns[4];
     int port_conns[$];
     int index;
@@ -1746,7 +1746,7 @@ module rxe_tb;
     start_run(10);
     for (int s = 0; s < 4; s++) begin
       conns[s] = pick_conn();
-      model::open_connection(s / 2, conns[s], 1, 1);
+      model::open_connection(s / 2, conns[s], digests, digests);
     end
     total = 0;
     for (int k = 0; k < commands_per_slice; k++) begin
@@ -1769,16 +1769,14 @@ module rxe_tb;
     wait_idle(2000, "workload counters");
     window_cycles = measure_high_cycle - measure_low_cycle;
     if (measure_low_cycle >= 0 && window_cycles > 0) begin
-      print_ratio("rx_bytes_per_cycle", rx_window_bytes, window_cycles);
+      print_ratio({prefix, "rx_bytes_per_cycle"}, rx_window_bytes, window_cycles);
     end
-    if (burst == 64) begin
-      report_window("write_bytes_per_cycle");
+    report_window({prefix, "write_bytes_per_cycle"});
+    if (prefix == "") begin
       $display("FIGURE slice_bytes %0d", SLICE_BYTES);
-      $display("FIGURE write_ratio %0.4f", real'(measure_high_seen - measure_low_seen) /
-               real'(window_cycles) / real'(4 * SLICE_BYTES));
-    end else begin
-      report_window("segment_write_bytes_per_cycle");
     end
+    $display("FIGURE %swrite_ratio %0.4f", prefix, real'(measure_high_seen - measure_low_seen) /
+             real'(window_cycles) / real'(4 * SLICE_BYTES));
   endtask
 
   // traffic of a few commands on every slice, used around resets and backpressure
@@ -4215,11 +4213,13 @@ module rxe_tb;
     case (name)
       "workload": begin
         if (!$value$plusargs("commands=%d", commands_per_slice)) begin
-          commands_per_slice = 1;
+          commands_per_slice = 16;
         end
-        test_workload(commands_per_slice, 65024, 64);
+        test_workload(1, 65024, 64, 1, "long_pdu_");
+        next_part();
+        test_workload(commands_per_slice, 4096, 64, 0, "");
       end
-      "segment_runs": test_workload(1, 16384, 1448);
+      "segment_runs": test_workload(1, 16384, 1448, 1, "segment_");
       "resets": test_resets();
       "alarm": test_alarm();
       "digests": test_digests();
