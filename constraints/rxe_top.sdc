@@ -45,7 +45,9 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
 set_load $port_load [all_outputs]
 
 # reset
-# rst_n is asynchronous and feeds only the reset synchronizer, so it is bounded to one period and has no hold check.
+# rst_n is asynchronous. It feeds the reset synchronizer and the gates of the AXI awvalid and wvalid pins,
+# which must fall with it, so both paths are bounded to one period, the pins' output budget included,
+# and have no hold check.
 set_max_delay -ignore_clock_latency [dict get $clock_period func] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

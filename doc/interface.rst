@@ -615,7 +615,12 @@ reaches every register at most four edges after the pin falls. From the fifth
 rising edge after ``rst_n`` falls, until the clear sweep after its rise has
 ended, no port accepts a transfer and no valid output is high:
 ``rx_ready``, ``cmd_ready``, ``sts_valid``, ``awvalid``, ``wvalid`` and
-``bready`` are low. The clear sweep takes 256 cycles and writes every SRAM
+``bready`` are low. ``awvalid`` and ``wvalid`` of every AXI port are also
+gated with ``rst_n`` at the pins, as AXI requires of a master in reset. They
+are low at every rising edge that comes one clock period or more after the
+fall, with the port's output budget met, and they stay low while ``rst_n`` is
+low, so a burst raised inside in the first four edges never reaches the
+fabric. The clear sweep takes 256 cycles and writes every SRAM
 row to zero, which closes every connection and leaves every slot idle. The
 first transfer on any port can take place in the cycle after the sweep ends.
 The offload engine and the AXI fabric are reset by the same pin, so a

@@ -373,7 +373,9 @@ The handshake outputs ``rx0_ready``, ``rx1_ready``, ``cmd_ready``,
 ``sts_valid`` and the ``awvalid``, ``wvalid`` and ``bready`` of the four AXI
 ports are registers, or partition registers wired to the pins, and fall when
 the synchronized reset reaches them: the top's at the third edge after the
-fall of ``rst_n``, and the partitions' at the fourth. A transfer in flight
+fall of ``rst_n``, and the partitions' at the fourth. The top ANDs each
+slice's ``axi_awvalid`` and ``axi_wvalid`` with the ``rst_n`` pin on the way
+to the die's pins, so those eight fall with ``rst_n`` itself. A transfer in flight
 when the reset begins is abandoned on both sides, because the neighbors take
 the same reset. A command
 beat that the top accepts before a slice's sweep has ended waits in the

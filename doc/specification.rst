@@ -543,13 +543,17 @@ Outputs in reset
 Every handshake output of the die is a register, or a partition's register
 wired to the pin, and is cleared by the synchronized reset. No port accepts
 a transfer and no valid output is high from the fifth edge after ``rst_n``
-falls until the clear sweep has ended. The outputs are not gated with the
-raw pin, because such a gate would put an asynchronous path from the north
-``rst_n`` pin to every east and west handshake pin, and would let the raw
-reset reach logic other than the synchronizer. The neighbors take the same
-pin, so they ignore the block's handshakes during those four edges. The only
-timed path from the ``rst_n`` pin is the one into the synchronizer, which is
-bounded by a maximum delay for that reason.
+falls until the clear sweep has ended. AXI also requires AWVALID and WVALID
+to be low while ARESETn is low, so the top gates the ``awvalid`` and
+``wvalid`` pins of the four AXI ports with the ``rst_n`` pin itself. They
+fall with ``rst_n``, within one clock period, and stay low until the sweep
+has ended. These eight gates are the only logic besides the synchronizer
+that the raw reset reaches. Their paths, from the north ``rst_n`` pin to the
+pins on the east edge, are bounded by the same one-period maximum delay as
+the path into the synchronizer, the pins' output budget included. The other
+handshake outputs are not gated, because that would put an asynchronous path
+to every east and west handshake pin, and the neighbors take the same pin,
+so they ignore those outputs during the four edges.
 
 Clear sweep
 -----------

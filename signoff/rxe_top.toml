@@ -68,11 +68,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the reset pin is asynchronous and reaches only the reset synchronizer"
+reason = "the reset pin is asynchronous; it reaches the reset synchronizer and, through gates, the AXI awvalid and wvalid pins"
 
 # the quiet pair is fed from its two bumps, on the westmost M9 strap of each net at the sensor's mid-height
 [power]
 mode = "func"
+# each SRAM at the power that the specification fixes for its size
+macro_mw.fakeram7_64x256 = 3.5
 sources.VDDQ = [["M9", 215.464, 245.295]]
 sources.VSSQ = [["M9", 218.664, 245.295]]
 

@@ -195,7 +195,18 @@ foreach bterm [$block getBTerms] {
   if { $net == "NULL" || ![string match axi* $name] } {
     continue
   }
-  foreach iterm [$net getITerms] {
+  # awvalid and wvalid reach their port through the reset gate, so their slice pin is one cell back
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] ne "rxe_slice" } {
+    set gate [[lindex $iterms 0] getInst]
+    set iterms {}
+    foreach input [$gate getITerms] {
+      if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+        lappend iterms {*}[[$input getNet] getITerms]
+      }
+    }
+  }
+  foreach iterm $iterms {
     if { [[[$iterm getInst] getMaster] getName] == "rxe_slice" } {
       set box [$iterm getBBox]
       lappend east_names [list $name [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]

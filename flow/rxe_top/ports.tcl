@@ -1,6 +1,7 @@
-# Each offload-engine and AXI port is wired to one partition pin. It gets a buffer of its own, placed in the
-# buffer column in the row of the two pins, so that chip integration sees a cell at every port. The buffers
-# and their nets are left alone by the later buffering and repair, since the partitions time the rest.
+# Each offload-engine and AXI port is wired to one partition pin, and awvalid and wvalid through their reset
+# gate. A port gets a buffer of its own, or has its gate, placed in the buffer column in the row of the two
+# pins, so that chip integration sees a cell at every port. These cells and their nets are left alone by the
+# later buffering and repair, since the partitions time the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
@@ -23,6 +24,7 @@ proc column_row { y partition_box edge } {
 }
 
 set buffered 0
+set gated 0
 set constant 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -32,10 +34,35 @@ foreach bterm [$block getBTerms] {
   }
   # ports that the top ties to a constant keep their tie cell
   set iterms [$net getITerms]
-  set partition_pin [lindex $iterms 0]
-  if { [llength $iterms] != 1 || [[[$partition_pin getInst] getMaster] getName] ni {rxe_parser rxe_slice} } {
+  if { [llength $iterms] != 1 } {
     incr constant
     continue
+  }
+  set partition_pin [lindex $iterms 0]
+  set gated_port [regexp {^axi[0-9]_(aw|w)valid$} $name]
+  if { !$gated_port && [[[$partition_pin getInst] getMaster] getName] ni {rxe_parser rxe_slice} } {
+    incr constant
+    continue
+  }
+
+  # awvalid and wvalid pass the reset gate, which stands in the column in place of a buffer
+  set gate ""
+  if { $gated_port } {
+    set gate [$partition_pin getInst]
+    set partition_pin ""
+    foreach input [$gate getITerms] {
+      if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+        continue
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        if { [[[$iterm getInst] getMaster] getName] == "rxe_slice" } {
+          set partition_pin $iterm
+        }
+      }
+    }
+    if { $partition_pin == "" } {
+      utl::error FLW 908 "Port $name is driven by [$gate getName], which no slice pin feeds."
+    }
   }
   set partition [$partition_pin getInst]
 
@@ -50,8 +77,20 @@ foreach bterm [$block getBTerms] {
   }
   set row_box [$row getBBox]
   set x [expr { [$row_box xMin] + $tap_width }]
-  if { $x + $buffer_width > [$row_box xMax] - $tap_width } {
+  set width [expr { $gate == "" ? $buffer_width : [[$gate getMaster] getWidth] }]
+  if { $x + $width > [$row_box xMax] - $tap_width } {
     utl::error FLW 907 "The buffer column beside port $name is too narrow."
+  }
+
+  if { $gate != "" } {
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x [$row_box yMin]
+    $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+    $net setDoNotTouch 1
+    [$partition_pin getNet] setDoNotTouch 1
+    incr gated
+    continue
   }
 
   # port, buffer and partition pin in that order of signal flow
@@ -76,4 +115,4 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 global_connect
-utl::info FLW 903 "Placed $buffered port buffers in the columns beside the partitions; $constant ports are tied."
+utl::info FLW 903 "Placed $buffered port buffers and $gated reset gates in the columns beside the partitions; $constant ports are tied."

@@ -115,14 +115,18 @@ module rxe_top
   assign rx1_ready = rx1_ready_held;
   assign cmd_ready = cmd_ready_held;
   assign sts_valid = sts_valid_held;
-  assign axi0_awvalid = awvalid_held[0];
-  assign axi1_awvalid = awvalid_held[1];
-  assign axi2_awvalid = awvalid_held[2];
-  assign axi3_awvalid = awvalid_held[3];
-  assign axi0_wvalid = wvalid_held[0];
-  assign axi1_wvalid = wvalid_held[1];
-  assign axi2_wvalid = wvalid_held[2];
-  assign axi3_wvalid = wvalid_held[3];
+
+  // AXI requires awvalid and wvalid low while ARESETn (rst_n) is low, and the synchronized reset
+  // reaches the slices' valid registers only at the fourth edge, so these two are gated with the pin.
+  assign axi0_awvalid = awvalid_held[0] & rst_n;
+  assign axi1_awvalid = awvalid_held[1] & rst_n;
+  assign axi2_awvalid = awvalid_held[2] & rst_n;
+  assign axi3_awvalid = awvalid_held[3] & rst_n;
+  assign axi0_wvalid = wvalid_held[0] & rst_n;
+  assign axi1_wvalid = wvalid_held[1] & rst_n;
+  assign axi2_wvalid = wvalid_held[2] & rst_n;
+  assign axi3_wvalid = wvalid_held[3] & rst_n;
+
   assign axi0_bready = bready_held[0];
   assign axi1_bready = bready_held[1];
   assign axi2_bready = bready_held[2];
