@@ -73,7 +73,7 @@ a miss, and the block stage then receives empty cycles.
    * - lookup
      - ``rxe_slice_context``
      - compares the slot with both tags, runs the miss sequence, reads the
-       slot's write-error and generation bits
+       slot's write-error bit
      - tag
    * - block
      - ``rxe_slice_block``
@@ -174,9 +174,9 @@ The slot word SRAM (256x64) holds the running values of the slot's command.
    * - 61
      - an abort verdict was seen
    * - 62
-     - a PDU that passed the checks is open
+     - a PDU taken for the command is open
    * - 63
-     - a PDU of the replaced command is still open
+     - 0
 
 Blocks written, in the completion word, is the running data offset divided
 by the block size. Every such block has its data and protection field
@@ -277,14 +277,47 @@ bit, and the next beat of the slot ends the command with ``WRITE_ERROR``.
 A completion of a slot whose bit is set carries ``WRITE_ERROR``, and the
 bit is cleared by the completion and by a command load into the slot.
 
-Each slot has a generation bit, which every command load inverts in the
-lookup stage. Every beat, burst and completion marker carries the
-generation of its command. A completion marker whose generation is no
-longer the slot's is dropped when it reaches the head of its queue, and a
-B response of such a burst sets no write-error bit, so the write errors of a
-replaced command never reach the new one. A running command has no marker,
-and a command that has ended is never replaced, because a load waits for
-its completion (see Command order), so no marker is dropped in operation.
+A command load marks every burst of its slot that is still on its way as
+stale, and the B response of a stale burst sets no write-error bit. The
+write errors of a replaced command therefore never reach a later command of
+the slot, however many loads follow. The mark is set in the cycle in which
+the load leaves the lookup stage, and it is held in these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - holder
+     - stale bits
+     - set by a load of
+   * - rotate, data CRC, guard, insert and destination stages, tail
+       register
+     - 1 each
+     - the same cache entry
+   * - open burst
+     - 1
+     - the same slot
+   * - burst queue
+     - 1 per entry
+     - the same slot
+   * - AW pin register, its skid entry and the handshake copy
+     - 1 each
+     - the same slot
+   * - bursts awaiting B
+     - 1 per entry (16)
+     - the same slot
+   * - B response being charged
+     - 1
+     - the same slot
+
+A beat in the block stage is never stale, because it was looked up after
+every load that came before it. An entry holds one slot while any of its
+operations is in the stages from block to destination, so the entry stands
+for the slot there. A beat extends the open burst only when both are stale
+or neither is, so a burst never mixes beats of the slot's command with beats
+of a replaced one. Completion markers carry no stale bit. A command that has
+ended is never replaced, because a load waits until its completion marker
+has been picked (see Command order), so every marker belongs to the command
+that the slot holds.
 
 Status
 ------
@@ -301,7 +334,12 @@ Checks and command end
 ----------------------
 
 The block stage checks every beat and every lone beat B against the
-command of its slot. An offset beat opens a PDU, and its verdict closes it.
+command of its slot. A PDU is judged once, at its first offset beat, which
+is the offset beat that carries header byte 12 (data bit 32 set). The PDU
+is taken if the slot then holds a loaded command of the PDU's connection,
+and the slot's PDU-open bit marks it until its verdict. Every other PDU is
+rejected. A connection has at most one PDU in flight, so a slot holds at
+most one taken PDU, and it has the slot's connection.
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +347,13 @@ command of its slot. An offset beat opens a PDU, and its verdict closes it.
    * - slot state
      - operation
      - result
-   * - loaded, connection equal
+   * - loaded, connection equal, no PDU open
+     - first offset beat
+     - opens the PDU, and is then checked as in the next row
+   * - loaded, connection equal, PDU open
      - offset
-     - opens the PDU, and a present DATAO byte that differs from the data
-       offset ends the command with ``OFFSET_ERROR``
+     - a present DATAO byte that differs from the data offset ends the
+       command with ``OFFSET_ERROR``
    * - loaded, connection equal, PDU open
      - payload
      - bytes are taken up to the end of the last block, and bytes beyond it
@@ -322,24 +363,20 @@ command of its slot. An offset beat opens a PDU, and its verdict closes it.
      - closes the PDU and is ORed into the sticky bits, an abort ends the
        command with ``ABORTED``, and the command completes when no block is
        left
-   * - loaded, connection equal, no PDU open
-     - payload, verdict
-     - dropped without a word
    * - loaded, write-error bit set
-     - any beat, connection equal
+     - any beat of the open PDU, or a first offset beat of the slot's
+       connection
      - the command ends with ``WRITE_ERROR`` and the beat is dropped
    * - ended, PDU open, connection equal
      - any beat
      - dropped without a word, and a verdict closes the PDU
-   * - not loaded
+   * - every other state
+     - offset, payload
+     - dropped, because the PDU is rejected
+   * - every other state
      - verdict
-     - reject word with ``SLOT_IDLE``
-   * - loaded, connection differs
-     - verdict
-     - reject word with ``CONN_MISMATCH``
-   * - PDU of the replaced command open, connection differs
-     - verdict
-     - closes that PDU without a word, before the two rows above
+     - reject word with the beat's connection, ``CONN_MISMATCH`` if the slot
+       holds a loaded command of another connection, else ``SLOT_IDLE``
    * - loaded
      - lone beat B
      - the command ends with ``COMMAND_ERROR``
@@ -348,13 +385,16 @@ command of its slot. An offset beat opens a PDU, and its verdict closes it.
      - ``COMMAND_ERROR`` completion word with the slot and connection of
        beat B and 0 blocks
 
-Payload and offset beats of a rejected PDU are dropped and change nothing.
-A load closes any open PDU, so the rest of a PDU that was open under the
-replaced command is dropped. When the new command has another connection,
-the load also sets bit 63 of the slot word, and the verdict of that PDU
-then clears the bit without a word, because the PDU passed its checks under
-the old command. A command that ends is no longer loaded, and its
-completion marker follows its last burst. The code of a normal
+A rejected PDU changes nothing in the slot, and its verdict posts exactly
+one reject word. A load clears the PDU-open bit, so a PDU that is open when
+its slot is loaded again is rejected from then on, whatever the new
+command's connection, and its remaining payload is not written. This holds
+for the open PDU of a replaced command and for that of a command that had
+already ended. A PDU whose first offset beat found the slot idle, or held
+by another connection, stays rejected when a command of its own connection
+is loaded before its verdict, and that verdict posts ``SLOT_IDLE``. A
+command that ends is no longer loaded, and its completion marker follows
+its last burst. The code of a normal
 completion is ``DIGEST_ERROR`` if a digest-error verdict was seen, else
 ``GOOD``.
 
@@ -410,16 +450,16 @@ Command load into a slot with traffic.
    The load is an operation of the lookup stage, ordered with the beats by
    its fence beat (see Command order). Beats ahead of the fence go ahead of
    the load, and later beats follow it. Beats ahead of it belong to the old
-   command, and beats behind it to the new one, which takes payload from its
-   first offset beat on. A running old command gets no completion, and its
-   unfinished beat is never written.
+   command, and the new command takes the payload of the PDUs whose first
+   offset beat comes behind the load. A running old command gets no
+   completion, and its unfinished beat is never written.
 
 Command load into a slot whose completion is pending.
    The old command has ended in the block stage, and its completion marker
    waits for B responses or for room in the status queue. The load waits in
    the lookup stage until the marker has been picked, so the old command
-   completes with its own code and write errors, and only then does the load
-   change the slot's generation.
+   completes with its own code and write errors before the load clears the
+   slot's write-error bit.
 
 Command load into a resident slot.
    The load hits its entry and overwrites the command state and slot word in

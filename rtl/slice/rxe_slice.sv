@@ -141,9 +141,7 @@ module rxe_slice (
   logic [1:0]      op_verdict;
   logic            op_entry;
   logic            op_write_error;
-  logic            op_generation;
   logic [255:0]    write_error;
-  logic [255:0]    generation;
   logic [255:0]    ending;
   logic            clear_valid;
   logic [7:0]      clear_slot;
@@ -198,9 +196,7 @@ module rxe_slice (
     .op_verdict       (op_verdict),
     .op_entry         (op_entry),
     .op_write_error   (op_write_error),
-    .op_generation    (op_generation),
     .write_error      (write_error),
-    .generation       (generation),
     .ending           (ending),
     .clear_valid      (clear_valid),
     .clear_slot       (clear_slot),
@@ -220,7 +216,6 @@ module rxe_slice (
   logic            block_valid;
   logic            block_entry;
   logic [7:0]      block_slot;
-  logic            block_generation;
   logic            block_take;
   logic            block_reset;
   logic [BITS-1:0] block_data;
@@ -258,7 +253,6 @@ module rxe_slice (
     .op_verdict        (op_verdict),
     .op_entry          (op_entry),
     .op_write_error    (op_write_error),
-    .op_generation     (op_generation),
     .fill_valid        (fill_valid),
     .fill_entry        (fill_entry),
     .fill_command      (fill_command[126:0]),
@@ -270,7 +264,6 @@ module rxe_slice (
     .next_valid        (block_valid),
     .next_entry        (block_entry),
     .next_slot         (block_slot),
-    .next_generation   (block_generation),
     .next_take         (block_take),
     .next_reset        (block_reset),
     .next_data         (block_data),
@@ -303,7 +296,7 @@ module rxe_slice (
   logic            guard_valid;
   logic            guard_entry;
   logic [7:0]      guard_slot;
-  logic            guard_generation;
+  logic            guard_stale;
   logic            guard_take;
   logic [BITS-1:0] guard_data;
   logic [5:0]      guard_split;
@@ -324,10 +317,11 @@ module rxe_slice (
     .rst_n           (reset_held),
     .scan_en         (scan_en),
     .advance         (advance),
+    .clear_valid     (clear_valid),
+    .clear_entry     (op_entry),
     .in_valid        (block_valid),
     .in_entry        (block_entry),
     .in_slot         (block_slot),
-    .in_generation   (block_generation),
     .in_take         (block_take),
     .in_reset        (block_reset),
     .in_data         (block_data),
@@ -355,7 +349,7 @@ module rxe_slice (
     .next_valid      (guard_valid),
     .next_entry      (guard_entry),
     .next_slot       (guard_slot),
-    .next_generation (guard_generation),
+    .next_stale      (guard_stale),
     .next_take       (guard_take),
     .next_data       (guard_data),
     .next_split      (guard_split),
@@ -376,7 +370,7 @@ module rxe_slice (
   logic              insert_valid;
   logic              insert_entry;
   logic [7:0]        insert_slot;
-  logic              insert_generation;
+  logic              insert_stale;
   logic              insert_take;
   logic [BITS+63:0]  insert_chunk;
   logic              insert_flush;
@@ -398,10 +392,12 @@ module rxe_slice (
     .rst_n           (reset_held),
     .scan_en         (scan_en),
     .advance         (advance),
+    .clear_valid     (clear_valid),
+    .clear_entry     (op_entry),
     .in_valid        (guard_valid),
     .in_entry        (guard_entry),
     .in_slot         (guard_slot),
-    .in_generation   (guard_generation),
+    .in_stale        (guard_stale),
     .in_take         (guard_take),
     .in_data         (guard_data),
     .in_split        (guard_split),
@@ -421,7 +417,7 @@ module rxe_slice (
     .next_valid      (insert_valid),
     .next_entry      (insert_entry),
     .next_slot       (insert_slot),
-    .next_generation (insert_generation),
+    .next_stale      (insert_stale),
     .next_take       (insert_take),
     .next_chunk      (insert_chunk),
     .next_flush      (insert_flush),
@@ -447,12 +443,11 @@ module rxe_slice (
   logic [31:0]  push_strobe;
   logic [42:0]  push_beat;
   logic [7:0]   push_slot;
-  logic         push_generation;
+  logic         push_stale;
   logic         push_last;
   logic         marker_room;
   logic         marker_valid;
   logic [7:0]   marker_slot;
-  logic         marker_generation;
   logic [9:0]   marker_conn;
   logic [3:0]   marker_code;
   logic [15:0]  marker_blocks;
@@ -463,10 +458,12 @@ module rxe_slice (
     .scan_en         (scan_en),
     .advance         (advance),
     .advance_ready   (advance_ready),
+    .clear_valid     (clear_valid),
+    .clear_entry     (op_entry),
     .in_valid        (insert_valid),
     .in_entry        (insert_entry),
     .in_slot         (insert_slot),
-    .in_generation   (insert_generation),
+    .in_stale        (insert_stale),
     .in_take         (insert_take),
     .in_chunk        (insert_chunk),
     .in_flush        (insert_flush),
@@ -495,12 +492,11 @@ module rxe_slice (
     .push_strobe     (push_strobe),
     .push_beat       (push_beat),
     .push_slot       (push_slot),
-    .push_generation (push_generation),
+    .push_stale      (push_stale),
     .push_last       (push_last),
     .marker_room     (marker_room),
     .marker_valid    (marker_valid),
     .marker_slot     (marker_slot),
-    .marker_generation (marker_generation),
     .marker_conn     (marker_conn),
     .marker_code     (marker_code),
     .marker_blocks   (marker_blocks)
@@ -527,17 +523,15 @@ module rxe_slice (
     .push_strobe      (push_strobe),
     .push_beat        (push_beat),
     .push_slot        (push_slot),
-    .push_generation  (push_generation),
+    .push_stale       (push_stale),
     .push_last        (push_last),
     .marker_room      (marker_room),
     .marker_valid     (marker_valid),
     .marker_slot      (marker_slot),
-    .marker_generation (marker_generation),
     .marker_conn      (marker_conn),
     .marker_code      (marker_code),
     .marker_blocks    (marker_blocks),
     .write_error      (write_error),
-    .generation       (generation),
     .ending           (ending),
     .clear_valid      (clear_valid),
     .clear_slot       (clear_slot),

@@ -18,19 +18,17 @@ module rxe_slice_axi #(
   input  logic [31:0]  push_strobe,
   input  logic [42:0]  push_beat,
   input  logic [7:0]   push_slot,
-  input  logic         push_generation,
+  input  logic         push_stale,
   input  logic         push_last,
 
   output logic         marker_room,
   input  logic         marker_valid,
   input  logic [7:0]   marker_slot,
-  input  logic         marker_generation,
   input  logic [9:0]   marker_conn,
   input  logic [3:0]   marker_code,
   input  logic [15:0]  marker_blocks,
 
   output logic [255:0] write_error,
-  output logic [255:0] generation,
   output logic [255:0] ending,
   input  logic         clear_valid,
   input  logic [7:0]   clear_slot,
@@ -122,7 +120,10 @@ module rxe_slice_axi #(
   logic [42:0] open_last;
   logic [4:0]  open_count;
   logic [7:0]  open_slot;
-  logic        open_generation;
+  logic        open_stale;
+  logic        open_stale_next;
+  logic        open_hit;
+  logic        push_hit;
   logic [1:0]  open_idle;
   logic        extend;
   logic        close;
@@ -134,7 +135,7 @@ module rxe_slice_axi #(
   // the next beat address is summed from a register, beside the push select
   assign open_next = open_last + 43'd1;
   assign extend = push_valid & open_valid & ~open_complete & (push_slot == open_slot)
-                  & (push_generation == open_generation) & (push_beat == open_next);
+                  & (push_stale == open_stale) & (push_beat == open_next);
   assign close = open_valid & (push_valid ? ~extend : (queue_room & (open_complete | (open_idle == 2'd3))));
 
   // an open burst waits up to four cycles without a beat before it is sent short
@@ -165,22 +166,38 @@ module rxe_slice_axi #(
       end else begin
         open_start <= push_beat;
         open_slot <= push_slot;
-        open_generation <= push_generation;
         open_count <= 5'd1;
         open_complete <= push_last | (push_beat[6:0] == 7'h7F);
       end
     end
   end
 
+  // A load marks every burst of its slot that is still held here as stale, and the B
+  // response of a stale burst is not charged to the slot. The extend compare takes the
+  // bits before the load of this cycle, which marks the beat and the open burst alike.
+  assign open_hit = clear_valid & (clear_slot == open_slot);
+  assign push_hit = clear_valid & (clear_slot == push_slot);
+  assign open_stale_next = open_stale | open_hit;
+
+  always_ff @(posedge clk) begin
+    if (push_valid & ~extend) begin
+      open_stale <= push_stale | push_hit;
+    end else begin
+      open_stale <= open_stale_next;
+    end
+  end
+
   // burst and marker queue
-  logic [56:0]           queue [QUEUE_DEPTH];
+  logic [55:0]           queue [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic                  queue_push;
   logic                  queue_pop;
-  logic [56:0]           queue_entry;
-  logic [56:0]           queue_head;
-  logic                  head_generation;
+  logic [55:0]           queue_entry;
+  logic [55:0]           queue_head;
+  logic [QUEUE_DEPTH-1:0] queue_stale;
+  logic [QUEUE_DEPTH-1:0] queue_stale_next;
+  logic                  head_stale;
   logic [QUEUE_BITS:0]   queue_count_next;
   logic                  head_marker;
   logic [42:0]           head_start;
@@ -188,17 +205,34 @@ module rxe_slice_axi #(
   logic [7:0]            head_slot;
 
   assign queue_push = close | marker_valid;
-  assign queue_entry = close ? {1'b0, open_generation, open_start, 4'(open_count - 5'd1), open_slot}
-                             : {1'b1, marker_generation, 17'd0, marker_slot, marker_conn, marker_code, marker_blocks};
+  assign queue_entry = close ? {1'b0, open_start, 4'(open_count - 5'd1), open_slot}
+                             : {1'b1, 17'd0, marker_conn, marker_code, marker_blocks, marker_slot};
   assign queue_head = queue[queue_read];
   assign queue_count_next = queue_count + {{QUEUE_BITS{1'b0}}, queue_push} - {{QUEUE_BITS{1'b0}}, queue_pop};
-  assign head_marker = queue_head[56];
-  assign head_generation = queue_head[55];
+  assign head_marker = queue_head[55];
   assign {head_start, head_length, head_slot} = queue_head[54:0];
+  assign head_stale = queue_stale_next[queue_read];
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue[queue_write] <= queue_entry;
+    end
+  end
+
+  // a marker needs no stale bit, because a load waits until its slot's marker is picked
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      queue_stale_next[index] = queue_stale[index] | (clear_valid & (clear_slot == queue[index][7:0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (queue_push && queue_write == QUEUE_BITS'(index)) begin
+        queue_stale[index] <= close & open_stale_next;
+      end else begin
+        queue_stale[index] <= queue_stale_next[index];
+      end
     end
   end
 
@@ -259,18 +293,21 @@ module rxe_slice_axi #(
   logic                 address_done;
   logic                 address_entered;
   logic [7:0]           address_slot;
-  logic                 address_generation;
+  logic                 address_stale;
+  logic                 address_hit;
   logic [5:0]           issue_sequence;
   logic                 address_skid_valid;
   logic [3:0]           address_skid_select;
   logic [42:0]          address_skid_start;
   logic [3:0]           address_skid_length;
   logic [7:0]           address_skid_slot;
-  logic                 address_skid_generation;
+  logic                 address_skid_stale;
+  logic                 address_skid_hit;
   logic                 sent_valid;
   logic                 sent_ready;
   logic [7:0]           sent_slot;
-  logic                 sent_generation;
+  logic                 sent_stale;
+  logic                 sent_hit;
 
   // Issue decisions see only registers. awready steers the pin register and its skid
   // alone. A burst is released to the data channel a cycle after it enters the pin
@@ -315,11 +352,9 @@ module rxe_slice_axi #(
       if (address_skid_select[3]) begin
         axi_awlen[3:0] <= address_skid_length;
         address_slot <= address_skid_slot;
-        address_generation <= address_skid_generation;
       end else begin
         axi_awlen[3:0] <= head_length;
         address_slot <= head_slot;
-        address_generation <= head_generation;
       end
     end
   end
@@ -328,12 +363,31 @@ module rxe_slice_axi #(
     address_skid_start <= head_start;
     address_skid_length <= head_length;
     address_skid_slot <= head_slot;
-    address_skid_generation <= head_generation;
+  end
+
+  // stale bits of the pin register, its skid and the handshake copy
+  assign address_hit = clear_valid & (clear_slot == address_slot);
+  assign address_skid_hit = clear_valid & (clear_slot == address_skid_slot);
+  assign sent_hit = clear_valid & (clear_slot == sent_slot);
+
+  always_ff @(posedge clk) begin
+    if (!address_pin_load) begin
+      address_stale <= address_stale | address_hit;
+    end else if (address_skid_select[3]) begin
+      address_stale <= address_skid_stale | address_skid_hit;
+    end else begin
+      address_stale <= head_stale;
+    end
+    if (address_issue & ~address_free) begin
+      address_skid_stale <= head_stale;
+    end else begin
+      address_skid_stale <= address_skid_stale | address_skid_hit;
+    end
   end
 
   always_ff @(posedge clk) begin
     sent_slot <= address_slot;
-    sent_generation <= address_generation;
+    sent_stale <= address_stale | address_hit;
   end
 
   always_ff @(posedge clk) begin
@@ -483,16 +537,16 @@ module rxe_slice_axi #(
 
   // write responses, in order
   logic [7:0]            track_slot [TRACK_DEPTH];
-  logic                  track_generation [TRACK_DEPTH];
-  logic                  response_current;
+  logic [TRACK_DEPTH-1:0] track_stale;
+  logic [TRACK_DEPTH-1:0] track_stale_next;
   logic [TRACK_BITS-1:0] track_write;
   logic                  track_push;
   logic [7:0]            track_push_slot;
-  logic                  track_push_generation;
+  logic                  track_push_stale;
 
   assign track_push = address_done;
   assign track_push_slot = sent_slot;
-  assign track_push_generation = sent_generation;
+  assign track_push_stale = sent_stale | sent_hit;
   logic [TRACK_BITS-1:0] track_read;
   logic                  response_seen;
   logic                  response_error;
@@ -502,13 +556,13 @@ module rxe_slice_axi #(
   logic                  response_failed;
   logic                  error_valid;
   logic [7:0]            error_slot;
-  logic                  error_generation;
+  logic                  error_stale;
   logic [7:0]            failed_slot;
 
   always_ff @(posedge clk) begin
     if (response_seen) begin
       error_slot <= track_slot[track_read];
-      error_generation <= track_generation[track_read];
+      error_stale <= track_stale_next[track_read];
     end
     if (response_failed) begin
       failed_slot <= error_slot;
@@ -518,7 +572,22 @@ module rxe_slice_axi #(
   always_ff @(posedge clk) begin
     if (track_push) begin
       track_slot[track_write] <= track_push_slot;
-      track_generation[track_write] <= track_push_generation;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < TRACK_DEPTH; index++) begin
+      track_stale_next[index] = track_stale[index] | (clear_valid & (clear_slot == track_slot[index]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < TRACK_DEPTH; index++) begin
+      if (track_push && track_write == TRACK_BITS'(index)) begin
+        track_stale[index] <= track_push_stale;
+      end else begin
+        track_stale[index] <= track_stale_next[index];
+      end
     end
   end
 
@@ -551,7 +620,7 @@ module rxe_slice_axi #(
       response_charge <= response_seen;
       response_failed <= response_seen & response_error;
       response_done <= response_charge;
-      error_valid <= response_failed & response_current & ~(clear_valid & (clear_slot == error_slot));
+      error_valid <= response_failed & ~error_stale & ~(clear_valid & (clear_slot == error_slot));
       if (response_done) begin
         response_sequence <= response_sequence + 6'd1;
       end
@@ -561,8 +630,7 @@ module rxe_slice_axi #(
   end
 
   // completions wait for the responses of every burst issued before them
-  logic [38:0]            marker_fifo [MARKER_DEPTH];
-  logic                   done_current;
+  logic [37:0]            marker_fifo [MARKER_DEPTH];
   logic [5:0]             marker_sequence [MARKER_DEPTH];
   logic [MARKER_BITS-1:0] marker_write;
   logic [MARKER_BITS-1:0] marker_read;
@@ -573,20 +641,18 @@ module rxe_slice_axi #(
   logic                   pick_valid;
   logic                   pick_load;
   logic                   completion_load;
-  logic                   done_generation;
   logic                   done_failed;
   logic                   pick_settled;
   logic [7:0]             pick_slot;
   logic [15:0]            done_high;
   logic [15:0]            done_low;
   logic [15:0]            group_failed;
-  logic [15:0]            group_generation;
 
   // The free entry takes the queue head every cycle, so its write enable does not wait
   // for the head decode. The copy taken in the cycle of the move is the one kept.
   always_ff @(posedge clk) begin
     if (marker_count != (MARKER_BITS+1)'(MARKER_DEPTH)) begin
-      marker_fifo[marker_write] <= {head_generation, queue_head[37:0]};
+      marker_fifo[marker_write] <= queue_head[37:0];
       marker_sequence[marker_write] <= issue_sequence;
     end
   end
@@ -600,18 +666,18 @@ module rxe_slice_axi #(
     end
   end
 
-  // A released marker is picked into a register, and its slot's write error and
-  // generation are looked up from there into registers a cycle later, so the marker
-  // waits one cycle before its completion word is written.
+  // A released marker is picked into a register, and its slot's write error is looked
+  // up from there into a register a cycle later, so the marker waits one cycle before
+  // its completion word is written.
   assign completion_load = pick_valid & pick_settled & (~completion_valid | completion_take);
   assign pick_load = (marker_count != '0) & marker_released[marker_read] & (~pick_valid | completion_load);
 
-  assign pick_slot = marker_fifo[marker_read][37:30];
+  assign pick_slot = marker_fifo[marker_read][7:0];
 
   // the slot is also held as two one-hot halves, which select its bits in a shallow tree
   always_ff @(posedge clk) begin
     if (pick_load) begin
-      {done_generation, done_slot, done_conn, done_code, done_blocks} <= marker_fifo[marker_read];
+      {done_conn, done_code, done_blocks, done_slot} <= marker_fifo[marker_read];
       for (int index = 0; index < 16; index++) begin
         done_high[index] <= (pick_slot[7:4] == 4'(index));
         done_low[index] <= (pick_slot[3:0] == 4'(index));
@@ -622,14 +688,11 @@ module rxe_slice_axi #(
   always_comb begin
     for (int group = 0; group < 16; group++) begin
       group_failed[group] = |(write_error[16*group+:16] & done_low);
-      group_generation[group] = |(generation[16*group+:16] & done_low);
     end
   end
 
-  // a load changes the slot's generation, which drops the completion and the write errors of the command it replaced
   always_ff @(posedge clk) begin
     done_failed <= |(group_failed & done_high);
-    done_current <= (done_generation == |(group_generation & done_high)) & ~(clear_valid & (clear_slot == done_slot));
   end
 
   always_ff @(posedge clk) begin
@@ -639,8 +702,6 @@ module rxe_slice_axi #(
       pick_settled <= pick_valid & ~completion_load;
     end
   end
-
-  assign response_current = (error_generation == generation[error_slot]);
 
   always_ff @(posedge clk) begin
     if (completion_load) begin
@@ -658,7 +719,6 @@ module rxe_slice_axi #(
       completion_valid <= 1'b0;
       pick_valid <= 1'b0;
       write_error <= '0;
-      generation <= '0;
       ending <= '0;
     end else begin
       if (marker_move) begin
@@ -671,7 +731,7 @@ module rxe_slice_axi #(
         pick_valid <= 1'b0;
       end
       if (completion_load) begin
-        completion_valid <= done_current;
+        completion_valid <= 1'b1;
       end else if (completion_take) begin
         completion_valid <= 1'b0;
       end
@@ -685,11 +745,8 @@ module rxe_slice_axi #(
           write_error[slot] <= 1'b0;
         end else if (error_valid && failed_slot == 8'(slot)) begin
           write_error[slot] <= 1'b1;
-        end else if (completion_load && done_current && done_high[slot / 16] && done_low[slot % 16]) begin
+        end else if (completion_load && done_high[slot / 16] && done_low[slot % 16]) begin
           write_error[slot] <= 1'b0;
-        end
-        if (clear_valid && clear_slot == 8'(slot)) begin
-          generation[slot] <= ~generation[slot];
         end
         if (end_valid && end_slot == 8'(slot)) begin
           ending[slot] <= 1'b1;

@@ -14,7 +14,6 @@ module rxe_slice_block (
   input  logic [1:0]                        op_verdict,
   input  logic                              op_entry,
   input  logic                              op_write_error,
-  input  logic                              op_generation,
 
   input  logic                              fill_valid,
   input  logic                              fill_entry,
@@ -29,7 +28,6 @@ module rxe_slice_block (
   output logic                              next_valid,
   output logic                              next_entry,
   output logic [7:0]                        next_slot,
-  output logic                              next_generation,
   output logic                              next_take,
   output logic                              next_reset,
   output logic [8*rxe_pkg::SLICE_BYTES-1:0] next_data,
@@ -72,7 +70,6 @@ module rxe_slice_block (
   logic        digest_seen [2];
   logic        abort_seen [2];
   logic        pdu_open [2];
-  logic        stale_open [2];
 
   // stage register
   logic            s2_valid;
@@ -86,7 +83,6 @@ module rxe_slice_block (
   logic [1:0]      s2_verdict;
   logic            s2_entry;
   logic            s2_write_error;
-  logic            s2_generation;
   logic            s2_clock;
 
   rxe_clock_gate u_s2_gate (
@@ -108,7 +104,6 @@ module rxe_slice_block (
     s2_verdict <= op_verdict;
     s2_entry <= op_entry;
     s2_write_error <= op_write_error;
-    s2_generation <= op_generation;
   end
 
   always_ff @(posedge clk) begin
@@ -137,7 +132,6 @@ module rxe_slice_block (
   logic        current_digest;
   logic        current_abort;
   logic        current_pdu_open;
-  logic        current_stale;
 
   assign current_address = address[s2_entry];
   assign current_reference = reference[s2_entry];
@@ -153,7 +147,6 @@ module rxe_slice_block (
   assign current_digest = digest_seen[s2_entry];
   assign current_abort = abort_seen[s2_entry];
   assign current_pdu_open = pdu_open[s2_entry];
-  assign current_stale = stale_open[s2_entry];
 
   // The decisions are made for both entries and selected late, because the entry
   // select has a large fanout.
@@ -170,10 +163,11 @@ module rxe_slice_block (
   logic is_offset;
   logic is_verdict;
   logic conn_match;
+  logic pdu_start;
+  logic own_pdu;
   logic accept;
   logic write_stop;
   logic ended_pdu;
-  logic stale_end;
   logic reject;
 
   // a command operation with a nonzero kind is a beat B that came without its beat A
@@ -183,13 +177,16 @@ module rxe_slice_block (
   assign is_offset = ~s2_load & (s2_kind == rxe_pkg::KIND_OFFSET);
   assign is_verdict = ~s2_load & (s2_kind == rxe_pkg::KIND_VERDICT);
   assign conn_match = entry_conn_match[s2_entry];
-  assign accept = (is_payload | is_offset | is_verdict) & current_loaded & conn_match;
+
+  // A PDU is judged once, at its first offset beat, which is the one that carries header
+  // byte 12. Only a PDU taken there is open in the slot, and a load closes it, so every
+  // other beat of the slot belongs to a rejected PDU.
+  assign pdu_start = is_offset & s2_data[32];
+  assign own_pdu = conn_match & current_pdu_open;
+  assign accept = (is_payload | is_offset | is_verdict) & current_loaded & (own_pdu | (pdu_start & conn_match));
   assign write_stop = accept & s2_write_error;
-  assign ended_pdu = ~current_loaded & current_pdu_open & conn_match;
-  // The rest of a PDU that was open when its command was replaced still arrives under
-  // the old connection. Its verdict closes it quietly, because the PDU passed its checks.
-  assign stale_end = is_verdict & current_stale & ~conn_match;
-  assign reject = is_verdict & ~accept & ~ended_pdu & ~stale_end;
+  assign ended_pdu = ~current_loaded & own_pdu;
+  assign reject = is_verdict & ~own_pdu;
 
   // block split
 
@@ -231,10 +228,10 @@ module rxe_slice_block (
   assign split = entry_split[s2_entry];
   assign data_done = entry_data_done[s2_entry];
   assign last_block = entry_last_block[s2_entry];
-  assign take = is_payload & accept & current_pdu_open & ~write_stop & ~data_done;
+  assign take = is_payload & accept & ~write_stop & ~data_done;
   assign flush = take & last_block & block_end;
   assign offset_after = current_block_size ? block_sum : {3'd0, block_sum[8:0]};
-  assign excess = is_payload & accept & current_pdu_open & ~write_stop & (data_done | (flush & (offset_after != 12'd0)));
+  assign excess = is_payload & accept & ~write_stop & (data_done | (flush & (offset_after != 12'd0)));
   assign total_plain = {2'b00, current_address[4:0]} + {1'b0, s2_bytes};
   assign total_block = total_plain + 7'd8;
   assign total_last = {2'b00, current_address[4:0]} + {1'b0, split} + 7'd8;
@@ -272,7 +269,7 @@ module rxe_slice_block (
   logic finish;
   logic [3:0] code;
 
-  assign verdict_taken = is_verdict & accept & current_pdu_open;
+  assign verdict_taken = is_verdict & accept;
   assign digest_next = current_digest | (verdict_taken & (s2_verdict == rxe_pkg::VERDICT_DIGEST));
   assign abort_next = current_abort | (verdict_taken & (s2_verdict == rxe_pkg::VERDICT_ABORT));
 
@@ -309,7 +306,6 @@ module rxe_slice_block (
   assign next_valid = s2_valid;
   assign next_entry = s2_entry;
   assign next_slot = s2_slot;
-  assign next_generation = s2_generation;
   assign next_take = take | drain;
   assign next_reset = is_load;
   assign next_data = s2_data;
@@ -353,7 +349,6 @@ module rxe_slice_block (
     logic        digest_seen_q;
     logic        abort_seen_q;
     logic        pdu_open_q;
-    logic        stale_open_q;
     logic [7:0]  address_plain;
     logic [7:0]  address_block;
     logic [7:0]  address_last;
@@ -428,7 +423,6 @@ module rxe_slice_block (
         digest_seen_q <= fill_word[60];
         abort_seen_q <= fill_word[61];
         pdu_open_q <= fill_word[62];
-        stale_open_q <= fill_word[63];
       end else if (is_load) begin
         address_q <= s2_data[47:0];
         reference_q <= s2_data[79:48];
@@ -445,7 +439,6 @@ module rxe_slice_block (
         digest_seen_q <= 1'b0;
         abort_seen_q <= 1'b0;
         pdu_open_q <= 1'b0;
-        stale_open_q <= current_pdu_open & ~conn_match;
       end else begin
         if (take) begin
           address_q <= own_address_next;
@@ -461,11 +454,8 @@ module rxe_slice_block (
         end
         if (accept & is_offset) begin
           pdu_open_q <= 1'b1;
-        end else if ((accept | ended_pdu) & is_verdict) begin
+        end else if (own_pdu & is_verdict) begin
           pdu_open_q <= 1'b0;
-        end
-        if (stale_end) begin
-          stale_open_q <= 1'b0;
         end
         digest_seen_q <= digest_next;
         abort_seen_q <= abort_next;
@@ -487,7 +477,6 @@ module rxe_slice_block (
     assign digest_seen[entry] = digest_seen_q;
     assign abort_seen[entry] = abort_seen_q;
     assign pdu_open[entry] = pdu_open_q;
-    assign stale_open[entry] = stale_open_q;
 
     // counts step ahead of the entry select
     // The tag and the count step at most once a block, and never in the cycle after a
@@ -503,7 +492,7 @@ module rxe_slice_block (
                                  reference_enable_q, guard_enable_q, block_size_q,
                                  blocks_left_q, application_q, reference_q,
                                  address_q};
-    assign row_word[entry] = {stale_open_q, pdu_open_q, abort_seen_q, digest_seen_q,
+    assign row_word[entry] = {1'b0, pdu_open_q, abort_seen_q, digest_seen_q,
                               data_offset_q, block_offset_q};
   end
 
@@ -514,7 +503,7 @@ module rxe_slice_block (
                       rxe_pkg::CODE_COMMAND_ERROR, 16'd0};
     end else if (update & reject) begin
       reject_word <= {rxe_pkg::STATUS_REJECT, 4'd0, s2_slot, 6'd0, s2_conn, 12'd0,
-                      current_loaded ? rxe_pkg::REJECT_CONN_MISMATCH : rxe_pkg::REJECT_SLOT_IDLE,
+                      (current_loaded & ~conn_match) ? rxe_pkg::REJECT_CONN_MISMATCH : rxe_pkg::REJECT_SLOT_IDLE,
                       16'd0};
     end
   end

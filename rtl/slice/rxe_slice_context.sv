@@ -36,9 +36,7 @@ module rxe_slice_context (
   output logic [1:0]                        op_verdict,
   output logic                              op_entry,
   output logic                              op_write_error,
-  output logic                              op_generation,
   input  logic [255:0]                      write_error,
-  input  logic [255:0]                      generation,
   input  logic [255:0]                      ending,
   output logic                              clear_valid,
   output logic [7:0]                        clear_slot,
@@ -107,7 +105,7 @@ module rxe_slice_context (
   assign beat_take = s1_load & beat_valid & (~fence_head | load_valid);
 
   // A command operation waits while its slot's last command has ended and not yet posted its
-  // completion, so that the generation change of a load never drops that completion. The wait is
+  // completion, so that no load ever meets a completion marker of its own slot. The wait is
   // decided a cycle ahead, from the ending bits and from the block stage, where a command ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +120,6 @@ module rxe_slice_context (
 
   // a load clears the slot's write error before the next operation looks it up
   assign op_write_error = write_error[op_slot];
-  assign op_generation = generation[op_slot];
   assign clear_valid = s1_move & op_load & (op_kind == rxe_pkg::KIND_PAYLOAD);
   assign clear_slot = op_slot;
 

@@ -4,11 +4,13 @@ module rxe_slice_dest (
   input  logic                                  scan_en,
   input  logic                                  advance,
   output logic                                  advance_ready,
+  input  logic                                  clear_valid,
+  input  logic                                  clear_entry,
 
   input  logic                                  in_valid,
   input  logic                                  in_entry,
   input  logic [7:0]                            in_slot,
-  input  logic                                  in_generation,
+  input  logic                                  in_stale,
   input  logic                                  in_take,
   input  logic [8*rxe_pkg::SLICE_BYTES+63:0]    in_chunk,
   input  logic                                  in_flush,
@@ -40,13 +42,12 @@ module rxe_slice_dest (
   output logic [31:0]                           push_strobe,
   output logic [42:0]                           push_beat,
   output logic [7:0]                            push_slot,
-  output logic                                  push_generation,
+  output logic                                  push_stale,
   output logic                                  push_last,
 
   input  logic                                  marker_room,
   output logic                                  marker_valid,
   output logic [7:0]                            marker_slot,
-  output logic                                  marker_generation,
   output logic [9:0]                            marker_conn,
   output logic [3:0]                            marker_code,
   output logic [15:0]                           marker_blocks
@@ -62,7 +63,7 @@ module rxe_slice_dest (
   logic              s6_valid;
   logic              s6_entry;
   logic [7:0]        s6_slot;
-  logic              s6_generation;
+  logic              s6_stale;
   logic              s6_take;
   logic [8*LANES-1:0] s6_chunk;
   logic              s6_flush;
@@ -100,7 +101,7 @@ module rxe_slice_dest (
   always_ff @(posedge s6_clock) begin
     s6_entry <= in_entry;
     s6_slot <= in_slot;
-    s6_generation <= in_generation;
+    s6_stale <= in_stale | (clear_valid & (in_entry == clear_entry));
     s6_take <= in_take;
     s6_chunk <= in_chunk;
     s6_flush <= in_flush;
@@ -139,7 +140,7 @@ module rxe_slice_dest (
   logic               carry_flush;
   logic               tail_entry;
   logic [7:0]         tail_slot;
-  logic               tail_generation;
+  logic               tail_stale;
   logic               tail_marker;
   logic [3:0]         tail_code;
   logic [9:0]         tail_conn;
@@ -210,19 +211,18 @@ module rxe_slice_dest (
     if (draining[6]) begin
       push_beat = carry_beat;
       push_slot = tail_slot;
-      push_generation = tail_generation;
+      push_stale = tail_stale;
       push_last = carry_flush & ~drain_more;
     end else begin
       push_beat = s6_beat;
       push_slot = s6_slot;
-      push_generation = s6_generation;
+      push_stale = s6_stale;
       push_last = s6_flush & ~s6_carry;
     end
   end
 
   assign marker_valid = mark_done;
   assign marker_slot = tail_slot;
-  assign marker_generation = tail_generation;
   assign marker_conn = tail_conn;
   assign marker_code = tail_code;
   assign marker_blocks = tail_blocks;
@@ -268,7 +268,7 @@ module rxe_slice_dest (
     if (act) begin
       tail_entry <= s6_entry;
       tail_slot <= s6_slot;
-      tail_generation <= s6_generation;
+      tail_stale <= s6_stale | (clear_valid & (s6_entry == clear_entry));
       tail_marker <= s6_marker;
       tail_code <= s6_code;
       tail_conn <= s6_conn;

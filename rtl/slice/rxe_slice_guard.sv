@@ -3,11 +3,12 @@ module rxe_slice_guard (
   input  logic                              rst_n,
   input  logic                              scan_en,
   input  logic                              advance,
+  input  logic                              clear_valid,
+  input  logic                              clear_entry,
 
   input  logic                              in_valid,
   input  logic                              in_entry,
   input  logic [7:0]                        in_slot,
-  input  logic                              in_generation,
   input  logic                              in_take,
   input  logic                              in_reset,
   input  logic [8*rxe_pkg::SLICE_BYTES-1:0] in_data,
@@ -38,7 +39,7 @@ module rxe_slice_guard (
   output logic                              next_valid,
   output logic                              next_entry,
   output logic [7:0]                        next_slot,
-  output logic                              next_generation,
+  output logic                              next_stale,
   output logic                              next_take,
   output logic [8*rxe_pkg::SLICE_BYTES-1:0] next_data,
   output logic [5:0]                        next_split,
@@ -57,25 +58,28 @@ module rxe_slice_guard (
 
   localparam int BYTES = rxe_pkg::SLICE_BYTES;
   localparam int BITS = 8 * BYTES;
-  localparam int PASS = 1 + 8 + 1 + 1 + BITS + 6 + 1 + 1 + 7 + 5 + 5 + 43 + 1 + 16 + 32 + 1 + 4 + 10 + 16;
+  localparam int PASS = 1 + 8 + 1 + BITS + 6 + 1 + 1 + 7 + 5 + 5 + 43 + 1 + 16 + 32 + 1 + 4 + 10 + 16;
 
   logic [PASS-1:0] pass_in;
   logic [PASS-1:0] s3_pass;
   logic [PASS-1:0] crc_pass;
   logic [PASS-1:0] s4_pass;
   logic            s3_valid;
+  logic            s3_stale;
   logic            s3_reset;
   logic [5:0]      s3_new_shift [16];
   logic            crc_valid;
+  logic            crc_stale;
   logic            crc_reset;
   logic            s4_valid;
+  logic            s4_stale;
   logic            s4_reset;
   logic [15:0]     s4_old;
   logic [15:0]     s4_new;
   logic            s3_clock;
   logic            s4_clock;
 
-  assign pass_in = {in_entry, in_slot, in_generation, in_take, in_data, in_split, in_block_end, in_flush,
+  assign pass_in = {in_entry, in_slot, in_take, in_data, in_split, in_block_end, in_flush,
                     in_total, in_lane, in_first_lane, in_beat, in_guard_enable, in_application,
                     in_reference, in_marker, in_code, in_conn, in_blocks};
 
@@ -101,6 +105,7 @@ module rxe_slice_guard (
 
   always_ff @(posedge s3_clock) begin
     s3_pass <= pass_in;
+    s3_stale <= clear_valid & (in_entry == clear_entry);
     s3_reset <= in_reset;
     for (int copy = 0; copy < 16; copy++) begin
       s3_new_shift[copy] <= 6'(BYTES) - in_bytes;
@@ -112,8 +117,8 @@ module rxe_slice_guard (
   logic [5:0]      s3_split;
 
   assign s3_entry = s3_pass[PASS-1];
-  assign s3_data = s3_pass[PASS-12-:BITS];
-  assign s3_split = s3_pass[PASS-12-BITS-:6];
+  assign s3_data = s3_pass[PASS-11-:BITS];
+  assign s3_split = s3_pass[PASS-11-BITS-:6];
 
   logic [BITS-1:0] old_aligned;
   logic [BITS-1:0] new_masked;
@@ -166,13 +171,14 @@ module rxe_slice_guard (
 
   always_ff @(posedge crc_clock) begin
     crc_pass <= s3_pass;
+    crc_stale <= s3_stale | (clear_valid & (s3_entry == clear_entry));
     crc_reset <= s3_reset;
     crc_old_data <= old_aligned;
     crc_new_data <= new_aligned;
   end
 
   assign crc_entry = crc_pass[PASS-1];
-  assign crc_split = crc_pass[PASS-12-BITS-:6];
+  assign crc_split = crc_pass[PASS-11-BITS-:6];
 
   // data-only CRC of each part, a stage ahead of the guard update
   rxe_slice_crc16 #(.BYTES(BYTES)) u_old_crc (
@@ -200,6 +206,7 @@ module rxe_slice_guard (
 
   always_ff @(posedge s4_clock) begin
     s4_pass <= crc_pass;
+    s4_stale <= crc_stale | (clear_valid & (crc_entry == clear_entry));
     s4_reset <= crc_reset;
     s4_old <= old_crc;
     s4_new <= new_crc;
@@ -220,8 +227,8 @@ module rxe_slice_guard (
   logic [1:0]      guard_clock;
 
   assign s4_entry = s4_pass[PASS-1];
-  assign s4_take = s4_pass[PASS-11];
-  assign s4_block_end = s4_pass[PASS-18-BITS];
+  assign s4_take = s4_pass[PASS-10];
+  assign s4_block_end = s4_pass[PASS-17-BITS];
   assign {s4_guard_enable, s4_application, s4_reference} = s4_pass[79:31];
 
   assign s4_guard = guard[s4_entry];
@@ -279,7 +286,8 @@ module rxe_slice_guard (
   end
 
   assign next_valid = s4_valid;
-  assign {next_entry, next_slot, next_generation, next_take, next_data, next_split, next_block_end, next_flush,
+  assign next_stale = s4_stale;
+  assign {next_entry, next_slot, next_take, next_data, next_split, next_block_end, next_flush,
           next_total, next_lane, next_first_lane, next_beat} = s4_pass[PASS-1:80];
   assign {next_marker, next_code, next_conn, next_blocks} = s4_pass[30:0];
 

@@ -3,11 +3,13 @@ module rxe_slice_insert (
   input  logic                                  rst_n,
   input  logic                                  scan_en,
   input  logic                                  advance,
+  input  logic                                  clear_valid,
+  input  logic                                  clear_entry,
 
   input  logic                                  in_valid,
   input  logic                                  in_entry,
   input  logic [7:0]                            in_slot,
-  input  logic                                  in_generation,
+  input  logic                                  in_stale,
   input  logic                                  in_take,
   input  logic [8*rxe_pkg::SLICE_BYTES-1:0]     in_data,
   input  logic [5:0]                            in_split,
@@ -29,7 +31,7 @@ module rxe_slice_insert (
   output logic                                  next_valid,
   output logic                                  next_entry,
   output logic [7:0]                            next_slot,
-  output logic                                  next_generation,
+  output logic                                  next_stale,
   output logic                                  next_take,
   output logic [8*rxe_pkg::SLICE_BYTES+63:0]    next_chunk,
   output logic                                  next_flush,
@@ -55,7 +57,7 @@ module rxe_slice_insert (
   logic            s5_valid;
   logic            s5_entry;
   logic [7:0]      s5_slot;
-  logic            s5_generation;
+  logic            s5_stale;
   logic            s5_take;
   logic [BITS-1:0] s5_data;
   logic [5:0]      s5_split [GROUPS];
@@ -90,7 +92,7 @@ module rxe_slice_insert (
   always_ff @(posedge s5_clock) begin
     s5_entry <= in_entry;
     s5_slot <= in_slot;
-    s5_generation <= in_generation;
+    s5_stale <= in_stale | (clear_valid & (in_entry == clear_entry));
     s5_take <= in_take;
     s5_data <= in_data;
     for (int copy = 0; copy < GROUPS; copy++) begin
@@ -140,7 +142,7 @@ module rxe_slice_insert (
   assign next_valid = s5_valid;
   assign next_entry = s5_entry;
   assign next_slot = s5_slot;
-  assign next_generation = s5_generation;
+  assign next_stale = s5_stale;
   assign next_take = s5_take;
   assign next_flush = s5_flush;
   assign next_total = s5_total;
