@@ -290,9 +290,8 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        unless its own head names the same slice. A's last beat (or its
        verdict) accepted at a = C - 16 or earlier is then still in the port
        at edge C+10, reaches the steering register behind the fence, and
-       the load overtakes it. A's tail finds Y loaded with ``pdu_open``
-       clear (same connection) or closes quietly through ``stale_end``
-       (another connection), and A never completes. The interface's rule
+       the load overtakes it. A's tail finds its PDU rejected by the load
+       and gets a reject word at its verdict, and A never completes. The interface's rule
        has no condition that excludes this traffic.
      - fails
      - ``late_load_full``: slice 0 held 200 cycles on both AW and W, port 0
@@ -340,7 +339,7 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
        within 16 cycles. If A's
        payload is ahead and its verdict behind, A is replaced with its data
        written, also allowed. Nothing is duplicated, and Y's write errors
-       stay its own through ``generation``.
+       stay its own, because the load marks A's bursts stale.
      - holds
      - ``fences`` run (fence_order): beat B of Y and A's last beat accepted
        at offsets of -3 to +3 cycles, without and with a W hold, A's
@@ -469,7 +468,8 @@ so a load that comes before such a beat still replaces it, and the command
 never completes. The interface now says "ended by a beat or a lone beat B"
 and states that such a command ends at its next beat. The message model's
 ``ended`` includes the write error, and its rule 1 waits for the slot's
-bursts, which the RTL replaces by the generation bits. Both differences
+bursts, which the RTL replaces by stale bits on the bursts of a replaced
+command. Both differences
 are listed under what the model leaves out.
 
 The bound on ``cmd_ready`` holds only if the host takes status words
@@ -479,8 +479,8 @@ until a status word has been taken, so a host that holds ``sts_ready`` low
 until its command is accepted deadlocks the port. The interface now
 states that the host must take status words without waiting for
 ``cmd_ready``. A marker that keeps
-its own write-error bit, set by the B responses of its own slot and
-generation, would let a load go in without waiting for the completion. It
+its own write-error bit, set by the B responses of its own command's bursts,
+would let a load go in without waiting for the completion. It
 would remove R and the hold of the whole slice input from the bound, at the
 cost of a compare per marker entry.
 

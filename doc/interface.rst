@@ -293,7 +293,8 @@ the next reference tag, the application tag, the blocks left, the block size,
 the enables and the connection ID, with the running data offset, the offset
 in the block and the guard at 0, and no error. A load into a slot whose
 command is still running replaces that command without a completion, and
-the slot's later payload is taken as the new command's. A load into a slot
+the new command takes the PDUs whose DATAO reaches its slice after the load.
+A load into a slot
 whose command has been ended by a beat or a lone beat B, or has received the
 verdict of the PDU that carried its last byte, waits until that command's
 completion has been formed, and the command completes as usual. A command
@@ -355,9 +356,18 @@ checks, in this order:
 3. DATAO equals the command's running data offset, else the command ends
    with ``OFFSET_ERROR``.
 
-A rejected PDU changes nothing in the slot's state, and one reject status
-word is posted at its verdict. Payload bytes beyond the command's last block
-are discarded, and the command ends with ``LENGTH_ERROR``.
+A PDU is judged against its slot when its DATAO reaches the slice, and
+checks 1 and 2 apply to the slot as it is then. A PDU that is still open
+when its slot is loaded again is rejected from then on, whatever the new
+command's connection, and the rest of its payload is not written. A
+rejected PDU changes nothing in the slot's state, and exactly one reject
+status word, carrying the PDU's own connection, is posted at its verdict.
+Its reason is ``CONN_MISMATCH`` if the slot holds a command of another
+connection at the verdict, and ``SLOT_IDLE`` otherwise. The slice takes the
+beats of different connections from the two ports in an order that is free,
+so the reason of a reject whose verdict comes near a change of its slot by
+another connection's beat can be either. Payload bytes beyond the command's
+last block are discarded, and the command ends with ``LENGTH_ERROR``.
 
 The slice writes the command's data to the host buffer as the sequence of
 its blocks, each followed by an 8-byte protection field, starting at the
@@ -398,7 +408,9 @@ WSTRB marks the written bytes. No beat address is written twice within one
 command. The master issues AW no later than the first W beat of its burst,
 and B responses are taken in order. After a BRESP other than OKAY, the next
 beat of the command's slot ends the command with ``WRITE_ERROR``, and the
-completion follows once its outstanding responses are in. ``bready`` is
+completion follows once its outstanding responses are in. A B response of a
+burst issued for a command never counts for a later command of the same
+slot, however many loads of the slot come in between. ``bready`` is
 high whenever the slice is out of reset and its clear sweep has ended.
 
 Verdicts and completion
@@ -446,10 +458,12 @@ whose data and protection field have all been written.
 
 A command that ended with a code other than ``GOOD`` leaves its slot idle.
 Data still in flight for it is discarded. Two outcomes depend on timing, and
-either is correct: a PDU of a command that ended early gets a ``SLOT_IDLE``
-reject only if its verdict reaches the slice after the completion, and
-payload beyond the last block gives ``LENGTH_ERROR`` only if it reaches the
-slice before the completion.
+either is correct: a PDU that was open when its command ended early closes
+without a word at its verdict, unless its slot has been loaded again by
+then, which can happen only after the completion, and it then gets a reject
+word as stated under Payload and protection information; and payload beyond
+the last block gives ``LENGTH_ERROR`` only if it reaches the slice before
+the completion.
 
 Status port
 -----------

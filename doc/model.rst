@@ -528,9 +528,11 @@ Reject words are checked only for room, not counted against PDUs, because
 whether a PDU of an ended command gets a ``SLOT_IDLE`` reject depends on
 whether its verdict arrives before or after the completion.
 
-The model differs from the RTL in three points. A load waits for the
+The model differs from the RTL in four points. A load waits for the
 slot's bursts, where the RTL keeps a replaced command's B responses apart
-by the generation bits. A write error counts as an end, so a load waits for
+by stale bits on its bursts. The verdict of a PDU that was open at a load
+is dropped without a word by rule 2, where the RTL posts a reject word for
+it (interface, Payload and protection information). A write error counts as an end, so a load waits for
 the completion, where in the RTL such a command ends only at its next beat
 and a load before that beat replaces it. The wait of every beat B for its
 fence beat is left out.
