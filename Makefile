@@ -348,12 +348,19 @@ $(BUILD)/bench/rxe_tb: $(files_rxe_top) $(bench_files) $(bench_models)
 	  $(filter-out rtl/common/rxe_pkg.sv rtl/top/rxe_sensor.sv,$(files_rxe_top)) $(bench_models) \
 	  $(filter-out %_pkg.sv,$(bench_files)) > $(BUILD)/bench/build.log 2>&1 || (tail -n 20 $(BUILD)/bench/build.log; exit 1)
 
+# the SRAMs' Liberty views without power, so that sign-off's power and IR analysis take each SRAM at the fixed
+# power of its configuration alone
+SRAM_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib)
+.PHONY: sram-power-views
+sram-power-views: $(SRAM_LIBS) scripts/sram_power_views.py
+	$(PYTHON) scripts/sram_power_views.py --out $(BUILD)/views/sram $(SRAM_LIBS)
+
 # whole sign-off from routed layouts, partitions first
 # Every check runs, so that one failure does not hide the rest, and the target fails at the end.
 SIGNOFF_ARGS ?= --record
 OWN_CHECKS := clock-slew floorplan-final slvt quiet-ir bench alarm-stall scan-sim xsim flat-timing \
   checks-selftest sim-selftest
-signoff:
+signoff: sram-power-views
 	$(MAKE) final-rxe_parser final-rxe_slice
 	$(MAKE) VIEW_LAYOUT=final partition-views
 	$(MAKE) final-rxe_top

@@ -36,6 +36,7 @@ sdc = ["constraints/rxe_parser_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "$build/views/sram/fakeram_256x64.lib" }
 
 # macros of the rest of the design, which the top-level bench needs
 [[macro]]
@@ -59,3 +60,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The IR analysis takes each SRAM at the power that the specification fixes for its size. Sign-off adds
+# this to the Liberty power, so the SRAM views above are copies without power (make sram-power-views).
+[power]
+macro_mw.fakeram_256x64 = 2.5

@@ -36,9 +36,11 @@ sdc = ["constraints/rxe_slice_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { typical = "$build/views/sram/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "$build/views/sram/fakeram_256x64.lib" }
 
 # macros of the rest of the design, which the top-level bench needs
 [[macro]]
@@ -70,3 +72,9 @@ reason = "every burst is INCR of 32-byte beats, aligned to 32 bytes, with at mos
 what = "unread_input"
 names = ["cmd_data[124]", "cmd_data[126]", "cmd_data[127]"]
 reason = "bit 124 is reserved in both command beats, and bits 127:126 select the slice and are cleared at the top"
+
+# The IR analysis takes each SRAM at the power that the specification fixes for its size. Sign-off adds
+# this to the Liberty power, so the SRAM views above are copies without power (make sram-power-views).
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5

@@ -29,7 +29,7 @@ sdc = ["constraints/rxe_top_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+lib = { typical = "$build/views/sram/fakeram7_64x256.lib" }
 model = ["views/sram/fakeram7_64x256.sv"]
 
 [[macro]]
@@ -73,7 +73,7 @@ reason = "the reset pin is asynchronous; it reaches the reset synchronizer and, 
 # the quiet pair is fed from its two bumps, on the westmost M9 strap of each net at the sensor's mid-height
 [power]
 mode = "func"
-# each SRAM at the power that the specification fixes for its size
+# each SRAM at the power that the specification fixes for its size, over a view without power
 macro_mw.fakeram7_64x256 = 3.5
 sources.VDDQ = [["M9", 215.464, 245.295]]
 sources.VSSQ = [["M9", 218.664, 245.295]]
