@@ -153,12 +153,24 @@ Connection state
 
 The row is written by a write-back and read by a fill. The cache entry holds
 the same fields unpacked. ``count`` is the number of PDU bytes left after the
-header in the data and skip phases, data digest included, and the low 16 bits
-of PLEN received so far in the header phase. ``crc`` is the running CRC32C
-register while its bytes arrive. After the last byte it holds the final CRC
-XOR the received digest bytes, so a digest matches when it reads zero.
-``position`` is the next header byte. A cleared row reads as a closed
-connection, and a connection in error is closed.
+header in the data phase, data digest included, and the low 16 bits of PLEN
+received so far in the header phase. A header of another type has no TTAG,
+so it keeps PLEN bits 23:16 received so far in the TTAG field. ``crc`` is the
+running CRC32C register while its bytes arrive. After the last byte it holds
+the final CRC XOR the received digest bytes, so a digest matches when it
+reads zero. ``position`` is the next header byte. A cleared row reads as a
+closed connection, and a connection in error is closed.
+
+A PDU of another type may be up to 2^32 - 1 bytes long, so a skip can be
+longer than ``count`` holds. In the skip phase the bytes left are
+32,768 x ``count_high`` + ``count``. A skip of a PDU whose PLEN is 65,536 or
+more starts with bit 15 of ``count`` set and ``count_high`` equal to
+(PLEN - 32,776) / 32,768, rounded down. While ``count_high`` is not 0, a pass
+that clears bit 15 of ``count`` sets it again and takes 1 from
+``count_high``. ``count`` then stays at 32,768 or more while ``count_high``
+is not 0, so every pass covers the rest of its beat, and the section
+compares and the subtraction in F stay 16 bits wide. A shorter skip has
+``count_high`` at 0.
 
 .. list-table:: Data phase
    :header-rows: 1
@@ -189,6 +201,8 @@ connection, and a connection in error is closed.
      - 3 without a data digest, 4 with one
    * - 58
      - header digest enable
+   * - 42:26
+     - ``count_high``
    * - 25:10
      - ``count``
 
@@ -217,7 +231,7 @@ connection, and a connection in error is closed.
    * - other type
      - bits 63:59 = 7
      - 58 header digest enable, 57:53 ``position``, 52 data digest enable,
-       25:10 ``count``
+       25:10 ``count``, 7:0 PLEN bits 23:16
 
 The closed state is the all-zero row, and bits not named are 0. The fourth
 header form keeps no TTAG, because its PDU is skipped, and needs no flag,

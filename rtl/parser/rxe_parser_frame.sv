@@ -6,12 +6,14 @@ module rxe_parser_frame (
   input  logic         header_digest,
   input  logic         data_digest,
   input  logic [15:0]  count,
+  input  logic [16:0]  count_high,
   input  logic [4:0]   count_compare,
   input  logic [15:0]  count_beyond,
   input  logic [9:0]   tag,
   input  logic         check_fail,
   input  logic [15:0]  check_pdu_length,
   input  logic [15:0]  check_body_length,
+  input  logic [16:0]  check_count_high,
   input  logic [9:0]   check_tag,
   input  logic         check_bad_tag,
   input  logic         check_offset,
@@ -36,6 +38,7 @@ module rxe_parser_frame (
   output logic         next_header_digest,
   output logic         next_data_digest,
   output logic [15:0]  next_count,
+  output logic [16:0]  next_count_high,
   output logic [9:0]   next_tag,
   output logic [9:0]   pass_tag,
   output logic [6:0]   finish,
@@ -94,6 +97,9 @@ module rxe_parser_frame (
   logic        section_covers;
   logic [6:0]  section_take;
   logic [15:0] count_left;
+  logic        high_left;
+  logic        high_borrow;
+  logic [15:0] skip_left;
   logic        count_covers;
   logic        count_exceeds;
   logic        count_covers_digest;
@@ -112,6 +118,15 @@ module rxe_parser_frame (
   assign section_take = section_covers ? available : section_left;
   assign count_left = section_covers ? count_beyond : (in_data ? {12'd0, digest_bytes} : 16'd0);
 
+  // a long skip counts the bytes above count in units of 32,768 and keeps bit
+  // 15 of count set meanwhile, so every pass covers its beat and the compares
+  // stay 16 bits wide. only bit 15 of the skip count takes the high count, on
+  // the data side of its select
+  assign high_left = (count_high != 17'd0);
+  assign high_borrow = high_left && !count_beyond[15];
+  assign skip_left[15] = section_covers ? (count_beyond[15] || high_left) : 1'b0;
+  assign skip_left[14:0] = count_left[14:0];
+
   always_comb begin
     next_phase = phase;
     next_position = position;
@@ -120,6 +135,7 @@ module rxe_parser_frame (
     next_header_digest = header_digest;
     next_data_digest = data_digest;
     next_count = count;
+    next_count_high = count_high;
     next_tag = tag;
     take = 7'd0;
     payload = 1'b0;
@@ -151,6 +167,7 @@ module rxe_parser_frame (
       next_header_digest = control_header_digest;
       next_data_digest = control_data_digest;
       next_count = '0;
+      next_count_high = '0;
     end else begin
       case (phase)
         PHASE_HEADER: begin
@@ -181,6 +198,7 @@ module rxe_parser_frame (
             next_other = 1'b0;
             next_bad_tag = 1'b0;
             next_count = check_body_length;
+            next_count_high = check_count_high;
             next_tag = check_tag;
             if (data_type && !check_bad_tag) begin
               next_phase = PHASE_DATA;
@@ -208,7 +226,10 @@ module rxe_parser_frame (
         end
         PHASE_SKIP: begin
           take = section_take;
-          next_count = count_left;
+          next_count = skip_left;
+          if (high_borrow) begin
+            next_count_high = count_high - 17'd1;
+          end
           if (count_left == 16'd0) begin
             next_phase = PHASE_HEADER;
             next_position = '0;

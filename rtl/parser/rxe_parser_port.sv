@@ -91,6 +91,7 @@ module rxe_parser_port (
   logic        entry_header_digest [4];
   logic        entry_data_digest [4];
   logic [15:0] entry_count [4];
+  logic [16:0] entry_count_high [4];
   logic [9:0]  entry_tag [4];
   logic [31:0] entry_crc [4];
 
@@ -138,6 +139,7 @@ module rxe_parser_port (
   logic         check_fail;
   logic [15:0]  check_pdu_length;
   logic [15:0]  check_body_length;
+  logic [16:0]  check_count_high;
   logic [9:0]   check_tag;
   logic         check_bad_tag;
   logic         check_offset;
@@ -397,6 +399,7 @@ module rxe_parser_port (
   logic        n_header_digest [4];
   logic        n_data_digest [4];
   logic [15:0] n_count [4];
+  logic [16:0] n_count_high [4];
   logic [9:0]  n_tag;
   logic [6:0]  f_finish;
   logic [6:0]  f_remaining;
@@ -464,12 +467,14 @@ module rxe_parser_port (
       .header_digest         (entry_header_digest[e]),
       .data_digest           (entry_data_digest[e]),
       .count                 (entry_count[e]),
+      .count_high            (entry_count_high[e]),
       .count_compare         (entry_count_compare[e]),
       .count_beyond          (entry_count_beyond[e]),
       .tag                   (entry_tag[e]),
       .check_fail            (check_fail),
       .check_pdu_length      (check_pdu_length),
       .check_body_length     (check_body_length),
+      .check_count_high      (check_count_high),
       .check_tag             (check_tag),
       .check_bad_tag         (check_bad_tag),
       .check_offset          (check_offset),
@@ -494,6 +499,7 @@ module rxe_parser_port (
       .next_header_digest    (n_header_digest[e]),
       .next_data_digest      (n_data_digest[e]),
       .next_count            (n_count[e]),
+      .next_count_high       (n_count_high[e]),
       .next_tag              (entry_next_tag[e]),
       .pass_tag              (entry_pass_tag[e]),
       .finish                (finish),
@@ -953,11 +959,13 @@ module rxe_parser_port (
 
   // header field checks, in the third cycle of a header pass
   logic [7:0]  header_byte [28];
-  logic [15:0] pdu_length;
+  logic [31:0] pdu_length;
   logic [16:0] data_length;
+  logic [15:0] body_length;
   logic        length_error;
   logic        header_error;
   logic        other_error;
+  logic        skip_long;
 
   always_comb begin
     for (int k = 0; k < 28; k++) begin
@@ -965,9 +973,12 @@ module rxe_parser_port (
     end
   end
 
+  // an other type keeps PLEN byte 6 in the tag field while its header is split
   assign pdu_length[7:0] = plan_present[4] ? header_byte[4] : b_count[7:0];
   assign pdu_length[15:8] = plan_present[5] ? header_byte[5] : b_count[15:8];
-  assign data_length = {1'b0, pdu_length} - {10'd0, plan_overhead};
+  assign pdu_length[23:16] = plan_present[6] ? header_byte[6] : b_tag[7:0];
+  assign pdu_length[31:24] = header_byte[7];
+  assign data_length = {1'b0, pdu_length[15:0]} - {10'd0, plan_overhead};
   assign length_error = data_length[16] || (data_length == 17'd0) || (data_length > 17'd65507);
 
   assign header_error =
@@ -982,10 +993,12 @@ module rxe_parser_port (
     (plan_present[18] && header_byte[18] != 8'd0) ||
     (plan_present[19] && header_byte[19] != 8'd0);
 
-  assign other_error =
-    (plan_present[6] && header_byte[6] != 8'd0) ||
-    (plan_present[7] && header_byte[7] != 8'd0) ||
-    (plan_present[7] && pdu_length < 16'd8);
+  assign other_error = plan_present[7] && pdu_length < 32'd8;
+
+  // a skip of 65,536 bytes or more starts with bit 15 of the count set, and
+  // the high count takes the rest, (PLEN - 8 - 32,768) / 32,768
+  assign skip_long = !plan_data_type && pdu_length[31:16] != 16'd0;
+  assign body_length = pdu_length[15:0] - {10'd0, plan_length};
 
   rxe_clock_gate u_check_gate (
     .clk         (clk),
@@ -996,9 +1009,10 @@ module rxe_parser_port (
 
   always_ff @(posedge check_clock) begin
     check_fail <= plan_data_type ? header_error : other_error;
-    check_pdu_length <= pdu_length;
-    check_body_length <= pdu_length - {10'd0, plan_length};
-    check_tag[7:0] <= plan_present[10] ? header_byte[10] : b_tag[7:0];
+    check_pdu_length <= pdu_length[15:0];
+    check_body_length <= {body_length[15] || skip_long, body_length[14:0]};
+    check_count_high <= skip_long ? 17'((pdu_length - 32'd32776) >> 15) : 17'd0;
+    check_tag[7:0] <= plan_present[10] ? header_byte[10] : (plan_data_type ? b_tag[7:0] : pdu_length[23:16]);
     check_tag[9:8] <= plan_present[11] ? header_byte[11][1:0] : b_tag[9:8];
     check_bad_tag <= plan_present[11] ? (header_byte[11][7:2] != 6'd0) : b_bad_tag;
     check_offset <= |plan_present[15:12];
@@ -1444,6 +1458,7 @@ module rxe_parser_port (
       .header_digest (entry_header_digest[e]),
       .data_digest   (entry_data_digest[e]),
       .count         (entry_count[e]),
+      .count_high    (entry_count_high[e]),
       .tag           (entry_tag[e]),
       .crc           (entry_crc[e]),
       .row           (entry_row[e])
@@ -1599,6 +1614,7 @@ module rxe_parser_port (
   logic        u_header_digest;
   logic        u_data_digest;
   logic [15:0] u_count;
+  logic [16:0] u_count_high;
   logic [9:0]  u_tag;
   logic [31:0] u_crc;
   logic [63:0] victim_row;
@@ -1612,6 +1628,7 @@ module rxe_parser_port (
     .header_digest (u_header_digest),
     .data_digest   (u_data_digest),
     .count         (u_count),
+    .count_high    (u_count_high),
     .tag           (u_tag),
     .crc           (u_crc)
   );
@@ -1706,6 +1723,7 @@ module rxe_parser_port (
     logic        header_digest_held;
     logic        data_digest_held;
     logic [15:0] count_held;
+    logic [16:0] count_high_held;
     logic [9:0]  tag_held;
     logic [31:0] crc_held;
 
@@ -1718,6 +1736,7 @@ module rxe_parser_port (
         header_digest_held <= u_header_digest;
         data_digest_held <= u_data_digest;
         count_held <= u_count;
+        count_high_held <= u_count_high;
         tag_held <= u_tag;
       end else if (close_here) begin
         phase_held <= PHASE_CLOSED;
@@ -1729,6 +1748,7 @@ module rxe_parser_port (
         header_digest_held <= n_header_digest[e];
         data_digest_held <= n_data_digest[e];
         count_held <= n_count[e];
+        count_high_held <= n_count_high[e];
         tag_held <= entry_next_tag[e];
       end
     end
@@ -1748,6 +1768,7 @@ module rxe_parser_port (
     assign entry_header_digest[e] = header_digest_held;
     assign entry_data_digest[e] = data_digest_held;
     assign entry_count[e] = count_held;
+    assign entry_count_high[e] = count_high_held;
     assign entry_tag[e] = tag_held;
     assign entry_crc[e] = crc_held;
   end

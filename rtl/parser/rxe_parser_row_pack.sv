@@ -6,6 +6,7 @@ module rxe_parser_row_pack (
   input  logic        header_digest,
   input  logic        data_digest,
   input  logic [15:0] count,
+  input  logic [16:0] count_high,
   input  logic [9:0]  tag,
   input  logic [31:0] crc,
   output logic [63:0] row
@@ -29,6 +30,7 @@ module rxe_parser_row_pack (
       PHASE_SKIP: begin
         row[61:59] = data_digest ? 3'd4 : 3'd3;
         row[58] = header_digest;
+        row[42:26] = count_high;
       end
       PHASE_HEADER: begin
         if (other) begin
@@ -36,6 +38,7 @@ module rxe_parser_row_pack (
           row[58] = header_digest;
           row[57:53] = position;
           row[52] = data_digest;
+          row[7:0] = tag[7:0];
         end else if (!header_digest) begin
           row[61:59] = 3'd5;
           row[57:53] = position;

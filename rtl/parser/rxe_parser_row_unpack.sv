@@ -7,6 +7,7 @@ module rxe_parser_row_unpack (
   output logic        header_digest,
   output logic        data_digest,
   output logic [15:0] count,
+  output logic [16:0] count_high,
   output logic [9:0]  tag,
   output logic [31:0] crc
 );
@@ -24,6 +25,7 @@ module rxe_parser_row_unpack (
     header_digest = 1'b0;
     data_digest = 1'b0;
     count = row[25:10];
+    count_high = '0;
     tag = row[9:0];
     crc = row[57:26];
 
@@ -50,6 +52,7 @@ module rxe_parser_row_unpack (
           phase = PHASE_SKIP;
           header_digest = row[58];
           data_digest = row[61];
+          count_high = row[42:26];
         end
         3'd5: begin
           phase = PHASE_HEADER;
