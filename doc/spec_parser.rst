@@ -298,22 +298,25 @@ Protocol models, with these differences of the RTL:
 
 * The lookup stage is a two-slot queue behind the pin registers. A beat is
   marked behind against each slot of the other port's queue that holds a
-  beat of its connection when it enters the queue, and port 1 also against
-  a beat of its connection that port 0 moves into its queue in the same
-  cycle. The marks are formed in the cycle after the beat enters, from its
-  own slot and the other port's slots, which by then hold any beat that port
-  moved in during the same cycle. A slot generation bit tells the older beat
-  from a newer one in the same slot, so the mark clears when that beat
-  leaves.
+  beat of its connection when it enters the queue, unless that beat is
+  marked behind this one. A beat of port 1 is also marked against a beat of
+  its connection that port 0 moves into its queue in the same cycle, and a
+  beat of port 0 against such a beat of port 1 only when it is behind that
+  one.
+  The marks are formed in the cycle after the beat enters, from its own slot
+  and the other port's slots, which by then hold any beat that port moved in
+  during the same cycle. A slot generation bit tells the older beat from a
+  newer one in the same slot, so the mark clears when that beat leaves.
 * The pin registers take every beat that ``rxN_ready`` admits, and ready is
   high only when the beat already in them moves into the queue in that
-  cycle. A beat waits in the pin registers while the queue is full. A beat
-  of the same connection taken by the other port meanwhile is younger, and
-  it waits in its own pin registers until the older beat has entered its
-  queue. Port 1 also waits for a beat of its connection that port 0 took in
-  the same cycle. To keep the waiting beat, each port holds its ready low in
-  the cycle after the other port's pin registers keep a beat, and port 1
-  also after port 0 took a beat that cannot enter its queue at once.
+  cycle. A beat waits in the pin registers while its queue is full, and
+  ``rxN_ready`` does not depend on the other port. A beat of the same
+  connection that the other port takes meanwhile is younger. It enters its
+  queue marked behind the waiting beat, and the mark moves to the slot that
+  the waiting beat enters, so it clears when that beat leaves for F. Port 1
+  also marks a beat behind one of its connection that port 0 took in the
+  same cycle and that cannot enter its queue at once. Beats of other
+  connections pass the waiting beat on the other port.
 * The state stage is F, and a connection's entry counts as in use while its
   beat is in F or any of its passes is in D1, W, D2 or K. Rule 5 waits for
   all of them.

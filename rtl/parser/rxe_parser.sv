@@ -96,6 +96,7 @@ module rxe_parser (
   logic [1:0]   queue0_generation;
   logic [1:0]   queue0_all;
   logic [1:0]   queue0_push;
+  logic [1:0]   queue0_behind;
   logic         head1_valid;
   logic [511:0] head1_data;
   logic [6:0]   head1_bytes;
@@ -110,6 +111,7 @@ module rxe_parser (
   logic [1:0]   queue1_generation;
   logic [1:0]   queue1_all;
   logic [1:0]   queue1_push;
+  logic [1:0]   queue1_behind;
   logic         pin0_stay;
   logic [9:0]   pin0_conn;
   logic         pin1_stay;
@@ -146,10 +148,12 @@ module rxe_parser (
     .queue_generation (queue0_generation),
     .queue_present    (queue0_all),
     .queue_push       (queue0_push),
+    .queue_behind     (queue0_behind),
     .other_valid      (queue1_all),
     .other_conn       (queue1_conn),
     .other_generation (queue1_generation),
     .other_push       (queue1_push),
+    .other_behind     (queue1_behind),
     .pin_stay         (pin0_stay),
     .pin_conn         (pin0_conn),
     .pin_late         (pin0_late),
@@ -187,10 +191,12 @@ module rxe_parser (
     .queue_generation (queue1_generation),
     .queue_present    (queue1_all),
     .queue_push       (queue1_push),
+    .queue_behind     (queue1_behind),
     .other_valid      (queue0_all),
     .other_conn       (queue0_conn),
     .other_generation (queue0_generation),
     .other_push       (queue0_push),
+    .other_behind     (queue0_behind),
     .pin_stay         (pin1_stay),
     .pin_conn         (pin1_conn),
     .pin_late         (pin1_late),

@@ -25,10 +25,12 @@ module rxe_parser_input #(
   output logic [1:0]   queue_generation,
   output logic [1:0]   queue_present,
   output logic [1:0]   queue_push,
+  output logic [1:0]   queue_behind,
   input  logic [1:0]   other_valid,
   input  logic [19:0]  other_conn,
   input  logic [1:0]   other_generation,
   input  logic [1:0]   other_push,
+  input  logic [1:0]   other_behind,
   output logic         pin_stay,
   output logic [9:0]   pin_conn,
   output logic         pin_late,
@@ -63,6 +65,9 @@ module rxe_parser_input #(
   logic [1:0]   fresh;
   logic [1:0]   candidate;
   logic [1:0]   blocked;
+  logic [1:0]   slot_behind;
+  logic [1:0]   behind_keep;
+  logic [1:0]   rejoin [2];
   logic [1:0]   slot_stay;
   logic         full_with_push;
   logic         full_without_push;
@@ -77,9 +82,9 @@ module rxe_parser_input #(
   logic [511:0] pin_data;
   logic [6:0]   pin_bytes;
   logic         pin_cfg;
-  logic         pin_wait;
-  logic         pin_blocked;
-  logic         wait_next;
+  logic         pin_behind;
+  logic         push_behind;
+  logic         behind_next;
 
   // pin registers
   rxe_clock_gate u_pin_gate (
@@ -101,12 +106,12 @@ module rxe_parser_input #(
       pin_seen <= 1'b0;
       pin_open <= 1'b0;
       pin_held <= 1'b0;
-      pin_wait <= 1'b0;
+      pin_behind <= 1'b0;
     end else begin
       pin_seen <= rx_valid;
       pin_open <= rx_ready;
       pin_held <= pin_valid && !push;
-      pin_wait <= wait_next;
+      pin_behind <= behind_next;
     end
   end
 
@@ -119,18 +124,17 @@ module rxe_parser_input #(
     end
   end
 
-  // a beat held at the pins is older than any beat the other port takes
-  // meanwhile, yet that port marks its beats against slots only. it keeps a
-  // beat of the same connection at its pins until the held beat has moved on,
-  // and drops its ready meanwhile so that the waiting beat is not overwritten.
-  // port 0 wins a tie, so port 1 also waits when port 0 took a beat in the same
-  // cycle that may not move on at once
+  // a beat held at the other port's pins is older than any beat this port
+  // takes meanwhile, but the slot marks cannot see it. a beat of its connection
+  // therefore enters a slot marked behind it, and the mark moves to the slot
+  // that the held beat enters. port 0 wins a tie, so port 1 also marks behind
+  // a beat that port 0 took in the same cycle and cannot move on at once
   assign pin_valid = (pin_seen && pin_open) || pin_held;
   assign pin_stay = pin_valid && !push;
-  assign pin_late = rx_ready && !(room_next && !wait_next);
-  assign wait_next = ((rx_ready || pin_wait) && other_pin_stay) || (SECOND && rx_ready && other_pin_late);
-  assign pin_blocked = pin_wait && pin_conn == other_pin_conn && !(SECOND && |other_push);
-  assign slot_push = accept_slot & {2{pin_valid && !pin_blocked}};
+  assign pin_late = rx_ready && !room_next;
+  assign behind_next = ((rx_ready || pin_behind) && other_pin_stay) || (SECOND && rx_ready && other_pin_late);
+  assign push_behind = pin_behind && pin_conn == other_pin_conn && !(SECOND && |other_push);
+  assign slot_push = accept_slot & {2{pin_valid}};
   assign push = |slot_push;
   assign slot_pop[0] = pop && !read_pointer;
   assign slot_pop[1] = pop && read_pointer;
@@ -144,20 +148,40 @@ module rxe_parser_input #(
   assign queue_generation = generation;
   assign queue_present = slot_valid;
   assign queue_push = slot_push;
+  assign queue_behind = slot_behind | (slot_push & {2{push_behind}});
 
   // a beat waits for older beats of its connection still queued on the other
   // port, and port 1 also waits for a beat of that connection that port 0 moves
-  // into its slots in the same cycle. the marks are formed in the cycle after
-  // the push, from its own slot, to keep the compare off the push. a slot of the
-  // other port that took a beat in the push cycle holds that beat's connection
-  // by then, and its generation has moved on with it
+  // into its slots in the same cycle. port 0 does so only when its beat is
+  // behind that one, and neither port waits for a beat marked behind its own.
+  // the marks are formed in the cycle after the push, from its own slot, to
+  // keep the compare off the push. a slot of the other port that took a beat in
+  // the push cycle holds that beat's connection by then, and its generation has
+  // moved on with it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= '0;
       candidate <= '0;
     end else begin
       fresh <= slot_push;
-      candidate <= other_valid | (SECOND ? other_push : 2'b00);
+      candidate <= (other_valid | (other_push & {2{SECOND || push_behind}})) & ~other_behind;
+    end
+  end
+
+  // marks behind the other port's held beat, kept while that beat stays at
+  // its pins and moved to its slot as it enters one
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      behind_keep[i] = (slot_behind[i] || (slot_push[i] && push_behind)) && other_pin_stay;
+      rejoin[i] = other_push & {2{slot_behind[i]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_behind <= '0;
+    end else begin
+      slot_behind <= behind_keep;
     end
   end
 
@@ -180,8 +204,10 @@ module rxe_parser_input #(
     end else begin
       generation <= generation ^ slot_push;
       for (int i = 0; i < 2; i++) begin
-        older[i] <= older_held[i];
-        older_generation[i] <= older_mark_generation[i];
+        older[i] <= older_held[i] | rejoin[i];
+        for (int j = 0; j < 2; j++) begin
+          older_generation[i][j] <= rejoin[i][j] ? !other_generation[j] : older_mark_generation[i][j];
+        end
       end
     end
   end
@@ -191,7 +217,7 @@ module rxe_parser_input #(
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       older_held[i] = older_mark[i] & other_valid & ~(other_generation ^ older_mark_generation[i]);
-      blocked[i] = |older_held[i];
+      blocked[i] = |older_held[i] || slot_behind[i];
     end
   end
 
@@ -205,7 +231,7 @@ module rxe_parser_input #(
       rx_ready <= 1'b0;
       accept_slot <= '0;
     end else begin
-      rx_ready <= room_next && !wait_next && enable;
+      rx_ready <= room_next && enable;
       accept_slot <= {room_next && write_next, room_next && !write_next};
     end
   end
