@@ -153,12 +153,24 @@ Connection state
 
 The row is written by a write-back and read by a fill. The cache entry holds
 the same fields unpacked. ``count`` is the number of PDU bytes left after the
-header in the data and skip phases, data digest included, and the low 16 bits
-of PLEN received so far in the header phase. ``crc`` is the running CRC32C
-register while its bytes arrive. After the last byte it holds the final CRC
-XOR the received digest bytes, so a digest matches when it reads zero.
-``position`` is the next header byte. A cleared row reads as a closed
-connection, and a connection in error is closed.
+header in the data phase, data digest included, and the low 16 bits of PLEN
+received so far in the header phase. A header of another type has no TTAG,
+so it keeps PLEN bits 23:16 received so far in the TTAG field. ``crc`` is the
+running CRC32C register while its bytes arrive. After the last byte it holds
+the final CRC XOR the received digest bytes, so a digest matches when it
+reads zero. ``position`` is the next header byte. A cleared row reads as a
+closed connection, and a connection in error is closed.
+
+A PDU of another type may be up to 2^32 - 1 bytes long, so a skip can be
+longer than ``count`` holds. In the skip phase the bytes left are
+32,768 x ``count_high`` + ``count``. A skip of a PDU whose PLEN is 65,536 or
+more starts with bit 15 of ``count`` set and ``count_high`` equal to
+(PLEN - 32,776) / 32,768, rounded down. While ``count_high`` is not 0, a pass
+that clears bit 15 of ``count`` sets it again and takes 1 from
+``count_high``. ``count`` then stays at 32,768 or more while ``count_high``
+is not 0, so every pass covers the rest of its beat, and the section
+compares and the subtraction in F stay 16 bits wide. A shorter skip has
+``count_high`` at 0.
 
 .. list-table:: Data phase
    :header-rows: 1
@@ -189,6 +201,8 @@ connection, and a connection in error is closed.
      - 3 without a data digest, 4 with one
    * - 58
      - header digest enable
+   * - 42:26
+     - ``count_high``
    * - 25:10
      - ``count``
 
@@ -217,7 +231,7 @@ connection, and a connection in error is closed.
    * - other type
      - bits 63:59 = 7
      - 58 header digest enable, 57:53 ``position``, 52 data digest enable,
-       25:10 ``count``
+       25:10 ``count``, 7:0 PLEN bits 23:16
 
 The closed state is the all-zero row, and bits not named are 0. The fourth
 header form keeps no TTAG, because its PDU is skipped, and needs no flag,
@@ -284,22 +298,25 @@ Protocol models, with these differences of the RTL:
 
 * The lookup stage is a two-slot queue behind the pin registers. A beat is
   marked behind against each slot of the other port's queue that holds a
-  beat of its connection when it enters the queue, and port 1 also against
-  a beat of its connection that port 0 moves into its queue in the same
-  cycle. The marks are formed in the cycle after the beat enters, from its
-  own slot and the other port's slots, which by then hold any beat that port
-  moved in during the same cycle. A slot generation bit tells the older beat
-  from a newer one in the same slot, so the mark clears when that beat
-  leaves.
+  beat of its connection when it enters the queue, unless that beat is
+  marked behind this one. A beat of port 1 is also marked against a beat of
+  its connection that port 0 moves into its queue in the same cycle, and a
+  beat of port 0 against such a beat of port 1 only when it is behind that
+  one.
+  The marks are formed in the cycle after the beat enters, from its own slot
+  and the other port's slots, which by then hold any beat that port moved in
+  during the same cycle. A slot generation bit tells the older beat from a
+  newer one in the same slot, so the mark clears when that beat leaves.
 * The pin registers take every beat that ``rxN_ready`` admits, and ready is
   high only when the beat already in them moves into the queue in that
-  cycle. A beat waits in the pin registers while the queue is full. A beat
-  of the same connection taken by the other port meanwhile is younger, and
-  it waits in its own pin registers until the older beat has entered its
-  queue. Port 1 also waits for a beat of its connection that port 0 took in
-  the same cycle. To keep the waiting beat, each port holds its ready low in
-  the cycle after the other port's pin registers keep a beat, and port 1
-  also after port 0 took a beat that cannot enter its queue at once.
+  cycle. A beat waits in the pin registers while its queue is full, and
+  ``rxN_ready`` does not depend on the other port. A beat of the same
+  connection that the other port takes meanwhile is younger. It enters its
+  queue marked behind the waiting beat, and the mark moves to the slot that
+  the waiting beat enters, so it clears when that beat leaves for F. Port 1
+  also marks a beat behind one of its connection that port 0 took in the
+  same cycle and that cannot enter its queue at once. Beats of other
+  connections pass the waiting beat on the other port.
 * The state stage is F, and a connection's entry counts as in use while its
   beat is in F or any of its passes is in D1, W, D2 or K. Rule 5 waits for
   all of them.
