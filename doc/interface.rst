@@ -153,6 +153,9 @@ A connection's payload may arrive on either port, but its bytes are never
 presented on both ports in one cycle, and a connection that moves to the other
 port does so only after its last beat on the first port has been accepted.
 The order of a connection's bytes across ports is the order of acceptance.
+A beat that one port cannot yet pass on holds back only the later beats of
+its own connection on the other port. The other port goes on taking beats,
+and its ``rx_ready`` does not depend on the other port.
 
 A beat with ``rx_cfg`` high is a configuration request (see Configuration
 requests). It is ordered with the payload of its own port.
@@ -174,7 +177,7 @@ bursts of its connection with other connections' beats in between.
    * - H2CData (0x06)
      - header checked, payload steered to the slice and slot of its TTAG
    * - any other
-     - consumed by its PLEN and counted in ``OTHER_PDUS``
+     - consumed by its PLEN (8 to 4,294,967,295) and counted in ``OTHER_PDUS``
 
 The H2CData header is the common header (bytes 0 to 7) and the PDU-specific
 header (bytes 8 to 23). The engine negotiates no padding (CPDA 0), so the
@@ -220,8 +223,9 @@ data starts at PDO.
 
 A header that breaks a rule of the table other than the TTAG's is a
 connection error. A TTAG with bits 15:10 not zero makes the PDU consumed and
-counted in ``BAD_TTAGS``, and the connection stays open. Any other PDU type
-needs PLEN of at least 8.
+counted in ``BAD_TTAGS``, and the connection stays open. A PDU of any other
+type needs PLEN of at least 8, and is consumed by its whole PLEN. The limit
+of 65,535 applies to H2CData alone.
 
 The header digest (HDGST, bytes 24 to 27 when enabled) is CRC32C over bytes 0
 to 23. The data digest (DDGST, the 4 bytes after the data when enabled) is
