@@ -980,14 +980,21 @@ No change inside the fixed set of 28 single-port SRAMs removes this limit.
      - at most 32 bytes per cycle into each slice while it receives a run
        (known limit), reported
 
-Each PDU also costs its slice a few cycles that carry no data (its offset
-and verdict beats and its partial first and last beats). The margin to the
-goal therefore shrinks with the PDU size, and it is small at PDUs of 4,096
-bytes.
+Each PDU also costs its input port cycles that carry no payload. The
+parser's port takes four cycles for each header pass, and it sends every
+verdict, and the part of a beat that follows a PDU boundary, as beats of
+their own on the stream that the port's two slices share. These cycles
+grow in share as the PDUs get shorter, and the workload misses the goal at
+PDUs of 4,096 bytes, which it is run at. Meeting it there needs a header pass
+of one cycle and verdicts that travel with the last payload beat, which
+changes the parser's passes and the stream between parser and slices.
 
-The workload run prints ``FIGURE write_bytes_per_cycle`` and
+The workload run sends 16 commands on each slice, each with one H2CData PDU
+of 4,096 bytes, and prints ``FIGURE write_bytes_per_cycle`` and
 ``FIGURE slice_bytes``, from which the sign-off goal is computed, and gives
-the activity for power. The segment_runs run prints its own figure. The
+the activity for power. Ahead of that it sends one PDU of 65,024 bytes per
+slice with both digests and prints the same figures with the prefix
+``long_pdu_``. The segment_runs run prints its own figure. The
 measured figures of both stand in the run records and in the table of
 targets and results.
 

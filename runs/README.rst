@@ -384,6 +384,15 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - hold buffers 5,151 against 8,838
+   * - `throughput at 4,096-byte PDUs <throughput_4k.rst>`_
+     - rxe_top
+     - RTL testbench, workload at 4,096-byte PDUs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ratio 0.8316 before the repairs, 0.9018 after, against 0.98
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
