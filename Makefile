@@ -128,6 +128,19 @@ flat-timing:
 	  $(foreach level,$(LEVELS),FLAT_NETLIST_$(level)='$(FLAT_NETLIST_$(level))' FLAT_SPEF_$(level)='$(FLAT_SPEF_$(level))') \
 	  scripts/flat_timing.sh $(FLAT_DIR)
 
+# flat timing once on a spoiled copy of the top's extraction, every wire resistance 50 times over, which must fail
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(BUILD)/rxe_top/final.spef
+	mkdir -p $(FLAT_DIR)_selftest
+	awk '/^\*RES/ { res = 1; print; next } /^\*(END|CAP|CONN)/ { res = 0 } res && NF == 4 { $$4 = $$4 * 50 } { print }' \
+	  $< > $(FLAT_DIR)_selftest/rxe_top_spoiled.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)_selftest/run \
+	  FLAT_SPEF_rxe_top=$(FLAT_DIR)_selftest/rxe_top_spoiled.spef > $(FLAT_DIR)_selftest/run.log 2>&1; \
+	status=$$?; tail -n 8 $(FLAT_DIR)_selftest/run.log; \
+	if [ $$status = 0 ]; then echo "flat timing selftest: the spoiled extraction passed"; exit 1; fi; \
+	grep -q '^flat timing: FAIL' $(FLAT_DIR)_selftest/run.log || { echo "flat timing selftest: no FAIL verdict"; exit 1; }; \
+	echo "flat timing selftest: the spoiled extraction fails as it must"
+
 # the final partition budgets beside flat timing's worst crossings, for the specification
 BUDGET_RUN ?= the flat timing run
 budget-table: $(FLAT_DIR)/flat_timing.rpt

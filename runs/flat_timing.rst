@@ -1,6 +1,27 @@
 Flat timing across both levels
 ==============================
 
+Verdict on negative slack
+-------------------------
+
+The script had exited 0 whatever the slack, though ``make signoff`` counts
+it among the project's own checks. It now exits 1 when the whole design's
+setup at SS or hold at FF is negative in ``func`` or ``shift``, and 2 when a
+session's result holds no whole-design WNS. ``make flat-timing-selftest``
+runs it once on a copy of the top's extraction with every wire resistance
+50 times over, on the layouts of a working tree at commit 98da2aa (the
+partitions and the top of the repairs of this round, the parser one RTL
+change behind), and requires exit 1 with the FAIL verdict:
+
+.. code-block:: text
+
+   flat timing: func setup at SS misses by -7951.3 ps
+   flat timing: func hold at FF misses by -1749.2 ps
+   flat timing: shift setup at SS misses by -3636.7 ps
+   flat timing: shift hold at FF misses by -1749.2 ps
+   flat timing: FAIL
+   flat timing selftest: the spoiled extraction fails as it must
+
 Load marks run
 --------------
 
