@@ -224,8 +224,9 @@ data starts at PDO.
 A header that breaks a rule of the table other than the TTAG's is a
 connection error. A TTAG with bits 15:10 not zero makes the PDU consumed and
 counted in ``BAD_TTAGS``, and the connection stays open. A PDU of any other
-type needs PLEN of at least 8, and is consumed by its whole PLEN. The limit
-of 65,535 applies to H2CData alone.
+type is consumed by its whole PLEN. A PLEN below 8 is a connection error and
+is not counted in ``OTHER_PDUS``. The limit of 65,535 applies to H2CData
+alone.
 
 The header digest (HDGST, bytes 24 to 27 when enabled) is CRC32C over bytes 0
 to 23. The data digest (DDGST, the 4 bytes after the data when enabled) is
@@ -236,10 +237,13 @@ connection error and counts in ``HDGST_ERRORS``. A data digest mismatch gives
 the PDU the digest-error verdict and counts in ``DDGST_ERRORS``, and the
 connection stays open.
 
-A connection error counts in ``CONN_ERRORS``, closes the connection, and
-gives the PDU in progress the abort verdict if its header had passed. A
-closed connection discards its bytes, which count in ``CLOSED_BEATS`` by
-beat, until a ``CONN_CTRL`` write opens it again at a PDU boundary.
+A connection error counts in ``CONN_ERRORS`` and closes the connection. A
+header that fails, by a rule or by its digest, in a later beat than one that
+passed any of its DATAO bytes to the slice gives its PDU the abort verdict.
+If such a DATAO byte differed from the command's running offset, it has
+already ended the command with ``OFFSET_ERROR``. A closed connection
+discards its bytes, which count in ``CLOSED_BEATS`` by beat, until a
+``CONN_CTRL`` write opens it again at a PDU boundary.
 
 Commands
 --------
@@ -296,37 +300,29 @@ Beat B completes the load. The slot's state then holds the buffer address,
 the next reference tag, the application tag, the blocks left, the block size,
 the enables and the connection ID, with the running data offset, the offset
 in the block and the guard at 0, and no error. A load into a slot whose
-command is still running replaces that command without a completion, and
-the new command takes the PDUs whose DATAO reaches its slice after the load.
-A load into a slot
-whose command has been ended by a beat or a lone beat B, or has received the
-verdict of the PDU that carried its last byte, waits until that command's
-completion has been formed, and the command completes as usual. A command
-whose burst got a BRESP other than OKAY ends only at its next beat, so a
-load that comes before such a beat replaces it. A beat B whose slot differs
-from the last beat A of its slice, or that follows another beat B, loads
-nothing and gives
-the completion code ``COMMAND_ERROR`` for its slot. It ends a command
-running in that slot, and for an idle slot it posts the completion word
-alone. A beat A that is followed by another beat A is replaced by it.
+command is still running replaces that command without a completion. A load
+into a slot whose command has been ended by a beat or a lone beat B, or has
+received the verdict of the PDU that carried its last byte, waits until that
+command's completion has been formed, and the command completes as usual. A
+beat B whose slot differs from the last beat A of its slice, or that follows
+another beat B, loads nothing and gives the completion code
+``COMMAND_ERROR`` for its slot. It ends a command running in that slot, and
+for an idle slot it posts the completion word alone. A beat A that is
+followed by another beat A is replaced by it.
 
-Payload for a slot may arrive at an input port from 16 cycles after the
-acceptance of the command's beat B. Payload that arrives earlier can find the
-slot idle. In the same way, a load that is accepted 16 or more cycles after the last
-beat of a command's last PDU was accepted at an input port does not replace
-that command, which completes as usual. A load accepted earlier may replace
-it, and the replaced command's completion is then optional.
-
-Both rules hold under any back-pressure. A load is ordered against the input
-streams when its beat B is accepted: every beat accepted at either input port
-before that cycle is passed on to the slices ahead of the load, and every beat
-accepted in that cycle or later behind it. A load therefore waits until both
-ports have passed on every beat accepted before it, whatever its slice, and
-the payload for the load's slice accepted after it waits in the parser until
-then. Payload for other slices goes on while one load waits, and waits as well
-while two or more wait. The command port takes at most one more command beat
-after a beat B that leaves three loads waiting in this way, and none after
-that while three or more wait.
+A load is ordered against the input streams in the cycle in which its beat
+B is accepted, under any back-pressure. Every beat accepted at either input
+port before that cycle is passed on to the slices ahead of the load, and
+every beat accepted in that cycle or later behind it. A PDU whose first
+DATAO byte is accepted in the cycle of beat B or later is therefore judged
+against the new command. A load accepted after the cycle in which the last
+beat of a command's last PDU was accepted never replaces that command. A
+load waits until both ports have passed on every beat accepted before it,
+whatever its slice, and the payload for the load's slice accepted after it
+waits in the parser until then. Payload for other slices goes on while one
+load waits, and waits as well while two or more wait. The command port takes
+at most one more command beat after a beat B that leaves three loads waiting
+in this way, and none after that while three or more wait.
 
 An input port also stops taking beats once 11 beats have been accepted after
 the oldest beat that it still holds. It takes at most three more before
@@ -367,10 +363,10 @@ command's connection, and the rest of its payload is not written. A
 rejected PDU changes nothing in the slot's state, and exactly one reject
 status word, carrying the PDU's own connection, is posted at its verdict.
 Its reason is ``CONN_MISMATCH`` if the slot holds a command of another
-connection at the verdict, and ``SLOT_IDLE`` otherwise. The slice takes the
-beats of different connections from the two ports in an order that is free,
-so the reason of a reject whose verdict comes near a change of its slot by
-another connection's beat can be either. Payload bytes beyond the command's
+connection at the verdict, and ``SLOT_IDLE`` otherwise. Beats of different
+connections on the two ports reach a slice in an order that is free, so the
+reason of a reject whose verdict comes near a change of its slot by another
+connection's beat can be either. Payload bytes beyond the command's
 last block are discarded, and the command ends with ``LENGTH_ERROR``.
 
 The slice writes the command's data to the host buffer as the sequence of
@@ -410,18 +406,21 @@ incrementing bursts of at most 16 beats. A burst never crosses a 4 KB
 boundary. The first and last beats of a command's data may be partial, and
 WSTRB marks the written bytes. No beat address is written twice within one
 command. The master issues AW no later than the first W beat of its burst,
-and B responses are taken in order. After a BRESP other than OKAY, the next
-beat of the command's slot ends the command with ``WRITE_ERROR``, and the
-completion follows once its outstanding responses are in. A B response of a
-burst issued for a command never counts for a later command of the same
-slot, however many loads of the slot come in between. ``bready`` is
-high whenever the slice is out of reset and its clear sweep has ended.
+and B responses are taken in order. At the pins, at most 16 bursts can have
+their AW raised or transferred without their B response, and at most 10 of
+them can still have W beats to transfer. After a BRESP other than OKAY, the
+next beat of the command's slot ends the command with ``WRITE_ERROR``, and
+the completion follows once its outstanding responses are in. A B response
+of a burst issued for a command never counts for a later command of the same
+slot, however many loads of the slot come in between. ``bready`` is high
+whenever the slice is out of reset and its clear sweep has ended.
 
 Verdicts and completion
 -----------------------
 
-Every H2CData PDU whose header passed gets one verdict: good, digest error
-(its data digest failed), or abort (a connection error after its header).
+Every H2CData PDU whose DATAO has reached the slice gets one verdict: good,
+digest error (its data digest failed), or abort (a connection error or a
+``CONN_CTRL`` write after that).
 The slot keeps the digest-error verdicts of all its PDUs. A command
 completes when all its blocks have been written, the verdict of the PDU that
 carried its last byte has arrived, and the B responses of all its bursts are
@@ -461,13 +460,20 @@ whose data and protection field have all been written.
      - none
 
 A command that ended with a code other than ``GOOD`` leaves its slot idle.
-Data still in flight for it is discarded. Two outcomes depend on timing, and
-either is correct: a PDU that was open when its command ended early closes
-without a word at its verdict, unless its slot has been loaded again by
-then, which can happen only after the completion, and it then gets a reject
-word as stated under Payload and protection information; and payload beyond
-the last block gives ``LENGTH_ERROR`` only if it reaches the slice before
-the completion.
+Data still in flight for it is discarded. Three outcomes depend on timing,
+and either result of each is correct:
+
+1. A PDU that was open when its command ended early closes without a word
+   at its verdict, unless its slot has been loaded again by then, which can
+   happen only after the completion. It then gets a reject word as stated
+   under Payload and protection information.
+2. Payload beyond the last block gives ``LENGTH_ERROR`` only if it reaches
+   the slice before the completion.
+3. A running command whose burst gets a BRESP other than OKAY while its
+   beats accepted ahead of a load of its slot are still on their way ends at
+   the next of them with ``WRITE_ERROR`` and completes. If the response
+   comes after the last of them has arrived, the load replaces the command
+   without a completion.
 
 Status port
 -----------
@@ -499,7 +505,8 @@ is kept, and the order between sources is free.
      - slot
      - request tag
    * - 47:32
-     - bits 41:32 connection ID
+     - bits 41:32 the command's connection ID (beat B's for a lone beat B on
+       an idle slot)
      - bits 41:32 connection of the PDU
      - register address
    * - 31:20
@@ -539,11 +546,16 @@ A beat with ``rx_cfg`` high holds one request. Its byte count is ignored.
 A read gets one read response on the status port. A write gets none. A write
 to ``CONN_CTRL`` acts on the connection in ``rx_conn``, in stream order with
 its port's payload: a payload beat accepted after it on the same port sees
-the new state. Writes to other registers take effect in the top's
-configuration unit within 16 cycles. A request on one port is ordered after
-the earlier requests of the same port. A read response shows that every
-earlier write of its port has taken effect, so software confirms a write
-with a read before it sends payload on the other port.
+the new state. Requests to other registers go to the top's configuration
+unit, which takes those of one port in order and takes none while the
+response to its last read waits for the status merge. A write among them
+takes effect there within 16 cycles of the last of these events: its
+acceptance, the passing on of every beat accepted before it at either port,
+and the transfer on ``sts_`` of the response to every read that the unit
+takes ahead of it. These reads are the earlier reads of its port and the
+reads of the other port that reach the unit first. A read response shows
+that every earlier write of its port has taken effect, so software confirms
+a write with a read before it sends payload on the other port.
 
 Registers
 ---------
@@ -599,7 +611,8 @@ Registers
    * - 0x0034
      - ``CLOSED_BEATS``
      - RO
-     - beats of closed connections
+     - beats of closed connections, not counting configuration requests or
+       beats counted in ``BAD_BEATS``, whatever their ``rx_conn``
    * - 0x0038
      - ``BAD_BEATS``
      - RO
@@ -607,12 +620,14 @@ Registers
 
 The counters are 32 bits, count both ports, wrap at 2\ :sup:`32` and clear
 at reset. Writes to read-only registers and reads of other addresses are
-ignored and return 0, and a read of any address gets its response.
+ignored and return 0, and a read of any address gets its response. Bits
+that no field names (``CONN_CTRL`` bits 31:3, for example) are ignored on a
+write and read as 0.
 
 A ``CONN_CTRL`` write with bit 0 set opens the connection at a PDU boundary,
 with the given digest enables, and discards any partial PDU. One with bit 0
-clear closes it. The PDU in progress, if its header has passed, gets the
-abort verdict.
+clear closes it. The PDU in progress gets the abort verdict if its DATAO
+has reached the slice.
 
 Alarm and stall
 ---------------
@@ -638,9 +653,11 @@ gated with ``rst_n`` at the pins, as AXI requires of a master in reset. They
 are low at every rising edge that comes one clock period or more after the
 fall, with the port's output budget met, and they stay low while ``rst_n`` is
 low, so a burst raised inside in the first four edges never reaches the
-fabric. The clear sweep takes 256 cycles and writes every SRAM
-row to zero, which closes every connection and leaves every slot idle. The
-first transfer on any port can take place in the cycle after the sweep ends.
+fabric. The clear sweep takes 256 cycles and writes every SRAM row to
+zero, which closes every connection and leaves every slot idle. Counting the
+first rising edge after ``rst_n`` rises as edge 1, the first transfer on
+``rx0_``, ``rx1_`` and ``cmd_`` can take place at edge 260, or at edge 261
+when the rise is close to an edge.
 The offload engine and the AXI fabric are reset by the same pin, so a
 transfer that was in flight when the reset began is abandoned by both sides.
 

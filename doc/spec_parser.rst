@@ -254,8 +254,8 @@ beat.
      - from ``position`` to the end of the header or the beat (8 bytes for
        other types, 24 or 28 for H2CData)
      - offset beat when the pass covers any of bytes 12 to 15 of a
-       header with a good TTAG and no error, abort when a check fails and
-       bytes 12 to 15 were sent by an earlier pass
+       header with a good TTAG and no error, abort when a rule check or the
+       header digest fails and an earlier pass sent any of bytes 12 to 15
    * - data
      - data bytes, up to the end of the data or of the beat
      - payload beat, left-aligned
@@ -272,7 +272,7 @@ beat.
    * - connection control
      - none
      - abort when the connection is in its data phase, or in a header with
-       a good TTAG whose bytes 12 to 15 were sent in part
+       a good TTAG of which an earlier pass sent any of bytes 12 to 15
    * - configuration
      - none
      - the request into the port's configuration register
@@ -350,9 +350,10 @@ the cycle after that, when the macro's output is valid.
 
 After reset the sweep writes zero to rows 0 to 255 of all four banks in 256
 cycles. It starts a cycle after the reset is released, because the banks take
-the registered reset. ``rx0_ready`` and ``rx1_ready`` stay low for the first
-256 edges with ``rst_n`` high and rise at the 257th, as the last row is
-written. A beat accepted then reaches the banks several cycles later.
+the registered reset. The ready registers of ``rx0_`` and ``rx1_`` load 1 at
+the edge at which the sweep grants its last row, the one before the first
+transfer that the interface gives under Reset, and a beat accepted at the
+next edge reaches the banks several cycles later.
 
 Streams and credits
 -------------------

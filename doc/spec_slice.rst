@@ -245,8 +245,9 @@ markers wait in order in a burst queue of four entries.
    * - AW and W
      - the first W beat of a burst is raised at the earliest in the cycle
        after its AW is raised
-   * - outstanding bursts
-     - at most 16 awaiting B, and 8 with W beats still to send
+   * - bursts issued from the queue
+     - at most 16 without a B response seen, and 8 whose last W beat has not
+       left the W buffer
    * - B
      - taken in order, ``bready`` high from the end of the clear sweep
    * - W buffer
@@ -268,6 +269,17 @@ AW and W do not move while ``stall`` is high. A burst is released to the W
 channel in the cycle after its AW enters the pin register, and its AW
 handshake is counted from registered copies of ``axi_awvalid`` and
 ``axi_awready`` one cycle later.
+
+The issue logic checks both counts against registers that lag the pins. It
+issues while fewer than 14 bursts have their handshake counted and no B
+response seen, which leaves room for the burst in the pin register, the one
+in the handshake copy and the one it issues. It issues while fewer than 7
+bursts have been released to the W channel without their last beat leaving
+the buffer, which leaves room for the burst being released in that cycle
+and the one it issues. The W pin register and its skid entry can hold the
+last beats of two more bursts, so the fabric sees up to 16 bursts with AW
+raised or transferred and no B response, and up to 10 of them with W beats
+still to transfer.
 
 A completion marker enters the queue behind the command's last burst and
 takes the number of bursts issued before it. It posts its completion word

@@ -363,11 +363,11 @@ Reset and clear sweep
 drives the result as the synchronous reset of the top level and the
 ``rst_n`` port of every partition. Its sweep counter runs for
 ``CLEAR_CYCLES`` (256) cycles from the first edge at which the top is out of
-reset. In the numbering of the reset release table under Reset, the counter
-runs at edges 2 to 257, the sweep has ended after edge 257, and the ready
-registers of ``rx0_``, ``rx1_``, ``cmd_`` and ``cfg_`` load 1 at edge 258,
-so the first transfer takes place at edge 259. The status merge needs no
-such hold, because no source has a word before the sweeps end.
+reset. In the edge count of the interface's Reset section, the synchronized
+reset rises at edge 2, the counter runs at edges 3 to 258, and the ready
+registers of ``rx0_``, ``rx1_``, ``cmd_`` and ``cfg_`` load 1 at edge 259,
+one edge before the first transfer. The status merge needs no such hold,
+because no source has a word before the sweeps end.
 
 The handshake outputs ``rx0_ready``, ``rx1_ready``, ``cmd_ready``,
 ``sts_valid`` and the ``awvalid``, ``wvalid`` and ``bready`` of the four AXI
