@@ -335,8 +335,8 @@ cycles, and payload accepted at C + 16 or later is behind it whatever Lp is.
      - The beat enters the steering register at about C+11, after the
        ticket taken at C+10, so the load replaces the running A (no
        marker, ``ending`` 0) and A's tail is dropped without a word. A is
-       not completed, which the interface allows for a load accepted
-       within 16 cycles. If A's
+       not completed, which the interface allows, because a beat accepted
+       in the cycle of beat B is ordered behind the load. If A's
        payload is ahead and its verdict behind, A is replaced with its data
        written, also allowed. Nothing is duplicated, and Y's write errors
        stay its own, because the load marks A's bursts stale.
