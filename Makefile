@@ -354,6 +354,17 @@ bench-%: $(BUILD)/bench/rxe_tb
 	$(BUILD)/bench/rxe_tb +test=$* +period_ns=0.714 > $(BUILD)/bench/_test_$*.log 2>&1; \
 	grep -q '^BENCH PASS' $(BUILD)/bench/_test_$*.log || { grep -m 3 ERROR $(BUILD)/bench/_test_$*.log; exit 1; }
 
+# connections hopping between the input ports under random AXI holds, over 40 seeds, outside the run list
+.PHONY: bench-hop-order
+bench-hop-order: $(BUILD)/bench/rxe_tb
+	failed=; \
+	for seed in $$(seq 1 40); do \
+	  log=$(BUILD)/bench/_hop_order_$$seed.log; \
+	  $(BUILD)/bench/rxe_tb +test=hop_order +seed=$$seed +period_ns=0.714 > $$log 2>&1; \
+	  grep -q '^BENCH PASS' $$log || failed="$$failed $$seed"; \
+	done; \
+	[ -z "$$failed" ] || { echo "hop order fails at seeds$$failed"; exit 1; }
+
 $(BUILD)/bench/rxe_tb: $(files_rxe_top) $(bench_files) $(bench_models)
 	mkdir -p $(BUILD)/bench
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module rxe_tb \

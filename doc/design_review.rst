@@ -553,8 +553,9 @@ and the RTL by hand.
    * - deadlock
      - Only beats later than the oldest mark wait, and every wait of an
        earlier beat is on an even earlier beat: credits, the order of a
-       connection across ports (a later beat of the connection stays in its
-       input slots), the cache hand-over between ports, and the slice's own
+       connection across ports (a later beat of the connection waits in its
+       input slots while the older one is in the other port's), the cache
+       hand-over between ports, and the slice's own
        fence and ``ending`` rules, which see no fence of a mark that has not
        left.
      - holds

@@ -4187,6 +4187,70 @@ module rxe_tb;
     test_fence_tickets();
   endtask
 
+  // connections hopping between ports under random AXI holds
+  task automatic test_hop_order();
+    int conns[$];
+    int conn;
+    int index;
+    int pick;
+    int port;
+    bit stop;
+    start_run(10);
+    wait_sweep();
+    run_start = longint'(cycle);
+    for (int round = 0; round < 16; round++) begin
+      for (int i = 0; i < CONN_COUNT; i++) begin
+        conn_used[i] = 0;
+      end
+      conns.delete();
+      for (int i = 0; i < 10; i++) begin
+        conn = pick_conn();
+        conns.push_back(conn);
+        open_random(i % 2, conn, 50);
+        index = new_command(i % 4, conn, 4, 512, -1);
+        if (model::random_percent(STREAM_TEST, 40)) begin
+          model::append_other(conn, 8'h04, 32'(model::random_range(STREAM_TEST, 8, 3000)));
+        end
+        model::append_command(conn, index, 100, 900);
+      end
+      wait_cycles(COMMAND_LEAD + 8);
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            for (int s = 0; s < 4; s++) begin
+              if ($test$plusargs("both_holds")) begin
+                bit h;
+                h = model::random_percent(STREAM_TEST, 30);
+                hold_axi(s, h, h);
+              end else begin
+                hold_axi(s, model::random_percent(STREAM_TEST, 30), model::random_percent(STREAM_TEST, 30));
+              end
+            end
+            wait_cycles(model::random_range(STREAM_TEST, 50, 400));
+          end
+          for (int s = 0; s < 4; s++) begin
+            hold_axi(s, 0, 0);
+          end
+        end
+      join_none
+      while (conns.size() > 0) begin
+        pick = model::random_range(STREAM_TEST, 0, conns.size() - 1);
+        port = model::random_range(STREAM_TEST, 0, 1);
+        model::schedule_burst(port, conns[pick], model::random_range(STREAM_TEST, 1, 400), 1, 64);
+        if (model::pending_bytes(conns[pick]) == 0) begin
+          conns.delete(pick);
+        end
+      end
+      while (!model::stimulus_empty()) begin
+        wait_cycles(100);
+      end
+      stop = 1;
+      wait_cycles(500);
+      wait_idle(60000, "hop order");
+    end
+  endtask
+
   task automatic next_part();
     model::drop_optional();
     model::report_missing();
@@ -4266,6 +4330,7 @@ module rxe_tb;
       "loads_in_traffic": test_loads_in_traffic();
       "four_loads_waiting": test_four_loads_waiting();
       "cache_order": test_cache_order();
+      "hop_order": test_hop_order();
       default: model::fail($sformatf("no test named %s", name));
     endcase
     finish_run();
