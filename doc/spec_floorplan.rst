@@ -327,9 +327,9 @@ margin), and the 4.32 um margin east of the slices holds a 2.16 um column.
 Before global placement each buffer is placed in its column in the row of
 its port pin and partition pin, which stand at one height, and it is kept
 out of the later port buffering and repair. The ``awvalid`` and ``wvalid``
-pins of the AXI ports have their reset gate in that place instead of a
-buffer, so the gate stands beside its slice pin and only the ``rst_n`` net
-crosses the die to it. The pins are at least 0.288 um
+pins of the AXI ports also have their reset gate in the column, on the
+slice side of the buffer, so the gate stands beside its slice pin and only
+the ``rst_n`` net crosses the die to it. The pins are at least 0.288 um
 apart, so each row holds one buffer at most. An earlier placement that let
 the flow buffer these ports put 1,281 port buffers and 3,500 repair buffers
 into the east margin and overflowed it (2,530 of 4,246 overflowed tracks

@@ -1,7 +1,7 @@
 # Each offload-engine and AXI port is wired to one partition pin, and awvalid and wvalid through their reset
-# gate. A port gets a buffer of its own, or has its gate, placed in the buffer column in the row of the two
-# pins, so that chip integration sees a cell at every port. These cells and their nets are left alone by the
-# later buffering and repair, since the partitions time the rest.
+# gate. A port gets a buffer of its own, placed in the buffer column in the row of the two pins with the gate
+# beside it, so that chip integration sees a buffer at every port. These cells and their nets are left alone
+# by the later buffering and repair, since the partitions time the rest.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
@@ -45,9 +45,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # awvalid and wvalid pass the reset gate, which stands in the column in place of a buffer
+  # awvalid and wvalid pass the reset gate
   set gate ""
   if { $gated_port } {
+    set gate_output $partition_pin
     set gate [$partition_pin getInst]
     set partition_pin ""
     foreach input [$gate getITerms] {
@@ -77,28 +78,33 @@ foreach bterm [$block getBTerms] {
   }
   set row_box [$row getBBox]
   set x [expr { [$row_box xMin] + $tap_width }]
-  set width [expr { $gate == "" ? $buffer_width : [[$gate getMaster] getWidth] }]
+  set width $buffer_width
+  if { $gate != "" } {
+    set width [expr { $width + [[$gate getMaster] getWidth] }]
+  }
   if { $x + $width > [$row_box xMax] - $tap_width } {
     utl::error FLW 907 "The buffer column beside port $name is too narrow."
   }
 
+  # the reset gate beside the slice pin, and its port buffer on the die-edge side of it
+  set port_pin $partition_pin
   if { $gate != "" } {
     $gate setOrient [$row getOrient]
     $gate setLocation $x [$row_box yMin]
     $gate setPlacementStatus FIRM
     $gate setDoNotTouch 1
-    $net setDoNotTouch 1
     [$partition_pin getNet] setDoNotTouch 1
+    set x [expr { $x + [[$gate getMaster] getWidth] }]
+    set port_pin $gate_output
     incr gated
-    continue
   }
 
-  # port, buffer and partition pin in that order of signal flow
+  # port, buffer and the partition pin or gate in that order of signal flow
   set base [regsub -all {[\[\]]} $name _]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$base]
   set inner [odb::dbNet_create $block port_net_$base]
-  $partition_pin disconnect
-  $partition_pin connect $inner
+  $port_pin disconnect
+  $port_pin connect $inner
   if { [$bterm getIoType] == "INPUT" } {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
