@@ -92,7 +92,6 @@ foreach bterm [$block getBTerms] {
     $gate setOrient [$row getOrient]
     $gate setLocation $x [$row_box yMin]
     $gate setPlacementStatus FIRM
-    $gate setDoNotTouch 1
     [$partition_pin getNet] setDoNotTouch 1
     set x [expr { $x + [[$gate getMaster] getWidth] }]
     set port_pin $gate_output
@@ -118,6 +117,9 @@ foreach bterm [$block getBTerms] {
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
   $inner setDoNotTouch 1
+  if { $gate != "" } {
+    $gate setDoNotTouch 1
+  }
   incr buffered
 }
 global_connect
