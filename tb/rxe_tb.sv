@@ -1586,6 +1586,68 @@ module rxe_tb;
     clear_picks();
   endtask
 
+  // M11: two slots of a slice take turns in 32-byte beats while the slice's awready is low, so each
+  // burst is one beat long and the bursts of the two slots alternate in the burst queue. Every burst
+  // of X gets SLVERR 120 cycles late. The slot is loaded for Y behind 12 to 23 of those beats, and the
+  // hold ends 20 cycles later, so the load leaves the lookup stage while X's last beats are in the
+  // stages, the open burst and the queue, at each distance from the push into the open burst.
+  task automatic stale_burst_cases();
+    int slice;
+    int port;
+    int conn_x;
+    int conn_o;
+    int conn_y;
+    int old;
+    int other;
+    int fresh;
+    int pair[$];
+    wait_idle(8000, "case M11 start");
+    clear_picks();
+    for (int round = 0; round < 12; round++) begin
+      slice = round % 4;
+      port = slice % 2;
+      conn_x = pick_conn();
+      conn_o = pick_conn();
+      conn_y = pick_conn();
+      model::open_connection(port, conn_x, 0, 0);
+      model::open_connection(port, conn_o, 0, 0);
+      model::open_connection(port, conn_y, 0, 0);
+      b_delay_min[slice] = 120;
+      b_delay_max[slice] = 120;
+      old = model::create_command(slice, pick_slot(slice), conn_x, 1, 512, 0, 1, 1, 1);
+      commands[old].write_error = 1;
+      commands[old].completion_optional = 1;
+      model::issue_command(old);
+      model::append_h2c(conn_x, old, 0, 512, FAULT_NONE);
+      other = model::create_command(slice, pick_slot(slice), conn_o, 1, 512, 0, 1, 1, 1);
+      model::issue_command(other);
+      model::append_h2c(conn_o, other, 0, 512, FAULT_NONE);
+      wait_cycles(COMMAND_LEAD + 8);
+
+      // the beats ahead of the load under the AW hold
+      aw_ready_percent[slice] = 0;
+      for (int beat = 0; beat < 12 + round; beat++) begin
+        model::schedule_burst(port, beat % 2 == 0 ? conn_x : conn_o, 32, 32, 32);
+      end
+      drain(40, "case M11 hold");
+      fresh = model::create_command(slice, commands[old].slot, conn_y, 1, 512, 0, 1, 1, 1);
+      model::issue_command(fresh);
+      wait_command(fresh, 400, "case M11");
+      wait_cycles(20);
+      aw_ready_percent[slice] = 100;
+
+      // the rest of both PDUs, then Y's own
+      pair = {conn_x, conn_o};
+      model::schedule_port(port, pair, ORDER_ROUND_ROBIN, 32, 32, 32, 32);
+      model::append_h2c(conn_y, fresh, 0, 512, FAULT_NONE);
+      model::schedule_burst(port, conn_y, model::pending_bytes(conn_y), 64, 64);
+      wait_idle(6000, "case M11");
+      b_delay_min[slice] = 0;
+      b_delay_max[slice] = 0;
+    end
+    clear_picks();
+  endtask
+
   // P6: a header that fails its digest is held in the port's last stage while slice 0 holds its W
   // channel, beats of the three other cached connections fill the stages behind it, and a new
   // connection misses with the cache full. A first round measures how many beats the port takes
@@ -2370,6 +2432,7 @@ module rxe_tb;
     error_sweep();
     reload_sweep();
     burst_shape();
+    stale_burst_cases();
 
     // a data offset that is wrong in one byte only, for every byte on every slice
     for (int slice = 0; slice < 4; slice++) begin
@@ -4331,6 +4394,11 @@ module rxe_tb;
       "four_loads_waiting": test_four_loads_waiting();
       "cache_order": test_cache_order();
       "hop_order": test_hop_order();
+      "stale_bursts": begin
+        start_run(10);
+        wait_sweep();
+        stale_burst_cases();
+      end
       default: model::fail($sformatf("no test named %s", name));
     endcase
     finish_run();
