@@ -197,7 +197,7 @@ foreach bterm [$block getBTerms] {
   }
   # awvalid and wvalid reach their port through the reset gate, so their slice pin is one cell back
   set iterms [$net getITerms]
-  if { [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] ne "rxe_slice" } {
+  if { [regexp {^axi[0-9]_(aw|w)valid$} $name] && [llength $iterms] == 1 } {
     set gate [[lindex $iterms 0] getInst]
     set iterms {}
     foreach input [$gate getITerms] {
