@@ -16,120 +16,144 @@ sensor band between slices 1 and 2.
 
 ## Status
 
-**Release 1.1 is commit c075c47** (tag `release-1.1`), signed off at the
-release bars. `make -j 3 signoff SIGNOFF_ARGS="--release -j 10"` was run
-whole from a clean clone of it with an empty build folder and an empty home
-folder ([release record](runs/release_1_1.rst)): every level was
-synthesized, laid out to GDS and signed off in both modes, each level's
-figures were compared with the record in `runs/signoff.csv`, then the
-project's own checks ran on its build folder. It gave `SIGNOFF PASS` for
-`rxe_parser`, `rxe_slice` and `rxe_top` with the record check passing at
-each, every own check passed, make ended with exit 0 after 2 hours 9
-minutes, and `signoff/pending` is empty. `make handoff` in the same clone then wrote
-every level's hand-off views and read them back: PASS at every level in both
-modes at SS, TT and FF, in 19 minutes ([hand-off record](runs/handoff.rst)).
+**Main is not a release.** Release 1.1 is commit c075c47 (tag
+`release-1.1`, [release record](runs/release_1_1.rst)). Main adds the
+repairs of six faults seen at the ports of release 1.1 and four checks made
+whole ([record](runs/port_repairs.rst)):
 
-The record was written by the same command with `--record` on commit
-c8c3ab5, which differs from c075c47 in documents and records only; the two
-runs gave the same layouts byte for byte and the same sign-off figures. All
-figures below come from those runs unless the row says otherwise. Sign-off
-figures are from extracted parasitics; paths and power that touch the SRAMs
-and the sensor rest on typical-only views and are estimates.
+- A PDU is judged against its slot once, at its first offset beat. A load
+  rejects the PDU open in its slot, and every rejected PDU gets one reject
+  word with its own connection (testbench cases D1, D2).
+- Every outstanding burst carries a stale bit, set when its slot is loaded
+  again, so a replaced command's B responses never reach a later one (D3).
+- PDUs of other types are consumed up to a PLEN of 2^32 - 1 (D4).
+- A beat held at one input port holds back only the other port's later
+  beats of its own connection (D5).
+- `awvalid` and `wvalid` are gated with the `rst_n` pin, so they are low
+  while the AXI ports are in reset (D6).
+- The workload run measures the throughput goal at 4,096-byte PDUs, flat
+  timing fails on negative slack, the partition and hand-off timing views
+  are written on the routed extraction, and the IR analysis takes each SRAM
+  at the specification's power.
 
-CI (`bash .ci/run`) on a clean clone of commit fe868fa, which adds the
-release records to c075c47, gave 26 passed, 0 failed and none open in 16
-minutes ([CI record](runs/routed_ci.rst)). Later commits add a flow setting
-that is off by default (`SCAN_LEAF_ORDER`), a study script and records; CI
-on a clean clone of commit c9a9074 gave 26 passed, 0 failed, and final
-layouts equal to the release's byte for byte. Release 1.0 is commit 25d24dc,
-the design before the load marks ([release record](runs/release_1_0.rst)).
-
-Changed since release 1.0, each closed in release 1.1:
-
-- Load marks. The parser carries a mark of each load through its ports
-  and answers when every beat accepted before the load has left it, which
-  closed the three late-load misses of release 1.0 (design review, Load
-  marks through the parser; [record](runs/load_marks.rst)). The RTL
-  changed twice after the freeze of commit b920974 for these runs, and
-  bench, coverage, mutants and equivalence ran again at every level.
-- Clock-path limit. Every level's constraints limit the transition on
-  clock paths to 70 ps in both modes, so the hand-off constraints carry it
-  to chip integration. The trees keep every wire between two of their
-  cells under 60 um, and the clock slew check holds every pin of every tree
-  to 70 ps at SS, TT and FF. On the layouts of commit aa199df the check
-  failed at every level (99.8, 85.1 and 97.5 ps at SS). In the top
-  layouts that followed, the placer put command stages into the margins
-  and channels over the slices, and their wires back to the slices'
-  command pins overflowed or missed setup, so the top's floorplan now has
-  no rows there ([record](runs/clock_path_limit.rst)).
-- The last parser mutant survivor (`frame_picked` stuck at 1) is caught by
-  the new testbench case P8.
-- The layout flows run serially inside a parallel make, so `make -j 3
-  signoff` works (see Building).
+Each case failed on release 1.1's RTL and passes on main. Main is not
+signed off: four items stand open in `signoff/pending` (the throughput
+goal, the `hop_order` stress run, the top's placed slack and 1.73 ps of
+setup on the top's `rst_n` path, below), and the top's sign-off of this
+round had not ended. `make -j 3 signoff SIGNOFF_ARGS="--record -j
+10"` from a clean clone of commit dcd51ef gave `SIGNOFF PASS` at
+`rxe_parser` (27 passed) and `rxe_slice` (27 passed), and the top failed
+sign-off's port-buffer check. Commits 50416a9, 1578577 and c733e1e mend the
+top's port step and floorplan alone. A clean clone of c733e1e, given the
+partitions' results of the first run (their inputs are unchanged, and make
+redid neither), laid out the top again and ran its sign-off with
+`--record`: the slack check failed on the `rst_n` path to `axi3_wvalid`
+(-1.73 ps at SS in both modes, 3 of 1,472 output ends), 24 checks passed up
+to LVS, and the KLayout DRC deck was still running when these records were
+written. The top has no verdict of this round, the slack miss is listed in
+`signoff/pending`, and `runs/signoff.csv` keeps release 1.1's top rows. The
+top's layout of commit 1578577 before it had passed the slack check (36 of
+36) and failed only the floorplan check. Every own check passed on those layouts (the top's clock slew,
+SLVT share, floorplan, quiet-rail IR, scan shift, four-state reset and flat
+timing, the partitions' and the bench's from the first run). `make
+handoff` read back the partitions clean and failed the top (below). The CI steps that `make ci` runs were
+run one by one on those layouts (every level's routed report, equivalence of
+the routed netlists, early sign-off, macro and supply checks, floorplan
+checks pass; the top's placed slack is the open item), and CI itself was not
+run whole on this round. Sign-off figures are from extracted parasitics;
+paths and power that touch the SRAMs and the sensor rest on typical-only
+views and are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | WNS 0.00 ps at every level (placed-slack check on the run's placements) | met |
-| setup at SS, routed (sign-off) | 0 ps | slice +10.8 ps, parser +34.8 ps, top +20.0 ps | met |
-| hold at FF, routed (sign-off) | 0 ps | slice +7.6 ps, parser +5.3 ps, top +7.3 ps | met |
-| whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at all three levels with `--release` (29, 29 and 30 checks passed, the record check among them), every own check passed | met |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | parser 0.00 ps, slice 0.00 ps; top -146.8 ps on the `rst_n` paths to the AXI valid gates (placed-slack check) | missed at the top, listed in `signoff/pending` |
+| setup at SS, routed (sign-off) | 0 ps | parser +22.5 ps, slice +11.6 ps, top -1.73 ps (`rst_n` to `axi3_wvalid`) | missed at the top, listed in `signoff/pending` |
+| hold at FF, routed (sign-off) | 0 ps | parser +10.5 ps, slice +3.6 ps, top +3.2 ps | met |
+| whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at `rxe_parser` and `rxe_slice` (27 passed each) on commit dcd51ef; every check up to LVS passed and DRC had not ended at `rxe_top` on commit c733e1e; every own check passed; three items pending | open |
 | router violations | none | 0 at every level | met |
 | late-load rule (interface, Commands) | a load accepted after the cycle of a command's last beat never replaces it, under any back-pressure | the `late_load` run and its eight parts pass, with loads 16 to 40 cycles after the last beat. `fence_order` places beat B within 3 cycles of the last beat but does not require the old command's completion | met in RTL |
-| write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES | 1.0000 (128 bytes per cycle) | met in RTL |
-| write throughput, loads during traffic | reported | 0.8323 of 4 x SLICE_BYTES (0.8690 with release 1.0's RTL) | reported |
-| write throughput, segment runs | reported | 91.4 bytes per cycle over four slices | reported |
+| write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES at 4,096-byte PDUs | 0.9018 (115.4 bytes per cycle); 1.0000 at 65,024-byte PDUs | missed, listed in `signoff/pending` |
+| write throughput, loads during traffic | reported | 0.8967 of 4 x SLICE_BYTES (bench on commit dcd51ef) | reported |
+| write throughput, segment runs | reported | 90.7 bytes per cycle over four slices | reported |
+| beat order of a connection that changes port | the order of acceptance | `hop_order` fails at 8 of 40 seeds | missed, listed in `signoff/pending` |
 | alarm to stall | at most 3 cycles | 3 cycles (alarm check) | met |
 | die outline | parser 32,700, slice 24,700, top 191,000 um², top height/width 1.295 to 1.305 | 32,310, 23,983 and 185,152 um², 1.2999 | met |
 | channels between partitions | at most 10 um | widest 4.43 um | met |
 | sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring free of cells and of M1 to M4 wiring | met |
-| placed utilization of the partitions | 58%, resized beyond 2 points | parser 59.3% (widened to 66.15 um), slice 59.1% | met |
-| clock-path transition, every tree pin | 70 ps at SS, TT and FF, both modes | own check at SS: parser 55.2 ps, slice 63.6 ps, top 60.3 ps | met |
-| clock slew at register pins | 60 ps at TT | own check: parser 40.5 ps, slice 43.9 ps, top 40.4 ps | met |
-| SLVT share | at most 25% | parser 10.0%, slice 6.1%, top 10.0% (routed) | met |
-| static IR drop, core | 1.5% per level | parser 0.96%, slice 0.98%, top 1.42% `VDD`, 1.36% `VSS` | met |
+| placed utilization of the partitions | 58%, resized beyond 2 points | parser 59.6% (66.15 um wide), slice 58.3% | met |
+| clock-path transition, every tree pin | 70 ps at SS, TT and FF, both modes | own check at SS: parser 52.6 ps, slice 60.4 ps, top 54.2 ps | met |
+| clock slew at register pins | 60 ps at TT | own check: parser 41.3 ps, slice 44.7 ps, top 34.5 ps | met |
+| SLVT share | at most 25% | parser 7.3%, slice 5.9%, top 8.0% (routed) | met |
+| static IR drop, core | 1.5% per level, SRAMs at 4, 2.5 and 3.5 mW | parser 0.90%, slice 0.97%, top 1.34% `VDD` | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
-| coverage | 90% of lines and branches | parser 99.8/98.5%, slice 99.8/99.7%, top 99.8/99.2% | met |
-| mutants caught | 26 of 30, 14 of 20 control | parser 28 and 18, slice 27 and 18, top 29 and 20 | met |
+| coverage | 90% of lines and branches | parser 99.8/98.5%, slice 99.8/99.7%, top passed | met |
+| mutants caught | 26 of 30, 14 of 20 control | parser 28 and 19, slice 27 and 17, top passed | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
-| flat timing across both levels | 0 ps | no path misses in either mode; worst crossing +22.3 ps setup, +8.7 ps hold ([budgets](doc/partition_budgets.rst)) | met |
-| power at TT, workload | reported | parser 103.4 mW, slice 47.9 mW, top with all levels 412.2 mW (estimate: typical-only SRAM and sensor views) | reported |
-| cells | 310,000 planned | 342,976 after synthesis (parser 88,997, slices 4 x 45,802, top 70,771) | over the estimate |
+| flat timing across both levels | 0 ps, the check failing on a miss | no path misses in either mode; worst crossing +15.9 ps setup, +3.3 ps hold | met |
+| power at TT, workload at 4,096-byte PDUs | reported | parser 94.5 mW, slice 45.3 mW; the top's figure is in its unfinished report (estimate: typical-only SRAM and sensor views) | reported |
+| cells | 310,000 planned | parser 90,408, slices 4 x 44,582 (the top's count is in its unfinished report) | over the estimate |
 
-`SLICE_BYTES` is 32, the top of its range. The slices come to 45,802 cells
-against 55,000 planned, the parser to 88,997 against 60,000 and the top to
-70,771 against 30,000 (sign-off's synthesized counts): the total is
-11% over the plan while each level is far from its own estimate, and no
-function was cut or padded to move it.
+`SLICE_BYTES` is 32, the top of its range. The slices come to 44,582 cells
+against 55,000 planned and the parser to 90,408 against 60,000 (sign-off's
+synthesized counts of this round), and release 1.1's top to 70,771 against
+30,000, so the total is about 11% over the plan while each level is far from
+its own estimate. No function was cut or padded to move it.
 
 Open, each written down in the run records or the testbench plan:
 
+- Write throughput at 4,096-byte PDUs is 0.9018 of 4 x `SLICE_BYTES`
+  against the goal of 0.98, listed in `signoff/pending`. The parser port
+  spends four cycles on each header and sends each verdict as a beat of its
+  own on the stream that two slices share; meeting the goal needs both
+  changed, in the parser, the stream and the gearbox
+  ([record](runs/throughput_4k.rst)).
+- A connection that changes input port can lose its beat order: both of the
+  parser's output queues can hold its beats, and when both heads wait for
+  one slice's credit the alternating grant can issue the newer one first.
+  The stress run `hop_order` (`make bench-hop-order`) fails at 8 of 40
+  seeds, and the miss is listed in `signoff/pending`. A mend (an order mark
+  between the two queues) passed on a copy of the RTL but is not in it
+  ([record](runs/hop_order.rst)).
+- The top's placed slack is -146.8 ps against -35.7 ps: the `rst_n` paths
+  from the north pin to the AXI valid gates on the east edge leave the
+  placement repair as chains of about 24 inverters. The repairs after the
+  clock tree close them, and the item is listed in `signoff/pending`. A
+  buffer tree for `rst_n` built before placement is the next step.
+- The top's hand-off read-back fails: with the hand-off constraints the
+  `rst_n` paths to the AXI valid pins show 13.6 ps of setup at SS against
+  6.0 ps with the project's own ([record](runs/port_repairs.rst)). The
+  partitions read back clean.
+- The floorplan check's buffers item skips the eight gated ports, whose
+  buffer meets a gate and not a slice pin; their pins and cells are placed
+  beside each other by construction, but no check reads them.
+- Mutants left alive by the sign-off draws: in the parser, a clock gate's
+  test enable stuck at 1, a write-back leave term and a load mark's reset;
+  in the slice, a spare register's reset, the context RAM's write enable
+  stuck at 1, the stale bit read at the head of the burst queue, the stale
+  mark of a burst pushed in the cycle of its slot's load, a recent-entry
+  reset and a destination ready term. Testbench case M11, added after the
+  sign-off runs, catches the two stale-bit mutants; the others have no test
+  yet.
+- The testbench accepts, without requiring it, the completion of a command
+  whose slot is loaded less than 16 cycles after its last beat, which is
+  looser than the interface's exact order at beat B, and it accepts an
+  abort verdict after a header with a good TTAG that fails in the beat that
+  carried its DATAO without requiring it.
 - A waiting load holds the later payload of its slice at the parser's
-  output until both ports have passed on the beats before it, so a credit
-  stall of one slice also delays the other port's payload for a slice with
-  a waiting load, and loads sent during traffic cost about 4% of write
-  throughput against release 1.0's RTL (0.8323 against 0.8690 in
-  `loads_in_traffic`).
-- The testbench accepts, without requiring it, an abort verdict after a
-  header with a good TTAG that fails in the beat that carried its DATAO,
-  because the interface does not state when that abort is due. Aborts that
-  the design might send there wrongly go unseen. The parser's surviving
-  mutants are argued in the [testbench plan](tb/README.rst).
-- The top holds 8,838 hold buffers of 96,093 placed cells (12,737 of
-  100,096 at commit aa199df). Half of them (4,444) sit on scan-in paths,
-  almost all between registers on different clock leaves, because the chains
-  are stitched before the clock tree exists. A flow setting that regroups
-  each chain by clock leaf after the tree is built (`SCAN_LEAF_ORDER=1`,
-  off on main) took a trial top to 5,151 with `SIGNOFF PASS` at the top
-  ([record](runs/top_hold_buffers.rst)); it needs a whole run before a
-  release. The buffers behind the gearbox registers' functional paths, and
-  those that the routed extraction shows to be more than their path needs,
-  are not worked yet.
-- Flat timing's worst hold crossing fell from +23.4 to +8.7 ps (slice 1's
-  `axi1_wready`), and three boundary groups now take a few ps more than
-  their budget outside (slice `in` outputs -2.4 ps of setup, `sts` outputs
-  -8.2 ps and `axi` inputs -0.2 ps of hold against the partition alone),
-  all still positive flat. The budgets were left as they are.
+  output until both ports have passed on the beats before it, and loads
+  sent during traffic give 0.8967 of 4 x `SLICE_BYTES` in
+  `loads_in_traffic` (bench on commit dcd51ef).
+- The top's hold buffers: half of release 1.1's 8,838 sat on scan-in paths
+  between registers on different clock leaves. `SCAN_LEAF_ORDER=1` (off on
+  main) regroups each chain by clock leaf after the tree is built; a trial
+  top of release 1.1 went to 5,151 with `SIGNOFF PASS` at the top
+  ([record](runs/top_hold_buffers.rst)). It has had no whole run, and
+  `scripts/hold_study.sh` ran on the layouts of release 1.1 (commit
+  c075c47) alone.
+- The sign-off runs of this round ran in clones outside the project's usual
+  place, so the lock check had no shared lock to compare (not applicable);
+  `signoff lock` in the working checkout gave `LOCK PASS`.
 
 ## Documents
 
@@ -150,13 +174,15 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (18 minutes on commit e02e53a: 26 passed, 0 failed, none open, [record](runs/routed_ci.rst)) |
+| `make ci` | the SRAM views without power, lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (not run whole on this round's commits; 26 passed on commit c9a9074, [record](runs/routed_ci.rst)) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
+| `make bench-hop-order` | the stress run of connections that change port, at seeds 1 to 40 (outside the run list; fails, see Open) |
+| `make sram-power-views` | copies of the SRAM Liberty views without power, which the sign-off configurations read for the power and IR analysis |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 | `make views` | the sensor's views from their generator |
 | `make signoff` | every level rebuilt to GDS, signed off whole with `--record`, then the project's own checks |
-| `make flat-timing`, `make scan-sim`, `make xsim` | flat timing, scan shift and four-state reset simulations of the final netlists |
+| `make flat-timing`, `make scan-sim`, `make xsim` | flat timing (fails on negative setup or hold), scan shift and four-state reset simulations of the final netlists; `make flat-timing-selftest` runs flat timing on a spoiled extraction, which must fail |
 | `make budget-table` | the specification's table of final partition budgets beside flat timing's worst crossings, from `make flat-timing`'s report |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC from its final layout into `build/handoff/`, read back in the timer (`readback.txt`) |
 | `SCAN_LEAF_ORDER=1` | with any layout target, each scan chain is regrouped by clock leaf once the clock tree is built (a trial setting, 0 in every release; [record](runs/top_hold_buffers.rst)) |
@@ -165,7 +191,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 `build/` holds every result and is not committed; a stage is redone when the
 content of its inputs changes.
 
-`make -j 3 signoff` is supported and was the record run of commit c8c3ab5:
+`make -j 3 signoff` is supported and was the first record run of this round (commit dcd51ef):
 the parser and slice layouts run side by side with `THREADS` (4) cores each,
 every layout flow runs its own steps in order, and the own checks run their
 levels side by side. Sign-off itself runs one level at a time; give it cores
