@@ -394,6 +394,25 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - ratio 0.8316 before the repairs, 0.9018 after, against 0.98
 
+   * - `repairs of six faults at the ports <port_repairs.rst>`_, first run
+     - rxe_parser, rxe_slice
+     - sign-off (``--record``), commit dcd51ef
+     - +22.5, +11.6
+     - 0
+     - +10.5, +3.6 FF
+     - n/a
+     - 0
+     - SIGNOFF PASS at both
+   * - `repairs of six faults at the ports <port_repairs.rst>`_, top
+     - rxe_top
+     - sign-off (``--record``), commit c733e1e, DRC not ended
+     - -1.73 (``rst_n`` path)
+     - -3.5
+     - +3.2 FF
+     - n/a
+     - 0
+     - placed WNS -146.8 on the same paths
+
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
 RTL freeze was declared at commit b920974. The RTL changed after it once,
@@ -408,8 +427,10 @@ answers when every beat accepted before the load has left it (design review,
 Load marks through the parser). The load marks run was the first whole run
 on that RTL.
 
-Every row of ``signoff.csv`` is from the record run of commit c8c3ab5
-(release 1.1 record). The excerpts in ``signoff/`` are from the release run
+The rows of ``rxe_parser`` and ``rxe_slice`` in ``signoff.csv`` are from the
+record run of commit dcd51ef, and those of ``rxe_top`` from the record run of
+commit c8c3ab5 (release 1.1 record), because the top's run of this round had
+not ended. The excerpts in ``signoff/`` are from the release run
 of commit c075c47, which was compared with that record and matched it.
 Release 1.0 of commit 25d24dc was compared with the closing run of commit
 95880d4 and matched it.

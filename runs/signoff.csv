@@ -4,65 +4,75 @@ rxe_parser,bench_cache_hit_cycles_rx0,5
 rxe_parser,bench_cache_hit_cycles_rx1,5
 rxe_parser,bench_cache_miss_cycles_rx0,9
 rxe_parser,bench_cache_miss_cycles_rx1,9
-rxe_parser,bench_case_hop_gap1,8
-rxe_parser,bench_case_hop_gap2,6
-rxe_parser,bench_case_hop_gap3,5
+rxe_parser,bench_case_hop_gap1,9
+rxe_parser,bench_case_hop_gap2,14
+rxe_parser,bench_case_hop_gap3,11
 rxe_parser,bench_case_hop_gap4,11
-rxe_parser,bench_case_hop_gap5,10
-rxe_parser,bench_case_hop_gap6,16
-rxe_parser,bench_case_hop_gap7,187
+rxe_parser,bench_case_hop_gap5,8
+rxe_parser,bench_case_hop_gap6,6
+rxe_parser,bench_case_hop_gap7,163
 rxe_parser,bench_case_s1_load_wait,2
-rxe_parser,bench_cycles,2289
-rxe_parser,bench_rx_bytes_per_cycle,128
-rxe_parser,bench_segment_write_bytes_per_cycle,91.444
+rxe_parser,bench_cycles,2618
+rxe_parser,bench_long_pdu_rx_bytes_per_cycle,128
+rxe_parser,bench_long_pdu_write_bytes_per_cycle,128
+rxe_parser,bench_long_pdu_write_ratio,1
+rxe_parser,bench_rx_bytes_per_cycle,115.408
+rxe_parser,bench_segment_rx_bytes_per_cycle,82.112
+rxe_parser,bench_segment_write_bytes_per_cycle,90.658
+rxe_parser,bench_segment_write_ratio,0.7083
 rxe_parser,bench_slice_bytes,32
 rxe_parser,bench_sweep_cycles,259
-rxe_parser,bench_write_bytes_per_cycle,128
-rxe_parser,bench_write_ratio,1
-rxe_parser,cell_area_um2,18502.5
+rxe_parser,bench_write_bytes_per_cycle,115.425
+rxe_parser,bench_write_ratio,0.9018
+rxe_parser,cell_area_um2,18557.9
 rxe_parser,core_area_um2,31116.4
 rxe_parser,die_area_um2,32309.6
 rxe_parser,excepted_endpoints,0
 rxe_parser,exceptions,2
-rxe_parser,hold_slack_ns,0.005253
+rxe_parser,hold_slack_ns,0.010512
 rxe_parser,period_ns,0.714
-rxe_parser,power_mw,103.363
-rxe_parser,setup_slack_ns,0.034791
-rxe_parser,synth_cells,88997
-rxe_parser,timed_endpoints,83826
-rxe_parser,wire_length_um,823736
+rxe_parser,power_mw,94.4708
+rxe_parser,setup_slack_ns,0.022511
+rxe_parser,synth_cells,90408
+rxe_parser,timed_endpoints,84522
+rxe_parser,wire_length_um,844532
 rxe_slice,bench_alarm_cycles,3
 rxe_slice,bench_cache_hit_cycles_rx0,5
 rxe_slice,bench_cache_hit_cycles_rx1,5
 rxe_slice,bench_cache_miss_cycles_rx0,9
 rxe_slice,bench_cache_miss_cycles_rx1,9
-rxe_slice,bench_case_hop_gap1,8
-rxe_slice,bench_case_hop_gap2,6
-rxe_slice,bench_case_hop_gap3,5
+rxe_slice,bench_case_hop_gap1,9
+rxe_slice,bench_case_hop_gap2,14
+rxe_slice,bench_case_hop_gap3,11
 rxe_slice,bench_case_hop_gap4,11
-rxe_slice,bench_case_hop_gap5,10
-rxe_slice,bench_case_hop_gap6,16
-rxe_slice,bench_case_hop_gap7,187
+rxe_slice,bench_case_hop_gap5,8
+rxe_slice,bench_case_hop_gap6,6
+rxe_slice,bench_case_hop_gap7,163
 rxe_slice,bench_case_s1_load_wait,2
-rxe_slice,bench_cycles,2289
-rxe_slice,bench_rx_bytes_per_cycle,128
-rxe_slice,bench_segment_write_bytes_per_cycle,91.444
+rxe_slice,bench_cycles,2618
+rxe_slice,bench_long_pdu_rx_bytes_per_cycle,128
+rxe_slice,bench_long_pdu_write_bytes_per_cycle,128
+rxe_slice,bench_long_pdu_write_ratio,1
+rxe_slice,bench_rx_bytes_per_cycle,115.408
+rxe_slice,bench_segment_rx_bytes_per_cycle,82.112
+rxe_slice,bench_segment_write_bytes_per_cycle,90.658
+rxe_slice,bench_segment_write_ratio,0.7083
 rxe_slice,bench_slice_bytes,32
 rxe_slice,bench_sweep_cycles,259
-rxe_slice,bench_write_bytes_per_cycle,128
-rxe_slice,bench_write_ratio,1
-rxe_slice,cell_area_um2,10254.8
+rxe_slice,bench_write_bytes_per_cycle,115.425
+rxe_slice,bench_write_ratio,0.9018
+rxe_slice,cell_area_um2,10016.1
 rxe_slice,core_area_um2,23275
 rxe_slice,die_area_um2,23982.7
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,2
-rxe_slice,hold_slack_ns,0.007584
+rxe_slice,hold_slack_ns,0.003622
 rxe_slice,period_ns,0.714
-rxe_slice,power_mw,47.8934
-rxe_slice,setup_slack_ns,0.010753
-rxe_slice,synth_cells,45802
-rxe_slice,timed_endpoints,63186
-rxe_slice,wire_length_um,476851
+rxe_slice,power_mw,45.3061
+rxe_slice,setup_slack_ns,0.011601
+rxe_slice,synth_cells,44582
+rxe_slice,timed_endpoints,62124
+rxe_slice,wire_length_um,469469
 rxe_top,bench_alarm_cycles,3
 rxe_top,bench_cache_hit_cycles_rx0,5
 rxe_top,bench_cache_hit_cycles_rx1,5
