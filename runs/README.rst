@@ -430,7 +430,8 @@ on that RTL.
 The rows of ``rxe_parser`` and ``rxe_slice`` in ``signoff.csv`` are from the
 record run of commit dcd51ef, and those of ``rxe_top`` from the record run of
 commit c8c3ab5 (release 1.1 record), because the top's run of this round had
-not ended. The excerpts in ``signoff/`` are from the release run
-of commit c075c47, which was compared with that record and matched it.
+not ended. The excerpts of the partitions in ``signoff/`` are from the
+record run of commit dcd51ef, and the top's from the release run of commit
+c075c47, which was compared with the release 1.1 record and matched it.
 Release 1.0 of commit 25d24dc was compared with the closing run of commit
 95880d4 and matched it.
