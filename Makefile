@@ -68,7 +68,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   -o $(abspath $(call orfs_results,$*))/1_2_yosys.v -o $(abspath $(call orfs_results,$*))/1_2_yosys.sdc
 
 $(BUILD)/%/flow.hash: $(BUILD)/%/synth.v FORCE
-	@scripts/stamp $@ $(BUILD)/$*/synth.v $(wildcard flow/$*/* flow/common/*) tools/router_settings.tcl tools/eco.tcl constraints/$*.sdc \
+	@scripts/stamp $@ $(BUILD)/$*/synth.v $(wildcard flow/$*/* flow/common/*) tools/router_settings.tcl tools/eco.tcl tools/reset_tree_routing.tcl constraints/$*.sdc \
 	  constraints/budgets.tcl $(if $(filter rxe_top,$*),$(wildcard $(BUILD)/views/*.lef $(BUILD)/views/*.lib)) -- $(PNR_VERSION) $(DONT_USE_CELLS) \
 	  $(PNR_FLOW_VARS_$*) SCAN_LEAF_ORDER=$(SCAN_LEAF_ORDER)
 

@@ -48,6 +48,9 @@ export POST_PDN_TCL = $(FLOW_LEVEL)/pdn_ring.tcl
 # placement
 export PLACE_DENSITY ?= 0.70
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/ports.tcl
+# the rst_n tree (reset_tree.tcl): its stages, and the layers of its nets, M6 across and M7 along the die
+export RESET_TREE_CELL = BUFx12f_ASAP7_75t_SL
+export RESET_TREE_LAYERS = M6-M7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -26,6 +26,7 @@ proc column_row { y partition_box edge } {
 set buffered 0
 set gated 0
 set constant 0
+set reset_gates {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -95,6 +96,7 @@ foreach bterm [$block getBTerms] {
     [$partition_pin getNet] setDoNotTouch 1
     set x [expr { $x + [[$gate getMaster] getWidth] }]
     set port_pin $gate_output
+    dict set reset_gates [$gate getName] $name
     incr gated
   }
 
@@ -122,5 +124,11 @@ foreach bterm [$block getBTerms] {
   }
   incr buffered
 }
-global_connect
 utl::info FLW 903 "Placed $buffered port buffers and $gated reset gates in the columns beside the partitions; $constant ports are tied."
+
+# the rst_n tree to the reset gates, and the router's layers for its nets
+source $::env(FLOW_LEVEL)/reset_tree.tcl
+if { [info exists ::env(RESET_TREE_ROUTING_TCL)] } {
+  source $::env(RESET_TREE_ROUTING_TCL)
+}
+global_connect
