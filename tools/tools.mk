@@ -22,6 +22,8 @@ PNR_FLOW_VARS_rxe_top = PRE_FLOORPLAN_TCL=$(abspath tools/router_settings.tcl)
 # (extract_parasitics -for_timing) and repairs with few cells (repair_timing -few_cells), so that
 # only the touched nets are routed again; it acts where an end has under 5 ps of setup or under 7 ps of
 # hold. Its extraction read an SRAM data pin's hold 4.6 ps above sign-off's (+3.4 against -1.2 ps).
+# The nets of the top's rst_n tree keep to the upper layers (tools/reset_tree_routing.tcl).
+PNR_FLOW_VARS_rxe_top += RESET_TREE_ROUTING_TCL=$(abspath tools/reset_tree_routing.tcl)
 PNR_FLOW_VARS_rxe_top += POST_DETAIL_ROUTE_TCL=$(abspath tools/eco.tcl) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=7 \
   ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
