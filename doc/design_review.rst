@@ -193,7 +193,7 @@ top-level testbench unless the row says otherwise.
        so the 355 ps count from the mean clock arrival, as sign-off times
        them, and the 339 ps are for clock-to-output and the wire alone. The
        AXI pin registers stay on the slice's balanced tree with plain load
-       enables, and the top sets each slice's registers 25 ps after the
+       enables, and the top sets each slice's registers 15 ps after the
        mean of its own, for the OCV spread of these straight paths. An
        early branch was built first and dropped: it put 341 port registers
        up to 155 ps off the mean and cost 6,529 hold buffers.

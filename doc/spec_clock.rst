@@ -116,12 +116,14 @@ mean moves from about 403 to 430 ps while the partition pins hardly move.
      - lead after the top's mean
      - reason
    * - ``rxe_slice``
-     - 25 ps
+     - 15 ps
      - AXI inputs run from the top's pins straight into the slice and are
        timed from the late arrival of the top's mean register (about 30 ps
        over the mean) to the slice's early clock, so they lose about 50 ps
-       against the slice's own timing. The AXI outputs had about 20 ps in
-       hand at global route, so the lead splits the difference.
+       against the slice's own timing. Their hold is the closer limit: at a
+       lead of 25 ps the ``awready`` inputs missed hold by up to 3.6 ps on
+       the routed top, while the AXI inputs had 45 ps of setup and the
+       outputs 27 ps.
    * - ``rxe_parser``
      - 0
      - its streams into the strip are the longer paths, so it is not set

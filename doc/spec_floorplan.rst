@@ -329,11 +329,45 @@ its port pin and partition pin, which stand at one height, and it is kept
 out of the later port buffering and repair. The ``awvalid`` and ``wvalid``
 pins of the AXI ports also have their reset gate in the column, on the
 slice side of the buffer, so the gate stands beside its slice pin and only
-the ``rst_n`` net crosses the die to it. The pins are at least 0.288 um
+the ``rst_n`` tree crosses the die to it. The pins are at least 0.288 um
 apart, so each row holds one buffer at most. An earlier placement that let
 the flow buffer these ports put 1,281 port buffers and 3,500 repair buffers
 into the east margin and overflowed it (2,530 of 4,246 overflowed tracks
 there), which the fixed places avoid.
+
+The ``rst_n`` tree is placed with the port buffers, before global placement.
+Its path from the north pin to the gates of slice 3 is about 700 um long and
+has 359 ps at SS (one period less the AXI output budget). Left to the
+repairs, the net became a chain of about twenty inverters and one unbuffered
+wire of 225 um across the slices. The tree has eight ``BUFx12f`` stages at
+fixed sites, taken from the partitions' places, with its nets routed on M6
+and M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - drives
+   * - ``reset_tree_pin``
+     - beside the ``rst_n`` pin
+     - the strip node
+   * - ``reset_tree_strip``
+     - strip, at the channel between slices 0 and 1
+     - both branches
+   * - ``reset_tree_top_west``, ``reset_tree_top_east``
+     - the two ends of that channel, which has no rows
+     - the gates of slices 0 and 1
+   * - ``reset_tree_middle_west``, ``reset_tree_middle_sensor``, ``reset_tree_middle_east``
+     - strip, east of the sensor and east margin, in the middle channel
+     - the gates of slice 2
+   * - ``reset_tree_bottom_east``
+     - east margin, in the channel between slices 2 and 3
+     - the gates of slice 3
+
+A ninth buffer beside the pin drives the reset synchronizer, so that its
+wire loads no stage of the tree. The tree's cells and nets are kept out of the
+later repairs.
 
 The margins north of ``u_slice_0`` and south of ``u_slice_3`` have no rows
 east of the strip. The placer had put slice 0's command stage into the

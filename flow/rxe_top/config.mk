@@ -61,7 +61,7 @@ export CTS_SRAM_MASTERS = fakeram7_64x256
 export CTS_BLOCK_VIEWS = $(PARTITION_VIEWS)/rxe_parser_slow.lib $(PARTITION_VIEWS)/rxe_slice_slow.lib
 export CTS_BLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_BLOCK_STEP = 8
-export CTS_BLOCK_LEAD = rxe_parser 0 rxe_slice 25
+export CTS_BLOCK_LEAD = rxe_parser 0 rxe_slice 15
 export CTS_BLOCK_MOST = 12
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts_prepare.tcl
 # Leaves behind the gearbox clock gates spread over 120 um at the default cluster size, which took their clock

@@ -1,19 +1,7 @@
-# The rst_n tree, built before global placement from the floorplan's own figures.
-#
-# rst_n enters on the north edge over the strip and reaches the eight reset gates of the AXI awvalid and
-# wvalid pins in the east margin, up to 700 um away, within one clock period less the ports' output
-# budget (359 ps at SS). Left to the repairs, the net became a chain of some twenty inverters with one
-# unbuffered wire across the slices (-146.8 ps at placement, -1.73 ps at sign-off). Here each stage of
-# the tree stands at a fixed place, one cell per 65 to 225 um: one buffer at the pin, one node in the
-# strip at the height of the channel between slices 0 and 1, from there one branch across that channel
-# to the gates of slices 0 and 1, and one down the strip and across the middle channel past the sensor
-# to the gates of slice 2, then on along the east margin to the bottom channel for the gates of slice 3.
-# The top channel has no rows, so its 225 um span has no stage. A second buffer at the pin drives the
-# reset synchronizer, so that its wire loads no stage of the tree. The tree's cells and nets are left
-# alone by the later buffering and repair; the router keeps its nets on the upper layers (set in the
-# tools' hook), without which the estimates of placement time them as average wires.
-#
-# Inputs from ports.tcl: block, dbu, tap_width and reset_gates (gate instance name -> port name).
+# The path from the north rst_n pin to the reset gates of slice 3 is about 700 um long and has 359 ps at
+# SS. Left to the repairs it became a chain of some twenty inverters with one unbuffered wire across the
+# slices, so its stages stand at fixed sites here and are kept from later repair. The top channel has no
+# rows, so its 225 um span has no stage. Sourced by ports.tcl, whose block, dbu and reset_gates it uses.
 
 set tree_master [[ord::get_db] findMaster $::env(RESET_TREE_CELL)]
 if { $tree_master == "NULL" } {
