@@ -27,6 +27,9 @@ PNR_FLOW_VARS_rxe_top += RESET_TREE_ROUTING_TCL=$(abspath tools/reset_tree_routi
 PNR_FLOW_VARS_rxe_top += POST_DETAIL_ROUTE_TCL=$(abspath tools/eco.tcl) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=7 \
   ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
+# After the top's placement repair and a legalization, the paths that fail again are repaired with few cells.
+PNR_FLOW_VARS_rxe_top += PLACE_REPAIR_AGAIN_ARGS=-few_cells
+
 # At the parser's placement the repair resized 26,008 cells for 11 failing ends, 4,561 of them up, and
 # took placed utilization from 58% to 60.2%; with few cells it changes only the failing paths.
 PNR_FLOW_VARS_rxe_parser = PLACE_REPAIR_ARGS=-few_cells
