@@ -79,7 +79,11 @@ rising edge after it falls until the 256-cycle clear sweep after its rise
 has ended. The ``awvalid`` and ``wvalid`` pins of the AXI ports are gated
 with ``rst_n`` itself and are low from one clock period after its fall. That
 path, from the north ``rst_n`` pin to the east pins, is bounded by a one-period
-maximum delay in the hand-off constraints.
+maximum delay in the hand-off constraints. A maximum delay to an output pin
+is held against that pin's output delay alone. The hand-off output delays
+already have the clock arrival taken from them, so the bound to the output
+pins is written as the period less the same arrival, and the pins must still
+be reached within one period less their output budget.
 
 Power
 -----

@@ -104,10 +104,21 @@ proc handoff::arrival { pin } {
 
 # The delay of a port that counts from a reference pin becomes a number from the clock's edge. The timer
 # takes the reference pin's late arrival for a maximum delay and its early arrival for a minimum one, and
-# an output's delay counts back from that arrival.
+# an output's delay counts back from that arrival. Each output port keeps the arrival taken from it.
+set folded [dict create]
+set referenced {}
 proc handoff::port_delay { name arguments } {
   set reference [lsearch -exact $arguments -reference_pin]
   if { $reference < 0 } {
+    if { $name == "set_output_delay" && "-add_delay" ni $arguments } {
+      foreach port [lindex $arguments end] {
+        foreach side {-max -min} {
+          if { [dict exists $::folded $port $side] && ($side in $arguments || ({-max} ni $arguments && {-min} ni $arguments)) } {
+            dict unset ::folded $port $side
+          }
+        }
+      }
+    }
     return [list $arguments]
   }
   set pin [lindex $arguments $reference+1]
@@ -128,6 +139,13 @@ proc handoff::port_delay { name arguments } {
   foreach side $sides {
     set shift [expr { $side == "-max" ? $late : $early }]
     if { $name == "set_output_delay" } {
+      foreach port [lindex $arguments end] {
+        if { "-add_delay" in $arguments && [dict exists $::folded $port $side] && [dict get $::folded $port $side] != $shift } {
+          error "handoff: output delays of [get_full_name $port] count from two arrivals"
+        }
+        dict set ::folded $port $side $shift
+      }
+      lappend ::referenced [lindex $arguments end]
       set shift [expr { -$shift }]
     }
     set value [format %.3f [expr { $delay + $shift }]]
@@ -136,6 +154,82 @@ proc handoff::port_delay { name arguments } {
     lappend written [linsert $words 0 $side]
   }
   return $written
+}
+
+# The timer holds a path delay that ends at an output port against the output delay's own number and
+# leaves out the reference pin's arrival. The bound to each port whose output delay lost that arrival
+# loses it as well, in a path delay of its own that outranks the original.
+proc handoff::path_delay { name arguments } {
+  set side [expr { $name == "set_max_delay" ? "-max" : "-min" }]
+  set at [lsearch -regexp $arguments {^-?[0-9.]+(e-?[0-9]+)?$}]
+  set delay [lindex $arguments $at]
+  set to [lsearch -regexp $arguments {^-(rise_|fall_)?to$}]
+  set ends [dict keys $::folded]
+  if { $to >= 0 } {
+    set ends {}
+    foreach object [lindex $arguments $to+1] {
+      if { [string match *_p_Clock $object] } {
+        error "handoff: $name to a clock also ends at output ports, which the hand-off cannot bound"
+      }
+      if { [dict exists $::folded $object] } {
+        lappend ends $object
+      }
+    }
+  }
+  set groups [dict create]
+  foreach port $ends {
+    if { [dict exists $::folded $port $side] } {
+      dict lappend groups [dict get $::folded $port $side] $port
+    }
+  }
+  set written {}
+  dict for {arrival ports} $groups {
+    set words [lreplace $arguments $at $at [format %.3f [expr { $delay - $arrival }]]]
+    if { $to >= 0 } {
+      set words [lreplace $words $to+1 $to+1 $ports]
+    } else {
+      lappend words -to [handoff::port_query $ports]
+    }
+    lappend written $words
+  }
+  return $written
+}
+
+# Ports that the output delays' own queries cover exactly are written as one query of their patterns.
+proc handoff::port_query { ports } {
+  set members [dict create]
+  foreach port $ports {
+    dict set members $port 1
+  }
+  set patterns {}
+  set found [dict create]
+  foreach word $::referenced {
+    set inside [lsort -unique [lmap port $word { dict exists $members $port }]]
+    if { $inside == 0 } {
+      continue
+    }
+    if { $inside != 1 || ![dict exists $handoff::queries $word] } {
+      return $ports
+    }
+    set query [dict get $handoff::queries $word]
+    if { [llength $query] != 2 || [lindex $query 0] != "get_ports" } {
+      return $ports
+    }
+    foreach pattern [lindex $query 1] {
+      if { $pattern ni $patterns } {
+        lappend patterns $pattern
+      }
+    }
+    foreach port $word {
+      dict set found $port 1
+    }
+  }
+  if { [dict size $found] != [dict size $members] } {
+    return $ports
+  }
+  set found [dict keys $found]
+  dict set handoff::queries $found [list get_ports $patterns]
+  return $found
 }
 
 # comment block above a line of a constraint file
@@ -163,18 +257,31 @@ proc handoff::comment { site } {
   return $block
 }
 
+# port delays first, since a path delay to an output port depends on them
+set delays {}
+foreach call $handoff::calls {
+  lassign $call name site arguments
+  set forms [list $arguments]
+  if { $name in {set_input_delay set_output_delay} } {
+    set forms [handoff::port_delay $name $arguments]
+  }
+  lappend delays $forms
+}
+
 set written {}
 set last {}
-foreach call $handoff::calls {
+set bounds 0
+foreach call $handoff::calls forms $delays {
   lassign $call name site arguments
   set block [handoff::comment $site]
   if { $block != $last } {
     lappend written {} {*}$block
     set last $block
   }
-  set forms [list $arguments]
-  if { $name in {set_input_delay set_output_delay} } {
-    set forms [handoff::port_delay $name $arguments]
+  if { $name in {set_max_delay set_min_delay} } {
+    set ends [handoff::path_delay $name $arguments]
+    lappend forms {*}$ends
+    incr bounds [llength $ends]
   }
   foreach form $forms {
     set words [lmap word $form { handoff::objects $word }]
@@ -201,6 +308,10 @@ puts $handle "# The constraints counted port delays from the clock's arrival at 
 puts $handle "# arrival of the layout's registers. Here that arrival at $corner is added to each input delay and"
 puts $handle "# taken from each output delay:"
 puts $handle [join $notes "\n"]
+if { $bounds } {
+  puts $handle "# A path delay that ends at an output port is held against the output delay alone, so each such"
+  puts $handle "# bound is written once more for those ports, less the same arrival."
+}
 puts $handle [join $written "\n"]
 close $handle
 
