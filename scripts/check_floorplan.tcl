@@ -372,8 +372,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# the repairs also take the kit's clock inverters (CKINVDC) for data
+proc is_repeater { inst } {
+  set master [$inst getMaster]
+  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
 # At the top, a port that meets a partition pin does so through a buffer of its own, and port pin,
-# buffer and partition pin sit beside each other, the buffer between the two pins.
+# buffer and partition pin sit beside each other, the buffer between the two pins. A gated output's
+# reset gate stands beside them too, between the buffer and the partition pin.
 proc partition_pin_of { net } {
   foreach iterm [$net getITerms] {
     if { [[[$iterm getInst] getMaster] getName] in {rxe_parser rxe_slice} } {
@@ -414,6 +421,23 @@ if { !$partition } {
         }
       }
       set partition_pin [expr { $inner == "" ? "" : [partition_pin_of $inner] }]
+
+      # a gated output: buffer, then the reset gate that a partition pin feeds
+      set gate ""
+      if { $partition_pin == "" && $inner != "" && [llength [$inner getITerms]] == 2 } {
+        foreach iterm [$inner getITerms] {
+          if { [$iterm getInst] != $buffer && [$iterm isOutputSignal] && ![is_repeater [$iterm getInst]] } {
+            set gate [$iterm getInst]
+          }
+        }
+        if { $gate != "" } {
+          foreach input [$gate getITerms] {
+            if { [$input isInputSignal] && [$input getNet] != "NULL" && [partition_pin_of [$input getNet]] != "" } {
+              set partition_pin [partition_pin_of [$input getNet]]
+            }
+          }
+        }
+      }
       if { $partition_pin == "" } {
         continue
       }
@@ -424,11 +448,21 @@ if { !$partition } {
       set buffer_y [expr { ([$cell yMin] + [$cell yMax]) / 2 }]
       set buffer_x [expr { ([$cell xMin] + [$cell xMax]) / 2 }]
       set partition_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set gate_x $buffer_x
+      set gate_y $buffer_y
+      if { $gate != "" } {
+        set gate_box [$gate getBBox]
+        set gate_x [expr { ([$gate_box xMin] + [$gate_box xMax]) / 2 }]
+        set gate_y [expr { ([$gate_box yMin] + [$gate_box yMax]) / 2 }]
+      }
       if { [um [expr { abs($partition_y - $pin_y) }]] > $beside_tolerance \
-        || [um [expr { abs($buffer_y - $pin_y) }]] > $beside_tolerance } {
+        || [um [expr { abs($buffer_y - $pin_y) }]] > $beside_tolerance \
+        || [um [expr { abs($gate_y - $pin_y) }]] > $beside_tolerance } {
         set fault "$name, [$buffer getName] and [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName] not beside each other"
       } elseif { ($buffer_x - $pin_x) * ($partition_x - $buffer_x) < 0 } {
         set fault "[$buffer getName] not between $name and its partition pin"
+      } elseif { ($gate_x - $buffer_x) * ($partition_x - $gate_x) < 0 } {
+        set fault "[$gate getName] not between [$buffer getName] and its partition pin"
       }
     }
     if { $fault != "" } {
@@ -459,12 +493,6 @@ report orientation [expr { [llength $turned] == 0 }] \
   [expr { [llength $turned] ? [join $turned ", "] : "$macro_count macros, none turned by 90 degrees" }]
 
 # scan chains: scan_in[i] to scan_out[i] through SI and QN, buffers and inverters allowed between
-# the repairs also take the kit's clock inverters (CKINVDC) for data
-proc is_repeater { inst } {
-  set master [$inst getMaster]
-  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
-}
-
 proc next_on_chain { net } {
   set seen {}
   set todo [list $net]
