@@ -478,6 +478,26 @@ module rxe_tb;
     end
   end
 
+  // W beats of each slice, for the slice cache check
+  longint w_beats [4];
+  longint w_last_cycle [4];
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      w_beats[p] = 0;
+      w_last_cycle[p] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rst_n && wvalid[p] && wready[p]) begin
+        w_beats[p]++;
+        w_last_cycle[p] = longint'(cycle);
+      end
+    end
+  end
+
   // status word sources, for the merge check
   int  status_sources[$];
   bit  record_sources;
@@ -1876,6 +1896,84 @@ module rxe_tb;
     end
   endfunction
 
+  // every slice held by wready with beats of two slots in its pipeline and input stage, reset, and the
+  // same slots and connections used again after the sweep
+  task automatic reset_held_slices();
+    int conns[4][2];
+    int slots[4][2];
+    int index;
+    int port_conns[2][$];
+    int quiet;
+    int waited;
+    for (int round = 0; round < 2; round++) begin
+      wait_sweep();
+      phase_name = "held reset fill";
+      for (int p = 0; p < 4; p++) begin
+        aw_ready_percent[p] = 100;
+        w_ready_percent[p] = 100;
+        b_delay_max[p] = 0;
+      end
+      port_conns[0].delete();
+      port_conns[1].delete();
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int k = 0; k < 2; k++) begin
+          conns[slice][k] = pick_conn();
+          model::open_connection((slice + round) % 2, conns[slice][k], 0, 1);
+          index = new_command(slice, conns[slice][k], 16, 512, -1);
+          slots[slice][k] = commands[index].slot;
+          model::append_h2c(conns[slice][k], index, 0, 8192, FAULT_NONE);
+          port_conns[(slice + round) % 2].push_back(conns[slice][k]);
+        end
+      end
+      drain(COMMAND_LEAD + 8, "held reset loads");
+      for (int p = 0; p < 4; p++) begin
+        w_ready_percent[p] = 0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        model::schedule_port(p, port_conns[p], ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      end
+
+      // both ports stopped, so every slice's input stage is full
+      quiet = 0;
+      waited = 0;
+      while (quiet < 50 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+        quiet = (rx0_valid && !rx0_ready && rx1_valid && !rx1_ready) ? quiet + 1 : 0;
+      end
+      if (quiet < 50) begin
+        model::fail($sformatf("held reset: the input ports did not stop within %0d cycles with every wready low", waited));
+      end
+      reset_pulse(8);
+      for (int p = 0; p < 4; p++) begin
+        w_ready_percent[p] = 100;
+      end
+
+      // the same slots and connections after the sweep
+      wait_sweep();
+      phase_name = "held reset after sweep";
+      port_conns[0].delete();
+      port_conns[1].delete();
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int k = 0; k < 2; k++) begin
+          conn_used[conns[slice][k]] = 1;
+          slot_used[slice * 256 + slots[slice][k]] = 1;
+          model::open_connection((slice + round + 1) % 2, conns[slice][k], 0, 1);
+          index = model::create_command(slice, slots[slice][k], conns[slice][k], 2, 512, -1, 1, 1, 1);
+          model::issue_command(index);
+          model::append_h2c(conns[slice][k], index, 0, 1024, FAULT_NONE);
+          port_conns[(slice + round + 1) % 2].push_back(conns[slice][k]);
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        model::schedule_port(p, port_conns[p], ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      end
+      wait_idle(8000, "held reset");
+      model::read_counters(round);
+      wait_idle(2000, "held reset counters");
+    end
+  endtask
+
   // reset in mid-traffic at several phases
   task automatic test_resets();
     int port;
@@ -1936,6 +2034,7 @@ module rxe_tb;
       end
       reset_now(8);
     end
+    reset_held_slices();
     for (int p = 0; p < 4; p++) begin
       aw_ready_percent[p] = 100;
       w_ready_percent[p] = 100;
@@ -2587,8 +2686,66 @@ module rxe_tb;
     model::schedule_burst(0, conns[4], model::pending_bytes(conns[4]), 1, 64);
     wait_idle(4000, "beat A replaced");
     slice_cases();
+    slice_cache_check();
     model::read_counters(1);
     wait_idle(2000, "slot counters");
+  endtask
+
+  // Two slots that alternate keep both cache entries. A miss at each of their 16 x CACHE_BLOCKS switches
+  // of 64-byte beats would cost at least three cycles, far above the margin.
+  localparam int CACHE_BLOCKS = 8;
+  localparam int CACHE_MARGIN = 64;
+
+  // cycles from the first to the last W beat of a slice while the scheduled beats are written
+  task automatic slice_write_span(int slice, string what, output longint span, output longint beats);
+    longint start_count;
+    longint first;
+    int waited;
+    start_count = w_beats[slice];
+    waited = 0;
+    while (w_beats[slice] == start_count && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    first = w_last_cycle[slice];
+    wait_idle(6000, what);
+    span = w_last_cycle[slice] - first + 1;
+    beats = w_beats[slice] - start_count;
+  endtask
+
+  // two slots of a slice one after the other, then two others beat by beat (see Slice cache check)
+  task automatic slice_cache_check();
+    int port;
+    int conns[4];
+    int index;
+    int port_conns[$];
+    longint spans[2];
+    longint beats[2];
+    for (int slice = 0; slice < 4; slice++) begin
+      port = slice % 2;
+      for (int i = 0; i < 4; i++) begin
+        conns[i] = pick_conn();
+        model::open_connection(port, conns[i], 0, 0);
+        index = new_command(slice, conns[i], CACHE_BLOCKS, 512, 0);
+        model::append_h2c(conns[i], index, 0, CACHE_BLOCKS * 512, FAULT_NONE);
+      end
+      drain(COMMAND_LEAD + 8, "slice cache loads");
+
+      model::schedule_burst(port, conns[0], model::pending_bytes(conns[0]), 64, 64);
+      model::schedule_burst(port, conns[1], model::pending_bytes(conns[1]), 64, 64);
+      slice_write_span(slice, "slice cache one after the other", spans[0], beats[0]);
+      port_conns = {conns[2], conns[3]};
+      model::schedule_port(port, port_conns, ORDER_ROUND_ROBIN, 64, 64, 64, 64);
+      slice_write_span(slice, "slice cache beat by beat", spans[1], beats[1]);
+
+      phase_name = "slice cache check";
+      $display("slice cache: slice %0d %0d beats in %0d cycles one after the other, %0d beats in %0d cycles beat by beat",
+               slice, beats[0], spans[0], beats[1], spans[1]);
+      if (spans[1] > spans[0] + CACHE_MARGIN) begin
+        model::fail($sformatf("slice %0d: two slots beat by beat left the context cache, %0d beats in %0d cycles against %0d in %0d one after the other",
+                              slice, beats[1], spans[1], beats[0], spans[0]));
+      end
+    end
   endtask
 
   // random ready and valid on every port
