@@ -412,6 +412,15 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - placed WNS -146.8 on the same paths
+   * - `rst_n tree and record run <reset_tree.rst>`_
+     - rxe_parser, rxe_slice, rxe_top
+     - sign-off (``--record``), commit 63d6d7f
+     - +22.5, +11.6, +24.8
+     - 0
+     - +10.5, +3.6, +8.4 FF
+     - n/a
+     - 0
+     - SIGNOFF PASS, PASS, OPEN (throughput goal); placed top -17.9
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
@@ -427,11 +436,8 @@ answers when every beat accepted before the load has left it (design review,
 Load marks through the parser). The load marks run was the first whole run
 on that RTL.
 
-The rows of ``rxe_parser`` and ``rxe_slice`` in ``signoff.csv`` are from the
-record run of commit dcd51ef, and those of ``rxe_top`` from the record run of
-commit c8c3ab5 (release 1.1 record), because the top's run of this round had
-not ended. The excerpts of the partitions in ``signoff/`` are from the
-record run of commit dcd51ef, and the top's from the release run of commit
-c075c47, which was compared with the release 1.1 record and matched it.
-Release 1.0 of commit 25d24dc was compared with the closing run of commit
+The rows of ``signoff.csv`` and the excerpts in ``signoff/`` are from the
+record run of commit 63d6d7f, at every level. The release run of commit
+c075c47 was compared with the release 1.1 record and matched it, and
+release 1.0 of commit 25d24dc was compared with the closing run of commit
 95880d4 and matched it.

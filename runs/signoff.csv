@@ -78,18 +78,18 @@ rxe_top,bench_cache_hit_cycles_rx0,5
 rxe_top,bench_cache_hit_cycles_rx1,5
 rxe_top,bench_cache_miss_cycles_rx0,9
 rxe_top,bench_cache_miss_cycles_rx1,9
-rxe_top,bench_case_hop_gap1,8
-rxe_top,bench_case_hop_gap2,6
-rxe_top,bench_case_hop_gap3,5
+rxe_top,bench_case_hop_gap1,9
+rxe_top,bench_case_hop_gap2,14
+rxe_top,bench_case_hop_gap3,11
 rxe_top,bench_case_hop_gap4,11
-rxe_top,bench_case_hop_gap5,10
-rxe_top,bench_case_hop_gap6,16
-rxe_top,bench_case_hop_gap7,187
+rxe_top,bench_case_hop_gap5,8
+rxe_top,bench_case_hop_gap6,6
+rxe_top,bench_case_hop_gap7,163
 rxe_top,bench_case_s1_load_wait,2
 rxe_top,bench_cmd_ready_bound_back_to_back,2902
 rxe_top,bench_cmd_ready_bound_fence_ending,0
 rxe_top,bench_cmd_ready_bound_fence_holds,2901
-rxe_top,bench_cmd_ready_bound_fence_random,3058
+rxe_top,bench_cmd_ready_bound_fence_random,3195
 rxe_top,bench_cmd_ready_bound_fence_tickets,3319
 rxe_top,bench_cmd_ready_bound_four_loads,3144
 rxe_top,bench_cmd_ready_bound_late_load_full,2901
@@ -106,7 +106,7 @@ rxe_top,bench_cmd_ready_bound_skipped_behind,0
 rxe_top,bench_cmd_ready_low_back_to_back,1
 rxe_top,bench_cmd_ready_low_fence_ending,0
 rxe_top,bench_cmd_ready_low_fence_holds,6
-rxe_top,bench_cmd_ready_low_fence_random,67
+rxe_top,bench_cmd_ready_low_fence_random,183
 rxe_top,bench_cmd_ready_low_fence_tickets,278
 rxe_top,bench_cmd_ready_low_four_loads,275
 rxe_top,bench_cmd_ready_low_late_load_full,6
@@ -120,33 +120,38 @@ rxe_top,bench_cmd_ready_low_other_slot,0
 rxe_top,bench_cmd_ready_low_same_cycle,0
 rxe_top,bench_cmd_ready_low_skipped_ahead,1
 rxe_top,bench_cmd_ready_low_skipped_behind,0
-rxe_top,bench_cycles,2289
-rxe_top,bench_load_traffic_write_bytes_per_cycle,106.539
-rxe_top,bench_load_traffic_write_ratio,0.8323
-rxe_top,bench_long_hold_rx0_ready_low,5806
-rxe_top,bench_long_hold_rx1_ready_low,5807
-rxe_top,bench_rx_bytes_per_cycle,128
-rxe_top,bench_segment_write_bytes_per_cycle,91.444
+rxe_top,bench_cycles,2618
+rxe_top,bench_load_traffic_write_bytes_per_cycle,114.782
+rxe_top,bench_load_traffic_write_ratio,0.8967
+rxe_top,bench_long_hold_rx0_ready_low,5807
+rxe_top,bench_long_hold_rx1_ready_low,5782
+rxe_top,bench_long_pdu_rx_bytes_per_cycle,128
+rxe_top,bench_long_pdu_write_bytes_per_cycle,128
+rxe_top,bench_long_pdu_write_ratio,1
+rxe_top,bench_rx_bytes_per_cycle,115.408
+rxe_top,bench_segment_rx_bytes_per_cycle,82.112
+rxe_top,bench_segment_write_bytes_per_cycle,90.658
+rxe_top,bench_segment_write_ratio,0.7083
 rxe_top,bench_skipped_ahead_rounds_stopped,10
 rxe_top,bench_skipped_ahead_rx0_ready_low,98
 rxe_top,bench_skipped_behind_rounds_waited,6
 rxe_top,bench_slice_bytes,32
 rxe_top,bench_sweep_cycles,259
-rxe_top,bench_write_bytes_per_cycle,128
-rxe_top,bench_write_ratio,1
-rxe_top,cell_area_um2,15049.3
+rxe_top,bench_write_bytes_per_cycle,115.425
+rxe_top,bench_write_ratio,0.9018
+rxe_top,cell_area_um2,15596.2
 rxe_top,core_area_um2,183281
 rxe_top,die_area_um2,185152
-rxe_top,excepted_endpoints,196
+rxe_top,excepted_endpoints,228
 rxe_top,exceptions,8
-rxe_top,hold_slack_ns,0.007268
+rxe_top,hold_slack_ns,0.0084
 rxe_top,max_delays_ns,0.714
 rxe_top,multicycles,13
 rxe_top,outline_aspect,1.2999
 rxe_top,period_ns,0.714
-rxe_top,power_mw,412.165
-rxe_top,setup_slack_ns,0.019972
-rxe_top,synth_cells,70771
+rxe_top,power_mw,388.827
+rxe_top,setup_slack_ns,0.024808
+rxe_top,synth_cells,71615
 rxe_top,timed_endpoints,97588
-rxe_top,wire_length_um,1.30902e+06
-rxe_top,write_throughput_ratio,1
+rxe_top,wire_length_um,1.29575e+06
+rxe_top,write_throughput_ratio,0.901758
