@@ -19,7 +19,8 @@ sensor band between slices 1 and 2.
 **Main is not a release.** Release 1.1 is commit c075c47 (tag
 `release-1.1`, [release record](runs/release_1_1.rst)). Main adds the
 repairs of six faults seen at the ports of release 1.1 and four checks made
-whole ([record](runs/port_repairs.rst)):
+whole ([record](runs/port_repairs.rst)), laid out once more with a placed
+`rst_n` tree ([record](runs/reset_tree.rst)):
 
 - A PDU is judged against its slot once, at its first offset beat. A load
   rejects the PDU open in its slot, and every rejected PDU gets one reject
@@ -30,47 +31,35 @@ whole ([record](runs/port_repairs.rst)):
 - A beat held at one input port holds back only the other port's later
   beats of its own connection (D5).
 - `awvalid` and `wvalid` are gated with the `rst_n` pin, so they are low
-  while the AXI ports are in reset (D6).
+  while the AXI ports are in reset (D6). The pin reaches the eight gates
+  through a tree of fixed stages on M6 and M7.
 - The workload run measures the throughput goal at 4,096-byte PDUs, flat
   timing fails on negative slack, the partition and hand-off timing views
   are written on the routed extraction, and the IR analysis takes each SRAM
   at the specification's power.
 
-Each case failed on release 1.1's RTL and passes on main. Main is not
-signed off: four items stand open in `signoff/pending` (the throughput
-goal, the `hop_order` stress run, the top's placed slack and 1.73 ps of
-setup on the top's `rst_n` path, below), and the top's sign-off of this
-round had not ended. `make -j 3 signoff SIGNOFF_ARGS="--record -j
-10"` from a clean clone of commit dcd51ef gave `SIGNOFF PASS` at
-`rxe_parser` (27 passed) and `rxe_slice` (27 passed), and the top failed
-sign-off's port-buffer check. Commits 50416a9, 1578577 and c733e1e mend the
-top's port step and floorplan alone. A clean clone of c733e1e, given the
-partitions' results of the first run (their inputs are unchanged, and make
-redid neither), laid out the top again and ran its sign-off with
-`--record`: the slack check failed on the `rst_n` path to `axi3_wvalid`
-(-1.73 ps at SS in both modes, 3 of 1,472 output ends), 24 checks passed up
-to LVS, and the KLayout DRC deck was still running when these records were
-written. The top has no verdict of this round, the slack miss is listed in
-`signoff/pending`, and `runs/signoff.csv` keeps release 1.1's top rows. The
-top's layout of commit 1578577 before it had passed the slack check (36 of
-36) and failed only the floorplan check. Every own check passed on those layouts (the top's clock slew,
-SLVT share, floorplan, quiet-rail IR, scan shift, four-state reset and flat
-timing, the partitions' and the bench's from the first run). `make
-handoff` read back the partitions clean and failed the top (below). The CI steps that `make ci` runs were
-run one by one on those layouts (every level's routed report, equivalence of
-the routed netlists, early sign-off, macro and supply checks, floorplan
-checks pass; the top's placed slack is the open item), and CI itself was not
-run whole on this round. Sign-off figures are from extracted parasitics;
-paths and power that touch the SRAMs and the sensor rest on typical-only
-views and are estimates.
+Each case failed on release 1.1's RTL and passes on main. `make -j 3
+signoff SIGNOFF_ARGS="--record -j 10"` from a clean clone of commit 63d6d7f
+gave `SIGNOFF PASS` at `rxe_parser` and `rxe_slice` (28 passed each) and
+`SIGNOFF OPEN` at `rxe_top`: 28 checks passed, and the goals check is open
+on the throughput goal, which `signoff/pending` lists. Every own check
+passed, and `make handoff` read every level back clean. **Main is therefore
+not signed off**: two items stand open in `signoff/pending`, the throughput
+goal and the `hop_order` stress run (below). The figures below are from that
+record run unless a row says otherwise. The commits after it change the
+hand-off constraints, the floorplan check, the testbench and the documents,
+and no layout input. `bash .ci/run` passed all 27 steps on commit 300e5b9.
+Sign-off figures are from extracted parasitics; paths and power that touch
+the SRAMs and the sensor rest on typical-only views and are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | parser 0.00 ps, slice 0.00 ps; top -146.8 ps on the `rst_n` paths to the AXI valid gates (placed-slack check) | missed at the top, listed in `signoff/pending` |
-| setup at SS, routed (sign-off) | 0 ps | parser +22.5 ps, slice +11.6 ps, top -1.73 ps (`rst_n` to `axi3_wvalid`) | missed at the top, listed in `signoff/pending` |
-| hold at FF, routed (sign-off) | 0 ps | parser +10.5 ps, slice +3.6 ps, top +3.2 ps | met |
-| whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at `rxe_parser` and `rxe_slice` (27 passed each) on commit dcd51ef; every check up to LVS passed and DRC had not ended at `rxe_top` on commit c733e1e; every own check passed; three items pending | open |
+| core clock at SS 0.63 V 100 C, placed | 714 ps, WNS no worse than -36 ps | parser 0.00 ps, slice 0.00 ps, top -17.9 ps (a command path into slice 3) | met |
+| setup at SS, routed (sign-off) | 0 ps | parser +22.5 ps, slice +11.6 ps, top +24.8 ps | met |
+| hold at FF, routed (sign-off) | 0 ps | parser +10.5 ps, slice +3.6 ps, top +8.4 ps | met |
+| whole sign-off run | SIGNOFF PASS at every level, own checks pass, nothing pending | `SIGNOFF PASS` at `rxe_parser` and `rxe_slice`, `SIGNOFF OPEN` at `rxe_top` (goals), every own check passed, two items pending | open |
 | router violations | none | 0 at every level | met |
+| hand-off read-back | every level clean, slack equal to the project's constraints | clean at every level, both modes, SS, TT and FF (commit bd8c01c on the record run's layouts) | met |
 | late-load rule (interface, Commands) | a load accepted after the cycle of a command's last beat never replaces it, under any back-pressure | the `late_load` run and its eight parts pass, with loads 16 to 40 cycles after the last beat. `fence_order` places beat B within 3 cycles of the last beat but does not require the old command's completion | met in RTL |
 | write throughput, interleaved traffic | at least 0.98 of 4 x SLICE_BYTES at 4,096-byte PDUs | 0.9018 (115.4 bytes per cycle); 1.0000 at 65,024-byte PDUs | missed, listed in `signoff/pending` |
 | write throughput, loads during traffic | reported | 0.8967 of 4 x SLICE_BYTES (bench on commit dcd51ef) | reported |
@@ -81,33 +70,33 @@ views and are estimates.
 | channels between partitions | at most 10 um | widest 4.43 um | met |
 | sensor position, 5 um ring | (0.6 W, 0.5 H) | (0.6001 W, 0.5000 H), ring free of cells and of M1 to M4 wiring | met |
 | placed utilization of the partitions | 58%, resized beyond 2 points | parser 59.6% (66.15 um wide), slice 58.3% | met |
-| clock-path transition, every tree pin | 70 ps at SS, TT and FF, both modes | own check at SS: parser 52.6 ps, slice 60.4 ps, top 54.2 ps | met |
-| clock slew at register pins | 60 ps at TT | own check: parser 41.3 ps, slice 44.7 ps, top 34.5 ps | met |
-| SLVT share | at most 25% | parser 7.3%, slice 5.9%, top 8.0% (routed) | met |
-| static IR drop, core | 1.5% per level, SRAMs at 4, 2.5 and 3.5 mW | parser 0.90%, slice 0.97%, top 1.34% `VDD` | met |
+| clock-path transition, every tree pin | 70 ps at SS, TT and FF, both modes | own check at SS: parser 52.6 ps, slice 60.4 ps, top 55.9 ps | met |
+| clock slew at register pins | 60 ps at TT | own check: parser 41.3 ps, slice 44.7 ps, top 40.8 ps | met |
+| SLVT share | at most 25% | parser 7.3%, slice 5.9%, top 15.6% (routed) | met |
+| static IR drop, core | 1.5% per level, SRAMs at 4, 2.5 and 3.5 mW | parser 0.90%, slice 0.97%, top 1.34% `VDD`, 1.29% `VSS` | met |
 | static IR drop, quiet rail | 2% | 0.24% `VDDQ`, 0.21% `VSSQ` (quiet-rail check) | met |
 | coverage | 90% of lines and branches | parser 99.8/98.5%, slice 99.8/99.7%, top passed | met |
-| mutants caught | 26 of 30, 14 of 20 control | parser 28 and 19, slice 27 and 17, top passed | met |
+| mutants caught | 26 of 30, 14 of 20 control | parser 28 and 19, slice 28 and 18, top passed | met |
 | scan chains | every chain shifts | 8, 8 and 48 chains shift in the netlist simulation | met |
 | control outputs known after reset | no unknown | all levels' netlists, four-state | met |
-| flat timing across both levels | 0 ps, the check failing on a miss | no path misses in either mode; worst crossing +15.9 ps setup, +3.3 ps hold | met |
-| power at TT, workload at 4,096-byte PDUs | reported | parser 94.5 mW, slice 45.3 mW; the top's figure is in its unfinished report (estimate: typical-only SRAM and sensor views) | reported |
-| cells | 310,000 planned | parser 90,408, slices 4 x 44,582 (the top's count is in its unfinished report) | over the estimate |
+| flat timing across both levels | 0 ps, the check failing on a miss | no path misses in either mode; worst crossing +28.6 ps setup, +9.2 ps hold | met |
+| power at TT, workload at 4,096-byte PDUs | reported | parser 94.5 mW, slice 45.3 mW, top 388.8 mW with its partitions (estimate: typical-only SRAM and sensor views) | reported |
+| cells | 310,000 planned | parser 90,408, slices 4 x 44,582, top 71,615, 339,698 in all | over the estimate |
 
 `SLICE_BYTES` is 32, the top of its range. The slices come to 44,582 cells
-against 55,000 planned and the parser to 90,408 against 60,000 (sign-off's
-synthesized counts of this round), and release 1.1's top to 70,771 against
-30,000, so the total is about 11% over the plan while each level is far from
-its own estimate. No function was cut or padded to move it.
+against 55,000 planned, the parser to 90,408 against 60,000 and the top to
+71,615 against 30,000 (sign-off's synthesized counts), so the total is about
+10% over the plan while each level is far from its own estimate. No function
+was cut or padded to move it.
 
 Open, each written down in the run records or the testbench plan:
 
 - Write throughput at 4,096-byte PDUs is 0.9018 of 4 x `SLICE_BYTES`
-  against the goal of 0.98, listed in `signoff/pending`. The parser port
-  spends four cycles on each header and sends each verdict as a beat of its
-  own on the stream that two slices share; meeting the goal needs both
-  changed, in the parser, the stream and the gearbox
-  ([record](runs/throughput_4k.rst)).
+  against the goal of 0.98, listed in `signoff/pending`, and the top's
+  sign-off is open on it. The parser port spends four cycles on each header
+  and sends each verdict as a beat of its own on the stream that two slices
+  share; meeting the goal needs both changed, in the parser, the stream and
+  the gearbox ([record](runs/throughput_4k.rst)).
 - A connection that changes input port can lose its beat order: both of the
   parser's output queues can hold its beats, and when both heads wait for
   one slice's credit the alternating grant can issue the newer one first.
@@ -115,26 +104,19 @@ Open, each written down in the run records or the testbench plan:
   seeds, and the miss is listed in `signoff/pending`. A mend (an order mark
   between the two queues) passed on a copy of the RTL but is not in it
   ([record](runs/hop_order.rst)).
-- The top's placed slack is -146.8 ps against -35.7 ps: the `rst_n` paths
-  from the north pin to the AXI valid gates on the east edge leave the
-  placement repair as chains of about 24 inverters. The repairs after the
-  clock tree close them, and the item is listed in `signoff/pending`. A
-  buffer tree for `rst_n` built before placement is the next step.
-- The top's hand-off read-back fails: with the hand-off constraints the
-  `rst_n` paths to the AXI valid pins show 13.6 ps of setup at SS against
-  6.0 ps with the project's own ([record](runs/port_repairs.rst)). The
-  partitions read back clean.
-- The floorplan check's buffers item skips the eight gated ports, whose
-  buffer meets a gate and not a slice pin; their pins and cells are placed
-  beside each other by construction, but no check reads them.
 - Mutants left alive by the sign-off draws: in the parser, a clock gate's
   test enable stuck at 1, a write-back leave term and a load mark's reset;
   in the slice, a spare register's reset, the context RAM's write enable
-  stuck at 1, the stale bit read at the head of the burst queue, the stale
-  mark of a burst pushed in the cycle of its slot's load, a recent-entry
-  reset and a destination ready term. Testbench case M11, added after the
-  sign-off runs, catches the two stale-bit mutants; the others have no test
-  yet.
+  stuck at 1, a recent-entry reset and a destination ready term; at the
+  top, the clear of a slice's write-error bit. The testbench plan gives the
+  reason each is equivalent at the ports or changes only timing that the
+  interface leaves free. The destination ready term changes when status
+  words are posted behind a full W buffer, which no rule of the interface
+  bounds, so it has no test. The slice cache check added to `slots` after
+  the record run fails when the next value of `recent` is stuck at 0; that
+  this is the sign-off draw's reading of the `recent` mutant is not
+  confirmed. The write-back leave term can never be true (the own-buffer
+  forward never fires), which the parser specification does not say.
 - The testbench accepts, without requiring it, the completion of a command
   whose slot is loaded less than 16 cycles after its last beat, which is
   looser than the interface's exact order at beat B, and it accepts an
@@ -144,6 +126,9 @@ Open, each written down in the run records or the testbench plan:
   output until both ports have passed on the beats before it, and loads
   sent during traffic give 0.8967 of 4 x `SLICE_BYTES` in
   `loads_in_traffic` (bench on commit dcd51ef).
+- The top's second placement repair changed no cell on the command path
+  into slice 3 that fails at placement; that path reads -17.9 ps there and
+  meets timing after the tree.
 - The top's hold buffers: half of release 1.1's 8,838 sat on scan-in paths
   between registers on different clock leaves. `SCAN_LEAF_ORDER=1` (off on
   main) regroups each chain by clock leaf after the tree is built; a trial
@@ -151,9 +136,6 @@ Open, each written down in the run records or the testbench plan:
   ([record](runs/top_hold_buffers.rst)). It has had no whole run, and
   `scripts/hold_study.sh` ran on the layouts of release 1.1 (commit
   c075c47) alone.
-- The sign-off runs of this round ran in clones outside the project's usual
-  place, so the lock check had no shared lock to compare (not applicable);
-  `signoff lock` in the working checkout gave `LOCK PASS`.
 
 ## Documents
 
@@ -174,7 +156,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 | command | does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | the SRAM views without power, lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (not run whole on this round's commits; 26 passed on commit c9a9074, [record](runs/routed_ci.rst)) |
+| `make ci` | the SRAM views without power, lock, design, bench, coverage and mutants checks at every level, every level routed at full size, the router's violations and routed slack, equivalence of the routed netlists, early sign-off, macro, supply, floorplan and placed-slack checks (27 passed on commit 300e5b9, [record](runs/reset_tree.rst)) |
 | `make synth`, `make place` | synthesis and placement of every level, into `build/` |
 | `make bench` | the testbench runs on the RTL |
 | `make bench-hop-order` | the stress run of connections that change port, at seeds 1 to 40 (outside the run list; fails, see Open) |
@@ -191,7 +173,7 @@ reached only through [tools/](tools/README.rst). Only a `SIGNOFF PASS` from
 `build/` holds every result and is not committed; a stage is redone when the
 content of its inputs changes.
 
-`make -j 3 signoff` is supported and was the first record run of this round (commit dcd51ef):
+`make -j 3 signoff` is supported and made the record run of commit 63d6d7f (3 h 27 min):
 the parser and slice layouts run side by side with `THREADS` (4) cores each,
 every layout flow runs its own steps in order, and the own checks run their
 levels side by side. Sign-off itself runs one level at a time; give it cores
