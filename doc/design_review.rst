@@ -554,7 +554,8 @@ and the RTL by hand.
      - Only beats later than the oldest mark wait, and every wait of an
        earlier beat is on an even earlier beat: credits, the order of a
        connection across ports (a later beat of the connection waits in its
-       input slots while the older one is in the other port's), the cache
+       input slots while the older one is in the other port's, and at its
+       output queue head while the older one is in the other queue), the cache
        hand-over between ports, and the slice's own
        fence and ``ending`` rules, which see no fence of a mark that has not
        left.
@@ -610,3 +611,67 @@ side, so a register added between ``load_fence`` and the gearbox's fence
 input, such as one at a partition boundary, would count the first later
 beat of the slice into the ticket. The top's section of the specification
 states the register count.
+
+Connection order across the output queues
+-----------------------------------------
+
+The interface lets a connection move to the other input port once its last
+beat on the first port has been accepted, and orders its bytes by
+acceptance. The input slots and the hand-over of a connection's state order
+its beats up to the output queues, but the two queues were granted against
+the gearbox credits with nothing between them. A newer beat could issue
+first at a turn of the alternating grant, or while the older beat waited
+behind another slice's beat in its own queue. The change under review
+gives each output queue slot a mark for each slot of the other queue that
+holds a beat of the same connection as it enters, cleared when that slot
+issues, and holds a queue head while a mark of its slot is set. The cases
+below were worked through the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 40
+
+   * - case
+     - argument
+     - verdict
+     - test
+   * - older beat behind a beat of a held slice in its own queue
+     - The newer beat enters the other queue while the older one is still
+       queued, so it is marked and waits until the older beat issues. It
+       no longer reaches its slice first.
+     - failed, fixed
+     - ``backpressure`` run (eight port order rounds, both port directions,
+       aligned and unaligned buffers, hop delays 0 to 7)
+   * - both heads for one slice
+     - The newer head is marked, so the older one issues whatever turn the
+       alternating grant has reached.
+     - failed, fixed
+     - ``hop_order`` at seeds 1 to 40 (outside the run list)
+   * - both queues take a beat of one connection in one cycle
+     - A port takes the connection's state only once the other port's beats
+       of it have left F to K, and K pushes at most one beat a cycle, so
+       the two pushes of one cycle are never of one connection. A mark is
+       formed only against slots that were valid before the push.
+     - holds
+     - argument only, no test
+   * - a marked slot that issues and is filled again
+     - The mark clears in the cycle its slot issues, so a newer beat that
+       enters the slot later is never waited for.
+     - holds
+     - ``hop_order``
+   * - deadlock
+     - A mark points from a newer beat to an older one, and a queue head
+       is the oldest beat of its queue, so the waits form no cycle. A load
+       mark holds only heads at or past it. The numbers that a load mark
+       takes from both pins order the two ports as acceptance does, so an
+       older beat of the connection is never past a mark that a newer one
+       is ahead of.
+     - holds
+     - ``fences`` and ``late_load`` runs (loads without port changes);
+       loads with port changes are not run
+   * - next command of the connection in another slice
+     - The mark compares connections, not slices, so a newer beat for
+       another slice also waits for the older one. This costs only the
+       wait of a connection that has just moved.
+     - holds, cost measured
+     - ``workload``, ``segment_runs`` and ``loads_in_traffic`` figures

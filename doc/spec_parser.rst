@@ -365,6 +365,15 @@ gives one back. When the heads of both queues name one slice, one of them
 issues, alternating between the ports on each such conflict. Offset and
 verdict beats take credits as payload beats do.
 
+A beat that enters a queue is marked behind each slot of the other queue
+that holds a beat of its connection in that cycle, and a queue head waits
+while any of its marks is set. A mark clears when its slot issues. A
+connection's state moves to the other port only once its beats have left F,
+D1, W, D2 and K, so a beat of the other queue that matches is always older,
+and the two queues issue a connection's beats in the order of acceptance.
+Marks point only from a newer beat to an older one, so the waits never form
+a cycle.
+
 Load marks
 ----------
 

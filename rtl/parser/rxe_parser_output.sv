@@ -70,6 +70,10 @@ module rxe_parser_output (
   logic [4:0]       oldest [2];
   logic [4:0]       arrived [2];
   logic [1:0]       hold;
+  logic [1:0]       queue_valid [2];
+  logic [1:0]       queue_pop [2];
+  logic [9:0]       queue_conn [2][2];
+  logic [1:0]       order_wait;
 
   assign entry_in[0] = {beat0_kind, beat0_data, beat0_bytes, beat0_tag, beat0_conn, beat0_verdict};
   assign entry_in[1] = {beat1_kind, beat1_data, beat1_bytes, beat1_tag, beat1_conn, beat1_verdict};
@@ -149,6 +153,35 @@ module rxe_parser_output (
     assign head[p] = slot[read_pointer];
     assign head_number[p] = grant_pointer ? slot_number[1] : slot_number[0];
 
+    // order across the queues
+    // A connection that changes port can have its older beat still queued on the other port when
+    // its newer beat is pushed here. The slot marks each older beat of its connection in the other
+    // queue and the head waits until those slots have issued, so the grant keeps acceptance order.
+    logic [1:0] older_queued;
+    logic [1:0] behind [2];
+
+    assign queue_valid[p] = slot_valid;
+    assign queue_pop[p] = slot_pop;
+    assign queue_conn[p][0] = slot[0][11:2];
+    assign queue_conn[p][1] = slot[1][11:2];
+
+    for (genvar j = 0; j < 2; j++) begin : g_older
+      assign older_queued[j] = queue_valid[1-p][j] && queue_conn[1-p][j] == entry_in[p][11:2];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        behind[0] <= '0;
+        behind[1] <= '0;
+      end else begin
+        for (int i = 0; i < 2; i++) begin
+          behind[i] <= (slot_push[i] ? older_queued : behind[i]) & ~queue_pop[1-p];
+        end
+      end
+    end
+
+    assign order_wait[p] = grant_pointer ? |behind[1] : |behind[0];
+
     // the queue is older than anything still in the port
     assign oldest[p] = head_valid[p] ? head_number[p] : port_oldest[p];
   end
@@ -185,7 +218,7 @@ module rxe_parser_output (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       spread[p] = 5'(arrived[p] - oldest[p]);
-      hold[p] = 1'b0;
+      hold[p] = order_wait[p];
       for (int e = 0; e < MARKS; e++) begin
         mark_passed[e][p] = !(5'(oldest[p] - mark_number[e][p]) >= 5'd16);
         after_mark[e][p] = mark_done[e][p] || !(5'(head_number[p] - mark_number[e][p]) >= 5'd16);
