@@ -2811,6 +2811,7 @@ module rxe_tb;
     end
     wait_idle(8000, "short bursts");
     held_port_cases();
+    port_order_cases();
     model::read_counters(0);
     wait_idle(4000, "backpressure counters");
   endtask
@@ -3241,6 +3242,74 @@ module rxe_tb;
       end
       hold_axi(slice_a, 0, 0);
       wait_idle(20000, "held port");
+    end
+  endtask
+
+  // Slice T is held on AW and W while port A takes one 64-byte beat of D (slice T) at a time, each
+  // followed by 8 bytes of C (slice S) on port A and C's next 8 bytes on port B. The first beat of D
+  // that slice T cannot take stays at the head of port A with C's older beat right behind it, while
+  // C's newer beat on port B finds slice S idle. The steps stop once a port stops taking beats.
+  task automatic port_order_cases();
+    int port_a;
+    int port_b;
+    int slice_t;
+    int slice_s;
+    int conn_d;
+    int conn_c;
+    int hops[4] = '{0, 1, 3, 7};
+    int hop;
+    int offset;
+    int steps;
+    bit stopped;
+    longint offered;
+    for (int round = 0; round < 8; round++) begin
+      port_a = round % 2;
+      port_b = 1 - port_a;
+      slice_t = round % 4;
+      slice_s = (slice_t + 1 + round / 4) % 4;
+      hop = hops[round / 2];
+      offset = (round + round / 2) % 2 ? 20 : 64;
+      conn_d = pick_conn();
+      conn_c = pick_conn();
+      model::open_connection(port_a, conn_d, 0, 0);
+      model::open_connection(port_b, conn_c, 0, 0);
+      model::append_h2c(conn_d, new_command(slice_t, conn_d, 16, 512, 0), 0, 8192, FAULT_NONE);
+      model::append_h2c(conn_c, new_command(slice_s, conn_c, 4, 512, offset), 0, 2048, FAULT_NONE);
+      wait_idle(2000, "port order start");
+
+      // C's header
+      model::schedule_burst(port_b, conn_c, 64, 64, 64);
+      hold_axi(slice_t, 1, 1);
+      drain(20, "port order header");
+
+      // one beat of D, then C on both ports
+      phase_name = "port order steps";
+      stopped = 0;
+      steps = 0;
+      while (!stopped && model::pending_bytes(conn_d) > 0) begin
+        model::schedule_burst(port_a, conn_d, 64, 64, 64);
+        hop_delay_next = hop;
+        model::schedule_burst(port_a, conn_c, 8, 8, 8);
+        model::schedule_burst(port_b, conn_c, 8, 8, 8);
+        hop_delay_next = -1;
+        steps++;
+        offered = longint'(cycle);
+        while ((rx_accepted[0] < rx_scheduled[0] || rx_accepted[1] < rx_scheduled[1]) &&
+               longint'(cycle) - offered < 64) begin
+          @(posedge clk);
+        end
+        stopped = rx_accepted[0] < rx_scheduled[0] || rx_accepted[1] < rx_scheduled[1];
+        wait_cycles(8);
+      end
+      if (!stopped) begin
+        model::fail($sformatf("port order: rx%0d took all of D's beats for held slice %0d", port_a, slice_t));
+      end
+      wait_cycles(200);
+      hold_axi(slice_t, 0, 0);
+      model::schedule_burst(port_a, conn_d, model::pending_bytes(conn_d), 64, 64);
+      model::schedule_burst(port_b, conn_c, model::pending_bytes(conn_c), 64, 64);
+      wait_idle(20000, "port order");
+      $display("port order round %0d: rx%0d stopped after %0d steps", round, port_a, steps);
     end
   endtask
 
