@@ -125,8 +125,10 @@ if { $eco_setup < $::env(ECO_SETUP_MARGIN) || $eco_hold < $::env(ECO_HOLD_MARGIN
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_cell_moves
   }
+  # Without -hold_missed_only the repair also pads ends that meet the margin: at the parser it put 2,107
+  # buffers and 3,189 resized cells on its ports' paths for one end under the margin.
   if { $eco_hold < $::env(ECO_HOLD_MARGIN) } {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
   }
   # only new and changed cells move when placed again
   foreach inst [$eco_block getInsts] {

@@ -34,6 +34,12 @@ PNR_FLOW_VARS_rxe_top += PLACE_REPAIR_AGAIN_ARGS=-few_cells
 # took placed utilization from 58% to 60.2%; with few cells it changes only the failing paths.
 PNR_FLOW_VARS_rxe_parser = PLACE_REPAIR_ARGS=-few_cells
 
+# The parser's rx0_conn[8] input missed hold at sign-off by 0.3 fs after routing, where the router's
+# extraction read +1.0 ps, so the parser also takes the ECO after detailed routing, with the top's margins.
+# It resized one cell there, and the next end read +9.4 ps.
+PNR_FLOW_VARS_rxe_parser += POST_DETAIL_ROUTE_TCL=$(abspath tools/eco.tcl) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=7 \
+  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
 # The router's databases are not readable by OpenROAD, so every layout leaves the flow as DEF and Verilog.
 # $(call export_layout,ODB,DEF,VERILOG)
 export_layout = env LAYOUT_DB='$(1)' LAYOUT_DEF='$(2)' LAYOUT_VERILOG='$(3)' \
