@@ -421,6 +421,15 @@ the clock tree, and DRC not before detailed routing.
      - n/a
      - 0
      - SIGNOFF PASS, PASS, OPEN (throughput goal); placed top -17.9
+   * - `order marks between the output queues, record run <hop_order.rst>`_
+     - rxe_parser, rxe_slice, rxe_top
+     - sign-off (``--record``), commit 95f1f67
+     - +26.4, +11.6, +23.4
+     - 0
+     - +8.8, +3.6, +6.9 FF
+     - n/a
+     - 0
+     - SIGNOFF PASS, PASS, OPEN (throughput goal); placed parser -6.5
 
 The mutants runs of the testbench are recorded in `mutants <mutants.rst>`_.
 
@@ -435,9 +444,14 @@ missed: the parser now carries a mark of each load through its ports and
 answers when every beat accepted before the load has left it (design review,
 Load marks through the parser). The load marks run was the first whole run
 on that RTL.
+It changed again for the six faults seen at the ports of release 1.1 (the
+repairs run), and for the beat order of a connection that changes port:
+each output queue slot of the parser is marked behind the other queue's
+beats of its connection (design review, Connection order across the output
+queues). The order marks record run was the first whole run on that RTL.
 
 The rows of ``signoff.csv`` and the excerpts in ``signoff/`` are from the
-record run of commit 63d6d7f, at every level. The release run of commit
+record run of commit 95f1f67, at every level. The release run of commit
 c075c47 was compared with the release 1.1 record and matched it, and
 release 1.0 of commit 25d24dc was compared with the closing run of commit
 95880d4 and matched it.

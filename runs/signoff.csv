@@ -24,18 +24,18 @@ rxe_parser,bench_slice_bytes,32
 rxe_parser,bench_sweep_cycles,259
 rxe_parser,bench_write_bytes_per_cycle,115.425
 rxe_parser,bench_write_ratio,0.9018
-rxe_parser,cell_area_um2,18557.9
+rxe_parser,cell_area_um2,18684.7
 rxe_parser,core_area_um2,31116.4
 rxe_parser,die_area_um2,32309.6
 rxe_parser,excepted_endpoints,0
 rxe_parser,exceptions,2
-rxe_parser,hold_slack_ns,0.010512
+rxe_parser,hold_slack_ns,0.00882
 rxe_parser,period_ns,0.714
-rxe_parser,power_mw,94.4708
-rxe_parser,setup_slack_ns,0.022511
-rxe_parser,synth_cells,90408
-rxe_parser,timed_endpoints,84522
-rxe_parser,wire_length_um,844532
+rxe_parser,power_mw,94.1103
+rxe_parser,setup_slack_ns,0.026393
+rxe_parser,synth_cells,90445
+rxe_parser,timed_endpoints,84554
+rxe_parser,wire_length_um,826594
 rxe_slice,bench_alarm_cycles,3
 rxe_slice,bench_cache_hit_cycles_rx0,5
 rxe_slice,bench_cache_hit_cycles_rx1,5
@@ -139,19 +139,19 @@ rxe_top,bench_slice_bytes,32
 rxe_top,bench_sweep_cycles,259
 rxe_top,bench_write_bytes_per_cycle,115.425
 rxe_top,bench_write_ratio,0.9018
-rxe_top,cell_area_um2,15596.2
+rxe_top,cell_area_um2,15419.3
 rxe_top,core_area_um2,183281
 rxe_top,die_area_um2,185152
 rxe_top,excepted_endpoints,228
 rxe_top,exceptions,8
-rxe_top,hold_slack_ns,0.0084
+rxe_top,hold_slack_ns,0.006863
 rxe_top,max_delays_ns,0.714
 rxe_top,multicycles,13
 rxe_top,outline_aspect,1.2999
 rxe_top,period_ns,0.714
-rxe_top,power_mw,388.827
-rxe_top,setup_slack_ns,0.024808
-rxe_top,synth_cells,71615
+rxe_top,power_mw,387.502
+rxe_top,setup_slack_ns,0.023405
+rxe_top,synth_cells,72065
 rxe_top,timed_endpoints,97588
-rxe_top,wire_length_um,1.29575e+06
+rxe_top,wire_length_um,1.30075e+06
 rxe_top,write_throughput_ratio,0.901758
