@@ -937,8 +937,8 @@ Final budgets
 
 The table below gives each partition port group's time inside and delay
 outside in mode func, as the constraints set them, beside flat timing's worst
-crossing of that group in the release sign-off run (runs, flat timing
-record), with the top's port buffers in: setup at SS and hold at FF, in both
+crossing of that group in the latest record run of sign-off (runs, flat
+timing record), with the top's port buffers in: setup at SS and hold at FF, in both
 modes, in the worst copy of the partition. Every crossing is positive. The
 scan groups are left out: they take 1 ns outside in shift and carry nothing
 in func. The table is written by ``make budget-table`` from the budgets and
